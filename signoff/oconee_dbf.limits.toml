@@ -55,3 +55,7 @@ top_supply_layer = "TopMetal1"
 figure = "mb_lane_cycles"
 value = "bench_mb_cycles * bench_lanes"
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"
+max = 4138262
