@@ -22,6 +22,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 
 include tools/tools.mk
 include tools/sim.mk
+include tests/survivors/survivors.mk
 include flow/checks.mk
 
 .PHONY: all ci kit synth floorplan scan_swap pdn global_place scan_stitch detail_place place picture \
@@ -76,11 +77,13 @@ signoff-own:
 ci: signoff-function ci-flow own-sim signoff-early
 
 # The project's own simulations: four-state runs after reset on the RTL and
-# the placed netlist, and the scan shift through every chain, each also on a
-# broken copy that must fail
+# the placed netlist, the scan shift through every chain, and the checks of
+# pass 2's store writes and clock gate, each also on a broken copy that must
+# fail
 .PHONY: own-sim
 
-own-sim: xprop-rtl xprop-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest
+own-sim: xprop-rtl xprop-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest \
+	check-survivors check-survivors-selftest
 
 # Content stamps: a stamp changes only when its file's content does, so make
 # restarts from the first stage whose inputs really changed.

@@ -129,3 +129,17 @@ reason = "reserved bits of the metadata word, which the specification says are i
 # as at a release.
 [decks]
 extra_rules = false
+
+# Faults that only the project's own checks of pass 2 see: the store writes
+# and the clock gate, which no port shows
+[[fault]]
+name = "pass_h_store_column_minus_one"
+patch = "tests/faults/mutant_97_store_enable.patch"
+command = "make check-survivors"
+says = "STORE FAIL: store 1 write at word 10"
+
+[[fault]]
+name = "pass_h_gate_always_open"
+patch = "tests/faults/mutant_11_pass_h_gate.patch"
+command = "make check-survivors"
+says = "GATE FAIL: the clock of pass 2 ticked"
