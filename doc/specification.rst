@@ -513,9 +513,11 @@ Clock gating
 
 Clock gates (``dbf_clock_gate`` around ``sg13g2_slgcp_1``) stop the window
 unit, each pass, the transpose buffer and the deringing stage while the
-sequencer has no work for them. A unit's clock runs from the cycle of its start
-until one cycle after it reports done, so every unit drops its memory enables
-and valid outputs before it reports done. The gates' test enable is
+sequencer has no work for them. A unit's enable is its start or its done flag
+low, so its clock ticks from the edge that ends the start cycle up to the edge
+at which it raises done, and not after. Every unit therefore drops its memory
+enables and valid outputs by the edge at which it reports done. The gates are
+also open while the core is in reset. The gates' test enable is
 ``scan_en | test_mode``.
 
 DFT

@@ -31,7 +31,25 @@ file rename -force $out/figures.txt $out/figures_before_repair.txt
 set hold_margin 0.1
 repair_limits -global_routing
 repair_timing -setup
+
+# The SRAMs' inputs need 0.25 ns of hold at the fast corner, the most in the
+# block, and the global-route estimate overstates their short nets against
+# extraction. Their clock pins carry 0.1 ns more hold uncertainty while hold
+# is repaired, which costs no setup: those inputs have nanoseconds to spare.
+set sram_clock_pins [get_pins *u_macro/A_CLK]
+if {[llength $sram_clock_pins] != [llength [macro_instances]]} {
+    fail "[llength $sram_clock_pins] SRAM clock pins for [llength [macro_instances]] macros"
+}
+foreach {mode file} $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold 0.15 $sram_clock_pins
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach {mode file} $modes {
+    set_mode $mode
+    unset_clock_uncertainty -hold $sram_clock_pins
+}
+set_mode [lindex $modes 0]
 # Constant nets. The timer gives no slew to a net that holds a constant, so
 # the repairs leave the buffers behind tie cells and behind scan_en and
 # test_mode at any size, while sign-off measures a slew at every pin. Each
