@@ -46,23 +46,35 @@ signoff-function:
 signoff-early: $(call stage_db,detail_place)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place/$(DESIGN).def --out $(SIGNOFF_OUT)/early
 
-# Full sign-off: the layout to GDS and the hand-off views, the whole sign-off
-# run (both modes, both timing corners), then the project's own checks on the
-# routed design. Each step runs even when an earlier one fails, and the target
-# fails if any of them did.
+# Full sign-off: the layout to GDS and its picture, the whole sign-off run
+# (both modes, every corner), the hand-off views from that run, then the
+# project's own checks on the routed design. Each step after the layout runs
+# even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
+SIGNOFF_REPORT := $(SIGNOFF_FULL)/report.json
+SIGNOFF_FULL_RUN = signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
 
 .PHONY: signoff signoff-run signoff-own
 
-signoff: handoff route-picture
+# A run that ended without its report gets no views, since the hand-off
+# would start the run a second time.
+signoff: gds route-picture
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
+	if [ -e $(SIGNOFF_REPORT) ]; then $(MAKE) handoff || status=1; \
+	else echo "make signoff: no $(SIGNOFF_REPORT), so no hand-off views"; status=1; fi; \
 	$(MAKE) signoff-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see above"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
+	$(SIGNOFF_FULL_RUN)
+
+# The release bars on the same layout, in a run of its own
+.PHONY: signoff-release
+
+signoff-release: gds
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/release
 
 signoff-own:
 	@status=0; \
@@ -171,35 +183,99 @@ $(GDS): $(FINAL)/$(DESIGN).def $(call stamp,flow/merge_gds.py)
 		|| (tail -20 $(FINAL)/merge_gds.log; exit 1)
 	@tail -1 $(FINAL)/merge_gds.log
 
-# Hand-off views for chip integration. Each corner's Liberty is written in a
-# session of its own, from the routed constraints less their driving cells,
-# which name the slow library.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow fast
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-	$(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+# Hand-off views for chip integration, from the routed database and the
+# whole sign-off run that judged it. The SPEF files are the ones that the run
+# extracted and timed, so the views follow the run, and a report newer than
+# the routed DEF and GDS stands for it. Inputs that no rule here makes must
+# exist, or the view fails.
+$(SIGNOFF_REPORT): $(FINAL)/$(DESIGN).def $(GDS)
+	$(SIGNOFF_FULL_RUN)
 
-handoff: $(HANDOFF_VIEWS)
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+SIGNOFF_PARASITICS := $(SIGNOFF_FULL)/parasitics
+
+# Each view corner with the RC corner of its SPEF and the sign-off corner
+# that was extracted and timed with it. Sign-off scales one nominal
+# extraction, by 1.12 for max RC and 0.88 for min RC.
+HANDOFF_CORNERS := slow:rcmax:slow_1p08V_125C fast:rcmin:fast_1p32V_m40C typ:rctyp:typ_1p20V_25C
+corner_field = $(word $(2),$(subst :, ,$(1)))
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_power.v \
+	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc trunk.rpt current_density.rpt scan_chains.tsv) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),2).spef \
+		$(HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),1).lib)
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+$(FINAL)/$(DESIGN)_power.v: $(call stage_db,final) ;
 
 $(HANDOFF)/$(DESIGN).gds: $(GDS)
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/%: $(FINAL)/%
-$(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc:
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v: $(HANDOFF)/%: $(FINAL)/%
+$(HANDOFF)/scan_chains.tsv: $(FLOW)/scan_stitch/scan_chains.tsv
+$(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(HANDOFF)/scan_chains.tsv:
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN)_view.sdc: $(FINAL)/$(DESIGN)_func.sdc
+# The flow writes every driving cell with the slow library's name, which a
+# session at another corner has not loaded. The hand-off copies name the
+# cell alone, so that it binds in whichever library is loaded. No line may
+# then read another file.
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/%: $(FINAL)/%
+	@mkdir -p $(@D)
+	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $< > $@.new
+	@if grep -En '^\s*(source|read_sdc|read_liberty)\b|\s-library\s' $@.new; then \
+		echo "$@: the lines above need files outside the hand-off"; rm $@.new; exit 1; fi
+	mv $@.new $@
+
+$(HANDOFF_WORK)/$(DESIGN)_view.sdc: $(FINAL)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(call stage_db,final) $(FINAL)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_view.sdc \
+# SPEF and Liberty of one corner: $(1) view corner, $(2) RC corner, $(3)
+# sign-off corner. Each Liberty is written in a session of its own, from the
+# functional constraints less their driving cells.
+define handoff_corner
+$(HANDOFF)/$(DESIGN)_$(2).spef: $(SIGNOFF_REPORT)
+	$$(call need,$(SIGNOFF_PARASITICS)/$(3).spef)
+	@mkdir -p $$(@D)
+	cp $(SIGNOFF_PARASITICS)/$(3).spef $$@
+
+$(HANDOFF)/$(DESIGN)_$(1).lib: $(call stage_db,final) $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF_WORK)/$(DESIGN)_view.sdc \
 		$(call stamp,flow/timing_view.tcl flow/corners.tcl)
-	VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl > $(HANDOFF)/timing_view_$*.log 2>&1 \
-		|| (tail -20 $(HANDOFF)/timing_view_$*.log; exit 1)
+	VIEW_CORNER=$(1) VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_view.sdc \
+		VIEW_LIB=$$@ $(LAYOUT) flow/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(1).log 2>&1 \
+		|| (tail -20 $(HANDOFF_WORK)/timing_view_$(1).log; rm -f $$@; exit 1)
+	@grep "^timing view" $(HANDOFF_WORK)/timing_view_$(1).log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3))))
 
 $(HANDOFF)/$(DESIGN).lef: $(call stage_db,final) $(call stamp,flow/abstract.tcl)
-	@mkdir -p $(@D)
-	$(LAYOUT) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || (tail -20 $(HANDOFF)/abstract.log; exit 1)
+	@mkdir -p $(HANDOFF_WORK)
+	ABSTRACT_LEF=$@ $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+		|| (tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1)
+	@grep "^abstract:" $(HANDOFF_WORK)/abstract.log
+
+# Trunk and current-density reports, as check-layout writes them. A check
+# that fails still writes its report, which the manifest quotes, but a check
+# that writes none fails the hand-off.
+$(HANDOFF)/trunk.rpt: $(call stage_db,final) $(call stamp,scripts/check_trunk.tcl)
+	rm -f $(HANDOFF_WORK)/trunk/trunk.rpt
+	-$(MAKE) --no-print-directory check-trunk CHECKS=$(HANDOFF_WORK) TRUNK_DB=$(FINAL)/$(DESIGN).odb
+	cp $(HANDOFF_WORK)/trunk/trunk.rpt $@
+
+$(HANDOFF)/current_density.rpt: $(SIGNOFF_REPORT) $(FINAL)/$(DESIGN).def $(call stamp,scripts/check_em.py)
+	rm -f $(HANDOFF_WORK)/em/em.rpt
+	-$(MAKE) --no-print-directory check-em CHECKS=$(HANDOFF_WORK) EM_CURRENTS=$(SIGNOFF_FULL)/ir \
+		LAYOUT_DEF=$(FINAL)/$(DESIGN).def
+	cp $(HANDOFF_WORK)/em/em.rpt $@
+
+# The manifest fails when the routed DEF or GDS is not the one that the run
+# judged.
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(SIGNOFF_REPORT) $(call stamp,scripts/handoff_manifest.py)
+	$(PYTHON) scripts/handoff_manifest.py --report $(SIGNOFF_REPORT) \
+		--signed $(FINAL)/$(DESIGN).def --signed $(GDS) --out $@ $(HANDOFF_VIEWS)
 
 # Picture of the routed layout
 ROUTE_PICTURE := $(FINAL)/$(DESIGN).png
