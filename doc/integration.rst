@@ -10,9 +10,10 @@ in on TopMetal2, balances its clocks to the block's clock pins, meets the port
 budgets and fills the area. The function and the behaviour at the ports are in
 the Oconee-DBF specification and the Oconee-DBF interface.
 
-The layout is the routed design that the whole sign-off run R07 judged
-(SIGNOFF PASS). ``make signoff`` from a clean checkout (R08) rebuilt it with
-the same figures. Each figure below names its run, and a figure from one of
+The layout is that of release 1.0. ``make signoff`` built it from a clean
+checkout and signed it off in run R12 (SIGNOFF PASS), and rebuilt it with
+the same figures at the release commit in run R14, where the release bars
+passed too. Each figure below names its run, and a figure from one of
 the project's scripts also names the script.
 
 Hand-off views
@@ -43,6 +44,7 @@ file                       contents
                            double width
 ``current_density.rpt``    grid DC current density against the technology
                            LEF's limits
+``scan_chains.tsv``        scan chain order: chain, clock, position and flop
 ``MANIFEST.txt``           sizes and digests of these files, the commit, and
                            the sign-off run and verdict behind them
 ========================== ==================================================
@@ -68,7 +70,7 @@ west   Metal3  103   ``clk``, ``pclk``, ``rst_n``,            y 207.90 to 850.50
 ====== ======= ===== ======================================== ===================== ==========
 
 Spans are pin centres measured from the block's origin at its south-west
-corner (R07 layout). A Metal2 pin is 0.20 um wide and reaches 0.72 um into the
+corner (R12 layout). A Metal2 pin is 0.20 um wide and reaches 0.72 um into the
 block. A Metal3 pin is 0.20 um high and reaches 0.72 um in (``clk`` 0.80 um).
 Every pin touches the outline. ``clk`` sits at mid-height of the west edge, at
 y 546.42 um. The block's tracks on Metal1 to Metal5 lie on multiples of
@@ -77,7 +79,7 @@ multiples keeps the pins on the chip's tracks.
 
 Inside the block, signals use Metal1 to Metal5, and the grid uses Metal1,
 Metal5 and TopMetal1. Sign-off found no net above Metal5 and no supply above
-TopMetal1 (R07).
+TopMetal1 (R12).
 
 Keep-out
 ~~~~~~~~
@@ -86,7 +88,7 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip
 therefore routes nothing across the block below TopMetal2, and it reaches each
 pin from outside the outline on the pin's layer: Metal2 from the north and
 south, Metal3 from the west. TopMetal2 over the whole outline belongs to the
-chip, and the block holds no TopMetal2 shape (R07, ``scripts/check_tm2.py``).
+chip, and the block holds no TopMetal2 shape (R12, ``scripts/check_tm2.py``).
 The chip's cells may abut the outline, since the block's cells stay inside its
 core.
 
@@ -110,7 +112,7 @@ VDD    50     2.2        64.38                 75.60      7.3 to 1085.1
 
 So the straps alternate ``VSS`` and ``VDD`` every 37.8 um, with 35.6 um of
 space between neighbours, and the last ``VDD`` strap is centred at x
-3768.78 um (R07 layout).
+3768.78 um (R12 layout).
 
 TopMetal2 grid
 ~~~~~~~~~~~~~~
@@ -140,12 +142,13 @@ Current and drop
 
 At full load the block draws 48.9 mA from ``VDD`` at the typical corner
 (1.20 V, 25 C), which is the 58.7 mW that sign-off measured with the activity
-of the workload run (R07). That is about 1 mA for each ``VDD`` strap. At the
-worst-current condition (XX corner, XX V, XX C) the block draws XX mA (XX mW,
-run XX).
+of the workload run (R12). That is about 1 mA for each ``VDD`` strap. The
+worst-current condition is the fast corner (1.32 V, -40 C), where the same
+activity draws 54.7 mA (72.2 mW, run R12), 1.1 mA a strap. The slow corner
+(1.08 V, 125 C) draws 43.9 mA (47.4 mW).
 
 ================================ ==========
-power at full load (R07)         mW
+power at full load (R12)         mW
 ================================ ==========
 clock network                    16.7
 registers                        31.2
@@ -158,25 +161,27 @@ Leakage is 0.016 mW of this at 25 C. The power rests on the typical libraries,
 the SRAMs' typical Liberty power and activity from a simulation without cell
 delays, which leaves out glitch power. It is therefore an estimate.
 
-Sign-off's static drop is 0.075% on ``VDD`` (0.905 mV) and 0.072% on ``VSS``
-(0.861 mV) (R07). That analysis takes all 50 TopMetal1 straps of each net as
+Sign-off's static drop is 0.081% on ``VDD`` (0.971 mV) and 0.068% on ``VSS``
+(0.816 mV) at the typical corner, and 0.083% on ``VDD`` (1.09 mV) at the fast
+corner (R12). That analysis takes all 50 TopMetal1 straps of each net as
 ideal supplies over their whole length, which is sign-off's default for a
 block, so it covers only the block's Metal1 rails, Metal5 straps and via
 stacks. The chip's drop to the straps and along them adds to it, and the
 specification's limit of 2% a rail is shared between the two levels.
 
 As an example of the drop along a strap, TopMetal1 has 0.021 ohm a square in
-the technology LEF, so one strap is 10.3 ohm from end to end. With its 1 mA
+the technology LEF, so one strap is 10.3 ohm from end to end. With 1 mA
 spread evenly, a strap fed at one end only drops 5.0 mV (0.42%) at the far
 end, one fed at both ends drops 1.3 mV (0.10%) in the middle, and one crossed
 by TopMetal2 every 200 um drops about 0.04 mV. The logic band draws more than
 the macro rows, so these are estimates.
 
-The project's current-density check (``scripts/check_em.py``, R07) found the
-worst grid segment on Metal1, at 18.2% of the limit on ``VSS`` and 15.7% on
-``VDD``, where the limit is 80% of the technology LEF's. In that analysis the
+The project's current-density check (``scripts/check_em.py``, R12) found the
+worst grid segment on Metal1, at 19.4% of the limit on ``VDD`` and 17.6% on
+``VSS`` at the typical corner, and 21.9% on ``VDD`` at the fast corner, where
+the limit is 80% of the technology LEF's. In that analysis the
 TopMetal1 straps carry almost no current because of the ideal feed. Fed by the
-chip, a strap carries at most its 1 mA share, which is 0.45 mA/um against the
+chip, a strap carries at most its 1.1 mA share, which is 0.5 mA/um against the
 12 mA/um that 80% of the LEF's TopMetal1 limit allows.
 
 Clocks
@@ -194,15 +199,15 @@ shift.
 pin    layer   y (um)   load (fF),                transition (ns),
                         slow / typical / fast     slow / typical / fast
 ====== ======= ======== ========================= ===============================
-clk    Metal3  546.42   32.8 / 32.3 / 32.2        0.074 / 0.047 / 0.031
-pclk   Metal3  352.38   73.7 / 68.9 / 64.4        0.139 / 0.085 / 0.053
+clk    Metal3  546.42   32.6 / 32.2 / 32.1        0.074 / 0.047 / 0.031
+pclk   Metal3  352.38   71.3 / 66.8 / 62.5        0.135 / 0.083 / 0.051
 ====== ======= ======== ========================= ===============================
 
 The load is the net from the pin to the block's first clock buffer, an
 ``sg13g2_buf_16`` about 140 um in for ``clk`` and 190 um in for ``pclk``, wire
 and pin together. The constraints drive each clock pin from an
 ``sg13g2_buf_4``, like the other inputs, and the transitions follow from that.
-Both columns come from sign-off's extraction of each corner (R07 layout,
+Both columns come from sign-off's extraction of each corner (R12 layout,
 ``scripts/report_clock_latency.tcl``), and the transition is the rising
 edge's. The chip should keep the
 transition at these pins at or below 0.5 ns, the specification's clock-slew
@@ -211,25 +216,25 @@ function of the transition.
 
 The table below gives the rising-edge latency from each clock pin to the
 register and SRAM clock pins, timed with sign-off's extraction of each corner
-(R07 layout, ``scripts/report_clock_latency.tcl``). The earliest, latest and
+(R12 layout, ``scripts/report_clock_latency.tcl``). The earliest, latest and
 skew columns are without derates, and the derated columns carry the block's
 derates (early 0.95, late 1.092 on cells and 1.05 on nets). The mean arrival
-is sign-off's (R07). It is taken midway between the early and late arrival at
+is sign-off's (R12). It is taken midway between the early and late arrival at
 each register and averaged over the registers, and the port budgets count from
 it. The last column is the furthest that a port register's clock lies from
-that mean (R07).
+that mean (R12).
 
 ======== ====== ========= ========= ========= ======= ========= ========= ===========
 corner   clock  mean      earliest  latest    skew    derated   derated   port regs
                 (ns)      (ns)      (ns)      (ns)    earliest  latest    off mean
                                                       (ns)      (ns)      (ns)
 ======== ====== ========= ========= ========= ======= ========= ========= ===========
-slow     clk    2.163     2.009     2.207     0.198   1.909     2.395     0.061
-slow     pclk   0.747     0.714     0.754     0.040   0.678     0.817     0.012
-typical  clk    1.419     1.311     1.481     0.170   1.245     1.600     0.032
-typical  pclk   0.472     0.448     0.480     0.032   0.426     0.520     0.010
-fast     clk    0.993     0.895     1.061     0.165   0.851     1.143     0.025
-fast     pclk   0.317     0.299     0.326     0.027   0.284     0.353     0.009
+slow     clk    2.182     2.029     2.228     0.199   1.928     2.417     0.059
+slow     pclk   0.742     0.709     0.749     0.041   0.673     0.813     0.013
+typical  clk    1.434     1.330     1.491     0.161   1.264     1.611     0.031
+typical  pclk   0.468     0.444     0.475     0.031   0.422     0.515     0.009
+fast     clk    1.005     0.910     1.068     0.158   0.865     1.151     0.028
+fast     pclk   0.314     0.296     0.323     0.026   0.282     0.349     0.008
 ======== ====== ========= ========= ========= ======= ========= ========= ===========
 
 Functional and shift mode give the same figures at all three corners, in
@@ -242,12 +247,12 @@ For clock balancing, take the mean as the block's insertion delay at its
 ``clk`` and ``pclk`` pins. The chip's registers that talk to the block then
 see their clock edge when the block's registers see theirs, which is what the
 port budgets assume. For example, at the slow corner the chip delivers ``clk``
-to the block's pin 2.163 ns ahead of the edge at the decoder's registers.
+to the block's pin 2.182 ns ahead of the edge at the decoder's registers.
 
-The project's clock check (``scripts/check_clock.tcl``, R07) takes the latest
-derated arrival with the flow's nominal extraction. It gives 2.218 ns and a
-skew of 0.180 ns for ``clk`` at the slow corner, within the specification's
-2.7 ns and 0.6 ns, and a worst clock transition of 0.179 ns inside the block.
+The project's clock check (``scripts/check_clock.tcl``, R12) takes the latest
+derated arrival with the flow's nominal extraction. It gives 2.215 ns and a
+skew of 0.175 ns for ``clk`` at the slow corner, within the specification's
+2.7 ns and 0.6 ns, and a worst clock transition of 0.178 ns inside the block.
 
 The Liberty views carry the latency as the clock-tree-path arcs of ``clk`` and
 ``pclk``, as a function of the transition at the pin. They are timed with the
@@ -263,14 +268,18 @@ Ports and budgets
 Each port belongs to one clock, as listed below. Every crossing between
 ``clk`` and ``pclk`` lies inside the block and goes through a two-stage
 synchroniser or into a register that a synchronised handshake enables (168
-crossings, R07). The chip declares the two clocks asynchronous. The block was
+crossings, R12). The chip declares the two clocks asynchronous. The block was
 timed with each input driven by an ``sg13g2_buf_4`` and each output loaded
 with 10 fF, and the hand-off SDC files keep both.
 
 A budget is the time that the chip uses outside the block, before an input pin
 or after an output pin, counted from the mean clock arrival at the block's
 registers (Oconee-DBF interface, Ports). The hand-off SDC writes each port
-delay against one register clock pin close to that mean. The minimum is 0 ns
+delay against one clock pin close to that mean, which the flow chose when it
+wrote the file. For ``clk`` that is the SRAM clock pin
+``u_in_buf1.u_macro/A_CLK``, 0.076 ns earlier at the slow corner than the
+register that sign-off chose, so a run of the hand-off SDC alone is that much
+easier on input setup and harder on output setup than sign-off was (R10). The minimum is 0 ns
 on every budgeted port, so the chip holds an input until at least the mean
 arrival, and an output does not change before it.
 
@@ -297,9 +306,9 @@ resets          clk    ``rst_n``                                    asynchronous
 resets          pclk   ``presetn``                                  asynchronous asynchronous
 =============== ====== ============================================ ============ ==============
 
-The signed-off layout leaves 1.145 ns of setup at the slow corner on the write
-port's outputs (``fbw_addr[24]``) and 0.198 ns of hold at the fast corner on
-``apb_prdata[30]`` (R07).
+The signed-off layout leaves 1.331 ns of setup at the slow corner on the write
+port's outputs (``fbw_addr[6]``) and 0.194 ns of hold at the fast corner on
+``apb_prdata[30]``, as sign-off timed them (R12).
 
 Resets
 ------
@@ -351,10 +360,9 @@ chain  clock  ``scan_in``, y (um)  ``scan_out``, y (um)  flops
 total                                                    8,581
 ====== ====== ==================== ===================== ======
 
-The chains are those of the R07 layout, and the project's scan shift
-simulation passed through all eight on its final netlist (R07). The chain
-order is in the flow's ``build/flow/scan_stitch/scan_chains.tsv``, which is
-not one of the hand-off views.
+The project's scan shift simulation passed through all eight chains on the
+final netlist (R12). The chain order is the hand-off view
+``scan_chains.tsv``.
 
 Shift runs at 25 MHz (40 ns) on both ``clk`` and ``pclk``, with ``scan_en``
 and ``test_mode`` high and both resets high. A full load takes 1,175 shift
@@ -388,19 +396,18 @@ Fill and density
 ----------------
 
 The block is delivered unfilled. Its GDS holds the routed block with the kit's
-standard-cell and SRAM layouts merged in, the 133,699 filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells, R06), the pin shapes
+standard-cell and SRAM layouts merged in, the 133,476 filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells, R12), the pin shapes
 with their labels and the placement boundary. It holds no metal fill on any
 layer (no shape on a filler datatype), no Activ or GatPoly fill, no TopMetal2,
 no seal ring and no passivation opening.
 
 The kit's density rules (M1.j and M1.k to M5.j and M5.k, TM1.c and TM1.d,
-AFil.g, AFil.g1 and GFil.g) were not run on the block, in R07, R08 or the
-separate decks run. The chip's fill must therefore cover the block's area. The
+AFil.g, AFil.g1 and GFil.g) were not run on the block in any run. The chip's fill must therefore cover the block's area. The
 abstract obstructs Metal1 to TopMetal1 over the whole outline, so a fill step
 that respects the abstract leaves the block empty, and the fill has to be made
 on the merged GDS. For example, the block's TopMetal1 is only its 100 straps,
-which cover 5.7% of the outline (R07 layout) against the 25% minimum of TM1.c.
+which cover 5.7% of the outline (R12 layout) against the 25% minimum of TM1.c.
 
 Timing views and models
 -----------------------
@@ -430,7 +437,7 @@ Liberty views at all three corners, so no timing figure rests on a
 typical-only SRAM model. At the fast corner the kit characterises the SRAMs
 at -55 C and the cells at -40 C.
 
-The SPEF files are the extractions that sign-off timed in R07, for flat timing
+The SPEF files are the extractions that sign-off timed in R12, for flat timing
 with ``oconee_dbf.v``. The kit's extraction rules are nominal only, so
 sign-off takes maximum and minimum RC as the nominal capacitance times 1.12
 and 0.88, and it times the slow corner with ``rcmax``, the typical with
@@ -447,20 +454,23 @@ or flat in the chip, where the chip's constraints take the place of the port
 budgets. A chip that times the block flat keeps at least these derates, since
 the aging share is part of the grade.
 
-The power, the current, the IR drop and the current density all rest on the
-typical corner and the SRAMs' typical Liberty power, and they are estimates.
-DRC and LVS took the SRAMs as the kit's black boxes, so nothing inside them
-was checked (R07).
+The power, the current, the IR drop and the current density rest on the
+Liberty power of each corner, the SRAMs' included, and on activity from a
+simulation without cell delays, so they are estimates. DRC and LVS took the
+SRAMs as the kit's black boxes, so nothing inside them was checked (R12).
 
 What was not run
 ----------------
 
 - The kit's density rules on the block, and any metal fill.
-- The kit's extra DRC rules in R07's main run. A separate decks run passed DRC
-  and LVS with them on the same GDS (R07).
+- The kit's extra DRC rules in the whole run and the release bars, which
+  leave them out for a block of over 10,000 cells. A separate DRC run with
+  them is recorded in R14.
 - The IR drop with the chip's feed points, and any dynamic drop.
-- Power at the slow and fast corners, and leakage at 125 C.
+- Power at a fast corner at high temperature, which the kit does not
+  characterise.
 - Timing of scan capture (``test_mode`` high, ``scan_en`` low), ATPG and any
   memory test.
 - TM2.bR against the chip's TopMetal2.
-- A comparison of the Liberty views with flat timing of the netlist and SPEF.
+- A comparison of the Liberty views with flat timing beyond the four port
+  arcs of R10.
