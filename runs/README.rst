@@ -91,6 +91,16 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks in R07
      - 62,706 and 133,699 fill
      - 3772.80 x 1077.30
+   * - R11, R12 (final, extracted)
+     - da8f589
+     - detailed route, fill, GDS
+     - +0.334 (sign-off +0.333)
+     - 0
+     - +0.082 (sign-off +0.107)
+     - 0 edges
+     - 0 router markers; kit decks pass in R12
+     - 62,896 and 133,476 fill
+     - 3772.80 x 1077.30
 
 Sign-off runs on the RTL:
 
@@ -110,4 +120,12 @@ make signoff (R08)        11e09c4  SIGNOFF PASS, 30 checks passed, from a
 logic, placed DEF         268e1be  size, structure, crossings, equiv, rtl
                                    and gatesim pass; rtl rests on random
                                    cycles for 1,750 of 27,945 points
+release bars (R09)        384cbf1  SIGNOFF PASS, 30 checks passed, on the
+                                   layout of R07; die area 4,138,261.7 um2
+timing (R11)              da8f589  slack, electrical and clocks pass; hold
+                                   +0.107 ns, setup +0.333 ns
+make signoff (R12)        da8f589  SIGNOFF PASS, 31 checks passed with the
+                                   faults check; own checks pass
+power at slow, fast (R12) da8f589  47.41 and 72.17 mW; drop 0.080% and
+                                   0.083%
 ========================= ======== ============================================
