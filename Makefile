@@ -30,8 +30,8 @@ include flow/checks.mk
 
 all: place
 
-# Sign-off configuration; each run gets a folder of its own, since a run
-# empties its folder first.
+# Sign-off runs
+# Each run gets a folder of its own, because a run empties its folder first.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -46,10 +46,9 @@ signoff-function:
 signoff-early: $(call stage_db,detail_place)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place/$(DESIGN).def --out $(SIGNOFF_OUT)/early
 
-# Full sign-off: the layout to GDS and its picture, the whole sign-off run
-# (both modes, every corner), the hand-off views from that run, then the
-# project's own checks on the routed design. Each step after the layout runs
-# even when an earlier one fails, and the target fails if any of them did.
+# Full sign-off
+# Each step after the layout runs even when an earlier one fails, and the
+# target fails if any of them did.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 SIGNOFF_REPORT := $(SIGNOFF_FULL)/report.json
 SIGNOFF_FULL_RUN = signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
@@ -70,7 +69,7 @@ signoff: gds route-picture
 signoff-run:
 	$(SIGNOFF_FULL_RUN)
 
-# The release bars on the same layout, in a run of its own
+# Release bars
 .PHONY: signoff-release
 
 signoff-release: gds
@@ -83,15 +82,10 @@ signoff-own:
 	done; \
 	exit $$status
 
-# The landing check: the RTL's own sign-off items, the flow through placement
-# with its checks and the equivalence proof, the own simulations, then the
-# early sign-off run on the placed DEF
+# Landing check
 ci: signoff-function ci-flow own-sim signoff-early
 
-# The project's own simulations: four-state runs after reset on the RTL and
-# the placed netlist, the scan shift through every chain, and the checks of
-# pass 2's store writes and clock gate, each also on a broken copy that must
-# fail
+# Project simulations and their self-tests
 .PHONY: own-sim
 
 own-sim: xprop-rtl xprop-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest \
@@ -149,7 +143,7 @@ $(eval $(call layout_stage,detail_place,$(call stage_db,scan_stitch)))
 
 $(FLOW)/detail_place/$(DESIGN).v: $(call stage_db,detail_place) ;
 
-# Clock tree to routed layout, timed at both corners in both modes
+# Clock tree to routed layout
 $(eval $(call layout_stage,clock_tree,$(call stage_db,detail_place) flow/corners.tcl))
 $(eval $(call layout_stage,global_route,$(call stage_db,clock_tree) flow/corners.tcl))
 $(eval $(call layout_stage,detail_route,$(call stage_db,global_route) flow/corners.tcl))
@@ -162,8 +156,7 @@ FINAL_VIEWS := $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).sp
 	$(FINAL)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN)_shift.sdc
 $(FINAL_VIEWS): $(call stage_db,final) ;
 
-# GDS: the routed DEF streamed with the kit's layouts, through a run-time copy
-# of the flow's KLayout technology
+# GDS merge
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KLAYOUT_TECH := $(FINAL)/klayout
 GDS := $(FINAL)/$(DESIGN).gds
@@ -183,11 +176,10 @@ $(GDS): $(FINAL)/$(DESIGN).def $(call stamp,flow/merge_gds.py)
 		|| (tail -20 $(FINAL)/merge_gds.log; exit 1)
 	@tail -1 $(FINAL)/merge_gds.log
 
-# Hand-off views for chip integration, from the routed database and the
-# whole sign-off run that judged it. The SPEF files are the ones that the run
-# extracted and timed, so the views follow the run, and a report newer than
-# the routed DEF and GDS stands for it. Inputs that no rule here makes must
-# exist, or the view fails.
+# Hand-off views
+# The SPEF files are copied from the whole sign-off run, so that the views
+# match what it timed. A report newer than the routed DEF and GDS stands for
+# that run, and an input that no rule here makes must exist or the view fails.
 $(SIGNOFF_REPORT): $(FINAL)/$(DESIGN).def $(GDS)
 	$(SIGNOFF_FULL_RUN)
 
@@ -195,9 +187,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 SIGNOFF_PARASITICS := $(SIGNOFF_FULL)/parasitics
 
-# Each view corner with the RC corner of its SPEF and the sign-off corner
-# that was extracted and timed with it. Sign-off scales one nominal
-# extraction, by 1.12 for max RC and 0.88 for min RC.
+# View corner, RC corner and sign-off corner
+# Sign-off scales one nominal extraction by 1.12 for max RC and 0.88 for min RC.
 HANDOFF_CORNERS := slow:rcmax:slow_1p08V_125C fast:rcmin:fast_1p32V_m40C typ:rctyp:typ_1p20V_25C
 corner_field = $(word $(2),$(subst :, ,$(1)))
 
@@ -232,9 +223,9 @@ $(HANDOFF_WORK)/$(DESIGN)_view.sdc: $(FINAL)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# SPEF and Liberty of one corner: $(1) view corner, $(2) RC corner, $(3)
-# sign-off corner. Each Liberty is written in a session of its own, from the
-# functional constraints less their driving cells.
+# SPEF and Liberty of one corner ($(1) view, $(2) RC, $(3) sign-off corner)
+# Each Liberty is written in a session of its own, from the functional
+# constraints less their driving cells.
 define handoff_corner
 $(HANDOFF)/$(DESIGN)_$(2).spef: $(SIGNOFF_REPORT)
 	$$(call need,$(SIGNOFF_PARASITICS)/$(3).spef)
@@ -257,9 +248,9 @@ $(HANDOFF)/$(DESIGN).lef: $(call stage_db,final) $(call stamp,flow/abstract.tcl)
 		|| (tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1)
 	@grep "^abstract:" $(HANDOFF_WORK)/abstract.log
 
-# Trunk and current-density reports, as check-layout writes them. A check
-# that fails still writes its report, which the manifest quotes, but a check
-# that writes none fails the hand-off.
+# Trunk and current-density reports
+# A failing check still writes the report that the manifest quotes, but a
+# check that writes none fails the hand-off.
 $(HANDOFF)/trunk.rpt: $(call stage_db,final) $(call stamp,scripts/check_trunk.tcl)
 	rm -f $(HANDOFF_WORK)/trunk/trunk.rpt
 	-$(MAKE) --no-print-directory check-trunk CHECKS=$(HANDOFF_WORK) TRUNK_DB=$(FINAL)/$(DESIGN).odb
@@ -271,8 +262,8 @@ $(HANDOFF)/current_density.rpt: $(SIGNOFF_REPORT) $(FINAL)/$(DESIGN).def $(call 
 		LAYOUT_DEF=$(FINAL)/$(DESIGN).def
 	cp $(HANDOFF_WORK)/em/em.rpt $@
 
-# The manifest fails when the routed DEF or GDS is not the one that the run
-# judged.
+# Manifest
+# It fails when the routed DEF or GDS is not the one that the run judged.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(SIGNOFF_REPORT) $(call stamp,scripts/handoff_manifest.py)
 	$(PYTHON) scripts/handoff_manifest.py --report $(SIGNOFF_REPORT) \
 		--signed $(FINAL)/$(DESIGN).def --signed $(GDS) --out $@ $(HANDOFF_VIEWS)
@@ -304,7 +295,7 @@ picture: $(PICTURE)
 
 place: $(PLACED_REPORT) $(PICTURE)
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	--lef $(KIT_LEF) --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
@@ -314,18 +305,16 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.
 check-floorplan: $(call stage_db,detail_place)
 	$(CHECK_FLOORPLAN) $(FLOW)/detail_place/$(DESIGN).def
 
-# The checker must refuse each of a few deliberately broken copies.
+# Checker on broken copies
 check-floorplan-selftest: $(call stage_db,detail_place)
 	$(CHECK_FLOORPLAN) --selftest $(FLOW)/selftest/check_floorplan $(FLOW)/detail_place/$(DESIGN).def
 
-# The flow's own checks must refuse broken copies of the placed design.
+# Flow checks on broken copies
 flow-selftest: $(call stage_db,detail_place)
 	$(LAYOUT) flow/selftest.tcl > $(FLOW)/selftest.log 2>&1 || (cat $(FLOW)/selftest.log; exit 1)
 	@grep "flow selftest:" $(FLOW)/selftest.log
 
-# CI: the flow through placement, each stage stopping on its own checks, then
-# the floorplan and scan targets, both checkers on broken inputs, and the
-# equivalence of the placed netlist with the RTL
+# CI flow through placement
 ci-flow: $(call stage_db,detail_place)
 	$(CHECK_FLOORPLAN) $(FLOW)/detail_place/$(DESIGN).def
 	$(CHECK_FLOORPLAN) --selftest $(FLOW)/selftest/check_floorplan $(FLOW)/detail_place/$(DESIGN).def

@@ -1,17 +1,18 @@
 Oconee-DBF design review
 ========================
 
-The plan was reviewed before design work by reading it against the
-requirements and working concrete cases through it. Each finding below has a
-failing case that was shown on the plan, the fix now in the specification, and
-the test or run that covers it. A second review of the plan added R-1 to R-5;
-those cases were found by reading, and each is now a directed test.
+Before design work the architecture in the specification was reviewed
+against the block's requirements by working concrete cases through it. Each
+finding below has a failing case that was shown on the architecture, the fix
+now in the specification, and the test or run that covers it. A second review
+of the architecture added R-1 to R-5. Those cases were found by reading, and
+each is now a directed test.
 
-Status names what has been run: *passes* means the named test or run has
-passed on the design as committed, *open* that it has not yet been run or has
-not passed. DR-4 to DR-6 passed on the routed design (runs R05 to R07). The hand-off assertion of
-DR-11 is checked in every bench run, and its formal proof passes at 4 and 8
-lanes.
+The status column says what has been run. A status of *passes* means that the
+named test or run has passed on the design as committed, and *open* that it
+has not yet been run or has not passed. DR-4 to DR-6 passed on the routed
+design (runs R05 to R07). The hand-off assertion of DR-11 is checked in every
+bench run, and its formal proof passes at 4 and 8 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -40,10 +41,10 @@ lanes.
        (8160 x 256 + 20,000) / 8160 x 4 = 1,034, and at 8 lanes a 60-cycle
        row flush gives 128.5 x 8 = 1,028, both over 1,024.
      - The row-end flush is a slot of its own that overlaps the next row's
-       first slot in the window unit; the P stage's 104 input-buffer reads
-       set the slot; every single-port schedule is counted at the slot.
+       first slot in the window unit. The P stage's 104 input-buffer reads
+       set the slot, and every single-port schedule is counted at the slot.
      - ``workload`` run, ``FIGURE mb_cycles`` and the goal
-       ``mb_lane_cycles``; the access table in the specification
+       ``mb_lane_cycles``, and the access table in the specification
      - passes
    * - DR-3
      - high
@@ -64,8 +65,8 @@ lanes.
      - The pin buffer drives one double-width Metal5 run to mid-band, then a
        balanced spine east and west with Metal4 ribs and equal stages to every
        tap.
-     - clock-tree run: the project's skew and insertion script with the macro
-       clock pins, and sign-off's clocks check
+     - clock-tree run with the project's skew and insertion script on the
+       macro clock pins, and sign-off's clocks check
      - passes
    * - DR-5
      - medium
@@ -74,8 +75,8 @@ lanes.
        there, and the SRAM ``A_CLK`` limit is 0.38 ns at the fast corner.
      - Each gate drives one buffer of at least drive 4, leaf buffers are at
        least drive 4, and the tree is built to about 0.2 ns at the slow corner.
-     - sign-off's clocks and electrical checks; the project's clock slew script
-       at every corner and mode
+     - sign-off's clocks and electrical checks, and the project's clock slew
+       script at every corner and mode
      - passes
    * - DR-6
      - medium
@@ -102,9 +103,9 @@ lanes.
      - Software writing three base registers could be caught halfway by a
        picture start, and an APB reset inside the handshake could load default
        or mixed bits into the core.
-     - Shadow registers and COMMIT; the core keeps its own entries; an APB
-       reset aborts the handshake without touching an entry in use; a picture
-       with nothing committed is taken in and dropped.
+     - Shadow registers and COMMIT, with entries kept in the core. An APB
+       reset aborts the handshake without touching an entry in use, and a
+       picture with nothing committed is taken in and dropped.
      - ``race`` run (COMMIT and shadow writes racing picture starts) and
        ``resets`` (APB reset in each cycle of the crossing)
      - passes
@@ -171,8 +172,8 @@ lanes.
      - A second COMMIT while the first waits for a free entry had no defined
        result, and could send one picture to another's frame buffer or mix
        two sets.
-     - The core holds one pending set; a COMMIT while ``BUSY`` gets
-       ``apb_pslverr`` and changes nothing; sets are used in order, one per
+     - The core holds one pending set, and a COMMIT while ``BUSY`` gets
+       ``apb_pslverr`` and changes nothing. Sets are used in order, one per
        picture start.
      - ``race`` run
      - passes

@@ -179,8 +179,8 @@ the macro rows, so these are estimates.
 The project's current-density check (``scripts/check_em.py``, R12) found the
 worst grid segment on Metal1, at 19.4% of the limit on ``VDD`` and 17.6% on
 ``VSS`` at the typical corner, and 21.9% on ``VDD`` at the fast corner, where
-the limit is 80% of the technology LEF's. In that analysis the
-TopMetal1 straps carry almost no current because of the ideal feed. Fed by the
+the limit is 80% of the technology LEF's. In that analysis the TopMetal1
+straps carry almost no current because of the ideal feed. Fed by the
 chip, a strap carries at most its 1.1 mA share, which is 0.5 mA/um against the
 12 mA/um that 80% of the LEF's TopMetal1 limit allows.
 
@@ -209,10 +209,9 @@ and pin together. The constraints drive each clock pin from an
 ``sg13g2_buf_4``, like the other inputs, and the transitions follow from that.
 Both columns come from sign-off's extraction of each corner (R12 layout,
 ``scripts/report_clock_latency.tcl``), and the transition is the rising
-edge's. The chip should keep the
-transition at these pins at or below 0.5 ns, the specification's clock-slew
-limit. Latency grows with the transition, and the Liberty views give it as a
-function of the transition.
+edge's. The chip should keep the transition at these pins at or below 0.5 ns,
+the specification's clock-slew limit. Latency grows with the transition, and
+the Liberty views give it as a function of the transition.
 
 The table below gives the rising-edge latency from each clock pin to the
 register and SRAM clock pins, timed with sign-off's extraction of each corner
@@ -279,9 +278,9 @@ delay against one clock pin close to that mean, which the flow chose when it
 wrote the file. For ``clk`` that is the SRAM clock pin
 ``u_in_buf1.u_macro/A_CLK``, 0.076 ns earlier at the slow corner than the
 register that sign-off chose, so a run of the hand-off SDC alone is that much
-easier on input setup and harder on output setup than sign-off was (R10). The minimum is 0 ns
-on every budgeted port, so the chip holds an input until at least the mean
-arrival, and an output does not change before it.
+easier on input setup and harder on output setup than sign-off was (R10). The
+minimum is 0 ns on every budgeted port, so the chip holds an input until at
+least the mean arrival, and an output does not change before it.
 
 =============== ====== ============================================ ============ ==============
 group           clock  ports                                        functional   shift
@@ -403,11 +402,12 @@ layer (no shape on a filler datatype), no Activ or GatPoly fill, no TopMetal2,
 no seal ring and no passivation opening.
 
 The kit's density rules (M1.j and M1.k to M5.j and M5.k, TM1.c and TM1.d,
-AFil.g, AFil.g1 and GFil.g) were not run on the block in any run. The chip's fill must therefore cover the block's area. The
-abstract obstructs Metal1 to TopMetal1 over the whole outline, so a fill step
-that respects the abstract leaves the block empty, and the fill has to be made
-on the merged GDS. For example, the block's TopMetal1 is only its 100 straps,
-which cover 5.7% of the outline (R12 layout) against the 25% minimum of TM1.c.
+AFil.g, AFil.g1 and GFil.g) were not run on the block in any run. The chip's
+fill must therefore cover the block's area. The abstract obstructs Metal1 to
+TopMetal1 over the whole outline, so a fill step that respects the abstract
+leaves the block empty, and the fill has to be made on the merged GDS. For
+example, the block's TopMetal1 is only its 100 straps, which cover 5.7% of the
+outline (R12 layout) against the 25% minimum of TM1.c.
 
 Timing views and models
 -----------------------

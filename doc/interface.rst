@@ -1,8 +1,10 @@
 Oconee-DBF interface
 ====================
 
-This is what the block shows at its ports and registers. The function behind
-it is in the specification (Oconee-DBF specification).
+Oconee-DBF takes pixel and metadata words from the video decoder, writes
+filtered 64-bit words to the display controller's frame-buffer write port, and
+is set up over APB on a clock of its own. The filtering behind the ports is
+defined in the Oconee-DBF specification.
 
 Ports
 -----
@@ -31,7 +33,7 @@ port               dir   width  clock  meaning
 ``apb_paddr``      in    12     pclk   APB byte address
 ``apb_pwdata``     in    32     pclk   APB write data
 ``apb_prdata``     out   32     pclk   APB read data
-``apb_pready``     out   1      pclk   transfer ends; low only in APB reset
+``apb_pready``     out   1      pclk   transfer ends (low in APB reset and for 2 cycles after it)
 ``apb_pslverr``    out   1      pclk   error response
 ``scan_en``        in    1             scan shift enable, 0 in functional mode
 ``test_mode``      in    1             test mode, 0 in functional mode
@@ -69,7 +71,7 @@ and valid never waits for ready. The block may hold ``pix_ready`` or
 
 The two input streams are independent. Each MB needs one metadata word and 48
 pixel words (the specification gives their order), and the block takes them in
-MB order; it never needs a word of MB ``n+1`` before it has taken all of MB
+MB order. It never needs a word of MB ``n+1`` before it has taken all of MB
 ``n`` on the same stream.
 
 A metadata word with ``sop`` set starts a picture when the block is between
@@ -80,7 +82,7 @@ and the picture ends after its ``W_mb * H_mb`` MBs.
 
 The write port sends every visible word of a picture exactly once and no
 other word. Words of one picture come before every word of the next. Inside a
-picture the order is free; the present design writes slot by slot.
+picture the order is free, and the present design writes slot by slot.
 
 Registers
 ---------
@@ -99,7 +101,7 @@ address register     access fields                                           res
 0x014   ``Y_BASE``   rw     31:3 luma plane base                             0
 0x018   ``CB_BASE``  rw     31:3 Cb plane base                               0
 0x01C   ``CR_BASE``  rw     31:3 Cr plane base                               0
-0x020   ``COMMIT``   rw     0 write 1: commit; read: ``BUSY``                0
+0x020   ``COMMIT``   rw     0 write 1: commit, read: ``BUSY``                0
 0x024   ``STATUS``   r/w1c  0 ``BUSY``, 1 ``DROPPED`` (write 1 to clear),    0
                             2 ``CORE_SET``, 3 ``IDLE``
 0x028   ``ID``       r      0x0DBF_0100                                      0x0DBF_0100
@@ -146,7 +148,7 @@ case                               outcome
 ================================== ============================================
 COMMIT and a picture start         The picture uses the new set only if the
                                    core holds it as pending in the cycle the
-                                   picture starts; otherwise it uses the last
+                                   picture starts. Otherwise it uses the last
                                    set and the new set goes to the next
                                    picture. Software that needs a set for a
                                    given picture waits for ``BUSY`` low before
@@ -172,10 +174,10 @@ Resets
 
 Each reset is held low for at least 80 ns. A core reset alone drops the
 picture in flight and everything queued in the core. Its ports take no word
-while it lasts: ``pix_ready``, ``meta_ready`` and ``fbw_valid`` are low. In the
-cycles after the release the reset synchroniser still holds the core, and a
-word offered then simply waits until the ready output rises, at most 3 ``clk`` cycles
-after ``rst_n``. An APB reset alone returns the registers to their defaults.
-``apb_pready`` is low while the APB side is in reset and for the 2 ``pclk``
-cycles its synchroniser needs after ``presetn`` rises, so a transfer started
-then waits. Otherwise every transfer ends in its first access cycle.
+while it lasts, since ``pix_ready``, ``meta_ready`` and ``fbw_valid`` are low.
+In the cycles after the release the reset synchroniser still holds the core,
+and a word offered then waits until the ready output rises, at most 3 ``clk``
+cycles after ``rst_n``. An APB reset alone returns the registers to their
+defaults. ``apb_pready`` is low while the APB side is in reset and for the 2
+``pclk`` cycles its synchroniser needs after ``presetn`` rises, so a transfer
+started then waits. Otherwise every transfer ends in its first access cycle.

@@ -53,7 +53,7 @@ The filter is the one of MPEG-4 Part 2 post-processing, written here in exact
 integer arithmetic. A block edge is filtered along segments of ten pixels
 ``v0`` to ``v9`` that cross it, the edge lying between ``v4`` and ``v5``. For
 a vertical edge at column ``x`` the segment is the pixels ``x-5`` to ``x+4``
-of one row; for a horizontal edge at line ``y`` it is lines ``y-5`` to
+of one row. For a horizontal edge at line ``y`` it is lines ``y-5`` to
 ``y+4`` of one column.
 
 Strength and enable
@@ -111,9 +111,9 @@ Which edges are filtered
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every multiple of 8 in each plane is a block edge. An edge is filtered only
-when its whole segment lies inside the visible plane: a vertical edge at
-``x`` needs ``x >= 8`` and ``x + 4 < plane width``, a horizontal edge at ``y``
-needs ``y >= 8`` and ``y + 4 < plane height``. The picture borders, line
+when its whole segment lies inside the visible plane. A vertical edge at
+``x`` needs ``x >= 8`` and ``x + 4 < plane width``, and a horizontal edge at
+``y`` needs ``y >= 8`` and ``y + 4 < plane height``. The picture borders, line
 ``height`` (``height/2`` for chroma) included, are therefore never filtered,
 and no padding line ever reaches a filter. For example at 1920 x 1080 the
 luma edge at line 1072 is filtered and the chroma edge at line 536 is not,
@@ -144,7 +144,7 @@ Deringing
 ---------
 
 Deringing works on each 8x8 block alone, after deblocking (for chroma, in the
-order given above). Only the block's visible rows count: a block that line
+order given above). Only the block's visible rows count. A block that line
 ``height`` (``height/2``) cuts has ``n`` visible rows, and a block wholly below
 it is not processed. With ``max`` and ``min`` over the visible pixels::
 
@@ -254,7 +254,7 @@ left pass 1 in the slot before) and the MB's 16 columns. Pass 1 filters the
 edges at ``16mx`` and ``16mx+8``, sends columns ``16mx-8`` to ``16mx+7`` to
 the transpose and columns ``16mx+8`` to ``16mx+15`` to the carry. Chroma rows
 are 16 pixels (the carried block and the MB's block) with one edge at
-``8mx``; the carried block goes on to the transpose and the MB's block, after
+``8mx``. The carried block goes on to the transpose and the MB's block, after
 the edge, to the carry. The rows arrive through the single read port one a
 cycle, so one row's segment is ready each cycle, and every row goes through
 one shared filter of three pipeline stages. A lane of pass 1 is therefore a
@@ -301,8 +301,8 @@ sequencer takes the pending set if there is one, or else the last set used,
 into a free configuration entry, and every slot of the picture carries that
 entry's tag. There are two entries, so a new picture can start while the last
 one flushes with its own bases, stride and size. An entry is freed when the
-picture's last slot has left the write port, dropped words counting as done;
-a picture start waits for a free entry. A picture that starts with no set
+picture's last slot has left the write port, dropped words counting as done,
+and a picture start waits for a free entry. A picture that starts with no set
 committed since the last APB reset is taken in and dropped, with nothing
 written, and ``STATUS.DROPPED`` is set. The rules at the ports are in the
 interface document.
@@ -348,34 +348,35 @@ word     contents
          Cr at ``96 + r``
 ======== ============================================================
 
-Deblocked buffer: luma line ``16my-8+i`` (``i = 0..15``) of block column
-``h`` at ``16h + i``; chroma line ``8my-4+j`` (``j = 0..11``) at ``32 + j``
-for Cb and ``44 + j`` for Cr.
+In the deblocked buffer, luma line ``16my-8+i`` (``i = 0..15``) of block
+column ``h`` is at ``16h + i``. Chroma line ``8my-4+j`` (``j = 0..11``) is at
+``32 + j`` for Cb and ``44 + j`` for Cr.
 
-Top-neighbour store: luma row ``8+i`` of column word ``cw`` in store
-``cw mod 2`` at ``8*(cw >> 1) + i``; chroma row ``4+i`` of block column ``b``
-in store 2 at ``8b + i`` (Cb) and ``8b + 4 + i`` (Cr).
+In the top-neighbour store, luma row ``8+i`` of column word ``cw`` is in store
+``cw mod 2`` at ``8*(cw >> 1) + i``. Chroma row ``4+i`` of block column ``b``
+is in store 2 at ``8b + i`` (Cb) and ``8b + 4 + i`` (Cr).
 
-Metadata store: the 16-bit record of MB ``(mx, my)`` (``qp``, ``mb_type``,
-``cbp``) at ``128*(my mod 2) + mx``.
+In the metadata store, the 16-bit record of MB ``(mx, my)`` (``qp``,
+``mb_type``, ``cbp``) is at ``128*(my mod 2) + mx``.
 
 Accesses per slot
 ~~~~~~~~~~~~~~~~~
 
 ============== ================================== ===================================
-memory         accesses                           per slot (123 cycles at 8 lanes)
+memory         accesses                           per slot (125 cycles at 8 lanes)
 ============== ================================== ===================================
-input buffer   W: 48 MB + 24 context writes,      104 on the one being filled;
+input buffer   W: 48 MB + 24 context writes,      104 on the one being filled,
 (filling)      P: 32 carry writes                 P's carry writes take priority
 input buffer   P: 80 pass-1 reads, 24 context     104 reads
 (reading)      reads for pass 2
 deblocked      P: 56 writes / D: 56 reads         56 on each
-store 0, 1     W: 8 reads each, P: 8 writes each  16 each; writes take priority
-store 2        W: 8 reads, D: 8 writes            16; writes take priority
+store 0, 1     W: 8 reads each, P: 8 writes each  16 each, writes take priority
+store 2        W: 8 reads, D: 8 writes            16, writes take priority
 metadata       1 write, 2 reads                   3
 ============== ================================== ===================================
 
-The counts are the same at 4 lanes, where the slot is 152 cycles.
+The slot is the P stage's time plus the sequencer's 2 cycles. The counts are
+the same at 4 lanes, where the slot is 152 cycles.
 
 Throughput
 ----------
@@ -389,15 +390,16 @@ P stage sets the slot at both lane counts. The sequencer adds 2 cycles a slot.
 
 A row takes ``W_mb + 1`` slots, so at 1920 pixels and a slot of ``T`` cycles a
 MB costs ``121 T / 120`` cycles, and the picture-end flush adds one row of
-slots for every picture. The locked goal, ``mb_cycles * LANES <= 1024``, allows
-``T <= 126`` at 8 lanes and ``T <= 253`` at 4. The workload run measures
-152.26 cycles a MB at 4 lanes (609) and 125.03 at 8 (1,000).
+slots for every picture. The specification's goal,
+``mb_cycles * LANES <= 1024``, allows ``T <= 126`` at 8 lanes and
+``T <= 253`` at 4. The workload run measures 152.26 cycles a MB at 4 lanes
+(609) and 125.03 at 8 (1,000), as recorded in R01.
 
 A 1920 x 1080 picture is 69 rows of 121 slots, 8,349 slots. At 4 lanes and a
 152-cycle slot that is about 1,270,000 cycles, well under the 2,120,000 cycles
-of a frame at 50 frames/s and 106 MHz. The values of ``LANES`` are 4 and 8;
-5 to 7 would give the 4-lane rate with more cells and are rejected at
-elaboration.
+of a frame at 50 frames/s and 106 MHz. The values of ``LANES`` are 4 and 8.
+Values of 5 to 7 would give the 4-lane rate with more cells and are rejected
+at elaboration.
 
 Timing budget
 -------------
@@ -421,7 +423,7 @@ edge and the write port on the south edge. Its area is set so that the
 standard-cell area after scan plus the macro area is 52% of the core. At the
 first synthesis of ``LANES = 4`` that is 0.797 mm2 of cells, 0.125 mm2 of scan
 growth (each flop's scan twin is larger) and 1.193 mm2 of macros, 2.115 mm2
-in all, so the core is 4.07 mm2: 3772.80 x 1077.30 um. The outline is fixed
+in all, so the core is 4.07 mm2 (3772.80 x 1077.30 um). The outline is fixed
 at RTL freeze.
 
 ====== ================= ===============================================================
@@ -438,8 +440,8 @@ south  MX, pins north    ``u_in_buf0``, ``u_in_buf1``, ``u_dbk_buf0``, ``u_dbk_b
 The macros line the core edges with halos of 40 um and their pins facing the
 band, so data flows west to east and each unit sits beside the macros it
 uses. The south row needs a core at least 3.45 mm wide (four 784.48 um
-buffers, three gaps of 54 um and the channel); the flow stops on a narrower
-one. APB, clocks, resets and scan are on the west edge, with ``clk`` at
+buffers, three gaps of 54 um and the channel), and the flow stops on a
+narrower one. APB, clocks, resets and scan are on the west edge, with ``clk`` at
 mid-height. The north row is 336 um deep and the south row 119 um, which
 leaves a band of about 540 um between the halos. Each wrapper's read-data
 flops are fenced in a 22.68 um strip just outside its macro's halo.
@@ -448,9 +450,9 @@ Power grid
 ----------
 
 Metal1 rails follow the rows. Metal5 carries horizontal straps, 1.8 um wide,
-a VDD and VSS pair every 52.92 um (14 rows); they run along the middle of a
-row, because a strap over a rail of the other net would cut that rail off
-from its via stacks. The straps cross the macros' Metal4 supply pins
+with a VDD and VSS pair every 52.92 um (14 rows). The straps run along the
+middle of a row, because a strap over a rail of the other net would cut that
+rail off from its via stacks. The straps cross the macros' Metal4 supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join them. A pair blocks about 12 of
 every 126 Metal5 tracks, which leaves nine in ten for the clock trunk and the
 signals that cross the macros. TopMetal1 carries vertical straps 2.2 um wide
@@ -485,7 +487,7 @@ Clocks and resets
 ``pclk`` (50 MHz, asynchronous). Each reset is asserted asynchronously and
 released through a two-stage synchroniser of its own clock
 (``dbf_reset_sync``). Single signals cross through two-stage synchronisers
-(``dbf_sync``); the committed set crosses as data held stable under the
+(``dbf_sync``), and the committed set crosses as data held stable under the
 request and acknowledge.
 
 A core reset (``rst_n``) alone empties the pipeline, drops the picture in
@@ -523,12 +525,12 @@ also open while the core is in reset. The gates' test enable is
 DFT
 ---
 
-Full scan in eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``,
-so no chain changes clock. The scan ports stand in the RTL with ``scan_out``
-tied low; flops are swapped after the floorplan and stitched by location after
-the first global placement. In ``test_mode`` the reset synchronisers pass
-``rst_n`` and ``presetn`` straight through. No chain ends on a synchroniser's
-first stage.
+The block has full scan in eight chains, chains 0 to 6 on ``clk`` and chain 7
+on ``pclk``, so no chain changes clock. The scan ports stand in the RTL with
+``scan_out`` tied low. Flops are swapped after the floorplan and stitched by
+location after the first global placement. In ``test_mode`` the reset
+synchronisers pass ``rst_n`` and ``presetn`` straight through. No chain ends
+on a synchroniser's first stage.
 
 Size
 ----
@@ -555,7 +557,7 @@ total                       55,803       8,952   50,922       8,650
 =========================== ============ ======= ============ =======
 
 Neither lane count comes near the planned 31,000 cells, and ``LANES`` is set
-to 4, the nearer. The plan's figure held each unit to about half of what it
+to 4, the nearer. The estimate held each unit to about half of what it
 needs. Pass 1 keeps the lane state of both block rows and the segment
 registers of every row in flops, pass 2 and the transpose keep whole blocks,
 and deringing keeps an 8-row queue with its column sums, so the flops alone
@@ -563,19 +565,15 @@ are 8,650 against the planned 7,700, and each flop of IHP's library comes with
 its reset pin and mux. Pass 1 runs every row's segment through one shared
 filter, since one segment is ready a cycle, so ``LANES`` moves only pass 2 and
 deringing. The planned size is therefore corrected to about 51,000 cells,
-within the locked limit of 62,000; nothing was padded or cut.
-
-At 4 lanes the P stage takes 150 cycles a slot and the workload run measures
-152.26 cycles a MB (``mb_cycles * LANES = 609``). At 8 lanes it measured
-125.03 (1,000).
+within the specification's limit of 62,000. Nothing was padded or cut.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f46000b. The runs after it (clock tree, routing
 and the sign-off runs) called for no RTL change, and coverage is 99.4% of
-lines and 98.7% of branches. The outline is fixed with it, from the 52% rule
-at 3.5:1 on that RTL's synthesis:
+lines and 98.7% of branches (R07). The outline is fixed with it, from the 52%
+rule at 3.5:1 on that RTL's synthesis:
 
 =============== ===========================
 item            size

@@ -1,4 +1,4 @@
-# Layout checks of the project's own targets, and their self-tests
+# Layout checks and their self-tests
 
 CHECKS := $(BUILD)/checks
 KIT_LIBS_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,7 +14,7 @@ START_DEF ?= $(FLOW)/floorplan/$(DESIGN).def
 LAYOUT_GDS ?= $(FLOW)/final/$(DESIGN).gds
 EM_CURRENTS ?= $(BUILD)/signoff/power/ir
 
-# The checks never rebuild the layout: an input that is missing fails.
+# The checks never rebuild the layout, so a missing input fails.
 need = @for file in $(1); do test -e $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
 CLOCK_MODES := func shift
@@ -86,8 +86,7 @@ check-trunk-selftest:
 		if test $$status -eq 1 && grep -q "trunk share FAIL" $(CHECKS)/selftest/trunk/broken.log; \
 		then echo "check_trunk selftest: PASS"; else echo "check_trunk selftest: FAIL"; exit 1; fi
 
-# Grid current density at the workload's activity, from the sign-off run's
-# current files
+# Grid current density
 CHECK_EM = $(PYTHON) scripts/check_em.py $(EM_CURRENTS) --def $(LAYOUT_DEF) \
 	--tech-lef $(KIT_LIBS_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(CELL_LEF) $(MACRO_LEFS)
 

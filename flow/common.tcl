@@ -1,4 +1,4 @@
-# Procedures that every layout stage shares
+# Layout stage procedures
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
@@ -76,7 +76,7 @@ proc macro_instances {} {
     return $found
 }
 
-# Endpoints that no constraint reaches, and the other faults of the set-up
+# Unconstrained endpoints and set-up faults
 proc check_constrained {} {
     tee -variable report {check_setup -verbose}
     set faults [regexp -all -line {^Warning} $report]

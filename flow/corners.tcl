@@ -1,4 +1,4 @@
-# Both corners and both modes, for the stages from the clock tree on
+# Corners and modes from the clock tree on
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -126,8 +126,9 @@ proc cell_figures {} {
         utilization_pct [format %.1f [expr {100.0 * ($area + $macro_area) / $core_area}]]]
 }
 
+# Stage figures
 # Setup at the slow corner and hold at both, in both modes, with the cell
-# count, into the stage's figures.txt; extra pairs are added at the end.
+# count. Extra pairs are added at the end.
 proc write_figures {stage {extra {}} {timed 1}} {
     global flow_dir modes
     set lines {}
@@ -148,8 +149,9 @@ proc write_figures {stage {extra {}} {timed 1}} {
     puts [join $lines \n]
 }
 
-# Cells that legalisation would push out of a fence: every new cell whose
-# centre lies in an exclusive region joins that region's group.
+# Fence groups for new cells
+# A new cell whose centre lies in an exclusive region joins that region's
+# group, or legalisation would push it out of the fence.
 proc join_fences {} {
     set boxes {}
     foreach region [[block] getRegions] {
@@ -177,9 +179,10 @@ proc join_fences {} {
     return $joined
 }
 
-# check_constrained, less the input ports that drive nothing: once their
-# delay counts from a reference pin, the timer lists such ports (the unused
-# bits of meta_data) as unconstrained endpoints.
+# Constraint check after the tree
+# Once port delays count from a reference pin, the timer lists input ports
+# that drive nothing (the unused bits of meta_data) as unconstrained
+# endpoints, so those are passed over.
 proc check_routed_constrained {} {
     tee -variable report {check_setup -verbose}
     set faults 0
@@ -205,9 +208,9 @@ proc check_routed_constrained {} {
     }
 }
 
-# Clock network, found from the ports through buffers and gates: the cells of
-# the tree, the nets that drive other cells of it (trunk nets) and the leaf
-# nets, which reach only register and macro clock pins.
+# Clock network from the ports
+# Trunk nets drive other cells of the tree, and leaf nets reach only register
+# and macro clock pins.
 proc is_tree_cell {inst} {
     set name [[$inst getMaster] getName]
     return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_slgcp_* $name]}]
@@ -257,8 +260,7 @@ proc arrival {pin scene clock} {
     return [expr {($early + $late) / 2}]
 }
 
-# Clock figures of one clock: latest arrival and spread over its register and
-# macro clock pins, at each corner of the functional mode
+# Insertion delay and skew of one clock
 proc clock_figures {clock leaf_nets} {
     set figures {}
     foreach scene {slow fast} {
@@ -281,8 +283,7 @@ proc clock_figures {clock leaf_nets} {
     return $figures
 }
 
-# Worst slew over every pin of the clock network, the sinks' clock pins
-# included, and the pins over the limit, at any corner and mode
+# Worst clock slew, sink pins included
 proc clock_slew {tree_insts leaf_nets limit} {
     set pins {}
     foreach inst $tree_insts {

@@ -8,7 +8,7 @@ set out $flow_dir/detail_route
 file mkdir $out
 file delete -force $out/route_drc.rpt
 
-# Plain fill cells only: the kit's decap cells break rule M1.b.
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macro rows, pins
+# Floorplan
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -187,7 +187,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 check_macros
 
-# Pins: decoder side north, write port south, everything else west
+# Pin sides
 proc channel_span {members} {
     global core_x core_right
     set left $core_x

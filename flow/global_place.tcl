@@ -5,8 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage pdn
 set_dont_use $dont_use
 
-# The cells between a macro's read-data pins and the flops that capture them,
-# found by walking from each A_DOUT pin through single-load gates.
+# Read-data capture cells of a macro
 proc capture_cells {macro} {
     global scan_swap
     set scan_masters [dict values $scan_swap]
@@ -70,8 +69,7 @@ foreach macro [macro_instances] {
     puts "global_place: [llength $cells] capture cells of [$macro getName] fenced"
 }
 
-# Units that sit by their pins at the west end of the band, fenced in a strip
-# as wide as their cells need at fence_utilization.
+# West-end units beside their pins
 set west_cells {}
 set west_area 0.0
 foreach inst [[block] getInsts] {

@@ -1,4 +1,4 @@
-# Power grid: Metal1 rails, Metal5 straps, TopMetal1 straps as the block pins
+# Power grid
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -1,4 +1,4 @@
-# Layout picture of a stage's DEF, for the README and the run records
+# Layout picture of a stage
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -13,7 +13,7 @@ foreach lef [glob $macro_lef_dir/*.lef] {
 }
 read_def $flow_dir/$stage/$design.def
 
-# Cells and macros only: the grid's straps would cover the placement
+# Straps hidden, since they would cover the placement
 save_image -width 1400 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

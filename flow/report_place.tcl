@@ -1,5 +1,4 @@
-# Placed timing at the slow corner, with scan flops, clock gates, derates and
-# uncertainty, and a congestion probe
+# Placed timing and congestion report
 
 source [file join [file dirname [info script]] common.tcl]
 

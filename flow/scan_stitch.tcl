@@ -160,7 +160,7 @@ foreach clock [lsort -unique $scan_chain_clocks] {
     }
 }
 
-# Stitch: scan_in, each flop's Q into the next SCD, the last Q to scan_out
+# Chain stitch
 file mkdir $flow_dir/scan_stitch
 set order_file [open $flow_dir/scan_stitch/scan_chains.tsv w]
 puts $order_file "chain\tclock\tposition\tinstance"
@@ -175,7 +175,7 @@ foreach index [lsort -integer [dict keys $chains]] {
         incr position
     }
 
-    # The RTL ties scan_out low; that tie goes with its net.
+    # The RTL ties scan_out low, and the tie cell goes with its net.
     set port [[block] findBTerm ${scan_out_ports}\[$index\]]
     set old [$port getNet]
     $port disconnect

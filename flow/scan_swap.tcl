@@ -1,4 +1,4 @@
-# Scan swap: every flop becomes its scan twin, with the scan enable wired up
+# Scan flop swap
 
 source [file join [file dirname [info script]] common.tcl]
 

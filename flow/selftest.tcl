@@ -1,4 +1,4 @@
-# The flow's own checks, each on a deliberately broken copy of the placed design
+# Flow checks on broken copies of the placed design
 
 source [file join [file dirname [info script]] common.tcl]
 

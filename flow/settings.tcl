@@ -16,19 +16,20 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # Floorplan
 set utilization 0.52
 set aspect_ratio 3.5
-# The outline is fixed at RTL freeze: the 52% rule at 3.5:1 on the frozen
-# RTL's synthesis gave this core, and later netlists keep it.
+# Fixed at RTL freeze. The 52% rule at 3.5:1 on the frozen RTL's synthesis
+# gave this core, and later netlists keep it.
 set frozen_core {3772.80 1077.30}
 set site CoreSite
 set core_margin 7.56
 set macro_halo 40.0
 set pin_channel 150.0
 # Four 784.48 um buffers, three gaps of 54 um and the channel make the
-# 3.45 mm that the south row needs; the floorplan stops on a narrower core.
+# 3.45 mm that the south row needs. The floorplan stops on a narrower core.
 set min_macro_gap 54.0
 
-# Rows west to east: a macro group is a master and a pattern on the wrapper
-# instance, taken in name order; a channel is a pin channel of pin_channel.
+# Macro rows, west to east
+# A group is a master and a pattern on the wrapper instance, taken in name
+# order, and a channel is a pin channel of pin_channel.
 set north_row {
     {RM_IHPSG13_1P_256x16_c2_bm_bist *}
     channel
@@ -74,8 +75,8 @@ set rail_width 0.44
 # A Metal5 pair every 14 rows (52.92 um, 126 tracks) blocks about 12 tracks
 # with its spacing, which leaves nine tracks in ten for the double-width
 # clock trunk and for every signal that crosses a macro. The straps run along
-# the middle of a row: one over a rail of the other net would cut that rail
-# off from every via stack to TopMetal1.
+# the middle of a row, because one over a rail of the other net would cut that
+# rail off from every via stack to TopMetal1.
 set m5_strap_width 1.8
 set m5_strap_pitch 52.92
 set m5_strap_offset 9.45
@@ -86,7 +87,8 @@ set tm1_strap_offset 18.9
 
 # Placement
 set place_density 0.60
-# Read-data capture: gates followed from A_DOUT, and a fence six rows deep
+# Read-data capture fences
+# capture_depth counts gates from A_DOUT, and the fence is six rows deep.
 set capture_depth 3
 set capture_band 22.68
 set west_units {u_apb}
@@ -94,5 +96,6 @@ set fence_utilization 0.5
 set port_buffer sg13g2_buf_4
 set held_inputs {scan_en test_mode}
 
-# Global route, at placement only as a probe of congestion
+# Global route
+# The placement stage runs it only as a congestion probe.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-# One corner a session: with several loaded, the fast view takes the slow
-# corner's clock-to-output.
+# One corner a session, because with several loaded the fast view takes the
+# slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 
 # The technology set-up writes slow and fast copies only, so the typical view

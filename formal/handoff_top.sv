@@ -17,7 +17,7 @@ module handoff_top
   input  logic [63:0] p_ib_rdata
 );
 
-  // Every trace starts with two cycles of reset; reset may come again later
+  // Reset for the first two cycles, and again on request
   logic [1:0] boot_q = 2'b00;
   logic       rst_n;
 

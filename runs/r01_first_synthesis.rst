@@ -13,11 +13,11 @@ LANES            cells    flops   std-cell area
 ================ ======== ======= ==============
 
 Both are far from the planned 31,000. We set ``LANES = 4``, the nearer, and
-corrected the planned size to about 51,000 in the specification with the
-reason: the plan gave each unit about half of what it holds in flops, and the
-P stage shares its filters, so the lane count moves only pass 2 and
-deringing. The locked limit of 62,000 cells still holds with room (the size
-check allows 1.5 times that).
+corrected the planned size to about 51,000 in the specification with its
+reason. The estimate gave each unit about half of what it holds in flops, and
+the P stage shares its filters, so the lane count moves only pass 2 and
+deringing. The specification's limit of 62,000 cells still holds with room
+(the size check allows 1.5 times that).
 
 At 8 lanes the P stage had first been built with one filter a lane and came
 to 87,000 cells for the P stage alone. Pass 1 receives one row's segment a
@@ -25,4 +25,4 @@ cycle through the single read port, so it now runs every row through one
 filter, and pass 2 has ``LANES / 4`` filters.
 
 At 4 lanes the workload measures 152.26 cycles a MB (609 against the goal of
-1,024); at 8 lanes it was 125.03 (1,000).
+1,024). At 8 lanes it was 125.03 (1,000).

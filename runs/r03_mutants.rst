@@ -29,17 +29,20 @@ control logic (20)        18         14
 Four mutants survive. We found no port-level test that can see them, and each
 is listed here as a weakness:
 
-- ``u_cg_pass_h.enable`` stuck at 1: the clock of pass 2 never stops. Only
-  power changes.
-- ``u_seq.d_pending_q`` never reset: after a reset ``d_done`` is high and the
+- ``u_cg_pass_h.enable`` stuck at 1. The clock of pass 2 never stops, and
+  only power changes.
+- ``u_seq.d_pending_q`` never reset. After a reset ``d_done`` is high and the
   slot in D is empty, so the flag is cleared before it is read.
-- ``'p_slot.mx != 8'd0'`` stuck at 1 in pass 2's store enable: at ``mx = 0``
+- ``'p_slot.mx != 8'd0'`` stuck at 1 in pass 2's store enable. At ``mx = 0``
   pass 2 also writes column word -1, which lands in words 1016 to 1023 of
   ``u_top_store1``. Those words are never read.
-- the case match of ``EVALUATE`` inverted in the metadata unit: the changed
+- The case match of ``EVALUATE`` inverted in the metadata unit. The changed
   branch runs in the ``DROP`` state, where it ends the slot at once. The
   sequencer starts a dropped slot only when the metadata word is already
   there, so the word is taken in the same cycle either way.
 
 No proof was run for these four, and the reasons above are our reading of the
 RTL.
+
+Run R13 answers all four: the own checks of pass 2 catch 97 and 11, and the
+proofs of R13 settle 16 and 106.

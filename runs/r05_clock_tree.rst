@@ -41,5 +41,5 @@ pclk insertion (ns)        0.748         0.328
 ========================== ============= =============
 
 The balance uses a fixed step of 0.13 ns (one ``sg13g2_buf_4``), and a tree
-that grows in later repairs is not balanced again: the skew reads 0.165 ns on
-the routed design.
+that grows in later repairs is not balanced again. On the routed design the
+skew reads 0.165 ns.

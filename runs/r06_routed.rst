@@ -20,7 +20,7 @@ limit at nominal RC but not at sign-off's maximum RC. A second run then showed
 the buffers behind tie cells and behind ``scan_en`` at 1.085 to 1.16 ns, since
 a constant net gets no slew in the flow's timer.
 
-The fixes are in the flow: repair of slew and capacitance runs with the case
+The fixes are in the flow. Repair of slew and capacitance runs with the case
 analysis lifted, with 15% margins on both, and the buffers on constant nets
 are sized by their load. Sign-off's electrical check then passed 19 of 19.
 

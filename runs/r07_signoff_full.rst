@@ -13,17 +13,20 @@ It took 23 minutes on 8 cores. The main lines of its report:
 =================== ======================================================
 check               result
 =================== ======================================================
-bench, gatesim      12 runs on the RTL; 24 items on the synthesized and
+bench, gatesim      12 runs on the RTL, and 24 items on the synthesized and
                     final netlists from three random starts and all ones
-coverage, mutants   lines 99.4%, branches 98.7%; 28 of 30 and 18 of 20
-equiv, rtl          equal, with scan held at 0; rtl rests on 20,000 random
-                    cycles for the compare points the proof leaves open
-slack               39 of 39; setup +0.340 ns (func, slow), hold +0.055 ns
+coverage, mutants   lines 99.4% and branches 98.7%, mutants caught 28 of 30
+                    and 18 of 20
+equiv, rtl          equal, with scan held at 0, and rtl rests on 20,000
+                    random cycles for the compare points that the proof
+                    leaves open
+slack               39 of 39, setup +0.340 ns (func, slow), hold +0.055 ns
                     (func, fast)
 clocks, electrical  16 of 16 and 19 of 19
-routing, antenna    0 markers, no opens or shorts; no antenna violation
-power, ir           58.7 mW on the workload; 0.075% static drop
-drc, lvs            3 of 3 and 12 of 12; the SRAMs are the kit's black boxes
+routing, antenna    0 markers, no opens or shorts, no antenna violation
+power, ir           58.7 mW on the workload, 0.075% static drop
+drc, lvs            3 of 3 and 12 of 12, with the SRAMs as the kit's black
+                    boxes
 goals               ``mb_lane_cycles`` = 609.04 (at most 1,024)
 =================== ======================================================
 
@@ -31,8 +34,8 @@ The run left out the kit's extra DRC rules (``[decks] extra_rules = false``,
 as at a release of a design over 10,000 cells) and the density rules. A
 separate sign-off run of the decks alone (``--only drc,lvs``) with the extra
 rules on the same GDS passed both, DRC in 65 minutes. Density was checked in
-neither. The record check had nothing
-to compare, so this run wrote ``runs/signoff.csv``.
+neither. The record check had nothing to compare, so this run wrote
+``runs/signoff.csv``.
 
 The project's own checks on the same layout all passed (``make
 signoff-own``):
@@ -55,6 +58,6 @@ four-state after reset             no unknown control output, RTL and
 ================================== ====================================
 
 The IR drop is fed at the block's TopMetal1 straps, as sign-off does for a
-block; the chip's feed points would give a larger figure. The fast-corner
+block. The chip's feed points would give a larger figure. The fast-corner
 hold margin of 55 ps into the metadata store's address is the thinnest
 figure of the run.

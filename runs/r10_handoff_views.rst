@@ -69,13 +69,13 @@ arcs of ``clk`` at slow are 1.838 and 2.324 ns, against a flat latency of
 against 9.093 ns from R07's setup slack.
 
 The timer must run with propagated clocks. With ideal clocks it takes the
-block's own clock-tree delay off its arcs, and the same view gave 2.301 ns
-to ``fbw_valid`` and a setup constraint of 3.312 ns. We also gave every port
-a budget, 3.8 ns in and 4.7 ns out on the core clock and 10 ns on APB, with
-the chip's registers clocked at the mean of the view's two clock-tree arcs
-after the pin. ``check_setup`` then listed only ``fbw_addr[0]`` to ``fbw_addr[2]``,
-which are tied low and have no arc. Every port met, with the worst setup
-slack +0.926 ns (``fbw_addr[24]``, slow) and the worst hold slack +0.115 ns
+block's own clock-tree delay off its arcs, and the same view gave 2.301 ns to
+``fbw_valid`` and a setup constraint of 3.312 ns. We also gave every port a
+budget, 3.8 ns in and 4.7 ns out on the core clock and 10 ns on APB, with the
+chip's registers clocked at the mean of the view's two clock-tree arcs after
+the pin. ``check_setup`` then listed only ``fbw_addr[0]`` to ``fbw_addr[2]``,
+which are tied low and have no arc. Every port met, with the worst setup slack
++0.926 ns (``fbw_addr[24]``, slow) and the worst hold slack +0.115 ns
 (``meta_ready``, fast).
 
 Constraints

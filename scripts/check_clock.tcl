@@ -25,8 +25,8 @@ switch $corner {
         }
     }
     typical {
-        # The kit set-up writes no typical copies; the typical views are the
-        # installed ones, whose limits this check does not use.
+        # The kit set-up writes no typical copies, so the installed views are
+        # read. This check does not use their limits.
         set lib_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
         set libraries [list $lib_root/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
         foreach macro $macro_names {
@@ -135,8 +135,8 @@ if {[info exists ::env(CLOCK_BREAK)]} {
     exit 0
 }
 
-# Parasitics: extracted once the nets are routed, estimated before. The
-# extraction is kept as SPEF for the other runs on the same database.
+# Parasitics
+# The extraction is kept as SPEF for the other runs on the same database.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {

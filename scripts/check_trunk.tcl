@@ -52,8 +52,9 @@ if {![dict size $trunks]} {
     error "check_trunk: no clock net drives a clock buffer or gate"
 }
 
-# Broken copy for the self-test: the longest trunk net loses its wire and
-# gets one plain Metal3 run as long as all trunk wire together.
+# Broken copy for the self-test
+# The longest trunk net loses its wire and gets one plain Metal3 run as long
+# as all trunk wire together.
 if {[info exists ::env(TRUNK_BREAK)]} {
     set longest ""
     set longest_length -1

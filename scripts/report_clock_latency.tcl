@@ -1,4 +1,4 @@
-# Clock latency, and the load and transition at the clock pins, at one mode and corner
+# Clock latency, load and transition at the clock pins
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $threads
@@ -68,8 +68,7 @@ proc latency_line {clock derates} {
 set out [open $report w]
 puts $out "Clock latency of $flow_dir/final/$design.odb, mode $mode, corner $corner, parasitics $spef"
 
-# Load and transition at each clock pin, from the driving cell that the
-# constraints give
+# Load and transition at each clock pin
 puts $out "\nclock port   load_ff rise_ns fall_ns sinks macro_sinks"
 foreach clock [all_clocks] {
     set name [get_name $clock]

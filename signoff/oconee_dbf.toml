@@ -1,7 +1,7 @@
 include = "signoff/oconee_dbf.limits.toml"
 design = "design.json"
 
-# The layout stage that a run judges; -D stage=detail_place judges the placed design
+# Layout stage that a run judges (-D stage=detail_place for the placed design)
 [vars]
 stage = "final"
 
@@ -130,8 +130,8 @@ reason = "reserved bits of the metadata word, which the specification says are i
 [decks]
 extra_rules = false
 
-# Faults that only the project's own checks of pass 2 see: the store writes
-# and the clock gate, which no port shows
+# Pass 2 faults that no port shows
+# Only the project's checks of the store writes and the clock gate see them.
 [[fault]]
 name = "pass_h_store_column_minus_one"
 patch = "tests/faults/mutant_97_store_enable.patch"

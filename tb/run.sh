@@ -1,5 +1,5 @@
 #!/bin/sh
-# Builds the testbench in Verilator as sign-off does and runs every entry of the bench's plusargs in design.json.
+# Testbench runs in Verilator, built as sign-off builds them
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1,5 +1,4 @@
-# Simulator runs of the scan chains and of the reset, included by the
-# top-level Makefile
+# Scan shift and four-state runs
 
 # With -nospecify the kit's cells run at zero delay and their delayed inputs
 # follow the pins. The simulator settles each clock edge through gates and
@@ -8,7 +7,7 @@
 SIMULATE = timeout 900 poppy sim -nospecify --threads 4 --build-threads 4 --seed 1
 VERIF := $(BUILD)/verif
 
-# The kit's cell and macro models, the macros in their functional form
+# Kit cell and macro models
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := -v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -23,8 +22,9 @@ $(FLOW)/scan_stitch/scan_chains.tsv: $(FLOW)/scan_stitch/$(DESIGN).odb ;
 
 .PHONY: scan-shift scan-shift-selftest xprop-rtl xprop-netlist xprop-selftest xprop-netlist-selftest
 
-# Scan shift of $(1) into the log $(2). A run passes on exit 0 with the
-# bench's own pass line, so a crash or a time-out fails.
+# Scan shift of $(1) into the log $(2)
+# A run passes only on exit 0 with the bench's pass line, so a crash or a
+# time-out fails.
 SCAN_DIR := $(VERIF)/scan
 SCAN_LENGTHS = mkdir -p $(SCAN_DIR) && $(PYTHON) scripts/scan_bench.py lengths $(SCAN_CHAINS) $(SIM_NETLIST) \
 	$(SCAN_DIR)/scan_chains.svh
@@ -36,8 +36,8 @@ scan-shift: $(SCAN_CHAINS) $(SIM_NETLIST) scripts/scan_bench.py tests/scan/scan_
 	$(SCAN_LENGTHS)
 	$(call scan_simulate,$(SIM_NETLIST),$(SCAN_DIR)/shift.log)
 
-# The bench must fail on each of three broken copies: one chain cut, two
-# chains crossed, and one flop skipped, which leaves its chain one short.
+# Scan self-test copies
+# A skipped flop leaves its chain one short.
 SCAN_BREAKS := cut cross skip
 
 scan-shift-selftest: $(SCAN_CHAINS) $(SIM_NETLIST) scripts/scan_bench.py tests/scan/scan_tb.sv
@@ -67,9 +67,7 @@ xprop-rtl: $(RTL_FILES) tests/xprop/xprop_tb.sv
 xprop-netlist: $(SIM_NETLIST) tests/xprop/xprop_tb.sv
 	$(call xprop_simulate,$(SIM_NETLIST),$(XPROP_DIR)/netlist.log)
 
-# The RTL run must fail on a copy in which one control flop has lost its
-# reset: fbw_valid itself, or the metadata head's valid flag behind
-# meta_ready.
+# RTL copies without one reset
 XPROP_BREAKS := rtl/dbf_fbw.sv:fbw_valid rtl/dbf_meta.sv:head_valid_q
 WITHOUT_RESET = s/(if \(!rst_n\) begin(?:\s*\w+\s*<=[^;]*;)*?)\s*\Q$$ENV{FLOP}\E\s*<=[^;]*;/$$1/ \
 	or die "no reset of $$ENV{FLOP}\n"
@@ -89,8 +87,7 @@ xprop-selftest: $(RTL_FILES) tests/xprop/xprop_tb.sv
 		echo "xprop selftest: the copy without the reset of $$flop fails: $$(grep -m 1 'is unknown' $$folder/run.log)"; \
 	done
 
-# The netlist run must fail once the fbw_valid flop has its reset pin tied
-# inactive.
+# Netlist with fbw_valid never reset
 NETLIST_WITHOUT_RESET = s/(\\u_fbw\.fbw_valid\S*\s+\([^;]*?\.RESET_B\()[^)]*/$${1}1\x27b1/ or die "no fbw_valid flop\n"
 
 xprop-netlist-selftest: $(SIM_NETLIST) tests/xprop/xprop_tb.sv

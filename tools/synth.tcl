@@ -6,7 +6,7 @@ file mkdir $out
 
 set_thread_count $threads
 
-# Libraries: standard cells first, since the first sets the units
+# Standard cells first, because the first library sets the units
 read_liberty [lindex [glob $kit_dir/sg13g2_stdcell_slow_*.lib] 0]
 foreach lib [lsort [glob $kit_dir/RM_*_slow_*.lib]] {
     read_liberty $lib
@@ -24,7 +24,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Units stay visible in the flat netlist for the cell count.
+# Units kept for the cell count
 set_keep_hierarchy -all -across
 
 set includes {}
@@ -39,8 +39,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Instantiated clock gates are kept even where an enable looks constant.
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
 
-# Synchroniser instances, for the scan stitch. A module with parameters
-# takes a suffix per set of values.
+# Synchroniser instances for the scan stitch
+# A module with parameters takes a suffix per set of values.
 set sync_file [open $out/synchronisers.txt w]
 foreach cell [get_cells -hierarchical -filter {ref_name =~ dbf_sync* || ref_name =~ dbf_reset_sync*}] {
     regsub {__.*} [get_property $cell ref_name] {} module

@@ -1,14 +1,12 @@
-# Tool commands of the flow, included by the top-level Makefile
+# Tool commands of the flow
 
 SYNTHESIS = RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 
-# Equivalence of the placed netlist with the RTL, in two proofs: the RTL
-# against the synthesized netlist, guided by its stages, then that netlist
-# against the placed one register by register, with the scan controls held
-# low. scan_out leaves every side, since the RTL ties it and the stitch
-# drives it. eqcheck refuses a path through a link and inputs in its working
-# folder, so it runs in the real folder with its inputs one level down.
+# Equivalence of the placed netlist with the RTL
+# scan_out is taken off every side, because the RTL ties it low and the
+# stitch drives it. eqcheck refuses a path through a link and inputs in its
+# working folder, so it runs in the real folder with its inputs one level down.
 EQUIVALENCE_DIR = $(FLOW)/equivalence
 WITHOUT_SCAN_OUT = perl -0pe 's/,\s*scan_out\)/)/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/'
 EQCHECK = eqcheck --config
@@ -30,8 +28,7 @@ equivalence: $(FLOW)/detail_place/$(DESIGN).v
 		$(EQCHECK) equivalence_$$job.yaml > $$job.out 2>&1 || { tail -5 $$job.out; exit 1; }; \
 		echo "equivalence $$job: $$(grep -o 'Verdict: [A-Z-]*' $$job.out)"; done
 
-# The placed proof must find a difference once one gate of the netlist is
-# changed.
+# Placed proof on a changed gate
 equivalence-selftest: equivalence
 	rm -rf $(EQUIVALENCE_DIR)/selftest
 	mkdir -p $(EQUIVALENCE_DIR)/selftest/in

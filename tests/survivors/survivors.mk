@@ -1,5 +1,4 @@
-# Simulator runs of the checks on pass 2's store writes and clock gate, with
-# the top-level testbench, included by the top-level Makefile
+# Pass 2 store-write and clock-gate checks
 
 SURVIVORS := $(BUILD)/survivors
 SURVIVOR_BENCH := tb/oconee_dbf_tb.sv tests/survivors/survivor_checks.sv
@@ -11,9 +10,9 @@ SURVIVOR_ARGS_workload := +case=workload
 SURVIVOR_ARGS_widths := +case=widths +seed=4 +gap_pct=5 +fbw=long +fbw_low=600 +fbw_high=600
 SURVIVOR_ARGS_w48 := +case=w48 +seed=9 +fbw=long
 
-# Run of the design files $(1) into the log $(2), with the plusargs $(3). A
-# run passes on exit 0 with the bench's pass line and both checks' pass
-# lines, so a crash, a time-out or a missing verdict fails.
+# Run of the design files $(1) into the log $(2), with the plusargs $(3)
+# A run passes only on exit 0 with the pass lines of the bench and of both
+# checks, so a crash, a time-out or a missing verdict fails.
 survivor_simulate = $(SIMULATE) --top oconee_dbf_tb $(1) $(SURVIVOR_BENCH) $(CELL_MODELS) $(MACRO_MODELS) \
 	$(3) > $(2) 2>&1; status=$$?; \
 	grep '^BENCH \|^STORE \|^GATE \|^FIGURE pass_h\|^store writes\|^pass 2 clock' $(2) | head -30; \
