@@ -128,4 +128,8 @@ make signoff (R12)        da8f589  SIGNOFF PASS, 31 checks passed with the
                                    faults check; own checks pass
 power at slow, fast (R12) da8f589  47.41 and 72.17 mW; drop 0.080% and
                                    0.083%
+make signoff (R14)        aeed8c2  release 1.0: SIGNOFF PASS, 31 checks
+                                   passed, own checks pass, 15 views
+release bars (R14)        aeed8c2  SIGNOFF PASS, 31 checks passed
+extra DRC rules (R14)     aeed8c2  862 rules, 0 markers, same layout
 ========================= ======== ============================================

@@ -3,17 +3,17 @@ oconee_dbf,bench_lanes,4
 oconee_dbf,bench_mb_cycles,152.26
 oconee_dbf,bench_steady_from_ns,176232
 oconee_dbf,bench_steady_to_ns,348600
-oconee_dbf,cell_area_um2,1.03038e+06
+oconee_dbf,cell_area_um2,1.03353e+06
 oconee_dbf,core_area_um2,4.06444e+06
 oconee_dbf,die_area_um2,4.13826e+06
 oconee_dbf,excepted_endpoints,3916
 oconee_dbf,exceptions,8
-oconee_dbf,hold_slack_ns,0.055245
+oconee_dbf,hold_slack_ns,0.106815
 oconee_dbf,max_delays_ns,49.433
 oconee_dbf,mb_lane_cycles,609.04
 oconee_dbf,period_ns,9.433
-oconee_dbf,power_mw,58.712
-oconee_dbf,setup_slack_ns,0.340235
+oconee_dbf,power_mw,58.706
+oconee_dbf,setup_slack_ns,0.333469
 oconee_dbf,synth_cells,50641
 oconee_dbf,timed_endpoints,38249
-oconee_dbf,wire_length_um,4.18034e+06
+oconee_dbf,wire_length_um,4.19307e+06
