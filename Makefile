@@ -23,6 +23,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 include tools/tools.mk
 include tools/sim.mk
 include tests/survivors/survivors.mk
+include formal/survivors.mk
 include flow/checks.mk
 
 .PHONY: all ci kit synth floorplan scan_swap pdn global_place scan_stitch detail_place place picture \
@@ -89,7 +90,7 @@ ci: signoff-function ci-flow own-sim signoff-early
 .PHONY: own-sim
 
 own-sim: xprop-rtl xprop-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest \
-	check-survivors check-survivors-selftest
+	check-survivors check-survivors-selftest check-late-metadata check-late-metadata-selftest
 
 # Content stamps: a stamp changes only when its file's content does, so make
 # restarts from the first stage whose inputs really changed.

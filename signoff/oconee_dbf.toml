@@ -143,3 +143,17 @@ name = "pass_h_gate_always_open"
 patch = "tests/faults/mutant_11_pass_h_gate.patch"
 command = "make check-survivors"
 says = "GATE FAIL: the clock of pass 2 ticked"
+
+# Metadata far behind the pixels
+# The interface lets the two input streams run apart, and the twelve runs of
+# the bench always send metadata first.
+[[extra_bench]]
+top = "late_metadata_tb"
+files = ["tests/survivors/late_metadata_tb.sv"]
+plusargs = [""]
+
+[[fault]]
+name = "metadata_done_never_falls"
+patch = "tests/faults/meta_evaluate_match.patch"
+command = "make check-late-metadata"
+says = "LATE FAIL: data at"

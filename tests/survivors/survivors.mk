@@ -55,3 +55,34 @@ endef
 check-survivors-selftest: $(RTL_FILES) $(SURVIVOR_BENCH) $(foreach fault,$(SURVIVOR_FAULTS),tests/faults/$(fault).patch)
 	@test -n "$(RTL_FILES)" || (echo "survivors: no RTL files, design.json is missing"; exit 1)
 	$(foreach fault,$(SURVIVOR_FAULTS),$(call survivor_selftest,$(fault)))
+
+# Metadata far behind the pixels, in a bench of its own. It must pass on the
+# RTL, and fail on its data with mutant 106 of R03 patched in.
+LATE_BENCH := tests/survivors/late_metadata_tb.sv
+LATE_FAULT := tests/faults/meta_evaluate_match.patch
+LATE_DIR := $(SURVIVORS)/late_metadata
+late_simulate = $(SIMULATE) --top late_metadata_tb $(1) $(LATE_BENCH) $(CELL_MODELS) $(MACRO_MODELS) \
+	> $(2) 2>&1; status=$$?; grep '^LATE \|cycles, ' $(2) | head -12; \
+	test $$status -eq 0 && grep -q '^LATE PASS' $(2) && ! grep -q 'LATE FAIL' $(2)
+
+.PHONY: check-late-metadata check-late-metadata-selftest
+
+check-late-metadata: $(RTL_FILES) $(LATE_BENCH)
+	@test -n "$(RTL_FILES)" || (echo "late metadata: no RTL files, design.json is missing"; exit 1)
+	@mkdir -p $(LATE_DIR)
+	@$(call late_simulate,$(RTL_FILES),$(LATE_DIR)/rtl.log) \
+		|| { echo "late metadata: the bench fails on the RTL, see $(LATE_DIR)/rtl.log"; exit 1; }
+	@echo "late metadata: the bench passes on the RTL"
+
+check-late-metadata-selftest: $(RTL_FILES) $(LATE_BENCH) $(LATE_FAULT)
+	@test -n "$(RTL_FILES)" || (echo "late metadata: no RTL files, design.json is missing"; exit 1)
+	@rm -rf $(LATE_DIR)/changed && mkdir -p $(LATE_DIR)/changed
+	@cp -r rtl $(LATE_DIR)/changed/ && patch -s -p1 -d $(LATE_DIR)/changed < $(LATE_FAULT) \
+		|| { echo "late metadata: $(LATE_FAULT) does not apply"; exit 1; }
+	@files=$$(echo "$(RTL_FILES)" | sed "s|\brtl/|$(LATE_DIR)/changed/rtl/|g"); \
+	if ($(call late_simulate,$$files,$(LATE_DIR)/changed.log)) > /dev/null; then \
+		echo "late metadata: the copy with $(LATE_FAULT) passed"; exit 1; fi; \
+	grep -q '^LATE FAIL: data at' $(LATE_DIR)/changed.log \
+		|| { echo "late metadata: the copy with $(LATE_FAULT) did not fail on its data"; \
+		tail -5 $(LATE_DIR)/changed.log; exit 1; }; \
+	echo "late metadata: the copy with $(LATE_FAULT) fails: $$(grep -m 1 '^LATE FAIL: data at' $(LATE_DIR)/changed.log)"
