@@ -44,5 +44,6 @@ is listed here as a weakness:
 No proof was run for these four, and the reasons above are our reading of the
 RTL.
 
-Run R13 answers all four: the own checks of pass 2 catch 97 and 11, and the
-proofs of R13 settle 16 and 106.
+Run R13 answers all four. The own checks of pass 2 catch 97 and 11, a bench
+with metadata behind the pixels catches 106, whose reading above was wrong,
+and a proof shows that 16 changes no output.

@@ -52,3 +52,79 @@ same two patches are sign-off's ``[[fault]]`` entries, and its faults check
 passed 2 of 2 in R12: ``make check-survivors`` exited with 2 and printed the
 line above on each planted copy. Both checks run in CI (``own-sim``) in
 about 7 seconds.
+
+Mutant 106: metadata behind the pixels
+--------------------------------------
+
+R03 read mutant 106 (the case match of ``EVALUATE`` inverted in the logic of
+``u_meta.m_done``) as acting only in the ``DROP`` state. That was wrong. In
+the netlist that sign-off mutates, the inverted select feeds the whole
+next-state mux of ``m_done``, so ``m_done`` never falls after reset and the
+sequencer ends each W stage on ``w_done`` alone. The bench never sees it,
+because all twelve runs send each metadata word well ahead of its pixels.
+
+The interface lets the two input streams run apart, so a bench of its own
+(``tests/survivors/late_metadata_tb.sv``) sends the w48 case with its pixels
+back to back and each metadata word after the first 2,000 cycles behind the
+one before. It passes on the RTL (23,356 cycles, 576 of 576 words) and fails
+on the patch ``tests/faults/meta_evaluate_match.patch``, which reproduces the
+mutant as sign-off builds it::
+
+    LATE FAIL: data at 10000008 is b4a99e97a0a8b2a7, expected b0a99f9ba0a9adaa
+
+The same bench on sign-off's own mutated netlist fails identically with
+mutant 106 switched on, and passes with no mutant or with mutant 16. It runs
+in CI (``make check-late-metadata`` and its self-test on the patch), it is
+sign-off's ``[[extra_bench]]``, and the patch is a third ``[[fault]]``.
+
+Mutant 16: proved equivalent
+----------------------------
+
+``u_seq.d_pending_q`` without its reset starts at any value and keeps
+loading during reset. No port-level difference was found, so the changed
+sequencer was proved against the original (``make prove-survivors``,
+``formal/survivors.sby``, abc pdr, unbounded). Both copies see the same
+free inputs, and all 18 sequencer outputs are compared at every step from the
+first reset. Shared inputs are sound here, since every input of the
+sequencer in the top is a register output of another unit. ``d_done`` is
+modelled as the deringing unit drives it, a flop that resets to 1 with a
+free next value at every clock edge.
+
+=============== =============================== ========= ======== ==========
+task            copy, reset model               wanted    result   time
+=============== =============================== ========= ======== ==========
+pending         mutant 16, a step per cycle     pass      pass     92 s
+pending_async   mutant 16, clock and reset free pass      pass     1,419 s
+pending_unit    mutant 16, ``d_done`` free      fail      fail     2 s
+last_set        ``last_valid_q`` never reset    fail      fail     4 s
+last_set_async  the same, clock and reset free  fail      fail     3 s
+=============== =============================== ========= ======== ==========
+
+PDR found an inductive invariant at frame 8 in ``pending`` and at frame 97 in
+``pending_async``, which also covers a reset that starts and ends between two
+clock edges, as it can in test mode. ``pending_unit`` shows that the
+sequencer alone can differ (at step 0, on ``set_take``), so the proof rests
+on the deringing unit's reset value of ``d_done``, which is our reading of
+``rtl/dbf_dering.sv``. The two ``last_set`` tasks show that both setups catch
+a flop whose missing reset does matter. A task that times out, errs or ends
+with the other verdict fails the target. The whole target took 25 minutes,
+so it is not in CI. The proof is on the RTL only.
+
+Counts
+------
+
+=============================== ========== ========== =========================
+draw                            R07 to R14 with the   bar
+                                           late bench
+=============================== ========== ========== =========================
+all modules (30)                28         28         26
+control logic (20)              18         19         14
+=============================== ========== ========== =========================
+
+The second column is sign-off's mutant check with the late-metadata bench
+as its ``[[extra_bench]]`` (``signoff run ... --only
+lock,design,bench,coverage,mutants``, run R13). A release counts only the
+design's own bench, so the release bars still read 28 and 18. Of the four
+survivors, 97 and 11 are caught by the own checks of pass 2, 106 by the late
+bench, and 16 is proved to change no output. Branch coverage rose from 98.7%
+to 98.9% with the late bench.
