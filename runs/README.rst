@@ -128,8 +128,16 @@ make signoff (R12)        da8f589  SIGNOFF PASS, 31 checks passed with the
                                    faults check; own checks pass
 power at slow, fast (R12) da8f589  47.41 and 72.17 mW; drop 0.080% and
                                    0.083%
-make signoff (R14)        aeed8c2  release 1.0: SIGNOFF PASS, 31 checks
-                                   passed, own checks pass, 15 views
+make signoff (R14)        aeed8c2  SIGNOFF PASS, 31 checks passed, own
+                                   checks pass, 15 views
 release bars (R14)        aeed8c2  SIGNOFF PASS, 31 checks passed
 extra DRC rules (R14)     aeed8c2  862 rules, 0 markers, same layout
+function checks (R13)     a2a4499  with the late bench: mutants 28 of 30
+                                   and 19 of 20, branches 98.9%
+proof of mutant 16 (R13)  cbb9bb7  ``make prove-survivors`` passes, 19 min
+make signoff (R14)        cbb9bb7  release 1.0: SIGNOFF PASS, 31 checks
+                                   passed with 3 faults, own checks pass,
+                                   15 views, same layout as aeed8c2
+release bars (R14)        cbb9bb7  release 1.0: SIGNOFF PASS, 31 checks
+                                   passed
 ========================= ======== ============================================

@@ -107,8 +107,11 @@ sequencer alone can differ (at step 0, on ``set_take``), so the proof rests
 on the deringing unit's reset value of ``d_done``, which is our reading of
 ``rtl/dbf_dering.sv``. The two ``last_set`` tasks show that both setups catch
 a flop whose missing reset does matter. A task that times out, errs or ends
-with the other verdict fails the target. The whole target took 25 minutes,
-so it is not in CI. The proof is on the RTL only.
+with the other verdict fails the target. The times above are from the first
+run. ``make prove-survivors`` from a clean clone of commit cbb9bb7 passed
+again in 19 minutes (``pending`` 125 s, ``pending_async`` 1,014 s), so PDR's
+time moves with the machine's load. The target is not in CI, and the proof
+is on the RTL only.
 
 Counts
 ------
