@@ -93,7 +93,10 @@ writes. An address not listed reads 0 and answers with ``apb_pslverr``.
 ======= ============ ====== ================================================ =============
 address register     access fields                                           reset
 ======= ============ ====== ================================================ =============
-0x000   ``CTRL``     rw     0 ``DBK_EN`` deblocking, 1 ``DR_EN`` deringing   0x0000_0003
+0x000   ``CTRL``     rw     0 ``DBK_EN`` deblocking, 1 ``DR_EN`` deringing,  0x0000_0003
+                            2 ``C_DBK_OFF`` no chroma deblocking,
+                            3 ``C_DR_OFF`` no chroma deringing (bits 2
+                            and 3 from release 1.1)
 0x004   ``SIZE``     rw     10:0 ``WIDTH``, 26:16 ``HEIGHT``, in pixels      0x0438_0780
 0x008   ``THRESH``   rw     3:0 ``THR1``, 11:8 ``THR2``, 23:16 ``DR_RANGE``  0x0010_0602
 0x00C   ``Y_STRIDE`` rw     15:3 luma line stride in bytes                   0x0000_0780
@@ -104,13 +107,23 @@ address register     access fields                                           res
 0x020   ``COMMIT``   rw     0 write 1: commit, read: ``BUSY``                0
 0x024   ``STATUS``   r/w1c  0 ``BUSY``, 1 ``DROPPED`` (write 1 to clear),    0
                             2 ``CORE_SET``, 3 ``IDLE``
-0x028   ``ID``       r      0x0DBF_0100                                      0x0DBF_0100
+0x028   ``ID``       r      0x0DBF_0101 (release 1.1; 0x0DBF_0100 in 1.0)    0x0DBF_0101
 ======= ============ ====== ================================================ =============
 
 A write to ``SIZE`` with a width that is not a multiple of 16 in 16 to 1920,
 or a height that is not a multiple of 2 in 16 to 1088, answers with
 ``apb_pslverr`` and changes nothing. So does a write to ``COMMIT`` with bit 0
 set while ``BUSY`` is high.
+
+``CTRL.C_DBK_OFF`` and ``CTRL.C_DR_OFF`` keep chroma unfiltered while luma is
+filtered, for a display path whose chroma upsampler already smooths. With
+``C_DBK_OFF`` set no chroma edge (Cb or Cr, in either pass) of a picture that
+uses the set is filtered, and luma edges follow ``DBK_EN``. With ``C_DR_OFF``
+set no chroma block is deringed, and the chroma rows written back to the
+top-neighbour store are the ones that were not deringed, as with ``DR_EN``
+clear. Both reset to 0, and with both at 0 the block does exactly what
+release 1.0 does, so software that writes ``CTRL = 3`` keeps the 1.0
+behaviour. In release 1.0 bits 2 and 3 read 0 and ignore writes.
 
 ``BUSY`` is high from a COMMIT until the core has taken the set and the
 handshake has ended. ``CORE_SET`` is high while the core holds a set it could
@@ -181,3 +194,16 @@ cycles after ``rst_n``. An APB reset alone returns the registers to their
 defaults. ``apb_pready`` is low while the APB side is in reset and for the 2
 ``pclk`` cycles its synchroniser needs after ``presetn`` rises, so a transfer
 started then waits. Otherwise every transfer ends in its first access cycle.
+
+Releases
+--------
+
+======= ============ ==========================================================
+release ``ID``       change
+======= ============ ==========================================================
+1.0     0x0DBF_0100  first release
+1.1     0x0DBF_0101  ``CTRL.C_DBK_OFF`` (bit 2) and ``CTRL.C_DR_OFF`` (bit 3),
+                     made as a functional ECO on the routed layout of 1.0; the
+                     ports, their timing budgets and the abstract are those of
+                     1.0
+======= ============ ==========================================================

@@ -63,7 +63,9 @@ The blocks on either side are ``p`` (left or above) and ``q``. The edge's
 quantizer is ``QP = (qp_p + qp_q + 1) >> 1``, with ``qp`` of each block's MB.
 The edge is filtered when deblocking is enabled (``CTRL.DBK_EN``) and at
 least one of the two blocks is intra or coded. A chroma edge looks at the
-coded-block flag of its own component.
+coded-block flag of its own component. From release 1.1 a chroma edge (Cb or
+Cr, in either pass) is also left unfiltered while ``CTRL.C_DBK_OFF`` is set
+in the picture's set; luma edges do not look at that bit.
 
 Mode decision
 ~~~~~~~~~~~~~
@@ -152,7 +154,10 @@ it is not processed. With ``max`` and ``min`` over the visible pixels::
     thr   = (max + min + 1) >> 1
 
 If deringing is disabled (``CTRL.DR_EN``) or ``range < DR_RANGE`` the block is
-unchanged. Otherwise each pixel is binarised, ``b = (p >= thr)``. For each
+unchanged. From release 1.1 a chroma block is also unchanged while
+``CTRL.C_DR_OFF`` is set in the picture's set, so its rows 4 to 7 go to the
+top-neighbour store as they left deblocking, as with ``DR_EN`` clear; luma
+blocks do not look at that bit. Otherwise each pixel is binarised, ``b = (p >= thr)``. For each
 visible pixel the 3x3 neighbourhood is taken inside the block, with rows
 clamped to ``0..n-1`` and columns to ``0..7`` (the block's own edge pixels are
 replicated). Where all nine ``b`` are equal the pixel is smoothed and
