@@ -55,16 +55,17 @@ scan-shift-selftest: $(SCAN_CHAINS) $(SIM_NETLIST) scripts/scan_bench.py tests/s
 
 # Four-state run of the design files $(1) into the log $(2)
 XPROP_DIR := $(VERIF)/xprop
-xprop_simulate = mkdir -p $(XPROP_DIR) && $(SIMULATE) --top xprop_tb tests/xprop/xprop_tb.sv $(1) \
+XPROP_TB ?= tests/xprop/xprop_tb.sv
+xprop_simulate = mkdir -p $(XPROP_DIR) && $(SIMULATE) --top xprop_tb $(XPROP_TB) $(1) \
 	$(CELL_MODELS) $(MACRO_MODELS) > $(2) 2>&1; status=$$?; \
 	grep 'is unknown\|never ended\|gave 0x\|^XPROP \|samples' $(2) | head -20; \
 	test $$status -eq 0 && grep -q '^XPROP PASS' $(2)
 
-xprop-rtl: $(RTL_FILES) tests/xprop/xprop_tb.sv
+xprop-rtl: $(RTL_FILES) $(XPROP_TB)
 	@test -n "$(RTL_FILES)" || (echo "xprop: no RTL files, design.json is missing"; exit 1)
 	$(call xprop_simulate,$(RTL_FILES),$(XPROP_DIR)/rtl.log)
 
-xprop-netlist: $(SIM_NETLIST) tests/xprop/xprop_tb.sv
+xprop-netlist: $(SIM_NETLIST) $(XPROP_TB)
 	$(call xprop_simulate,$(SIM_NETLIST),$(XPROP_DIR)/netlist.log)
 
 # RTL copies without one reset
@@ -72,7 +73,7 @@ XPROP_BREAKS := rtl/dbf_fbw.sv:fbw_valid rtl/dbf_meta.sv:head_valid_q
 WITHOUT_RESET = s/(if \(!rst_n\) begin(?:\s*\w+\s*<=[^;]*;)*?)\s*\Q$$ENV{FLOP}\E\s*<=[^;]*;/$$1/ \
 	or die "no reset of $$ENV{FLOP}\n"
 
-xprop-selftest: $(RTL_FILES) tests/xprop/xprop_tb.sv
+xprop-selftest: $(RTL_FILES) $(XPROP_TB)
 	@test -n "$(RTL_FILES)" || (echo "xprop: no RTL files, design.json is missing"; exit 1)
 	@for case in $(XPROP_BREAKS); do \
 		file=$${case%%:*}; flop=$${case##*:}; folder=$(XPROP_DIR)/broken_$$flop; \
@@ -90,7 +91,7 @@ xprop-selftest: $(RTL_FILES) tests/xprop/xprop_tb.sv
 # Netlist with fbw_valid never reset
 NETLIST_WITHOUT_RESET = s/(\\u_fbw\.fbw_valid\S*\s+\([^;]*?\.RESET_B\()[^)]*/$${1}1\x27b1/ or die "no fbw_valid flop\n"
 
-xprop-netlist-selftest: $(SIM_NETLIST) tests/xprop/xprop_tb.sv
+xprop-netlist-selftest: $(SIM_NETLIST) $(XPROP_TB)
 	@rm -rf $(XPROP_DIR)/broken_netlist && mkdir -p $(XPROP_DIR)/broken_netlist
 	@perl -0pe '$(NETLIST_WITHOUT_RESET)' $(SIM_NETLIST) > $(XPROP_DIR)/broken_netlist/$(DESIGN).v
 	@if ($(call xprop_simulate,$(XPROP_DIR)/broken_netlist/$(DESIGN).v,$(XPROP_DIR)/broken_netlist/run.log)) \
