@@ -57,13 +57,18 @@ SIGNOFF_FULL_RUN = signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
 .PHONY: signoff signoff-run signoff-own
 
 # A run that ended without its report gets no views, since the hand-off
-# would start the run a second time.
-signoff: gds route-picture
+# would start the run a second time. Release 1.0 comes first, and then the
+# ECO of release 1.1, which starts from its routed database.
+signoff: gds route-picture eco-gds eco-picture
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	if [ -e $(SIGNOFF_REPORT) ]; then $(MAKE) handoff || status=1; \
 	else echo "make signoff: no $(SIGNOFF_REPORT), so no hand-off views"; status=1; fi; \
 	$(MAKE) signoff-own || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
+	if [ -e $(ECO_SIGNOFF_REPORT) ]; then $(MAKE) eco-handoff || status=1; \
+	else echo "make signoff: no $(ECO_SIGNOFF_REPORT), so no hand-off views of the ECO"; status=1; fi; \
+	$(MAKE) eco-signoff-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see above"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -73,8 +78,11 @@ signoff-run:
 # Release bars
 .PHONY: signoff-release
 
-signoff-release: gds
-	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/release
+signoff-release: gds eco-gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/release || status=1; \
+	$(MAKE) eco-signoff-release || status=1; \
+	exit $$status
 
 signoff-own:
 	@status=0; \
@@ -84,7 +92,7 @@ signoff-own:
 	exit $$status
 
 # Landing check
-ci: signoff-function ci-flow own-sim signoff-early
+ci: signoff-function ci-flow own-sim signoff-early eco-model eco-signoff-function
 
 # Project simulations and their self-tests
 .PHONY: own-sim

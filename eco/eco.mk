@@ -4,26 +4,29 @@ ECO := eco1
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_FLOW := $(ECO_SRC)/build/flow
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/xprop.patch
 ECO_CASES := $(wildcard eco/cases/*/*)
 ECO_DESIGN := $(ECO_BUILD)/design.json
 
 # Frozen files that the patches start from, and what synthesis reads
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py) design.json $(CONSTRAINTS) \
-	flow/settings.tcl tools/synth.tcl
+	flow/settings.tcl tools/synth.tcl tests/xprop/xprop_tb.sv
 
 .PHONY: eco-src eco-synth eco-compare
 
 eco-src: $(ECO_DESIGN)
 
-# The copy is made afresh whenever a frozen file, a patch or a case changes.
-# The new cases are copied beside the frozen ones.
+# The copy's sources are made afresh whenever a frozen file, a patch or a
+# case changes, and its build folder is kept. The new cases are copied
+# beside the frozen ones.
+ECO_TREES := rtl tb model tests design.json constraints flow tools
+
 $(ECO_DESIGN): $(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_CASES) eco/eco_design.py)
-	rm -rf $(ECO_SRC)
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_TREES))
 	mkdir -p $(ECO_SRC)/build
 	tar -cf - $(ECO_COPIED) tests/cases | tar -xf - -C $(ECO_SRC)
 	$(if $(ECO_CASES),cp -r eco/cases/* $(ECO_SRC)/tests/cases/)
-	ln -s ../../../kit $(ECO_SRC)/build/kit
+	ln -sfn ../../../kit $(ECO_SRC)/build/kit
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) eco/eco_design.py --src $(ECO_SRC) --out $@
 
@@ -34,7 +37,10 @@ ECO_SYNTH := $(ECO_SRC)/build/flow/synth/$(DESIGN).v
 
 eco-synth: $(ECO_SYNTH)
 
-$(ECO_SYNTH): $(ECO_DESIGN) $(KIT_LEF)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_RTL_FILES): $(ECO_DESIGN) ;
+
+$(ECO_SYNTH): $(call stamp,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl) $(KIT_LEF)
 	@mkdir -p $(@D)
 	cd $(ECO_SRC) && $(SYNTHESIS) > build/flow/synth/synth.log 2>&1 || (tail -20 build/flow/synth/synth.log; exit 1)
 	@cat $(ECO_SRC)/build/flow/synth/units.txt
@@ -115,3 +121,168 @@ $(ECO_GDS): $(ECO_FINAL)/$(DESIGN).def $(call stamp,flow/merge_gds.py)
 			--gds $(KIT_REF)/sg13g2_sram/gds/$(macro).gds) > $(ECO_FINAL)/merge_gds.log 2>&1 \
 		|| (tail -20 $(ECO_FINAL)/merge_gds.log; exit 1)
 	@tail -1 $(ECO_FINAL)/merge_gds.log
+
+include tools/eco.mk
+
+# Layout pictures: the routed ECO, and its new cells alone beside the macros
+ECO_PICTURE := $(ECO_FINAL)/$(DESIGN).png
+ECO_CELLS_PICTURE := $(ECO_FLOW)/eco_cells/$(DESIGN).png
+
+eco-picture: $(ECO_PICTURE) $(ECO_CELLS_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL)/$(DESIGN).def $(call stamp,flow/picture.tcl)
+	cd $(ECO_SRC) && PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl \
+		> build/flow/final/picture.log 2>&1 || (tail -20 $(CURDIR)/$(ECO_FINAL)/picture.log; exit 1)
+
+$(ECO_CELLS_PICTURE): $(ECO_FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).def $(call stamp,flow/picture.tcl eco/new_cells_def.py)
+	@mkdir -p $(@D)
+	$(PYTHON) eco/new_cells_def.py --def $(ECO_FINAL)/$(DESIGN).def --start $(FINAL)/$(DESIGN).def \
+		--out $(ECO_FLOW)/eco_cells/$(DESIGN).def
+	cd $(ECO_SRC) && PICTURE_STAGE=eco_cells QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl \
+		> build/flow/eco_cells/picture.log 2>&1 || (tail -20 $(CURDIR)/$(ECO_FLOW)/eco_cells/picture.log; exit 1)
+
+# Sign-off runs of the ECO
+ECO_SIGNOFF_CONFIG := signoff/oconee_dbf_$(ECO).toml
+ECO_SIGNOFF_FULL := $(SIGNOFF_OUT)/$(ECO)_full
+ECO_SIGNOFF_REPORT := $(ECO_SIGNOFF_FULL)/report.json
+ECO_SIGNOFF_FULL_RUN = signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(ECO_SIGNOFF_FULL)
+
+.PHONY: eco-signoff-function eco-signoff-run eco-signoff-release eco-signoff-own eco-handoff
+
+eco-signoff-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 \
+		--out $(SIGNOFF_OUT)/$(ECO)_function
+
+eco-signoff-run: $(ECO_GDS)
+	$(ECO_SIGNOFF_FULL_RUN)
+
+eco-signoff-release: $(ECO_GDS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/$(ECO)_release
+
+$(ECO_SIGNOFF_REPORT): $(ECO_FINAL)/$(DESIGN).def $(ECO_GDS)
+	$(ECO_SIGNOFF_FULL_RUN)
+
+# Own checks on the ECO's layout, netlist and chains
+ECO_CHECK_VARIABLES = CHECKS=$(BUILD)/checks_$(ECO) VERIF=$(BUILD)/verif_$(ECO) \
+	CLOCK_DB=$(ECO_FINAL)/$(DESIGN).odb TRUNK_DB=$(ECO_FINAL)/$(DESIGN).odb LAYOUT_DEF=$(ECO_FINAL)/$(DESIGN).def \
+	LAYOUT_GDS=$(ECO_GDS) EM_CURRENTS=$(ECO_SIGNOFF_FULL)/ir SIM_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
+	SCAN_CHAINS=$(ECO_FLOW)/eco_scan/scan_chains.tsv XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
+
+eco-signoff-own:
+	@status=0; \
+	for target in check-layout check-layout-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest \
+			eco-lef eco-lef-selftest eco-equivalence eco-model; do \
+		$(MAKE) $$target $(ECO_CHECK_VARIABLES) || { echo "own check of the ECO failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off views of release 1.1
+# The same views as release 1.0's, from the ECO's layout and its whole
+# sign-off run. The abstract and the timing views are written inside the
+# patched copy, whose build folder holds the ECO's final stage.
+ECO_HANDOFF := $(BUILD)/handoff_$(ECO)
+ECO_HANDOFF_WORK := $(ECO_HANDOFF)/work
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_power.v \
+	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc trunk.rpt current_density.rpt scan_chains.tsv) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),2).spef \
+		$(ECO_HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),1).lib)
+
+eco-handoff: $(ECO_HANDOFF)/MANIFEST.txt
+
+$(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_GDS)
+$(ECO_HANDOFF)/$(DESIGN).v: $(ECO_FINAL)/$(DESIGN).v
+$(ECO_HANDOFF)/$(DESIGN)_power.v: $(ECO_FINAL)/$(DESIGN).odb
+$(ECO_HANDOFF)/scan_chains.tsv: $(call eco_db,scan)
+$(ECO_HANDOFF)/$(DESIGN).gds $(ECO_HANDOFF)/$(DESIGN).v:
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF)/$(DESIGN)_power.v:
+	@mkdir -p $(@D)
+	cp $(ECO_FINAL)/$(DESIGN)_power.v $@
+$(ECO_HANDOFF)/scan_chains.tsv:
+	@mkdir -p $(@D)
+	cp $(ECO_FLOW)/eco_scan/scan_chains.tsv $@
+
+$(ECO_HANDOFF)/$(DESIGN)_func.sdc $(ECO_HANDOFF)/$(DESIGN)_shift.sdc: $(ECO_HANDOFF)/%: $(ECO_FINAL)/$(DESIGN).odb
+	@mkdir -p $(@D)
+	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $(ECO_FINAL)/$* > $@.new
+	@if grep -En '^\s*(source|read_sdc|read_liberty)\b|\s-library\s' $@.new; then \
+		echo "$@: the lines above need files outside the hand-off"; rm $@.new; exit 1; fi
+	mv $@.new $@
+
+$(ECO_HANDOFF_WORK)/$(DESIGN)_view.sdc: $(ECO_FINAL)/$(DESIGN).odb
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(ECO_FINAL)/$(DESIGN)_func.sdc > $@
+
+define eco_handoff_corner
+$(ECO_HANDOFF)/$(DESIGN)_$(2).spef: $(ECO_SIGNOFF_REPORT)
+	$$(call need,$(ECO_SIGNOFF_FULL)/parasitics/$(3).spef)
+	@mkdir -p $$(@D)
+	cp $(ECO_SIGNOFF_FULL)/parasitics/$(3).spef $$@
+
+$(ECO_HANDOFF)/$(DESIGN)_$(1).lib: $(ECO_FINAL)/$(DESIGN).odb $(ECO_HANDOFF)/$(DESIGN)_$(2).spef \
+		$(ECO_HANDOFF_WORK)/$(DESIGN)_view.sdc $(call stamp,flow/timing_view.tcl flow/corners.tcl)
+	cd $(ECO_SRC) && VIEW_CORNER=$(1) VIEW_SPEF=$(CURDIR)/$(ECO_HANDOFF)/$(DESIGN)_$(2).spef \
+		VIEW_SDC=$(CURDIR)/$(ECO_HANDOFF_WORK)/$(DESIGN)_view.sdc VIEW_LIB=$(CURDIR)/$$@ \
+		$(LAYOUT) $(CURDIR)/flow/timing_view.tcl > $(CURDIR)/$(ECO_HANDOFF_WORK)/timing_view_$(1).log 2>&1 \
+		|| (tail -20 $(CURDIR)/$(ECO_HANDOFF_WORK)/timing_view_$(1).log; rm -f $(CURDIR)/$$@; exit 1)
+	@grep "^timing view" $(ECO_HANDOFF_WORK)/timing_view_$(1).log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call eco_handoff_corner,$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3))))
+
+$(ECO_HANDOFF)/$(DESIGN).lef: $(ECO_FINAL)/$(DESIGN).odb $(call stamp,flow/abstract.tcl)
+	@mkdir -p $(ECO_HANDOFF_WORK)
+	cd $(ECO_SRC) && ABSTRACT_LEF=$(CURDIR)/$@ $(LAYOUT) $(CURDIR)/flow/abstract.tcl \
+		> $(CURDIR)/$(ECO_HANDOFF_WORK)/abstract.log 2>&1 \
+		|| (tail -20 $(CURDIR)/$(ECO_HANDOFF_WORK)/abstract.log; rm -f $(CURDIR)/$@; exit 1)
+	@grep "^abstract:" $(ECO_HANDOFF_WORK)/abstract.log
+
+$(ECO_HANDOFF)/trunk.rpt: $(ECO_FINAL)/$(DESIGN).odb $(call stamp,scripts/check_trunk.tcl)
+	rm -f $(ECO_HANDOFF_WORK)/trunk/trunk.rpt
+	-$(MAKE) --no-print-directory check-trunk CHECKS=$(ECO_HANDOFF_WORK) TRUNK_DB=$(ECO_FINAL)/$(DESIGN).odb
+	cp $(ECO_HANDOFF_WORK)/trunk/trunk.rpt $@
+
+$(ECO_HANDOFF)/current_density.rpt: $(ECO_SIGNOFF_REPORT) $(ECO_FINAL)/$(DESIGN).def $(call stamp,scripts/check_em.py)
+	rm -f $(ECO_HANDOFF_WORK)/em/em.rpt
+	-$(MAKE) --no-print-directory check-em CHECKS=$(ECO_HANDOFF_WORK) EM_CURRENTS=$(ECO_SIGNOFF_FULL)/ir \
+		LAYOUT_DEF=$(ECO_FINAL)/$(DESIGN).def
+	cp $(ECO_HANDOFF_WORK)/em/em.rpt $@
+
+$(ECO_HANDOFF)/MANIFEST.txt: $(ECO_HANDOFF_VIEWS) $(ECO_SIGNOFF_REPORT) $(call stamp,scripts/handoff_manifest.py)
+	$(PYTHON) scripts/handoff_manifest.py --report $(ECO_SIGNOFF_REPORT) \
+		--signed $(ECO_FINAL)/$(DESIGN).def --signed $(ECO_GDS) --out $@ $(ECO_HANDOFF_VIEWS)
+
+# The chip keeps its abstract: release 1.1's LEF must equal release 1.0's.
+# The self-test moves one pin rectangle of a copy by 5 nm, and the check
+# must refuse the copy.
+RELEASE_LEF ?= $(HANDOFF)/$(DESIGN).lef
+ECO_LEF ?= $(ECO_HANDOFF)/$(DESIGN).lef
+
+.PHONY: eco-lef eco-lef-selftest
+
+eco-lef:
+	$(call need,$(RELEASE_LEF) $(ECO_LEF))
+	@if cmp -s $(RELEASE_LEF) $(ECO_LEF); then echo "eco-lef: the abstract of release 1.1 equals release 1.0's"; \
+	else diff $(RELEASE_LEF) $(ECO_LEF) | head -20; echo "eco-lef: FAIL, the abstracts differ"; exit 1; fi
+
+eco-lef-selftest:
+	$(call need,$(ECO_LEF))
+	@mkdir -p $(ECO_HANDOFF_WORK)
+	@perl -0pe 's/(PIN apb_psel\b.*?RECT\s+)(-?[0-9.]+)/$$1 . sprintf("%.3f", $$2 + 0.005)/se or die "no apb_psel rectangle\n"' \
+		$(ECO_LEF) > $(ECO_HANDOFF_WORK)/broken.lef
+	@$(MAKE) --no-print-directory eco-lef RELEASE_LEF=$(ECO_LEF) ECO_LEF=$(ECO_HANDOFF_WORK)/broken.lef \
+		> $(ECO_HANDOFF_WORK)/broken_lef.log 2>&1; status=$$?; \
+		if test $$status -ne 0 && grep -q "eco-lef: FAIL" $(ECO_HANDOFF_WORK)/broken_lef.log; then \
+			echo "eco-lef selftest: the copy with apb_psel moved by 5 nm fails: $$(grep -m 1 '^[<>]' $(ECO_HANDOFF_WORK)/broken_lef.log)"; \
+		else echo "eco-lef selftest: the broken copy passed"; exit 1; fi
+
+# The patched model's unit tests, and every case, those of release 1.0
+# included, regenerated by the patched generator and compared byte by byte
+.PHONY: eco-model
+
+eco-model: $(ECO_DESIGN)
+	cd $(ECO_SRC) && $(PYTHON) model/test_model.py
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check > $(CURDIR)/$(ECO_BUILD)/gen_cases.log 2>&1 \
+		|| (grep -i fail $(CURDIR)/$(ECO_BUILD)/gen_cases.log | head; exit 1)
+	@echo "eco-model: every case regenerates unchanged"

@@ -32,6 +32,9 @@ def main():
     for key in BENCH_KEYS:
         bench[key] = moved(bench.get(key), src)
 
+    # The bench reads its cases from the project root unless told otherwise
+    bench["defines"] = {"CASE_FOLDER": f'"{src}/tests/cases"'}
+
     # Every path must exist, or sign-off would read the frozen files instead.
     for value in [design[key] for key in COPY_KEYS] + [bench[key] for key in BENCH_KEYS]:
         for path in value if isinstance(value, list) else [value] if value else []:

@@ -186,6 +186,40 @@ reason = "reserved bits of the metadata word, which the specification says are i
 [decks]
 extra_rules = false
 
+# Runs of CTRL.C_DBK_OFF and CTRL.C_DR_OFF
+# The cases of these runs exist only in the patched copy, so the bench is
+# built with its case folder moved there.
+[[extra_bench]]
+top = "oconee_dbf_tb"
+files = ["build/eco1/src/tb/oconee_dbf_tb.sv"]
+defines = { CASE_FOLDER = '"build/eco1/src/tests/cases"' }
+plusargs = [
+  "+case=chroma_dbk_off +seed=21 +gap_pct=10 +fbw=random +fbw_pct=70",
+  "+case=chroma_dr_off +seed=22 +gap_pct=5 +fbw=long +fbw_low=600 +fbw_high=300",
+  "+case=chroma_off +seed=23 +fbw=random +fbw_pct=80 +drop_first",
+  "+case=chroma_backtoback +seed=24 +gap_pct=5 +fbw=long +fbw_low=1200 +fbw_high=300 +reuse",
+  "+case=chroma_race +seed=25 +gap_pct=5 +fbw=random +fbw_pct=80 +ctrl_writes +race_idle",
+  "+case=chroma_resets +seed=26 +gap_pct=5",
+]
+
+# Metadata far behind the pixels, as in release 1.0
+[[extra_bench]]
+top = "late_metadata_tb"
+files = ["tests/survivors/late_metadata_tb.sv"]
+plusargs = [""]
+
+# The new logic ignoring its bits. Only the runs of the extra bench set them,
+# and those run under the coverage check.
+[[fault]]
+name = "chroma_deblocking_ignores_c_dbk_off"
+patch = "eco/faults/chroma_deblocking_on.patch"
+fails = "coverage"
+
+[[fault]]
+name = "chroma_deringing_ignores_c_dr_off"
+patch = "eco/faults/chroma_deringing_on.patch"
+fails = "coverage"
+
 # The ECO's own targets. The synthesis comparison of the patched copy with
 # release 1.0 counts 515 cells to add (505 in the changed cones and 10 new
 # flops) and 34 to remove (run R15).

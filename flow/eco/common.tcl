@@ -104,23 +104,33 @@ proc new_nets {} {
     return $found
 }
 
-# Every cell of the start is locked while the new cells are legalised.
-proc legalise_new {} {
-    set locked {}
+# Start cells are locked while anything places cells: legalisation, and the
+# repairs, which shift neighbours of the buffers that they insert.
+proc lock_start {} {
     set new {}
     foreach inst [new_cells] {
         dict set new $inst 1
     }
+    set locked {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
-    join_fences
-    detailed_placement
+    return $locked
+}
+
+proc unlock {locked} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+
+proc legalise_new {} {
+    set locked [lock_start]
+    join_fences
+    detailed_placement
+    unlock $locked
     check_placement
 }

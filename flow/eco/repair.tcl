@@ -46,10 +46,12 @@ report_checks -path_delay max -scenes slow -through [get_nets [lsort -unique [ne
 write_figures eco_repair
 file rename -force $out/figures.txt $out/figures_before.txt
 
+set locked [lock_start]
 repair_limits -placement
 repair_timing -setup -skip_gate_cloning
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
+unlock $locked
 
 # The repairs' own buffers are new cells too
 set made {}
