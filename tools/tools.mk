@@ -37,11 +37,3 @@ equivalence-selftest: equivalence
 	cp tools/equivalence_placed.yaml $(EQUIVALENCE_DIR)/selftest/
 	cd $$(realpath $(EQUIVALENCE_DIR)/selftest) && $(EQCHECK) equivalence_placed.yaml > placed.out 2>&1; \
 		status=$$?; echo "equivalence selftest: $$(grep -o 'Verdict: [A-Z-]*' placed.out)"; test $$status -eq 1
-
-# ECO comparison of two syntheses, register by register
-# It exits 1 when points differ, which an ECO expects; eco_points.py reads
-# the report and fails on any other end.
-ECO_POINTS = cd $$(realpath $(ECO_COMPARE)) && cp $(CURDIR)/tools/eco_compare.yaml . && \
-	{ $(EQCHECK) eco_compare.yaml > compare.out 2>&1; status=$$?; grep -o 'Verdict: [A-Z-]*' compare.out; \
-	test $$status -le 1 || { tail -5 compare.out; exit 1; }; } && \
-	$(PYTHON) $(CURDIR)/tools/eco_points.py compare.json points.txt
