@@ -21,14 +21,23 @@ eco-src: $(ECO_DESIGN)
 # beside the frozen ones.
 ECO_TREES := rtl tb model tests design.json constraints flow tools
 
-$(ECO_DESIGN): $(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_CASES) eco/eco_design.py)
+$(ECO_DESIGN): $(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_CASES) eco/eco_design.py signoff/oconee_dbf_$(ECO).toml)
 	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_TREES))
 	mkdir -p $(ECO_SRC)/build
 	tar -cf - $(ECO_COPIED) tests/cases | tar -xf - -C $(ECO_SRC)
 	$(if $(ECO_CASES),cp -r eco/cases/* $(ECO_SRC)/tests/cases/)
 	ln -sfn ../../../kit $(ECO_SRC)/build/kit
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	$(PYTHON) eco/eco_design.py --src $(ECO_SRC) --out $@
+	$(PYTHON) eco/eco_design.py --src $(ECO_SRC) --out $@ --config signoff/oconee_dbf_$(ECO).toml \
+		--extra-root $(ECO_BUILD)/extra
+
+# The runs of the extra bench, built and run as the bench script runs the
+# design's twelve
+.PHONY: eco-bench
+
+eco-bench:
+	$(call need,$(ECO_BUILD)/extra/design.json)
+	sh $(ECO_BUILD)/extra/tb/run.sh
 
 # Synthesis of the patched copy
 # The same script runs inside the copy, whose build folder holds the
@@ -171,7 +180,7 @@ ECO_CHECK_VARIABLES = CHECKS=$(BUILD)/checks_$(ECO) VERIF=$(BUILD)/verif_$(ECO) 
 eco-signoff-own:
 	@status=0; \
 	for target in check-layout check-layout-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest \
-			eco-lef eco-lef-selftest eco-equivalence eco-model; do \
+			eco-lef eco-lef-selftest eco-equivalence eco-equivalence-selftest eco-compare-selftest eco-model; do \
 		$(MAKE) $$target $(ECO_CHECK_VARIABLES) || { echo "own check of the ECO failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

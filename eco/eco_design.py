@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import tomllib
 from pathlib import Path
 
 # Keys whose paths lie in the copy. The specification stays the project's.
@@ -22,6 +23,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--src", required=True, help="the patched copy, from the project root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--config", help="the sign-off configuration with the extra bench")
+    parser.add_argument("--extra-root", help="where to write the root of the extra runs")
     args = parser.parse_args()
 
     src = args.src.rstrip("/")
@@ -43,6 +46,26 @@ def main():
 
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_design: wrote {args.out}")
+
+    # A root of links to the copy whose design JSON holds the runs of the
+    # configuration's extra bench of the same top, for the bench script
+    if args.extra_root:
+        config = tomllib.loads(Path(args.config).read_text())
+        runs = [run for bench in config.get("extra_bench", []) if bench["top"] == design["bench"]["top"]
+                for run in bench["plusargs"]]
+        if not runs:
+            raise SystemExit(f"eco_design: {args.config} has no extra bench of {design['bench']['top']}")
+        root = Path(args.extra_root)
+        root.mkdir(parents=True, exist_ok=True)
+        for tree in ("rtl", "tb", "tests"):
+            link = root / tree
+            if link.is_symlink():
+                link.unlink()
+            link.symlink_to(Path("..", Path(src).name, tree))
+        extra = json.loads(Path(src, "design.json").read_text())
+        extra["bench"]["plusargs"] = runs
+        (root / "design.json").write_text(json.dumps(extra, indent=2) + "\n")
+        print(f"eco_design: wrote {root}/design.json with {len(runs)} runs")
 
 
 if __name__ == "__main__":

@@ -17,3 +17,21 @@ oconee_dbf,setup_slack_ns,0.333469
 oconee_dbf,synth_cells,50641
 oconee_dbf,timed_endpoints,38249
 oconee_dbf,wire_length_um,4.19307e+06
+oconee_dbf_eco1,bench_lanes,4
+oconee_dbf_eco1,bench_mb_cycles,152.26
+oconee_dbf_eco1,bench_steady_from_ns,176232
+oconee_dbf_eco1,bench_steady_to_ns,348600
+oconee_dbf_eco1,cell_area_um2,1.03844e+06
+oconee_dbf_eco1,core_area_um2,4.06444e+06
+oconee_dbf_eco1,die_area_um2,4.13826e+06
+oconee_dbf_eco1,excepted_endpoints,3950
+oconee_dbf_eco1,exceptions,8
+oconee_dbf_eco1,hold_slack_ns,0.107574
+oconee_dbf_eco1,max_delays_ns,49.433
+oconee_dbf_eco1,mb_lane_cycles,609.04
+oconee_dbf_eco1,period_ns,9.433
+oconee_dbf_eco1,power_mw,58.8036
+oconee_dbf_eco1,setup_slack_ns,0.335286
+oconee_dbf_eco1,synth_cells,50674
+oconee_dbf_eco1,timed_endpoints,38306
+oconee_dbf_eco1,wire_length_um,4.24888e+06

@@ -209,16 +209,18 @@ files = ["tests/survivors/late_metadata_tb.sv"]
 plusargs = [""]
 
 # The new logic ignoring its bits. Only the runs of the extra bench set them,
-# and those run under the coverage check.
+# and the project's bench script runs those alone.
 [[fault]]
 name = "chroma_deblocking_ignores_c_dbk_off"
 patch = "eco/faults/chroma_deblocking_on.patch"
-fails = "coverage"
+command = "make eco-bench"
+says = "FAIL case=chroma_dbk_off"
 
 [[fault]]
 name = "chroma_deringing_ignores_c_dr_off"
 patch = "eco/faults/chroma_deringing_on.patch"
-fails = "coverage"
+command = "make eco-bench"
+says = "FAIL case=chroma_dr_off"
 
 # The ECO's own targets. The synthesis comparison of the patched copy with
 # release 1.0 counts 515 cells to add (505 in the changed cones and 10 new
