@@ -16,6 +16,36 @@ the same figures at the release commit in run R14, where the release bars
 passed too. Each figure below names its run, and a figure from one of
 the project's scripts also names the script.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the chroma disables ``CTRL.C_DBK_OFF`` and
+``CTRL.C_DR_OFF`` (Oconee-DBF interface, Registers), and ``ID`` reads
+0x0DBF_0101. It was made as a functional ECO on the routed database of
+release 1.0 (run R15): 557 cells were added and 34 removed around the cells
+of 1.0, none of which moved, and the clock trees, the pins and the outline
+are those of 1.0. ``make eco-handoff`` writes its views to
+``build/handoff_eco1``, the same set as below. For the chip:
+
+- The LEF abstract is byte for byte that of release 1.0, so the chip's
+  floorplan, pin access and power connection stand as they are.
+- Both SDC files are byte for byte those of release 1.0, so the port budgets
+  and the chip's constraints stand as they are.
+- The Liberty views keep every pin and every arc of release 1.0, with values
+  from the ECO's extraction. The GDS, both netlists and the SPEF files
+  change, and the chip takes them all from the same release.
+- The scan chains keep their ports and order, with the ten new flops
+  stitched in: chain 3 has 1,178 flops, chain 4 1,177 and chain 7 362
+  (8,591 in all). The test program must take ``scan_chains.tsv`` of 1.1.
+- Power on the workload is 58.80 mW at the typical corner, against 58.71
+  mW (R15), and the drop and current density are unchanged within 0.2%.
+- Software tells the releases apart by ``ID``. With ``CTRL.C_DBK_OFF`` and
+  ``CTRL.C_DR_OFF`` at 0, their reset value, release 1.1 writes the same
+  words as release 1.0.
+
+The rest of these notes give the figures of release 1.0, and they hold for
+release 1.1 within the differences above.
+
 Hand-off views
 --------------
 
