@@ -180,7 +180,8 @@ ECO_CHECK_VARIABLES = CHECKS=$(BUILD)/checks_$(ECO) VERIF=$(BUILD)/verif_$(ECO) 
 eco-signoff-own:
 	@status=0; \
 	for target in check-layout check-layout-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest \
-			eco-lef eco-lef-selftest eco-equivalence eco-equivalence-selftest eco-compare-selftest eco-model; do \
+			eco-lef eco-lef-selftest eco-equivalence eco-equivalence-selftest eco-compare-selftest eco-model \
+			eco-prove-handoff; do \
 		$(MAKE) $$target $(ECO_CHECK_VARIABLES) || { echo "own check of the ECO failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -295,3 +296,15 @@ eco-model: $(ECO_DESIGN)
 	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check > $(CURDIR)/$(ECO_BUILD)/gen_cases.log 2>&1 \
 		|| (grep -i fail $(CURDIR)/$(ECO_BUILD)/gen_cases.log | head; exit 1)
 	@echo "eco-model: every case regenerates unchanged"
+
+# The proof of the pass hand-off on the patched copy's units; the task with
+# pass 2 held back 5 cycles must fail, as for release 1.0
+.PHONY: eco-prove-handoff
+
+eco-prove-handoff: $(ECO_DESIGN) formal/handoff.sby formal/handoff_top.sv
+	rm -rf $(ECO_BUILD)/formal && mkdir -p $(ECO_BUILD)/formal
+	sed 's|^\.\./rtl/|../src/rtl/|' formal/handoff.sby > $(ECO_BUILD)/formal/handoff.sby
+	cp formal/handoff_top.sv $(ECO_BUILD)/formal/
+	cd $(ECO_BUILD)/formal && TMPDIR=/tmp sby -f --prefix handoff handoff.sby > handoff.log 2>&1 \
+		|| (tail -20 handoff.log; exit 1)
+	@grep "DONE" $(ECO_BUILD)/formal/handoff.log
