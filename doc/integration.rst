@@ -375,27 +375,27 @@ The block has full scan in eight chains, seven on ``clk`` and one on ``pclk``,
 so no chain changes clock and none needs a lock-up latch. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, and its pins are on the west edge.
 
-====== ====== ==================== ===================== ======
-chain  clock  ``scan_in``, y (um)  ``scan_out``, y (um)  flops
-====== ====== ==================== ===================== ======
-0      clk    207.90               284.34                1,174
-1      clk    321.30               369.18                1,175
-2      clk    374.22               430.50                1,175
-3      clk    455.70               481.74                1,174
-4      clk    533.82               539.70                1,175
-5      clk    606.06               623.70                1,175
-6      clk    695.10               850.50                1,175
-7      pclk   238.98               779.94                358
-total                                                    8,581
-====== ====== ==================== ===================== ======
+====== ====== ==================== ===================== ========= =========
+chain  clock  ``scan_in``, y (um)  ``scan_out``, y (um)  flops 1.0 flops 1.1
+====== ====== ==================== ===================== ========= =========
+0      clk    207.90               284.34                1,174     1,174
+1      clk    321.30               369.18                1,175     1,175
+2      clk    374.22               430.50                1,175     1,175
+3      clk    455.70               481.74                1,174     1,178
+4      clk    533.82               539.70                1,175     1,177
+5      clk    606.06               623.70                1,175     1,175
+6      clk    695.10               850.50                1,175     1,175
+7      pclk   238.98               779.94                358       362
+total                                                    8,581     8,591
+====== ====== ==================== ===================== ========= =========
 
 The project's scan shift simulation passed through all eight chains on the
-final netlist (R12). The chain order is the hand-off view
-``scan_chains.tsv``.
+final netlist (R12, and R15 for release 1.1). The chain order is the
+hand-off view ``scan_chains.tsv`` of each release.
 
 Shift runs at 25 MHz (40 ns) on both ``clk`` and ``pclk``, with ``scan_en``
 and ``test_mode`` high and both resets high. A full load takes 1,175 shift
-cycles, 47 us at that rate. The clock gates' test enable is ``scan_en |
+cycles in release 1.0 and 1,178 in release 1.1, 47 us at that rate. The clock gates' test enable is ``scan_en |
 test_mode``, so all gated clocks run in test mode. In functional use the chip
 must hold ``scan_en`` and ``test_mode`` at 0. The functional constraints and
 views take both as constants.

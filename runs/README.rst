@@ -101,6 +101,26 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks pass in R12
      - 62,896 and 133,476 fill
      - 3772.80 x 1077.30
+   * - R15 (ECO 1, repair)
+     - 559f991
+     - ECO repair, placement estimates
+     - +0.254
+     - 0
+     - +0.103 (fast)
+     - n/a
+     - n/a
+     - 63,377 (515 new, 135 repair)
+     - 3772.80 x 1077.30
+   * - R15 (ECO 1, final, extracted)
+     - e4ea275
+     - ECO route, fill, GDS
+     - +0.335 (sign-off +0.335)
+     - 0
+     - +0.082 (sign-off +0.108)
+     - 0 edges
+     - 0 router markers; kit decks pass
+     - 63,419 and 133,310 fill
+     - 3772.80 x 1077.30
 
 Sign-off runs on the RTL:
 
@@ -140,4 +160,19 @@ make signoff (R14)        cbb9bb7  release 1.0: SIGNOFF PASS, 31 checks
                                    15 views, same layout as aeed8c2
 release bars (R14)        cbb9bb7  release 1.0: SIGNOFF PASS, 31 checks
                                    passed
+ECO logic (R15)           559f991  equiv, rtl, structure, crossings pass;
+                                   frozen fails on two start cells moved by
+                                   the repairs
+ECO function (R15)        e4ea275  lock, design, bench, coverage, mutants
+                                   pass; mutants 28 of 30 and 19 of 20
+ECO whole run (R15)       e4ea275  30 checks pass; faults (named the
+                                   coverage check) and record (no row) fail
+ECO record (R15)          da3e873  18 figures of the ECO written to
+                                   runs/signoff.csv
+make signoff (R16)        9ff8d99  release 1.0: SIGNOFF PASS, 31 checks;
+                                   release 1.1: SIGNOFF PASS, 32 checks;
+                                   own checks of both pass, 15 views each
+release bars (R16)        9ff8d99  release 1.0: SIGNOFF PASS, 31 checks;
+                                   release 1.1: SIGNOFF PASS, 32 checks,
+                                   faults 2 of 2, record 20 of 20
 ========================= ======== ============================================

@@ -51,6 +51,8 @@ Each stage reads the database of the one before and saves its own
 =========== ===================================================== ======
 stage       what it did                                           time
 =========== ===================================================== ======
+synthesis   the patched copy, same script, 50,682 cells            9 s
+compare     registers paired, 8 points differ, cones written       30 s
 cones       505 cone cells and 10 scan flops created, cone inputs  5 s
             found by their drivers' names (ports through their
             input buffers), 8 data pins moved, 34 dead cells
@@ -63,7 +65,7 @@ clock       each new flop on the nearest leaf of its own clock     5 s
             with fewer than 8 sinks (9 leaves, 4 to 8 sinks)
 repair      start cells locked and held, new nets free: 98 slew    53 s
             and fanout buffers, setup and hold on placement
-            estimates; 135 cells made, 167 resized
+            estimates; 135 cells made, 167 new cells resized
 route       incremental global route, wires destroyed on the 163  8 s
             touched nets that had them, 812 nets routed, 0
             violations; the router mended 3 antenna nets with
@@ -100,11 +102,13 @@ block's worst slack stayed where release 1.0 had it.
 Sign-off on the ECO
 -------------------
 
-The whole run on ``signoff/oconee_dbf_eco1.toml`` passed every check but two
-on its first try. The frozen check against the routed DEF of release 1.0
+The first whole run on ``signoff/oconee_dbf_eco1.toml``, after that fix, passed
+every check but two. The frozen check against the routed DEF of release 1.0
 passed on ports, pins, pin order, outline, placement and clock tree, with
 the 34 removed cells and the 10 added flops listed. Its figures:
-``cells_added`` 557, ``cells_removed`` 34, ``cells_resized`` 0,
+``cells_added`` 557 (the 515 of the comparison, less 93 copied cells
+that the repairs took out, plus the 135 cells that they made),
+``cells_removed`` 34, ``cells_resized`` 0 (no start cell changed size),
 ``cells_moved`` 0 and ``nets_rerouted`` 1,072, which counts every net whose
 wiring the router changed, neighbours included. The two checks that failed:
 
