@@ -102,14 +102,14 @@ column only shows what the tree stage must mend.
      - 62,896 and 133,476 fill
      - 3772.80 x 1077.30
    * - R15 (ECO 1, repair)
-     - 559f991
+     - e4ea275
      - ECO repair, placement estimates
      - +0.254
      - 0
      - +0.103 (fast)
      - n/a
      - n/a
-     - 63,377 (515 new, 135 repair)
+     - 63,419 (557 new)
      - 3772.80 x 1077.30
    * - R15 (ECO 1, final, extracted)
      - e4ea275

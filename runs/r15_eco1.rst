@@ -63,9 +63,9 @@ scan        each new flop ahead of the nearest flop of its clock's 4 s
             chains: chains 3, 4 and 7 are now 1,178, 1,177 and 362
 clock       each new flop on the nearest leaf of its own clock     5 s
             with fewer than 8 sinks (9 leaves, 4 to 8 sinks)
-repair      start cells locked and held, new nets free: 98 slew    53 s
+repair      start cells locked and held, new nets free: 99 slew    33 s
             and fanout buffers, setup and hold on placement
-            estimates; 135 cells made, 167 new cells resized
+            estimates; 136 cells made, 177 new cells resized
 route       incremental global route, wires destroyed on the 163  8 s
             touched nets that had them, 812 nets routed, 0
             violations; the router mended 3 antenna nets with
@@ -106,8 +106,8 @@ The first whole run on ``signoff/oconee_dbf_eco1.toml``, after that fix, passed
 every check but two. The frozen check against the routed DEF of release 1.0
 passed on ports, pins, pin order, outline, placement and clock tree, with
 the 34 removed cells and the 10 added flops listed. Its figures:
-``cells_added`` 557 (the 515 of the comparison, less 93 copied cells
-that the repairs took out, plus the 135 cells that they made),
+``cells_added`` 557 (the 515 of the comparison, less 94 copied cells
+that the repairs took out, plus the 136 cells that they made),
 ``cells_removed`` 34, ``cells_resized`` 0 (no start cell changed size),
 ``cells_moved`` 0 and ``nets_rerouted`` 1,072, which counts every net whose
 wiring the router changed, neighbours included. The two checks that failed:
