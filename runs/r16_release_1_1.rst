@@ -66,7 +66,16 @@ equivalence tool, the patched model's tests and cases, the hand-off proof at
 ``make handoff`` and ``make eco-handoff`` wrote 15 views and a manifest for
 each release, from its own whole run, with the commit and a clean tree. The
 abstract of release 1.1 equals release 1.0's byte for byte, and so do both
-SDC files. The Liberty views keep every pin and arc.
+SDC files. In the clone::
+
+    $ diff build/handoff/oconee_dbf.lef build/handoff_eco1/oconee_dbf.lef; echo $?
+    0
+    $ sha256sum build/handoff/oconee_dbf.lef build/handoff_eco1/oconee_dbf.lef
+    4220975cf6c93646fe2c28b5a632a3e17e77570592243214f6c9b843d3349055  build/handoff/oconee_dbf.lef
+    4220975cf6c93646fe2c28b5a632a3e17e77570592243214f6c9b843d3349055  build/handoff_eco1/oconee_dbf.lef
+
+The same LEF came out of R14's release clone. The Liberty views keep every
+pin and arc, with the ECO's values.
 
 Worst-current corner
 --------------------
