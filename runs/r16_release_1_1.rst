@@ -86,10 +86,36 @@ on the workload at the fast corner (72.17 mW for release 1.0 in R12), drop
 0.083% (1.09 mV) on VDD, and ``make check-em`` on its currents gave 21.9% of
 the derated limit at worst, on VDD Metal1, as in R12.
 
+Review draws of mutants
+-----------------------
+
+Sign-off draws its mutants from a fixed seed, and ``--seed N`` gives another
+draw for a review. We ran four more draws on the ECO's configuration
+(``--only mutants --seed N``, 2.5 to 3.5 minutes each), to look for mutants
+in the new logic:
+
+==== ============ ============ ==========================================
+seed all (bar 85%) control     in the new logic
+==== ============ ============ ==========================================
+2    90.0%        100.0%       none drawn
+3    86.7%        100.0%       none drawn
+4    80.0% (fail) 85.0%        none drawn
+5    86.7%        90.0%        one on the new line of ``m_hedge.en_cb``
+                               (``chroma_edge_ok`` stuck at 0), caught
+==== ============ ============ ==========================================
+
+Seed 4 misses the bar with 24 of 30. Its six survivors all lie in logic of
+release 1.0 (lost resets of ``u_seq.entry_q``, ``cur_visible`` and a status
+synchroniser's second stage, a clock gate's test enable stuck at 1,
+``write_held[0]`` stuck at 1, ``~d_slot_q.last`` inverted in
+``d_finished``), and the same draw on release 1.0's configuration gives the
+same 24 of 30. No test was added for them in this run. The bars bind the
+default draw, which gives 28 of 30 on both releases.
+
 Left open
 ---------
 
 The list of R14 stands for both releases, and R15 adds the ECO's own: the
 mutant draw holds no mutant of the new logic, which two faults of the ECO's
 configuration cover instead, and the ECO's layout needs release 1.0's beside
-it.
+it. The review draw of seed 4 above fails the mutant bar on both releases.
