@@ -48,30 +48,30 @@ The ECO stages
 Each stage reads the database of the one before and saves its own
 (``flow/eco/*.tcl``, run inside the patched copy by ``eco/eco.mk``):
 
-=========== ===================================================== ======
-stage       what it did                                           time
-=========== ===================================================== ======
-synthesis   the patched copy, same script, 50,682 cells            9 s
-compare     registers paired, 8 points differ, cones written       30 s
-cones       505 cone cells and 10 scan flops created, cone inputs  5 s
-            found by their drivers' names (ports through their
-            input buffers), 8 data pins moved, 34 dead cells
-            swept, 238 nets marked for rerouting
-place       new cells legalised with every start cell locked,      5 s
-            mean move 4.8 um, worst 44.4 um
-scan        each new flop ahead of the nearest flop of its clock's 4 s
+=========== ========================================================== ======
+stage       what it did                                                time
+=========== ========================================================== ======
+synthesis   the patched copy, same script, 50,682 cells                9 s
+compare     registers paired, 8 points differ, cones written           30 s
+cones       505 cone cells and 10 scan flops created, cone inputs      5 s
+            found by their drivers' names (ports through their input
+            buffers), 8 data pins moved, 34 dead cells swept, 238 nets
+            marked for rerouting
+place       new cells legalised with every start cell locked, mean     5 s
+            move 4.8 um, worst 44.4 um
+scan        each new flop ahead of the nearest flop of its clock's     4 s
             chains: chains 3, 4 and 7 are now 1,178, 1,177 and 362
-clock       each new flop on the nearest leaf of its own clock     5 s
-            with fewer than 8 sinks (9 leaves, 4 to 8 sinks)
-repair      start cells locked and held, new nets free: 99 slew    33 s
-            and fanout buffers, setup and hold on placement
-            estimates; 136 cells made, 177 new cells resized
-route       incremental global route, wires destroyed on the 163  8 s
-            touched nets that had them, 812 nets routed, 0
-            violations; the router mended 3 antenna nets with
-            jumpers, so no diode round ran; fill put back
-final       release 1.0's own final stage on the result           24 s
-=========== ===================================================== ======
+clock       each new flop on the nearest leaf of its own clock with    5 s
+            fewer than 8 sinks (9 leaves, 4 to 8 sinks)
+repair      start cells locked and held, new nets free: 99 slew and    33 s
+            fanout buffers, setup and hold on placement estimates; 136
+            cells made, 177 new cells resized
+route       incremental global route, wires destroyed on the 163       8 s
+            touched nets that had them, 812 nets routed, 0 violations;
+            the router mended 3 antenna nets with jumpers, so no diode
+            round ran; fill put back
+final       release 1.0's own final stage on the result                24 s
+=========== ========================================================== ======
 
 The first full pass moved two start cells by one site (``rebuffer3308`` and
 ``u_seq._2272_``, 0.48 um each), and sign-off's frozen check failed on them.

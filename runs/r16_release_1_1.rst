@@ -94,15 +94,15 @@ draw for a review. We ran four more draws on the ECO's configuration
 (``--only mutants --seed N``, 2.5 to 3.5 minutes each), to look for mutants
 in the new logic:
 
-==== ============ ============ ==========================================
-seed all (bar 85%) control     in the new logic
-==== ============ ============ ==========================================
-2    90.0%        100.0%       none drawn
-3    86.7%        100.0%       none drawn
-4    80.0% (fail) 85.0%        none drawn
-5    86.7%        90.0%        one on the new line of ``m_hedge.en_cb``
-                               (``chroma_edge_ok`` stuck at 0), caught
-==== ============ ============ ==========================================
+==== ============= ============ ==========================================
+seed all (bar 85%) control      in the new logic
+==== ============= ============ ==========================================
+2    90.0%         100.0%       none drawn
+3    86.7%         100.0%       none drawn
+4    80.0% (fail)  85.0%        none drawn
+5    86.7%         90.0%        one on the new line of ``m_hedge.en_cb``
+                                (``chroma_edge_ok`` stuck at 0), caught
+==== ============= ============ ==========================================
 
 Seed 4 misses the bar with 24 of 30. Its six survivors all lie in logic of
 release 1.0 (lost resets of ``u_seq.entry_q``, ``cur_visible`` and a status
