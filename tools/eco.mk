@@ -21,7 +21,7 @@ eco-equivalence: $(ECO_FINAL)/$(DESIGN).v $(ECO_SYNTH)
 	mkdir -p $(ECO_EQUIVALENCE_DIR)/in
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(ECO_EQUIVALENCE_DIR)/in/reference.findings \
-		-o $(ECO_EQUIVALENCE_DIR)/in/reference.v $(addprefix $(ECO_SRC)/,$(RTL_FILES)) \
+		-o $(ECO_EQUIVALENCE_DIR)/in/reference.v $(addprefix $(ECO_SRC)/,$(ECO_RTL_LIST)) \
 		> $(ECO_EQUIVALENCE_DIR)/reference.log 2>&1 || (tail -20 $(ECO_EQUIVALENCE_DIR)/reference.log; exit 1)
 	$(WITHOUT_SCAN_OUT) $(ECO_SYNTH) > $(ECO_EQUIVALENCE_DIR)/in/synth.v
 	$(WITHOUT_SCAN_OUT) $(ECO_FINAL)/$(DESIGN).v > $(ECO_EQUIVALENCE_DIR)/in/placed.v
