@@ -333,3 +333,4 @@ ci-flow: $(call stage_db,detail_place)
 clean-flow:
 	rm -rf $(FLOW) $(KIT)
 include eco/eco.mk
+include eco/eco2.mk

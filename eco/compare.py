@@ -3,7 +3,9 @@
 
 prepare: finds the registers that only one netlist has and writes both
 netlists with those registers cut out, their outputs turned into inputs, so
-that an equivalence check can pair every other register by name.
+that an equivalence check can pair every other register by name. Revision
+cells, whose value a metal edit can change, are cut out the same way, so that
+all logic that reads them counts as changed.
 cones: takes every point that the check found different (a register's data as
 NAME:data, a pin as NAME:PIN or an output port) and every new register, and writes their fan-in cones in the new netlist, back to registers,
 ports, macros and clock gates, for the layout's ECO stage.
@@ -68,7 +70,8 @@ def cut(design, names, free, path):
         text, count = pattern.subn("", text, count=1)
         if count != 1:
             raise SystemExit(f"compare: cannot cut {name}")
-        assigns.append((free[name], inst.pins["Q"]))
+        output = next((inst.pins[pin] for pin in ("Q", "L_HI", "L_LO") if pin in inst.pins), None)
+        assigns.append((free[name], output))
     inputs = sorted(free.values())
     header = re.search(r"\bmodule\s+\S+?\s*\(", text)
     text = text[:header.end()] + "".join(f"{port}, " for port in inputs) + text[header.end():]
@@ -79,6 +82,15 @@ def cut(design, names, free, path):
     Path(path).write_text(text)
 
 
+def revision_cells(design, pattern):
+    if not pattern:
+        return []
+    found = sorted(name for name in design.instances if re.fullmatch(pattern, name))
+    if not found:
+        raise SystemExit(f"compare: no instance matches the revision pattern {pattern}")
+    return found
+
+
 def prepare(args):
     release = netlist.read_netlist(args.release)
     eco = netlist.read_netlist(args.eco)
@@ -86,14 +98,17 @@ def prepare(args):
     new = registers(eco)
     added = sorted(new - old)
     removed = sorted(old - new)
-    free = {name: f"{CUT_PREFIX}{index}" for index, name in enumerate(added + removed)}
+    revision = revision_cells(eco, args.revision)
+    free = {name: f"{CUT_PREFIX}{index}" for index, name in enumerate(added + removed + revision)}
     cut(release, removed, free, args.out_release)
-    cut(eco, added, free, args.out_eco)
-    Path(args.registers).write_text(json.dumps({"added": added, "removed": removed, "cut": free}, indent=1) + "\n")
-    print(f"compare: {len(old)} registers in release, {len(new)} in the ECO, {len(added)} added, {len(removed)} removed")
+    cut(eco, added + revision, free, args.out_eco)
+    Path(args.registers).write_text(json.dumps({"added": added, "removed": removed, "revision": revision,
+                                                "cut": free}, indent=1) + "\n")
+    print(f"compare: {len(old)} registers in release, {len(new)} in the ECO, {len(added)} added, {len(removed)} removed"
+          + (f", {len(revision)} revision cells cut out" if revision else ""))
 
 
-def cone(design, drivers, directions, start_nets):
+def cone(design, drivers, directions, start_nets, ends=frozenset()):
     """Combinational cells behind the nets, and the nets where the cone ends."""
     cells = set()
     leaves = set()
@@ -111,7 +126,7 @@ def cone(design, drivers, directions, start_nets):
             leaves.add(net)
             continue
         inst = design.instances[driver[0]]
-        if is_boundary(inst):
+        if is_boundary(inst) or inst.name in ends:
             leaves.add(net)
             continue
         if inst.name in cells:
@@ -143,6 +158,7 @@ def point_nets(design, point):
 
 def cones(args):
     changed_registers = json.loads(Path(args.registers).read_text())
+    revision = set(changed_registers.get("revision", []))
     failing = [line.strip() for line in Path(args.points).read_text().splitlines() if line.strip()]
 
     directions = netlist.read_directions(args.lib)
@@ -181,7 +197,7 @@ def cones(args):
     cells = set()
     leaves = set()
     for name, point in points.items():
-        found, ends = cone(eco, eco_drivers, directions, point["pins"].values())
+        found, ends = cone(eco, eco_drivers, directions, point["pins"].values(), revision)
         point["cells"] = len(found)
         cells |= found
         leaves |= ends
@@ -194,7 +210,8 @@ def cones(args):
             leaf_drivers[net] = {"port": driver[1]}
         else:
             leaf_drivers[net] = {"instance": driver[0], "pin": driver[1], "cell": eco.instances[driver[0]].cell}
-            if driver[0] not in release.instances and driver[0] not in changed_registers["added"]:
+            if (driver[0] not in release.instances and driver[0] not in changed_registers["added"]
+                    and driver[0] not in revision):
                 raise SystemExit(f"compare: leaf {net} is driven by {driver[0]}, which the release lacks")
 
     # Cells of the release that only the changed points read, which the ECO removes
@@ -229,10 +246,14 @@ def cones(args):
             "added_registers": len(changed_registers["added"]),
             "removed_registers": len(changed_registers["removed"]),
             "cone_cells_added": len(cells),
-            "cells_added": len(cells) + len(changed_registers["added"]),
+            "cells_added": len(cells) + len(changed_registers["added"]) + len(revision),
             "cells_removed": len(dead) + len(changed_registers["removed"]),
         },
     }
+    if revision:
+        patch["revision"] = {name: {"cell": eco.instances[name].cell, "pins": eco.instances[name].pins}
+                             for name in sorted(revision)}
+        patch["counts"]["revision_cells_added"] = len(revision)
     Path(args.out).write_text(json.dumps(patch, indent=1) + "\n")
     Path(args.out).with_suffix(".tcl").write_text(f"set patch {tcl(patch)}\n")
     counts = patch["counts"]
@@ -251,6 +272,7 @@ def main():
     first.add_argument("--out-release", required=True)
     first.add_argument("--out-eco", required=True)
     first.add_argument("--registers", required=True)
+    first.add_argument("--revision", help="a pattern on the names of the revision cells")
     second = sub.add_parser("cones")
     second.add_argument("--release", required=True)
     second.add_argument("--eco", required=True)

@@ -5,8 +5,22 @@ ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_FLOW := $(ECO_SRC)/build/flow
 ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/xprop.patch
-ECO_CASES := $(wildcard eco/cases/*/*)
+ECO_CASE_DIRS := eco/cases
+ECO_CASES := $(wildcard $(addsuffix /*/*,$(ECO_CASE_DIRS)))
 ECO_DESIGN := $(ECO_BUILD)/design.json
+
+# What an ECO starts from: release 1.0's synthesis, routed database and
+# chains. A later ECO gives its own on make's command line (eco/eco2.mk).
+ECO_RTL_LIST := $(RTL_FILES)
+ECO_RELEASE_SYNTH := $(SYNTH_NETLIST)
+ECO_RELEASE_FLOW := $(FLOW)
+ECO_START_DB := $(call stage_db,final)
+ECO_START_DEF := $(FINAL)/$(DESIGN).def
+ECO_REVISION :=
+ECO_CHAIN := eco_cones eco_place eco_scan eco_clock eco_repair eco_route
+ECO_REPAIR_FROM := clock
+ECO_SCAN_CHAINS := $(ECO_FLOW)/eco_scan/scan_chains.tsv
+ECO_OWN_EXTRA :=
 
 # Frozen files that the patches start from, and what synthesis reads
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py) design.json $(CONSTRAINTS) \
@@ -25,7 +39,7 @@ $(ECO_DESIGN): $(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_CASES) eco/eco_de
 	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_TREES))
 	mkdir -p $(ECO_SRC)/build
 	tar -cf - $(ECO_COPIED) tests/cases | tar -xf - -C $(ECO_SRC)
-	$(if $(ECO_CASES),cp -r eco/cases/* $(ECO_SRC)/tests/cases/)
+	for dir in $(ECO_CASE_DIRS); do cp -r $$dir/* $(ECO_SRC)/tests/cases/ || exit 1; done
 	ln -sfn ../../../kit $(ECO_SRC)/build/kit
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) eco/eco_design.py --src $(ECO_SRC) --out $@ --config signoff/oconee_dbf_$(ECO).toml \
@@ -46,9 +60,10 @@ ECO_SYNTH := $(ECO_SRC)/build/flow/synth/$(DESIGN).v
 
 eco-synth: $(ECO_SYNTH)
 
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(ECO_RTL_LIST))
 $(ECO_RTL_FILES): $(ECO_DESIGN) ;
 
+$(ECO_SYNTH): RTL_FILES = $(ECO_RTL_LIST)
 $(ECO_SYNTH): $(call stamp,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl) $(KIT_LEF)
 	@mkdir -p $(@D)
 	cd $(ECO_SRC) && $(SYNTHESIS) > build/flow/synth/synth.log 2>&1 || (tail -20 build/flow/synth/synth.log; exit 1)
@@ -62,16 +77,16 @@ ECO_PATCH := $(ECO_COMPARE)/patch.tcl
 
 eco-compare: $(ECO_PATCH)
 
-$(ECO_PATCH): $(ECO_SYNTH) $(SYNTH_NETLIST) $(call stamp,eco/compare.py eco/netlist.py tools/eco_compare.yaml \
+$(ECO_PATCH): $(ECO_SYNTH) $(ECO_RELEASE_SYNTH) $(call stamp,eco/compare.py eco/netlist.py tools/eco_compare.yaml \
 		tools/eco_points.py)
 	rm -rf $(ECO_COMPARE)
 	mkdir -p $(ECO_COMPARE)/in
-	$(PYTHON) eco/compare.py prepare --release $(SYNTH_NETLIST) --eco $(ECO_SYNTH) \
+	$(PYTHON) eco/compare.py prepare --release $(ECO_RELEASE_SYNTH) --eco $(ECO_SYNTH) $(if $(ECO_REVISION),--revision '$(ECO_REVISION)') \
 		--out-release $(ECO_COMPARE)/in/release.v --out-eco $(ECO_COMPARE)/in/eco.v \
 		--registers $(ECO_COMPARE)/registers.json
 	cp $(SLOW_LIBS) $(ECO_COMPARE)/in/
 	$(ECO_POINTS)
-	$(PYTHON) eco/compare.py cones --release $(SYNTH_NETLIST) --eco $(ECO_SYNTH) \
+	$(PYTHON) eco/compare.py cones --release $(ECO_RELEASE_SYNTH) --eco $(ECO_SYNTH) \
 		--registers $(ECO_COMPARE)/registers.json --points $(ECO_COMPARE)/points.txt \
 		$(foreach lib,$(SLOW_LIBS),--lib $(lib)) --out $(ECO_COMPARE)/patch.json --summary $(ECO_COMPARE)/summary.txt
 
@@ -79,7 +94,8 @@ $(ECO_PATCH): $(ECO_SYNTH) $(SYNTH_NETLIST) $(call stamp,eco/compare.py eco/netl
 ECO_SCRIPTS := flow/eco/common.tcl $(FLOW_SCRIPTS) flow/corners.tcl $(CONSTRAINTS)
 # They run inside the patched copy, whose build folder then holds them.
 eco_db = $(ECO_FLOW)/eco_$(1)/$(DESIGN).odb
-ECO_LAYOUT = cd $(ECO_SRC) && RELEASE_FLOW=$$(realpath $(CURDIR)/$(FLOW)) ECO_PATCH=$$(realpath $(CURDIR)/$(ECO_PATCH)) $(LAYOUT)
+ECO_LAYOUT = cd $(ECO_SRC) && RELEASE_FLOW=$$(realpath $(CURDIR)/$(ECO_RELEASE_FLOW)) \
+	ECO_PATCH=$$(realpath $(CURDIR)/$(ECO_PATCH)) ECO_PREFIX=$(ECO)_ ECO_CHAIN="$(ECO_CHAIN)" $(LAYOUT)
 
 define eco_stage
 .PHONY: eco-$(1)
@@ -92,11 +108,13 @@ $(call eco_db,$(1)): $(call stamp,flow/eco/$(1).tcl $(ECO_SCRIPTS)) $(2)
 	@grep "^$(1):" $(ECO_FLOW)/eco_$(1)/eco_$(1).log
 endef
 
-$(eval $(call eco_stage,cones,$(call stage_db,final) $(ECO_PATCH)))
+$(eval $(call eco_stage,cones,$(ECO_START_DB) $(ECO_PATCH)))
 $(eval $(call eco_stage,place,$(call eco_db,cones)))
 $(eval $(call eco_stage,scan,$(call eco_db,place) $(FLOW)/scan_stitch/scan_chains.tsv))
 $(eval $(call eco_stage,clock,$(call eco_db,scan)))
-$(eval $(call eco_stage,repair,$(call eco_db,clock)))
+$(eval $(call eco_stage,spares,$(call eco_db,place) $(call stamp,eco/spares_plan.py)))
+$(eval $(call eco_stage,repair,$(call eco_db,$(ECO_REPAIR_FROM))))
+$(ECO_FLOW)/eco_scan/scan_chains.tsv: $(call eco_db,scan) ;
 $(eval $(call eco_stage,route,$(call eco_db,repair)))
 
 # Final checks and views: the release's own stage, run inside the copy on
@@ -143,9 +161,9 @@ $(ECO_PICTURE): $(ECO_FINAL)/$(DESIGN).def $(call stamp,flow/picture.tcl)
 	cd $(ECO_SRC) && PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl \
 		> build/flow/final/picture.log 2>&1 || (tail -20 $(CURDIR)/$(ECO_FINAL)/picture.log; exit 1)
 
-$(ECO_CELLS_PICTURE): $(ECO_FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).def $(call stamp,flow/picture.tcl eco/new_cells_def.py)
+$(ECO_CELLS_PICTURE): $(ECO_FINAL)/$(DESIGN).def $(ECO_START_DEF) $(call stamp,flow/picture.tcl eco/new_cells_def.py)
 	@mkdir -p $(@D)
-	$(PYTHON) eco/new_cells_def.py --def $(ECO_FINAL)/$(DESIGN).def --start $(FINAL)/$(DESIGN).def \
+	$(PYTHON) eco/new_cells_def.py --def $(ECO_FINAL)/$(DESIGN).def --start $(ECO_START_DEF) \
 		--out $(ECO_FLOW)/eco_cells/$(DESIGN).def
 	cd $(ECO_SRC) && PICTURE_STAGE=eco_cells QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl \
 		> build/flow/eco_cells/picture.log 2>&1 || (tail -20 $(CURDIR)/$(ECO_FLOW)/eco_cells/picture.log; exit 1)
@@ -175,13 +193,13 @@ $(ECO_SIGNOFF_REPORT): $(ECO_FINAL)/$(DESIGN).def $(ECO_GDS)
 ECO_CHECK_VARIABLES = CHECKS=$(BUILD)/checks_$(ECO) VERIF=$(BUILD)/verif_$(ECO) \
 	CLOCK_DB=$(ECO_FINAL)/$(DESIGN).odb TRUNK_DB=$(ECO_FINAL)/$(DESIGN).odb LAYOUT_DEF=$(ECO_FINAL)/$(DESIGN).def \
 	LAYOUT_GDS=$(ECO_GDS) EM_CURRENTS=$(ECO_SIGNOFF_FULL)/ir SIM_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
-	SCAN_CHAINS=$(ECO_FLOW)/eco_scan/scan_chains.tsv XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
+	SCAN_CHAINS=$(ECO_SCAN_CHAINS) XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
 
 eco-signoff-own:
 	@status=0; \
 	for target in check-layout check-layout-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest \
 			eco-lef eco-lef-selftest eco-equivalence eco-equivalence-selftest eco-compare-selftest eco-model \
-			eco-prove-handoff; do \
+			eco-prove-handoff $(ECO_OWN_EXTRA); do \
 		$(MAKE) $$target $(ECO_CHECK_VARIABLES) || { echo "own check of the ECO failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -202,7 +220,7 @@ eco-handoff: $(ECO_HANDOFF)/MANIFEST.txt
 $(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_GDS)
 $(ECO_HANDOFF)/$(DESIGN).v: $(ECO_FINAL)/$(DESIGN).v
 $(ECO_HANDOFF)/$(DESIGN)_power.v: $(ECO_FINAL)/$(DESIGN).odb
-$(ECO_HANDOFF)/scan_chains.tsv: $(call eco_db,scan)
+$(ECO_HANDOFF)/scan_chains.tsv: $(ECO_SCAN_CHAINS)
 $(ECO_HANDOFF)/$(DESIGN).gds $(ECO_HANDOFF)/$(DESIGN).v:
 	@mkdir -p $(@D)
 	cp $< $@
@@ -211,7 +229,7 @@ $(ECO_HANDOFF)/$(DESIGN)_power.v:
 	cp $(ECO_FINAL)/$(DESIGN)_power.v $@
 $(ECO_HANDOFF)/scan_chains.tsv:
 	@mkdir -p $(@D)
-	cp $(ECO_FLOW)/eco_scan/scan_chains.tsv $@
+	cp $(ECO_SCAN_CHAINS) $@
 
 $(ECO_HANDOFF)/$(DESIGN)_func.sdc $(ECO_HANDOFF)/$(DESIGN)_shift.sdc: $(ECO_HANDOFF)/%: $(ECO_FINAL)/$(DESIGN).odb
 	@mkdir -p $(@D)

@@ -6,6 +6,29 @@ source [file join [file dirname [info script]] .. corners.tcl]
 
 set release_dir $::env(RELEASE_FLOW)
 set eco_prefix eco1_
+if {[info exists ::env(ECO_PREFIX)]} {
+    set eco_prefix $::env(ECO_PREFIX)
+}
+
+# Stages of this ECO in order; release 1.1's chain unless make gives another
+set eco_chain {eco_cones eco_place eco_scan eco_clock eco_repair eco_route}
+if {[info exists ::env(ECO_CHAIN)]} {
+    set eco_chain $::env(ECO_CHAIN)
+}
+
+proc stage_before {stage} {
+    global eco_chain
+    set index [lsearch -exact $eco_chain $stage]
+    if {$index < 1} {
+        fail "no stage comes before $stage in $eco_chain"
+    }
+    return [lindex $eco_chain [expr {$index - 1}]]
+}
+
+proc in_chain {stage} {
+    global eco_chain
+    return [expr {[lsearch -exact $eco_chain $stage] >= 0}]
+}
 
 proc load_eco_stage {stage} {
     global flow_dir
@@ -71,11 +94,42 @@ proc added_registers {} {
     return $found
 }
 
+# Revision cells keep their RTL names, and are listed by the cones stage.
+proc revision_cells {} {
+    global flow_dir
+    set found {}
+    set listed $flow_dir/eco_cones/revision_cells.txt
+    if {![file exists $listed]} {
+        return {}
+    }
+    set channel [open $listed]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {$name ne ""} {
+            lappend found [find_inst $name]
+        }
+    }
+    close $channel
+    return $found
+}
+
+# Spares and revision cells are never repaired, resized or removed.
+proc hold_kept_cells {} {
+    set held 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[string match spare_* $name] || [string match *u_revision.u_* $name]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    return $held
+}
+
 # The cells that the ECO may change: its own, the added registers, and the
 # buffers that its repairs made, which the repair stage lists.
 proc new_cells {} {
     global flow_dir
-    set found [concat [eco_insts] [added_registers]]
+    set found [concat [eco_insts] [added_registers] [revision_cells]]
     set listed $flow_dir/eco_repair/repair_cells.txt
     if {[file exists $listed]} {
         set channel [open $listed]

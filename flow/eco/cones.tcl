@@ -62,8 +62,17 @@ dict for {name point} [dict get $patch points] {
     dict set nets [dict get $point output] [pin_net $inst Q]
 }
 
+# Revision cells under their RTL names, both tie cells of every bit, so that
+# the bit that is not used can be joined by metal later
+set revision {}
+if {[dict exists $patch revision]} {
+    dict for {name cell} [dict get $patch revision] {
+        lappend revision [odb::dbInst_create [block] [master [dict get $cell cell]] [db_name $name]]
+    }
+}
+
 # Leaves of the cones: ports through their input buffers, and the outputs of
-# registers, macros and clock gates
+# registers, macros, clock gates and revision cells
 dict for {net leaf} [dict get $patch leaves] {
     if {[dict exists $nets $net]} continue
     if {[dict exists $leaf port]} {
@@ -198,7 +207,7 @@ foreach name [lsort -unique $visited] {
 
 # First places: the mean of what each new cell connects to, in a few rounds
 # so that cells deep in a cone follow their neighbours
-set new [concat $added [dict values $cells]]
+set new [concat $added [dict values $cells] $revision]
 foreach round {1 2 3 4 5 6} {
     foreach inst $new {
         set xs {}
@@ -221,7 +230,20 @@ foreach round {1 2 3 4 5 6} {
         $inst setPlacementStatus PLACED
     }
 }
-foreach inst $new {
+
+# The unused tie cell of a revision bit starts beside the used one.
+foreach inst $revision {
+    if {[$inst getPlacementStatus] ne "NONE"} continue
+    set partner [string map {u_high u_low u_low u_high} [$inst getName]]
+    set other [find_inst $partner]
+    if {[$other getPlacementStatus] eq "NONE"} {
+        fail "neither tie cell of [$inst getName] is placed"
+    }
+    lassign [$other getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+foreach inst [concat $new $revision] {
     if {[$inst getPlacementStatus] eq "NONE"} {
         fail "[$inst getName] connects to nothing placed"
     }
@@ -232,6 +254,11 @@ global_connect
 # Lists for the later stages and the frozen check
 set channel [open $out/added_registers.txt w]
 foreach inst $added {
+    puts $channel [$inst getName]
+}
+close $channel
+set channel [open $out/revision_cells.txt w]
+foreach inst $revision {
     puts $channel [$inst getName]
 }
 close $channel
@@ -246,6 +273,7 @@ close $channel
 
 save_stage eco_cones
 write_json_lines $out/figures.txt [list cells_added [llength $new] registers_added [llength $added] \
+    revision_cells [llength $revision] \
     cone_cells [dict size $cells] cells_removed [llength $removed] nets_touched [dict size $touched] \
     run_time_s [expr {[clock seconds] - $::stage_start}]]
 puts "cones: [llength $new] cells added ([llength $added] registers), [llength $removed] removed, [dict size $touched] nets touched"

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_eco_stage eco_clock
+load_eco_stage [stage_before eco_repair]
 set_dont_use $dont_use
 set out $flow_dir/eco_repair
 file mkdir $out
@@ -37,7 +37,8 @@ foreach net [[block] getNets] {
         incr held_nets
     }
 }
-puts "repair: [dict size $new] new cells and [dict size $free] nets free, $held_nets nets held"
+set kept [hold_kept_cells]
+puts "repair: [dict size $new] new cells and [dict size $free] nets free, $held_nets nets held, $kept kept cells"
 
 # Timing on placement estimates, before and after
 estimate_parasitics -placement
@@ -67,6 +68,7 @@ close $channel
 foreach inst [[block] getInsts] {
     $inst setDoNotTouch 0
 }
+hold_kept_cells
 foreach net [[block] getNets] {
     $net setDoNotTouch 0
 }

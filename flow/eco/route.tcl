@@ -18,7 +18,8 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # Nets whose pins changed: those the stages listed and every net of a new
 # cell. Only their wires are destroyed.
 set names {}
-foreach stage {eco_cones eco_scan eco_clock} {
+foreach stage {eco_cones eco_scan eco_clock eco_spares} {
+    if {![in_chain $stage]} continue
     set channel [open $flow_dir/$stage/touched_nets.txt]
     foreach name [split [string trim [read $channel]] \n] {
         dict set names $name 1
