@@ -333,4 +333,5 @@ ci-flow: $(call stage_db,detail_place)
 clean-flow:
 	rm -rf $(FLOW) $(KIT)
 include eco/eco.mk
+include eco/reference.mk
 include eco/eco2.mk

@@ -21,6 +21,7 @@ ECO_CHAIN := eco_cones eco_place eco_scan eco_clock eco_repair eco_route
 ECO_REPAIR_FROM := clock
 ECO_SCAN_CHAINS := $(ECO_FLOW)/eco_scan/scan_chains.tsv
 ECO_OWN_EXTRA :=
+ECO_SDC_REFERENCE :=
 
 # Frozen files that the patches start from, and what synthesis reads
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py) design.json $(CONSTRAINTS) \
@@ -231,11 +232,18 @@ $(ECO_HANDOFF)/scan_chains.tsv:
 	@mkdir -p $(@D)
 	cp $(ECO_SCAN_CHAINS) $@
 
-$(ECO_HANDOFF)/$(DESIGN)_func.sdc $(ECO_HANDOFF)/$(DESIGN)_shift.sdc: $(ECO_HANDOFF)/%: $(ECO_FINAL)/$(DESIGN).odb
-	@mkdir -p $(@D)
+# From release 1.2 on (ECO_SDC_REFERENCE set), the port budgets stand
+# against the reference pins that sign-off's whole run took for each clock,
+# in place of those that the flow's session chose.
+$(ECO_HANDOFF)/$(DESIGN)_func.sdc $(ECO_HANDOFF)/$(DESIGN)_shift.sdc: $(ECO_HANDOFF)/%: $(ECO_FINAL)/$(DESIGN).odb \
+		$(if $(ECO_SDC_REFERENCE),$(ECO_SIGNOFF_REPORT) $(call stamp,scripts/handoff_reference.py))
+	@mkdir -p $(@D) $(ECO_HANDOFF_WORK)
 	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $(ECO_FINAL)/$* > $@.new
 	@if grep -En '^\s*(source|read_sdc|read_liberty)\b|\s-library\s' $@.new; then \
 		echo "$@: the lines above need files outside the hand-off"; rm $@.new; exit 1; fi
+	$(if $(ECO_SDC_REFERENCE),$(PYTHON) scripts/handoff_reference.py --sdc $@.new \
+		--signoff $(ECO_SIGNOFF_FULL)/timing/$(patsubst $(DESIGN)_%.sdc,%,$*)/$(ECO_SDC_REFERENCE)/effective.sdc \
+		--out $@.ref --report $(ECO_HANDOFF_WORK)/reference_$(patsubst $(DESIGN)_%.sdc,%,$*).txt && mv $@.ref $@.new)
 	mv $@.new $@
 
 $(ECO_HANDOFF_WORK)/$(DESIGN)_view.sdc: $(ECO_FINAL)/$(DESIGN).odb

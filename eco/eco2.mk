@@ -24,7 +24,8 @@ ECO2_VARIABLES = ECO=$(ECO2) \
 	ECO_CHAIN="eco_cones eco_place eco_spares eco_repair eco_route" \
 	ECO_REPAIR_FROM=spares \
 	ECO_SCAN_CHAINS=$(ECO1_FLOW)/eco_scan/scan_chains.tsv \
-	ECO_OWN_EXTRA="check-spares check-spares-selftest spares-report"
+	ECO_OWN_EXTRA="check-spares check-spares-selftest spares-report" \
+	ECO_SDC_REFERENCE=slow_1p08V_125C
 
 ECO2_MAKE = $(MAKE) --no-print-directory $(ECO2_VARIABLES)
 
@@ -66,3 +67,18 @@ eco2-trial: $(ECO2_FINAL)/$(DESIGN).def $(call stamp,flow/eco/trial.tcl eco/tria
 	$(PYTHON) eco/trial_layers.py --before $(ECO2_FINAL)/$(DESIGN).def --after $(ECO2_TRIAL)/$(DESIGN).def \
 		--out $(ECO2_TRIAL)/layers.txt
 	signoff run signoff/oconee_dbf_eco2_trial.toml --only frozen -j 8 --out $(SIGNOFF_OUT)/eco2_trial
+
+# Clock arrival at the flow's and at sign-off's reference pins of the hand-off
+# SDC, for the run record
+ECO2_HANDOFF_WORK := $(BUILD)/handoff_$(ECO2)/work
+
+.PHONY: eco2-reference-arrival
+
+eco2-reference-arrival:
+	$(call need,$(ECO2_HANDOFF_WORK)/reference_func.txt)
+	pins=$$(awk '$$1 == "func" && NF == 5 {print $$2, $$3, $$2, $$4}' $(ECO2_HANDOFF_WORK)/reference_func.txt); \
+	test -n "$$pins" || { echo "$@: no reference pins in $(ECO2_HANDOFF_WORK)/reference_func.txt"; exit 1; }; \
+	$(MAKE) --no-print-directory reference-arrival REFERENCE_DB=$(ECO2_FINAL)/$(DESIGN).odb \
+		REFERENCE_SPEF=$(SIGNOFF_OUT)/$(ECO2)_full/parasitics/slow_1p08V_125C.spef \
+		REFERENCE_SDC=$(BUILD)/handoff_$(ECO2)/$(DESIGN)_func.sdc REFERENCE_PINS="$$pins" \
+		REFERENCE_ARRIVAL_OUT=$(ECO2_HANDOFF_WORK)/reference_arrival.txt
