@@ -57,9 +57,10 @@ SIGNOFF_FULL_RUN = signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
 .PHONY: signoff signoff-run signoff-own
 
 # A run that ended without its report gets no views, since the hand-off
-# would start the run a second time. Release 1.0 comes first, and then the
-# ECO of release 1.1, which starts from its routed database.
-signoff: gds route-picture eco-gds eco-picture
+# would start the run a second time. Release 1.0 comes first, then the ECO
+# of release 1.1, which starts from its routed database, and then the ECO of
+# release 1.2, which starts from release 1.1's.
+signoff: gds route-picture eco-gds eco-picture eco2-gds eco2-picture
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	if [ -e $(SIGNOFF_REPORT) ]; then $(MAKE) handoff || status=1; \
@@ -69,6 +70,11 @@ signoff: gds route-picture eco-gds eco-picture
 	if [ -e $(ECO_SIGNOFF_REPORT) ]; then $(MAKE) eco-handoff || status=1; \
 	else echo "make signoff: no $(ECO_SIGNOFF_REPORT), so no hand-off views of the ECO"; status=1; fi; \
 	$(MAKE) eco-signoff-own || status=1; \
+	$(MAKE) eco2-signoff-run || status=1; \
+	if [ -e $(ECO2_SIGNOFF_REPORT) ]; then $(MAKE) eco2-handoff eco2-reference-arrival || status=1; \
+	else echo "make signoff: no $(ECO2_SIGNOFF_REPORT), so no hand-off views of release 1.2"; status=1; fi; \
+	$(MAKE) eco2-signoff-own || status=1; \
+	$(MAKE) eco2-trial || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see above"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -78,10 +84,11 @@ signoff-run:
 # Release bars
 .PHONY: signoff-release
 
-signoff-release: gds eco-gds
+signoff-release: gds eco-gds eco2-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/release || status=1; \
 	$(MAKE) eco-signoff-release || status=1; \
+	$(MAKE) eco2-signoff-release || status=1; \
 	exit $$status
 
 signoff-own:
@@ -92,7 +99,7 @@ signoff-own:
 	exit $$status
 
 # Landing check
-ci: signoff-function ci-flow own-sim signoff-early eco-model eco-signoff-function
+ci: signoff-function ci-flow own-sim signoff-early eco-model eco-signoff-function eco2-model eco2-signoff-function
 
 # Project simulations and their self-tests
 .PHONY: own-sim
@@ -335,3 +342,4 @@ clean-flow:
 include eco/eco.mk
 include eco/reference.mk
 include eco/eco2.mk
+include eco/spares.mk

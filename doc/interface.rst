@@ -107,7 +107,8 @@ address register     access fields                                           res
 0x020   ``COMMIT``   rw     0 write 1: commit, read: ``BUSY``                0
 0x024   ``STATUS``   r/w1c  0 ``BUSY``, 1 ``DROPPED`` (write 1 to clear),    0
                             2 ``CORE_SET``, 3 ``IDLE``
-0x028   ``ID``       r      0x0DBF_0101 (release 1.1; 0x0DBF_0100 in 1.0)    0x0DBF_0101
+0x028   ``ID``       r      31:8 0x0DBF_01, 7:0 revision (release 1.2;      0x0DBF_0102
+                            0x0DBF_0100 in 1.0, 0x0DBF_0101 in 1.1)
 ======= ============ ====== ================================================ =============
 
 A write to ``SIZE`` with a width that is not a multiple of 16 in 16 to 1920,
@@ -124,6 +125,12 @@ top-neighbour store are the ones that were not deringed, as with ``DR_EN``
 clear. Both reset to 0, and with both at 0 the block does exactly what
 release 1.0 does, so software that writes ``CTRL = 3`` keeps the 1.0
 behaviour. In release 1.0 bits 2 and 3 read 0 and ignore writes.
+
+From release 1.2 the low byte of ``ID``, the revision, is read from eight
+revision cells, one a bit, and not from logic. Each holds a tie-high and a
+tie-low cell, and the bit's wire joins one of them, so a later metal-only
+fix can change the revision together with the fix. The Oconee-DBF
+integration notes give their places and the layers of such an edit.
 
 ``BUSY`` is high from a COMMIT until the core has taken the set and the
 handshake has ended. ``CORE_SET`` is high while the core holds a set it could
@@ -206,4 +213,7 @@ release ``ID``       change
                      made as a functional ECO on the routed layout of 1.0; the
                      ports, their timing budgets and the abstract are those of
                      1.0
+1.2     0x0DBF_0102  revision cells behind ``ID[7:0]`` and spare cells, made as
+                     an ECO on the routed layout of 1.1; no other change at the
+                     ports or registers
 ======= ============ ==========================================================

@@ -192,9 +192,19 @@ proc check_routed_constrained {} {
             set listing 1
             continue
         }
-        if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+        if {$listing == 1 && [regexp {^\s+(\S+)$} $line -> name]} {
             set port [[block] findBTerm $name]
             if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
+            incr faults
+            continue
+        }
+        # Spare flops have their clock tied low until a metal fix uses them.
+        if {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+            set listing 2
+            continue
+        }
+        if {$listing == 2 && [regexp {^\s+(\S+)$} $line -> name]} {
+            if {[regexp {^spare_\d+_flop_\d+/CLK$} $name]} continue
             incr faults
             continue
         }

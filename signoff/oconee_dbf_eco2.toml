@@ -85,6 +85,9 @@ except = [
     "u_apb._2594_",
     "u_apb._2595_",
     "u_apb._2596_",
+    # Counted as added to the clock tree: the 120 spare flops, whose clock pin
+    # is tied low and joins no clock net until a metal fix uses the flop
+    "spare_*_flop_0",
 ]
 
 
@@ -249,13 +252,16 @@ says = "FAIL case=chroma_dr_off"
 figure = "cells_moved"
 max = 0
 
+# The comparison with release 1.1's synthesis counts 120 cells to add (104
+# in the read cones of ID's low byte and 16 revision cells) and 37 to
+# remove. The spare stage plans 120 clusters of 16 cells, 1,920 in all.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2160
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 74
 
 [[goal]]
 figure = "nets_rerouted"

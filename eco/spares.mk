@@ -1,0 +1,41 @@
+# Spare clusters of release 1.2: the check, its self-test and the hand-off list
+
+.PHONY: check-spares check-spares-selftest spares-report
+
+# Release 1.2's layout unless the command line names another
+SPARES_TARGETS := check-spares check-spares-selftest spares-report
+$(SPARES_TARGETS): LAYOUT_DEF = $(BUILD)/eco2/src/build/flow/final/$(DESIGN).def
+$(SPARES_TARGETS): CHECKS = $(BUILD)/checks_eco2
+
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --lef $(CELL_LEF) $(MACRO_LEFS)
+
+check-spares:
+	$(call need,$(LAYOUT_DEF) $(CELL_LEF))
+	@mkdir -p $(CHECKS)/spares
+	$(CHECK_SPARES) $(LAYOUT_DEF) --report $(CHECKS)/spares/check_spares.rpt
+
+# Each broken copy must fail with its own message: a whole cluster taken out
+# (coverage), one cell taken out (clusters), one input left floating (ties)
+# and every cluster crowded to the west (spread). The copies are deleted
+# once judged.
+SPARES_FAULTS := cluster:coverage cell:clusters float:ties crowd:spread
+
+check-spares-selftest:
+	$(call need,$(LAYOUT_DEF) $(CELL_LEF))
+	@rm -rf $(CHECKS)/selftest/spares
+	@mkdir -p $(CHECKS)/selftest/spares
+	@status=0; for fault in $(SPARES_FAULTS); do \
+		kind=$${fault%%:*}; message=$${fault#*:}; stem=$(CHECKS)/selftest/spares/$$kind; \
+		$(CHECK_SPARES) $(LAYOUT_DEF) --break $$kind --out $$stem.def || { status=1; continue; }; \
+		$(CHECK_SPARES) $$stem.def --report $$stem.rpt > $$stem.log 2>&1; result=$$?; \
+		rm -f $$stem.def; \
+		if test $$result -eq 1 && grep -q "^check_spares: FAIL $$message:" $$stem.log; then \
+			echo "check_spares selftest: $$kind refused: $$(grep -m1 "^check_spares: FAIL $$message:" $$stem.log | cut -d" " -f2-)"; \
+		else echo "check_spares selftest: $$kind NOT refused with a $$message failure, see $$stem.log"; status=1; fi; \
+	done; \
+	if test $$status -eq 0; then echo "check_spares selftest: PASS"; else echo "check_spares selftest: FAIL"; exit 1; fi
+
+spares-report:
+	$(call need,$(LAYOUT_DEF) $(CELL_LEF))
+	@mkdir -p $(CHECKS)/spares
+	$(CHECK_SPARES) $(LAYOUT_DEF) --listing $(CHECKS)/spares/spares.rpt
