@@ -9,6 +9,7 @@ ECO2_BUILD := $(BUILD)/$(ECO2)
 ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_FLOW := $(ECO2_SRC)/build/flow
 ECO2_FINAL := $(ECO2_FLOW)/final
+ECO2_SIGNOFF_REPORT := $(SIGNOFF_OUT)/$(ECO2)_full/report.json
 
 ECO2_RTL_LIST := $(patsubst rtl/dbf_clock_gate.sv,rtl/dbf_clock_gate.sv rtl/dbf_revision_cell.sv,$(RTL_FILES))
 
