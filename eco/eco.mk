@@ -22,6 +22,8 @@ ECO_REPAIR_FROM := clock
 ECO_SCAN_CHAINS := $(ECO_FLOW)/eco_scan/scan_chains.tsv
 ECO_OWN_EXTRA :=
 ECO_SDC_REFERENCE :=
+ECO_HANDOFF_EXTRA :=
+ECO_RELEASE := 1.1
 
 # Frozen files that the patches start from, and what synthesis reads
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py) design.json $(CONSTRAINTS) \
@@ -214,7 +216,8 @@ ECO_HANDOFF_WORK := $(ECO_HANDOFF)/work
 ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_power.v \
 	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc trunk.rpt current_density.rpt scan_chains.tsv) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),2).spef \
-		$(ECO_HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),1).lib)
+		$(ECO_HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),1).lib) \
+	$(addprefix $(ECO_HANDOFF)/,$(ECO_HANDOFF_EXTRA))
 
 eco-handoff: $(ECO_HANDOFF)/MANIFEST.txt
 
@@ -299,7 +302,7 @@ ECO_LEF ?= $(ECO_HANDOFF)/$(DESIGN).lef
 
 eco-lef:
 	$(call need,$(RELEASE_LEF) $(ECO_LEF))
-	@if cmp -s $(RELEASE_LEF) $(ECO_LEF); then echo "eco-lef: the abstract of release 1.1 equals release 1.0's"; \
+	@if cmp -s $(RELEASE_LEF) $(ECO_LEF); then echo "eco-lef: the abstract of release $(ECO_RELEASE) equals release 1.0's"; \
 	else diff $(RELEASE_LEF) $(ECO_LEF) | head -20; echo "eco-lef: FAIL, the abstracts differ"; exit 1; fi
 
 eco-lef-selftest:

@@ -26,7 +26,9 @@ ECO2_VARIABLES = ECO=$(ECO2) \
 	ECO_REPAIR_FROM=spares \
 	ECO_SCAN_CHAINS=$(ECO1_FLOW)/eco_scan/scan_chains.tsv \
 	ECO_OWN_EXTRA="check-spares check-spares-selftest spares-report" \
-	ECO_SDC_REFERENCE=slow_1p08V_125C
+	ECO_SDC_REFERENCE=slow_1p08V_125C \
+	ECO_HANDOFF_EXTRA=spares.rpt \
+	ECO_RELEASE=1.2
 
 ECO2_MAKE = $(MAKE) --no-print-directory $(ECO2_VARIABLES)
 
@@ -77,9 +79,15 @@ ECO2_HANDOFF_WORK := $(BUILD)/handoff_$(ECO2)/work
 
 eco2-reference-arrival:
 	$(call need,$(ECO2_HANDOFF_WORK)/reference_func.txt)
-	pins=$$(awk '$$1 == "func" && NF == 5 {print $$2, $$3, $$2, $$4}' $(ECO2_HANDOFF_WORK)/reference_func.txt); \
+	pins=$$(awk '$$1 == "func" && NF == 5 {print $$2, $$3, $$2, $$4}' $(ECO2_HANDOFF_WORK)/reference_func.txt | tr '\n' ' '); \
 	test -n "$$pins" || { echo "$@: no reference pins in $(ECO2_HANDOFF_WORK)/reference_func.txt"; exit 1; }; \
 	$(MAKE) --no-print-directory reference-arrival REFERENCE_DB=$(ECO2_FINAL)/$(DESIGN).odb \
 		REFERENCE_SPEF=$(SIGNOFF_OUT)/$(ECO2)_full/parasitics/slow_1p08V_125C.spef \
 		REFERENCE_SDC=$(BUILD)/handoff_$(ECO2)/$(DESIGN)_func.sdc REFERENCE_PINS="$$pins" \
 		REFERENCE_ARRIVAL_OUT=$(ECO2_HANDOFF_WORK)/reference_arrival.txt
+
+# The hand-off list of every spare, from the final layout
+$(BUILD)/handoff_$(ECO2)/spares.rpt: $(ECO2_FINAL)/$(DESIGN).def $(call stamp,scripts/check_spares.py)
+	$(MAKE) --no-print-directory spares-report LAYOUT_DEF=$(ECO2_FINAL)/$(DESIGN).def CHECKS=$(BUILD)/checks_$(ECO2)
+	@mkdir -p $(@D)
+	cp $(BUILD)/checks_$(ECO2)/spares/spares.rpt $@

@@ -11,6 +11,7 @@ BIN_UM = 10.0
 # from the edges of fences, so that its packed cluster starts wholly inside
 # or wholly outside a fence.
 KEEP_UM = 12.0
+NEAR_UM = 60.0
 LATTICE_OFFSETS = 4
 
 
@@ -76,7 +77,13 @@ class Grid:
             first = int((low - core[0]) // BIN_UM)
             last = int((high - core[0]) // BIN_UM)
             flop[row, first:last + 1] = True
-        self.usable = self.occupied & free & flop
+        # A site may also lie in a free area beside the logic, which serves
+        # cells that crowd a pin edge.
+        span = int(NEAR_UM // BIN_UM)
+        offsets = np.arange(-span, span + 1) * BIN_UM
+        kernel = (offsets[:, None] ** 2 + offsets[None, :] ** 2 <= NEAR_UM ** 2).astype(float)
+        near = convolve(self.occupied.astype(float), kernel) > 0
+        self.usable = near & free & flop
         if not self.usable.any():
             sys.exit("spares_plan: no bin with logic lies clear of the keep-outs")
         self.usable_points = np.column_stack([self.x[self.usable], self.y[self.usable]])

@@ -74,6 +74,37 @@ foreach blockage [[block] getBlockages] {
     set box [$blockage getBBox]
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# Pins, vias and the Metal1 and Metal2 wires of port nets keep spares at a
+# distance. The router moves the wires of nets beside a new cell, and the
+# abstract's antenna figures follow the port nets' wiring, which must stay
+# as released. Their Metal3 wires run over the west fence, where a spare may
+# lie under them.
+set port_clearance [expr {6 * [[block] getDbUnitsPerMicron]}]
+set port_boxes {}
+set shape [odb::dbShape]
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend port_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
+        lappend port_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+}
+set port_boxes [lmap box $port_boxes {
+    lassign $box x1 y1 x2 y2
+    list [expr {$x1 - $port_clearance}] [expr {$y1 - $port_clearance}] [expr {$x2 + $port_clearance}] \
+        [expr {$y2 + $port_clearance}]
+}]
+set blocked [concat $blocked $port_boxes]
+
 set free {}
 set row_orient {}
 foreach row [[block] getRows] {
