@@ -74,7 +74,7 @@ signoff: gds route-picture eco-gds eco-picture eco2-gds eco2-picture
 	if [ -e $(ECO2_SIGNOFF_REPORT) ]; then $(MAKE) eco2-handoff eco2-reference-arrival || status=1; \
 	else echo "make signoff: no $(ECO2_SIGNOFF_REPORT), so no hand-off views of release 1.2"; status=1; fi; \
 	$(MAKE) eco2-signoff-own || status=1; \
-	$(MAKE) eco2-trial || status=1; \
+	$(MAKE) eco2-trial eco2-trial-selftest || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see above"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

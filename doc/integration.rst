@@ -43,8 +43,77 @@ are those of 1.0. ``make eco-handoff`` writes its views to
   ``CTRL.C_DR_OFF`` at 0, their reset value, release 1.1 writes the same
   words as release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 prepares the block for fixes in metal alone. It adds eight
+revision cells behind the low byte of ``ID``, which now reads 0x0DBF_0102,
+and 120 clusters of spare cells. Nothing else of the function changes:
+every run of the testbench writes the same words in the same order as
+release 1.1. It was made as an ECO on the routed database of release 1.1
+(runs R17 and R18), and no cell of 1.1 moved. ``make eco2-handoff`` writes
+its views to ``build/handoff_eco2``. For the chip:
+
+- The LEF abstract is byte for byte that of release 1.0 (and 1.1).
+- The SDC files now write the port budgets against the reference pins that
+  sign-off chose, registers near the mean clock arrival, in place of those
+  of the flow's session. For ``clk`` that moves the reference from
+  ``u_in_buf1.u_macro/A_CLK`` (2.117 ns, mean of early and late at the
+  slow corner) to a register of the deringing unit (2.189 ns), 0.072 ns
+  later, so a run of the hand-off SDC alone now times the ports as sign-off
+  did. ``pclk`` moves by 2 ps. The budgets themselves are unchanged.
+- The Liberty views keep every pin and arc. The GDS, both netlists and the
+  SPEF files change. ``scan_chains.tsv`` is release 1.1's, since no flop
+  joined a chain.
+- ``spares.rpt`` is a new view: every spare cell with its cluster, kind,
+  place and the tie net of each input.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Bit ``n`` of ``ID[7:0]`` comes from ``u_apb.g_revision[n].u_revision``, a
+tie-high cell ``u_high`` and a tie-low cell ``u_low`` of the kit, both kept
+in the layout, with the bit's wire on the one that gives its value (``u_low``
+for every bit but bit 1 in release 1.2). All sixteen cells lie in the APB
+unit at the west end, in x 32 to 66 um and y 434 to 514 um, and the two
+cells of a bit stand within 25 um of each other. To change a bit, cut the
+wire from the used cell's output and join the other cell's output to the
+same net, in metal and via layers only. A trial on a copy of the database
+moved bit 0 so, with the router, on Metal1 to Metal5 and Via1 to Via4, and
+sign-off's frozen check found every cell and fill cell unchanged (R20). A
+fix made with the spares should change the revision in the same masks, so
+that software can tell the two chips apart.
+
+Spare cells
+~~~~~~~~~~~
+
+The 120 clusters are spread over the logic, more where it is denser, so
+that every logic cell has a whole cluster within 150 um (131 um at worst,
+R18). They take 2.2% of the standard-cell area. Each cluster holds two
+2-input NANDs, two 2-input NORs, two inverters, an AOI21, an OAI21, a 2:1
+mux, an XOR2, a buffer and a scan flop (``sg13g2_sdfrbpq_1``), with four
+tie-low cells that tie every input. Outputs are open. The flop's clock,
+reset and scan pins are tied low, so it adds no load to the clock trees and
+is held at 0, and it is in no scan chain. Cells are named
+``spare_<cluster>_<kind>_<n>``, and tie nets ``spare_<cluster>_tie_<n>``.
+
+A metal-only fix takes the cluster nearest the logic it changes, from
+``spares.rpt``. For each gate it uses, it cuts the inputs from the tie net
+and joins them to the logic's nets, and joins the output to the loads whose
+old driver it cuts. A flop needs its clock joined to the nearest leaf net of
+its clock, its reset to the domain's reset net, and its scan enable left
+tied low, or the fix must also restitch a chain and update
+``scan_chains.tsv``. Gates that stay unused keep their ties. The fix is then
+checked as a release: sign-off's frozen check with ``base_layers`` against
+release 1.2, and the whole run on the patched layout.
+
+Figures of release 1.2 against 1.1, from the whole sign-off run (R17):
+setup +0.335 ns at the slow corner and hold +0.108 ns at the fast corner, as
+in 1.1, and 58.81 mW on the workload at the typical corner (58.80 mW in
+1.1). The spare flops hold still, so the spares draw leakage only.
+
 The rest of these notes give the figures of release 1.0, and they hold for
-release 1.1 within the differences above.
+releases 1.1 and 1.2 within the differences above.
 
 Hand-off views
 --------------
@@ -304,11 +373,12 @@ with 10 fF, and the hand-off SDC files keep both.
 A budget is the time that the chip uses outside the block, before an input pin
 or after an output pin, counted from the mean clock arrival at the block's
 registers (Oconee-DBF interface, Ports). The hand-off SDC writes each port
-delay against one clock pin close to that mean, which the flow chose when it
-wrote the file. For ``clk`` that is the SRAM clock pin
-``u_in_buf1.u_macro/A_CLK``, 0.076 ns earlier at the slow corner than the
-register that sign-off chose, so a run of the hand-off SDC alone is that much
-easier on input setup and harder on output setup than sign-off was (R10). The
+delay against one clock pin close to that mean. In releases 1.0 and 1.1 it is
+the pin that the flow chose when it wrote the file, for ``clk`` the SRAM clock
+pin ``u_in_buf1.u_macro/A_CLK``, 0.076 ns earlier at the slow corner than the
+register that sign-off chose, so a run of their hand-off SDC alone is that
+much easier on input setup and harder on output setup than sign-off was
+(R10). From release 1.2 it is sign-off's own choice (R17). The
 minimum is 0 ns on every budgeted port, so the chip holds an input until at
 least the mean arrival, and an output does not change before it.
 

@@ -91,3 +91,13 @@ $(BUILD)/handoff_$(ECO2)/spares.rpt: $(ECO2_FINAL)/$(DESIGN).def $(call stamp,sc
 	$(MAKE) --no-print-directory spares-report LAYOUT_DEF=$(ECO2_FINAL)/$(DESIGN).def CHECKS=$(BUILD)/checks_$(ECO2)
 	@mkdir -p $(@D)
 	cp $(BUILD)/checks_$(ECO2)/spares/spares.rpt $@
+
+# The layer listing must refuse two layouts that route every net alike.
+.PHONY: eco2-trial-selftest
+
+eco2-trial-selftest:
+	$(call need,$(ECO2_FINAL)/$(DESIGN).def)
+	@if $(PYTHON) eco/trial_layers.py --before $(ECO2_FINAL)/$(DESIGN).def --after $(ECO2_FINAL)/$(DESIGN).def \
+		--out $(ECO2_TRIAL)/selftest_layers.txt > $(ECO2_TRIAL)/selftest.log 2>&1; then \
+		echo "eco2-trial selftest: the layout against itself passed"; exit 1; fi
+	@echo "eco2-trial selftest: the layout against itself fails: $$(tail -1 $(ECO2_TRIAL)/selftest.log)"

@@ -35,3 +35,21 @@ oconee_dbf_eco1,setup_slack_ns,0.335286
 oconee_dbf_eco1,synth_cells,50674
 oconee_dbf_eco1,timed_endpoints,38306
 oconee_dbf_eco1,wire_length_um,4.24888e+06
+oconee_dbf_eco2,bench_lanes,4
+oconee_dbf_eco2,bench_mb_cycles,152.26
+oconee_dbf_eco2,bench_steady_from_ns,176232
+oconee_dbf_eco2,bench_steady_to_ns,348600
+oconee_dbf_eco2,cell_area_um2,1.06165e+06
+oconee_dbf_eco2,core_area_um2,4.06444e+06
+oconee_dbf_eco2,die_area_um2,4.13826e+06
+oconee_dbf_eco2,excepted_endpoints,3952
+oconee_dbf_eco2,exceptions,8
+oconee_dbf_eco2,hold_slack_ns,0.107539
+oconee_dbf_eco2,max_delays_ns,49.433
+oconee_dbf_eco2,mb_lane_cycles,609.04
+oconee_dbf_eco2,period_ns,9.433
+oconee_dbf_eco2,power_mw,58.8112
+oconee_dbf_eco2,setup_slack_ns,0.335231
+oconee_dbf_eco2,synth_cells,50729
+oconee_dbf_eco2,timed_endpoints,38307
+oconee_dbf_eco2,wire_length_um,4.26603e+06
