@@ -59,9 +59,10 @@ its views to ``build/handoff_eco2``. For the chip:
   sign-off chose, registers near the mean clock arrival, in place of those
   of the flow's session. For ``clk`` that moves the reference from
   ``u_in_buf1.u_macro/A_CLK`` (2.117 ns, mean of early and late at the
-  slow corner) to a register of the deringing unit (2.189 ns), 0.072 ns
-  later, so a run of the hand-off SDC alone now times the ports as sign-off
-  did. ``pclk`` moves by 2 ps. The budgets themselves are unchanged.
+  slow corner) to the register that sign-off took (2.188 ns in R17), 0.071
+  ns later, so a run of the hand-off SDC alone now times the ports as
+  sign-off did. ``pclk`` moves by 2 ps. The budgets themselves are
+  unchanged.
 - The Liberty views keep every pin and arc. The GDS, both netlists and the
   SPEF files change. ``scan_chains.tsv`` is release 1.1's, since no flop
   joined a chain.

@@ -7,6 +7,7 @@ import sys
 
 CHAINS = 8
 
+SPARE = re.compile(r"^spare_\d+_flop_\d+$")
 INSTANCE = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
@@ -71,9 +72,18 @@ def write_lengths(arguments):
     missing = [name for members in chains.values() for name in members if name not in flops]
     if missing:
         fail(f"{len(missing)} chain members are not scan flops of the netlist, first {missing[0]}")
+    # Spare flops lie outside the chains, with their scan enable tied low
+    # inside their cluster until a metal fix uses them.
+    spares = [name for name in flops if SPARE.match(name)]
+    for name in spares:
+        pin = flops[name][1].get("SCE")
+        net = pin.group(2).strip().lstrip("\\") if pin else ""
+        if not net.startswith(name.split("_flop_")[0] + "_tie_"):
+            fail(f"spare flop {name} has its scan enable on {net or 'nothing'}, not on its cluster's tie net")
     stitched = sum(len(members) for members in chains.values())
-    if stitched != len(flops):
-        fail(f"the chains hold {stitched} flops and the netlist {len(flops)} scan flops")
+    if stitched != len(flops) - len(spares):
+        fail(f"the chains hold {stitched} flops and the netlist {len(flops) - len(spares)} scan flops"
+             f" besides {len(spares)} spares")
     lengths = ", ".join(str(len(chains[chain])) for chain in range(CHAINS))
     names = ", ".join(f'"{clocks[chain]}"' for chain in range(CHAINS))
     with open(arguments.output, "w") as output:
