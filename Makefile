@@ -99,7 +99,8 @@ signoff-own:
 	exit $$status
 
 # Landing check
-ci: signoff-function ci-flow own-sim signoff-early eco-model eco-signoff-function eco2-model eco2-signoff-function
+ci: signoff-function ci-flow own-sim signoff-early eco-model eco-signoff-function eco2-model eco2-signoff-function \
+	eco2-words eco2-words-selftest eco2-bench-faults
 
 # Project simulations and their self-tests
 .PHONY: own-sim
@@ -343,3 +344,4 @@ include eco/eco.mk
 include eco/reference.mk
 include eco/eco2.mk
 include eco/spares.mk
+include eco/eco2/bench.mk
