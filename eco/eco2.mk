@@ -25,7 +25,7 @@ ECO2_VARIABLES = ECO=$(ECO2) \
 	ECO_CHAIN="eco_cones eco_place eco_spares eco_repair eco_route" \
 	ECO_REPAIR_FROM=spares \
 	ECO_SCAN_CHAINS=$(ECO1_FLOW)/eco_scan/scan_chains.tsv \
-	ECO_OWN_EXTRA="check-spares check-spares-selftest spares-report" \
+	ECO_OWN_EXTRA="check-spares check-spares-selftest spares-report eco2-words eco2-words-selftest eco2-bench-faults" \
 	ECO_SDC_REFERENCE=slow_1p08V_125C \
 	ECO_HANDOFF_EXTRA=spares.rpt \
 	ECO_RELEASE=1.2
