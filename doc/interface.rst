@@ -107,7 +107,7 @@ address register     access fields                                           res
 0x020   ``COMMIT``   rw     0 write 1: commit, read: ``BUSY``                0
 0x024   ``STATUS``   r/w1c  0 ``BUSY``, 1 ``DROPPED`` (write 1 to clear),    0
                             2 ``CORE_SET``, 3 ``IDLE``
-0x028   ``ID``       r      31:8 0x0DBF_01, 7:0 revision (release 1.2;      0x0DBF_0102
+0x028   ``ID``       r      31:8 0x0DBF_01, 7:0 revision (release 1.2;       0x0DBF_0102
                             0x0DBF_0100 in 1.0, 0x0DBF_0101 in 1.1)
 ======= ============ ====== ================================================ =============
 
@@ -166,13 +166,14 @@ Requests that meet on one resource resolve as follows.
 ================================== ============================================
 case                               outcome
 ================================== ============================================
-COMMIT and a picture start         The picture uses the new set only if the
-                                   core holds it as pending in the cycle the
-                                   picture starts. Otherwise it uses the last
-                                   set and the new set goes to the next
-                                   picture. Software that needs a set for a
-                                   given picture waits for ``BUSY`` low before
-                                   the decoder sends that picture's first MB.
+COMMIT and a picture start         The picture uses the set that the core holds
+                                   at its start edge, which the ports fix as
+                                   given below. Within a window of about four
+                                   ``clk`` cycles either set may apply, and a
+                                   picture never mixes two sets. Software that
+                                   needs a set for a given picture waits for
+                                   ``BUSY`` low before the decoder sends that
+                                   picture's first MB.
 APB writes and a picture start     Shadow writes never change a picture.
 Two pictures in flight             Each keeps its own entry, with its sizes,
                                    strides and bases, until its last word has
@@ -188,6 +189,56 @@ APB reset during the handshake     Either nothing new or the whole committed
 Core reset during the handshake    The core asks again after the reset, and
                                    the APB side sends its committed set.
 ================================== ============================================
+
+COMMIT against a picture start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every picture copies one whole set into its configuration entry at a single
+``clk`` edge, its start edge, and keeps that copy until its last word has left
+the write port. Shadow writes and later COMMITs never touch a copy in use, so
+all words of a picture come from one set. The start edge is seen at the ports
+in two ways:
+
+- ``pix_ready`` is first high for the picture's first MB two ``clk`` edges
+  after the start edge. That holds whether the core was busy or not.
+- When no picture is in flight, the start edge is the first ``clk`` edge after
+  the edge that accepted the picture's first metadata word. With a picture in
+  flight, the start waits for the slot in progress to end, or for a free entry.
+
+The COMMIT write ends at the ``pclk`` edge where ``apb_pready`` is high in its
+access phase. Call that edge P. When the core holds no pending set at P (a
+picture has taken the previous one), the new set becomes pending at a ``clk``
+edge more than 8 ``clk`` and 2 ``pclk`` cycles after P, and at most 10 ``clk``
+and 3 ``pclk`` cycles after it. The spread comes from the two synchronisers
+of the request, the acknowledge and the fall of the request, and from the
+phase of the two clocks. ``BUSY`` falls 2 to 3 ``pclk`` cycles after the set is
+pending, so a read that returns ``BUSY`` low was taken at least 3 ``pclk``
+cycles after it.
+
+A picture uses the earlier set (the pending one, or else the last set) if its
+start edge comes first, and the new set if its start edge comes after. Counted
+from P at 106 MHz and 50 MHz:
+
+============================================ =========================== ===========
+start edge after P                           first ``pix_ready`` after P set used
+============================================ =========================== ===========
+up to 115.5 ns (8 ``clk`` + 2 ``pclk``)      up to 134.3 ns              earlier set
+115.5 to 154.3 ns (10 ``clk`` + 3 ``pclk``)  134.3 to 173.2 ns           either set
+over 154.3 ns                                over 173.2 ns               new set
+after a read of ``BUSY`` low that followed P any                         new set
+============================================ =========================== ===========
+
+For example, with an idle core and a COMMIT that ends at P, a picture whose
+first metadata word is accepted 100 ns after P starts one ``clk`` cycle later,
+at 109.4 ns, and uses the earlier set. One accepted 150 ns after P starts at
+159.4 ns and uses the new set. Between them the outcome depends on the phase
+of the two clocks.
+
+If the core still holds a pending set at P, the new set reaches the core only
+after a picture has taken the pending one, and that picture never uses the new
+set. The new set then becomes pending more than 7 ``clk`` and 2 ``pclk``
+cycles, and at most 8 ``clk`` and 3 ``pclk`` cycles, after that picture's
+start edge (106.0 to 135.5 ns), because the request has already crossed.
 
 Resets
 ------
