@@ -31,10 +31,11 @@ eco2-words-selftest: eco-src eco2-src
 
 # Mutant survivors that the bench of release 1.2 now catches
 # Each patch reproduces one mutant of sign-off's draws in a copy of release
-# 1.2's RTL. The run that catches it must fail there with its message, and
-# pass on the unchanged copy.
+# 1.2's RTL, except apb_pending_late, which makes a committed set pending too
+# late for the race window. The run that catches it must fail there with its
+# message, and pass on the unchanged copy.
 ECO2_BENCH_FAULTS := seq_finished_last seq_entry_free_early seq_last_index_one meta_evaluate_match dering_head_line_bit8 \
-	status_reset_test_mode
+	status_reset_test_mode apb_pending_late
 ECO2_FAULT_PATCH = $(if $(filter meta_evaluate_match,$(1)),tests/faults/$(1).patch,eco/eco2/faults/$(1).patch)
 ECO2_FAULT_RUN_seq_finished_last := +case=backtoback +seed=5 +fbw=long +idle_watch
 ECO2_FAULT_RUN_seq_entry_free_early := +case=backtoback +seed=5 +fbw=long +idle_watch
@@ -43,12 +44,15 @@ ECO2_FAULT_RUN_seq_last_index_one := +case=mixed,flat +seed=11 +gap_pct=10 +fbw=
 ECO2_FAULT_RUN_meta_evaluate_match := +case=w48 +seed=9 +fbw=long +idle_watch +meta_lag=2000
 ECO2_FAULT_RUN_dering_head_line_bit8 := +case=tall,tall_cut +seed=10 +gap_pct=2 +fbw=random +fbw_pct=95
 ECO2_FAULT_RUN_status_reset_test_mode := +case=resets +seed=8 +part=2 +test_mode_drop
+ECO2_FAULT_RUN_apb_pending_late := +case=race +seed=6 +gap_pct=5 +fbw=random +fbw_pct=80 +race_idle +race_rounds=3 \
+	+race_both
 ECO2_FAULT_SAYS_seq_finished_last := BENCH FAIL: STATUS.IDLE reads 1 with 286 of 288 words
 ECO2_FAULT_SAYS_seq_entry_free_early := BENCH FAIL: STATUS.IDLE reads 1 with
 ECO2_FAULT_SAYS_seq_last_index_one := BENCH FAIL: write at 43000000 outside the planes of picture 5
 ECO2_FAULT_SAYS_meta_evaluate_match := BENCH FAIL: data at 10000008 is
 ECO2_FAULT_SAYS_dering_head_line_bit8 := BENCH FAIL: data at 28501f30 is
 ECO2_FAULT_SAYS_status_reset_test_mode := BENCH FAIL: picture dropped after a core reset in test mode
+ECO2_FAULT_SAYS_apb_pending_late := BENCH FAIL: race 0 took the earlier set with its first pixel request
 ECO2_FAULTS_DIR := $(BUILD)/eco2/bench_faults
 
 # Run $(2) of the bench on the copy $(1) into the log $(3); it passes on exit 0
@@ -83,21 +87,25 @@ eco2-bench-faults: eco2-src
 # sequencer proof of release 1.0 on release 1.2's files. Most others are
 # invariants of one unit each (eco/eco2/formal), which show that the states
 # where a mutant's logic differs from the RTL are never reached after a reset,
-# or that its changed register is loaded before any use. The APB unit is
-# compared with changed copies of itself, and two of those tasks must fail,
-# to show what mutants 9 and 15 of the draws --seed 4 and --seed 5 change.
-# Each setup must also refuse a copy broken by one patch, and a task that
-# errs or times out fails.
+# or that its changed register is loaded before any use. The schedule tasks
+# show that the window unit's store reads never meet a write of the passes.
+# The APB unit is compared with changed copies of itself, and two of those
+# tasks must fail, to show what mutants 9 and 15 of the draws --seed 4 and
+# --seed 5 change. Each setup must also refuse a copy broken by one patch, and
+# a task that errs or times out fails.
 ECO2_PROOFS := $(BUILD)/eco2/proofs
 ECO2_PROOF_BREAKS := dering_group_free dering_read_while_done dering_window_at_start seq_picture_other_entry \
-	window_busy_after_reset pass_busy_after_reset sram_read_odd_only
+	window_busy_after_reset pass_busy_after_reset sram_read_odd_only pass_h_store_mx0
 ECO2_PROOF_TASKS := survivors:pending:PASS survivors:last_set:FAIL \
 	units:dering:PASS units:dering_group_broken:FAIL units:dering_drained_broken:FAIL \
 	units:dering_visible_broken:FAIL units:seq:PASS units:seq_broken:FAIL units:window:PASS \
 	units:window_broken:FAIL units:pass_v:PASS units:pass_v_broken:FAIL \
 	sram:buffer:PASS sram:metadata:PASS sram:buffer_broken:FAIL \
 	apb:status_inverted:PASS apb:status_inverted_broken:FAIL apb:request_loose:PASS \
-	apb:request_loose_test:FAIL apb:status_loose:FAIL
+	apb:request_loose_test:FAIL apb:status_loose:FAIL \
+	schedule:pass_v_carry:PASS schedule:pass_h_store:PASS schedule:pass_h_store_mutant:PASS \
+	schedule:dering_length:PASS schedule:window_reads:PASS schedule:window_reads_early_carry:FAIL \
+	schedule:window_reads_early_store:FAIL
 ECO2_PROOF_APB := apb_status_toggle_inverted apb_status_core_set_inverted apb_request_stage2_loose \
 	apb_status_reset_loose
 ECO2_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
@@ -130,9 +138,8 @@ eco2-prove-survivors: eco2-src formal/survivors.sby formal/survivor_seq.sv $(wil
 	done
 	sed -e 's|^\.\./rtl/|rtl/|' -e 's|\.\./build/survivor_proofs/faults/|faults/|' formal/survivors.sby \
 		> $(ECO2_PROOFS)/survivors.sby
-
-	# The reader takes a module inside celldefine for a black box, so the
-	# copies of the kit's models lose those lines.
+# The reader takes a module inside celldefine for a black box, so the copies
+# of the kit's models lose those lines.
 	for model in $(ECO2_SRAM_MODELS); do \
 		sed '/celldefine/d' $$model > $(ECO2_PROOFS)/$$(basename $$model) || exit 1; \
 	done
