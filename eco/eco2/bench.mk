@@ -10,7 +10,7 @@ ECO2_WORDS := $(BUILD)/eco2/words
 ECO2_WORDS_SRC := $(BUILD)/eco2/src
 ECO2_WORDS_COMPARE = $(PYTHON) eco/eco2/compare_words.py --simulate "$(SIMULATE)" \
 	--models "$(CELL_MODELS) $(MACRO_MODELS)" --bench $(ECO2_WORDS_SRC)/tb/oconee_dbf_tb.sv \
-	--old $(ECO_SRC) --old-define "EXPECTED_ID=32'h0DBF_0101" --new $(ECO2_WORDS_SRC) --jobs 2
+	--old $(BUILD)/eco1/src --old-define "EXPECTED_ID=32'h0DBF_0101" --new $(ECO2_WORDS_SRC) --jobs 2
 
 .PHONY: eco2-words eco2-words-selftest
 
