@@ -121,6 +121,26 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks pass
      - 63,419 and 133,310 fill
      - 3772.80 x 1077.30
+   * - R17 (ECO 2, repair)
+     - 74ccc4d
+     - ECO repair, placement estimates
+     - +0.254
+     - 0
+     - +0.103 (fast)
+     - n/a
+     - n/a
+     - 65,383 (2,022 new)
+     - 3772.80 x 1077.30
+   * - R17 (ECO 2, final, extracted)
+     - 74ccc4d
+     - ECO route, fill, GDS
+     - +0.335 (sign-off +0.335)
+     - 0
+     - +0.082 (sign-off +0.108)
+     - 0 edges
+     - 0 router markers; kit decks pass
+     - 65,383 and 131,623 fill
+     - 3772.80 x 1077.30
 
 Sign-off runs on the RTL:
 
@@ -175,4 +195,26 @@ make signoff (R16)        9ff8d99  release 1.0: SIGNOFF PASS, 31 checks;
 release bars (R16)        9ff8d99  release 1.0: SIGNOFF PASS, 31 checks;
                                    release 1.1: SIGNOFF PASS, 32 checks,
                                    faults 2 of 2, record 20 of 20
+ECO 2 logic (R17)         026b757  structure, crossings, constrained, clocks,
+                                   placement pass; frozen fails on the 120
+                                   spare flops counted as added to the tree
+ECO 2 whole run (R17)     943aafa+ every check passes but record (no row);
+                                   the abstract then differed on two pins
+ECO 2 whole run (R17)     74ccc4d  SIGNOFF PASS, 31 checks, 18 figures
+                                   recorded to runs/signoff.csv
+ECO 2 power, fast (R17)   74ccc4d  72.29 mW, drop 0.082%
+metal trial (R20)         8417584+ frozen (base_layers) passes, one net
+                                   changed on Metal1-5 and Via1-4
+mutant draws (R19)        fa5fb63  default 28/30 and 19/20; seeds 2 to 5
+                                   27, 27, 25 (fail), 27 of 30
+make signoff (R21)        3f555a9  release 1.0: SIGNOFF PASS, 30 checks (lock
+                                   not applicable there), views, own checks;
+                                   stopped during 1.1's run, whose part then
+                                   ran by its targets: SIGNOFF PASS, 31
+                                   checks, views
+release bars (R21)        3f555a9  release 1.2: SIGNOFF PASS, 31 checks,
+                                   record 20 of 20; then 1.2's part of make
+                                   signoff: SIGNOFF PASS, 16 views, own checks
+                                   but the word check (fixed in f4a1638)
+CI (R21)                  3f555a9  .ci/run passes in 14 min 19 s
 ========================= ======== ============================================

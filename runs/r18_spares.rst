@@ -52,7 +52,7 @@ The stage counts 120 clusters from the area share it aims at (2.2% of the
 standard cells) and places them in two steps. First a hexagonal cover of the
 logic puts a site within 130 um of every logic cell (the 150 um of the
 specification less 20 um for the spread of a cluster's cells about its
-site), which took 87 clusters. The other 33 split the region of whichever
+site), which took 88 clusters. The other 32 split the region of whichever
 cluster serves the most logic area, so that they follow the density. A site
 lies on free rows within 60 um of logic, and clear of macros, halos and the
 edges of the fences; a cluster whose site is inside a fence joins that
@@ -125,6 +125,6 @@ Left open
 The spread bar catches crowding, not an even grid: the logic is spread
 almost evenly along the block, and an even grid of 120 clusters scored 0.44
 to 0.71 on the correlation in trials of the check. The dense units get a
-little less than their share because 87 of the 120 clusters are needed for
+little less than their share because 88 of the 120 clusters are needed for
 coverage alone. No fix has been made with a spare yet, so the spares' own
 timing and their clock and reset wiring rest on the description above.
