@@ -99,4 +99,6 @@ CI
 
 ``.ci/run`` passed in 14 minutes 19 seconds on the third clone, with the
 sign-off function checks of all three configurations, the word comparison
-and its self-test, and the bench's fault patches.
+and its self-test, and the bench's fault patches. On a clean clone of
+7e35c0b, with the proof tasks, the race-window fault and the word check's
+fix, it passed again in 14 minutes 32 seconds.
