@@ -353,3 +353,4 @@ include eco/spares.mk
 include eco/eco2/bench.mk
 include eco/eco3.mk
 include eco/masks.mk
+include lp/analysis.mk

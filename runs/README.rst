@@ -250,4 +250,7 @@ release bars (R24)        4081ce0  release 1.3: SIGNOFF PASS, 32 checks,
 CI (R24)                  4081ce0  .ci/run passes in 14 min 53 s
 CI (R24)                  4d1054e  .ci/run passes in 16 min 16 s, beside the
                                    clean-clone make signoff
+power analysis (R25)      1754dac  release 1.3's whole run: 57.86 mW, 79% in
+                                   clock pins and tree; plan of fine-grain
+                                   gates
 ========================= ======== ============================================
