@@ -627,3 +627,9 @@ die area        4,138,261.7 um2
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit, and keeps this outline.
 
+Release 2.0 reopens the RTL for power alone. Its changes are the clock gates
+that the power analysis of release 1.3 (R25) justifies, with the new ``ID``
+and revision cells. Every register keeps its load enable and every output
+word stays release 1.3's, so the function is unchanged. The new layout keeps
+the outline, pins, pin order, power grid and abstract of release 1.0.
+
