@@ -7,6 +7,23 @@
 SIMULATE = timeout 900 poppy sim -nospecify --threads 4 --build-threads 4 --seed 1
 VERIF := $(BUILD)/verif
 
+# Many runs of one build
+# Each line of the file $(1) is the plusargs of one run of the sources and
+# options $(3). Run N (from 1) leaves its output in $(2)/runN.log and its exit
+# status in $(2)/runN.status, 124 where it timed out. The simulator runs as
+# many rows at once as it may use CPUs, so it is held to eight, and each row
+# simulates on one thread.
+SIMULATE_RUN_CPUS := 0-7
+simulate_runs = rm -rf $(2) && mkdir -p $(2) \
+	&& { taskset -c $(SIMULATE_RUN_CPUS) timeout 3600 poppy batch --plain -nospecify --threads 1 --build-threads 4 \
+		--seed 1 --timeout 300 --lanes $(1) --out $(2)/batch $(3) > $(2)/batch.log 2>&1; \
+	test -s $(2)/batch/records.txt || { echo "simulator: no run of $(1) started"; tail -5 $(2)/batch.log; false; }; } \
+	&& while read -r row outcome rest; do \
+		cat $(2)/batch/rows/$$row/stdout $(2)/batch/rows/$$row/stderr > $(2)/run$$((row + 1)).log 2>/dev/null; \
+		status=$$(echo "$$rest" | sed -n 's/.*status=\([0-9]*\).*/\1/p'); \
+		echo "$${status:-124}" > $(2)/run$$((row + 1)).status; \
+	done < $(2)/batch/records.txt
+
 # Kit cell and macro models
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := -v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
