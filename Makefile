@@ -354,3 +354,4 @@ include eco/eco2/bench.mk
 include eco/eco3.mk
 include eco/masks.mk
 include lp/analysis.mk
+include lp/watch.mk
