@@ -563,6 +563,122 @@ in every run of the testbench and fails on any edge where its gate must be
 closed, and on any missing edge where it must be open (``make
 eco3-gate-watch``).
 
+From release 2.0, 95 load gates (``dbf_load_gate``) also stop the clock of
+single words and registers. Each holds a ``dbf_clock_gate`` on the free
+clock, not on its unit's gated clock, with the enable ``(slot & load) |
+~rst_n`` and the test enable ``scan_en | test_mode``. Here ``slot`` is the
+unit's condition from the table above (``p_start | ~done_q`` in each pass
+and the transpose, ``d_start | ~d_done`` in deringing) or 1 in the APB unit,
+the sequencer and the memory wrappers, and ``load`` is the load enable of
+the registers behind the gate, which they keep. A load gate must be open in
+a cycle where ``slot & load`` is high, its ``rst_n`` is low or the test
+enable is high, and closed in every other cycle. Every load gate takes
+``clk`` and the core reset, except ``u_apb.u_commit_gate``, which takes
+``pclk`` and the APB unit's synchronised reset. The gates by bank (a pattern
+without a gate name ends in ``u_load_gate``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 6 22 36
+
+   * - gates
+     - count
+     - clock
+     - registers
+     - ``load``, with the slot of the unit
+   * - ``u_apb.u_commit_gate``
+     - 1
+     - ``pclk``
+     - ``committed_q``
+     - ``commit_accept``, a COMMIT write with bit 0 set
+   * - ``u_apb.u_pending_gate``
+     - 1
+     - ``clk``
+     - ``pending_q``
+     - ``pending_load``: ``core_state_q`` idle, ``request_sync`` and
+       ``apb_live_sync`` high, ``pending_valid_q`` low
+   * - ``u_seq.g_entry[i]``
+     - 2
+     - ``clk``
+     - ``entry_q[i]``
+     - ``step & new_picture`` with ``free_index == i``
+   * - ``u_pass_v.g_vertical.g_edge_set[p].g_edge_row[r]``
+     - 16
+     - ``clk``
+     - ``edge_q[p][r]``
+     - ``result_q`` with ``result_phase_q[0] == p`` and ``result_row_q == r``
+   * - ``u_pass_v.g_vertical.g_save[e]``
+     - 16
+     - ``clk``
+     - ``save_q[e]``
+     - a ``READ_LEFT`` landing for entry ``e`` while ``done_q`` is low, or a
+       result row of UL or LL for entry ``e``
+   * - ``u_transpose.g_side[s].g_column[c]``
+     - 16
+     - ``clk``
+     - column ``c`` of ``array_q[s]``
+     - ``p_tw_we`` with ``write_side_q == s`` and ``p_tw_column == c``
+   * - ``u_pass_h.g_horizontal.g_block_row[r]``
+     - 8
+     - ``clk``
+     - ``block_q[r]``
+     - ``p_tr_re`` with ``p_tr_row == r``
+   * - ``u_pass_h.g_horizontal.g_context[r]``
+     - 5
+     - ``clk``
+     - ``context_q[r]``
+     - a ``READ_CONTEXT`` landing for row ``r`` while ``done_q`` is low
+   * - ``u_pass_h.g_horizontal.g_result[g]``
+     - 8
+     - ``clk``
+     - column group ``g`` of ``result_q``
+     - ``stage3_q`` with ``stage3_group_q == g``
+   * - ``u_pass_h.g_horizontal.u_first_gate``
+     - 1
+     - ``clk``
+     - ``upper_q[0]``
+     - ``stage3_q`` in phase UL or UR
+   * - ``u_pass_h.g_horizontal.g_upper_row[r]``
+     - 4
+     - ``clk``
+     - ``upper_q[r + 1]``
+     - ``p_tr_re`` of row ``4 + r`` of an upper block (``first_block``)
+   * - ``u_dering.g_queue[i]``
+     - 8
+     - ``clk``
+     - ``queue[i]``
+     - a push into entry ``i``, or a ``pop`` that moves entry ``i + 1`` into it
+   * - ``u_dering.u_step_gate``
+     - 1
+     - ``clk``
+     - ``prev_row``, ``prev_bits``, ``f1_sum``, ``f1_row``, ``f1_md``
+     - ``step``
+   * - ``u_dering.u_pop_gate``
+     - 1
+     - ``clk``
+     - ``cur_row``, ``cur_bits``
+     - ``pop``
+   * - ``u_in_buf*``, ``u_dbk_buf*``, ``u_top_store*``
+     - 7
+     - ``clk``
+     - ``rdata_q`` of the wrapper
+     - ``read_q``, a read of the macro in the cycle before
+
+Here too a gate that opens too often changes nothing at the ports, because
+each register still loads only with its own enable. ``make lp-gate-watch``
+runs every run of the testbench with release 1.3's watch of the five unit
+gates and with a watch bound into every ``dbf_load_gate``, which takes the
+rule from the gate's own ``slot``, ``load``, ``rst_n`` and ``test_enable``
+ports and not from the enable pin of its cell. A run fails on any extra or
+missing edge of any gate. A single run can leave a load gate idle (the
+sequencer's entry 0 in ``workload``), so each load gate must be both loaded
+and closed in one of the twelve runs at least. ``make
+lp-gate-watch-mutants`` then holds the enable of each load gate at 1 and at
+0 in turn (190 mutants on the ``race`` run, which loads and closes every
+load gate), and the watch must fail on each with that gate's name. Note that
+no run of the testbench loads a register outside its unit's slot, so a gate
+whose enable drops ``slot`` gives the same edges and is not caught.
+
 DFT
 ---
 
