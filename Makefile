@@ -354,4 +354,5 @@ include eco/eco2/bench.mk
 include eco/eco3.mk
 include eco/masks.mk
 include lp/analysis.mk
+include lp/lp.mk
 include lp/watch.mk

@@ -27,6 +27,8 @@ ECO_OWN_EXTRA :=
 ECO_SDC_REFERENCE :=
 ECO_HANDOFF_EXTRA :=
 ECO_RELEASE := 1.1
+# Defines of the copy's bench beside its case folder, as NAME=VALUE
+ECO_DEFINES :=
 
 # Frozen files that the patches start from, and what synthesis reads
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py) design.json $(CONSTRAINTS) \
@@ -49,7 +51,7 @@ $(ECO_DESIGN): $(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_CASES) eco/eco_de
 	ln -sfn ../../../kit $(ECO_SRC)/build/kit
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) eco/eco_design.py --src $(ECO_SRC) --out $@ --config signoff/oconee_dbf_$(ECO).toml \
-		--extra-root $(ECO_BUILD)/extra
+		--extra-root $(ECO_BUILD)/extra $(foreach define,$(ECO_DEFINES),--define "$(define)")
 
 # The runs of the extra bench, built and run as the bench script runs the
 # design's twelve

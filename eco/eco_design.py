@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--config", help="the sign-off configuration with the extra bench")
     parser.add_argument("--extra-root", help="where to write the root of the extra runs")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a further define of the bench, beside CASE_FOLDER")
     args = parser.parse_args()
 
     src = args.src.rstrip("/")
@@ -36,7 +38,13 @@ def main():
         bench[key] = moved(bench.get(key), src)
 
     # The bench reads its cases from the project root unless told otherwise
-    bench["defines"] = {"CASE_FOLDER": f'"{src}/tests/cases"'}
+    extra_defines = {}
+    for define in args.define:
+        name, equals, value = define.partition("=")
+        if not name or not equals:
+            raise SystemExit(f"eco_design: --define {define} is not NAME=VALUE")
+        extra_defines[name] = value
+    bench["defines"] = {"CASE_FOLDER": f'"{src}/tests/cases"', **extra_defines}
 
     # Every path must exist, or sign-off would read the frozen files instead.
     for value in [design[key] for key in COPY_KEYS] + [bench[key] for key in BENCH_KEYS]:
@@ -64,6 +72,8 @@ def main():
             link.symlink_to(Path("..", Path(src).name, tree))
         extra = json.loads(Path(src, "design.json").read_text())
         extra["bench"]["plusargs"] = runs
+        if extra_defines:
+            extra["bench"]["defines"] = {**extra["bench"].get("defines", {}), **extra_defines}
         (root / "design.json").write_text(json.dumps(extra, indent=2) + "\n")
         print(f"eco_design: wrote {root}/design.json with {len(runs)} runs")
 
