@@ -356,3 +356,4 @@ include eco/masks.mk
 include lp/analysis.mk
 include lp/lp.mk
 include lp/watch.mk
+include lp/verify.mk

@@ -1,0 +1,282 @@
+# Verification of release 2.0 against release 1.3
+# Release 2.0 must keep release 1.3's function, so its write-port words, its
+# RTL and its survivor proofs are checked against release 1.3's. The checks
+# read release 2.0's copy under build/lp and release 1.3's under build/eco3,
+# and write under build/lp_verify.
+
+LP_VERIFY := $(BUILD)/lp_verify
+LP_RELEASE_ID := 32'h0DBF_0103
+
+# LP_VERIFY_COPY is the target that brings release 2.0's copy up to date. It
+# may be set empty to read the copy as it stands while its layout runs.
+LP_VERIFY_SRC ?= $(LP_SRC)
+LP_VERIFY_COPY ?= lp-src
+
+# Release 2.0's RTL files, with the copy's path
+LP_VERIFY_RTL = $(addprefix $(LP_VERIFY_SRC)/,$(shell test -f $(LP_VERIFY_SRC)/design.json && $(PYTHON) -c \
+	'import json; print(" ".join(json.load(open("$(LP_VERIFY_SRC)/design.json"))["files"]))'))
+
+.PHONY: lp-verify-copies lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
+	lp-prove-survivors lp-xprop-rtl lp-xprop-rtl-selftest lp-mutant-draws
+
+# Release 1.3's copy is made only where it is missing, because other checks
+# may be reading it.
+lp-verify-copies: $(LP_VERIFY_COPY)
+	$(call need,$(LP_VERIFY_SRC)/design.json)
+	@test -e $(ECO3_BUILD)/design.json || $(MAKE) --no-print-directory eco3-src
+
+# Write-port words
+# Both copies run release 2.0's bench, which is release 1.3's, each with its
+# own ID, through release 1.2's comparison script. Each run prints a digest
+# of every word that the write port gave, in order, and the digests must
+# match run by run. The script's lines are renamed for these two releases,
+# and its folders keep the names 1.1 (here release 1.3) and 1.2 (here
+# release 2.0). The self-test folds word 100 of release 2.0 with a bit
+# inverted, and the comparison must then fail.
+LP_WORDS := $(LP_VERIFY)/words
+LP_WORDS_COMPARE = $(PYTHON) eco/eco2/compare_words.py --simulate "$(SIMULATE)" \
+	--models "$(CELL_MODELS) $(MACRO_MODELS)" --bench $(LP_VERIFY_SRC)/tb/oconee_dbf_tb.sv \
+	--old $(ECO3_SRC) --old-define "EXPECTED_ID=$(LP_RELEASE_ID)" \
+	--new $(LP_VERIFY_SRC) --new-define "EXPECTED_ID=$(LP_ID)" --jobs 2
+LP_WORDS_RENAME = sed -e 's/release 1\.2/release 2.0/g' -e 's/release 1\.1/release 1.3/g' -e 's/^eco2-words:/lp-words:/'
+
+lp-words: lp-verify-copies
+	rm -rf $(LP_WORDS)/compare && mkdir -p $(LP_WORDS)
+	@$(LP_WORDS_COMPARE) --out $(LP_WORDS)/compare > $(LP_WORDS)/compare.log 2>&1; status=$$?; \
+	$(LP_WORDS_RENAME) $(LP_WORDS)/compare.log; \
+	exit $$status
+
+lp-words-selftest: lp-verify-copies
+	rm -rf $(LP_WORDS)/selftest && mkdir -p $(LP_WORDS)
+	@$(LP_WORDS_COMPARE) --new-define FLIP_WORD=100 --out $(LP_WORDS)/selftest \
+		> $(LP_WORDS)/selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^eco2-words: FAIL' $(LP_WORDS)/selftest.log \
+		&& ! grep -q "ended '\|no WORDS line" $(LP_WORDS)/selftest.log; then \
+		echo "lp-words selftest: word 100 of release 2.0 folded with bit 0 inverted fails:"; \
+		grep 'FAIL' $(LP_WORDS)/selftest.log | $(LP_WORDS_RENAME); \
+	else echo "lp-words selftest: the comparison did not fail on its words alone (exit $$status)"; \
+		$(LP_WORDS_RENAME) $(LP_WORDS)/selftest.log; exit 1; fi
+
+# Equivalence of the two RTLs
+# The equivalence tool compares a netlist with an RTL or with another
+# netlist, so both RTLs are synthesized with the same script and three proofs
+# chain them: each RTL against its own synthesis, then the two syntheses
+# register by register, with every clock gate read as the enable of its
+# flip-flops and scan_en and test_mode held at 0. Release 1.3's copy first
+# takes release 2.0's ID, the one difference that release 2.0 intends, and
+# release 2.0's per-word registers take release 1.3's names. The self-test
+# proves copies of release 2.0 with one fault each against the same
+# synthesis of release 1.3: a gate that no longer opens for one of its
+# word's loads, and a load enable that misses one case of its word. Each
+# must fail at a register of that word.
+LP_EQUIVALENCE := $(LP_VERIFY)/equivalence
+LP_EQUIVALENCE_RELEASE := $(LP_EQUIVALENCE)/release/src
+LP_EQUIVALENCE_LP := $(LP_EQUIVALENCE)/lp/src
+LP_EQUIVALENCE_FAULTS := save_gate_left_only:g_vertical.save_q queue_push_without_pop:u_dering.queue
+
+include tools/lp_equivalence.mk
+
+# The sources of the copy $(1) in the folder $(2), changed by the patch $(3)
+# where one is given, and synthesized with the copy's own file list
+define lp_synthesized_copy
+	rm -rf $(2) && mkdir -p $(2)/build/flow/synth
+	(cd $(1) && tar -cf - --exclude=./build .) | tar -xf - -C $(2)
+	ln -sfn $(CURDIR)/$(KIT) $(2)/build/kit
+	$(if $(3),patch -s -p1 --fuzz=0 -d $(2) < $(3))
+	$(MAKE) --no-print-directory lp-equivalence-synthesis LP_SYNTHESIS_COPY=$(2) RTL_FILES="$(call eco3_design_files,$(2))"
+
+endef
+
+# Both syntheses in the folder $(1), under release 1.3's names
+define lp_equivalence_netlists
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(WITHOUT_SCAN_OUT) $(LP_EQUIVALENCE_RELEASE)/build/flow/synth/$(DESIGN).v > $(1)/in/release.v
+	$(WITHOUT_SCAN_OUT) $(2)/build/flow/synth/$(DESIGN).v > $(1)/lp_own_names.v
+	$(PYTHON) lp/register_names.py --netlist $(1)/lp_own_names.v --out $(1)/in/lp.v --map $(1)/names.tsv
+
+endef
+
+lp-equivalence-rtl: lp-verify-copies lp/equivalence/release_id.patch lp/register_names.py
+	@start=$$(date +%s); echo $$start > $(LP_VERIFY)/equivalence.start
+	$(call lp_synthesized_copy,$(ECO3_SRC),$(LP_EQUIVALENCE_RELEASE),lp/equivalence/release_id.patch)
+	$(call lp_synthesized_copy,$(LP_VERIFY_SRC),$(LP_EQUIVALENCE_LP))
+	$(call lp_equivalence_synth,$(LP_EQUIVALENCE_RELEASE),$(LP_EQUIVALENCE)/release/proof)
+	$(call lp_equivalence_synth,$(LP_EQUIVALENCE_LP),$(LP_EQUIVALENCE)/lp/proof)
+	$(call lp_equivalence_netlists,$(LP_EQUIVALENCE)/gates,$(LP_EQUIVALENCE_LP))
+	$(call lp_equivalence_gates,$(LP_EQUIVALENCE)/gates)
+	@echo "lp-equivalence-rtl: release 2.0's RTL equals release 1.3's with release 2.0's ID, three proofs in \
+		$$(($$(date +%s) - $$(cat $(LP_VERIFY)/equivalence.start))) s"
+
+lp-equivalence-rtl-selftest: lp-equivalence-rtl $(foreach fault,$(LP_EQUIVALENCE_FAULTS),lp/equivalence/$(firstword $(subst :, ,$(fault))).patch)
+	$(foreach fault,$(LP_EQUIVALENCE_FAULTS),$(call lp_equivalence_fault,$(firstword $(subst :, ,$(fault))),$(lastword $(subst :, ,$(fault)))))
+
+define lp_equivalence_fault
+	$(call lp_synthesized_copy,$(LP_VERIFY_SRC),$(LP_EQUIVALENCE)/selftest/$(1)/src,lp/equivalence/$(1).patch)
+	$(call lp_equivalence_netlists,$(LP_EQUIVALENCE)/selftest/$(1)/gates,$(LP_EQUIVALENCE)/selftest/$(1)/src)
+	$(call lp_equivalence_gates,$(LP_EQUIVALENCE)/selftest/$(1)/gates,--differs $(2))
+	@echo "lp-equivalence-rtl selftest: the copy with $(1) fails at $(2)"
+
+endef
+
+# Four-state run
+# Release 2.0's RTL in the four-state bench of release 1.3, which must read
+# release 2.0's ID (lp/xprop.patch), with the self-test of make
+# xprop-selftest on the copy's files.
+LP_XPROP := $(LP_VERIFY)/xprop
+LP_XPROP_TB := $(LP_XPROP)/tests/xprop/xprop_tb.sv
+LP_XPROP_VARIABLES = RTL_FILES="$(LP_VERIFY_RTL)" XPROP_TB=$(LP_XPROP_TB) VERIF=$(LP_VERIFY)/verif \
+	XPROP_BREAKS="$(LP_VERIFY_SRC)/rtl/dbf_fbw.sv:fbw_valid $(LP_VERIFY_SRC)/rtl/dbf_meta.sv:head_valid_q"
+
+lp-xprop-rtl lp-xprop-rtl-selftest: lp-verify-copies lp/xprop.patch
+	rm -rf $(LP_XPROP) && mkdir -p $(dir $(LP_XPROP_TB))
+	cp $(LP_VERIFY_SRC)/tests/xprop/xprop_tb.sv $(LP_XPROP_TB)
+	patch -s -p1 --fuzz=0 -d $(LP_XPROP) < lp/xprop.patch
+	$(MAKE) --no-print-directory $(if $(filter %-selftest,$@),xprop-selftest,xprop-rtl) $(LP_XPROP_VARIABLES)
+
+# Survivor proofs
+# Release 1.3's proof set runs again on release 2.0's RTL: release 1.2's
+# tasks and release 1.3's new ones, with the same mutants and broken copies.
+# The proof files take release 2.0's new ports and the gate modules
+# (lp/formal/proofs.patch). The gate cell stands as a wire from its clock to
+# its output (lp/formal/gate_cell.sv), because the proofs step every clock
+# as one and take no clock made by logic. Every register then loads under its
+# own load enable, as it did on its unit's clock in release 1.3's proofs, and
+# that the gates change nothing is the equivalence proof's part. A fault
+# patch that release 2.0 moved stands in lp/formal/faults, and every patch
+# applies with no fuzz. Release 2.0's own tasks (lp/formal) answer survivors
+# of its draws: revision bits, the slot term of the load gates and the
+# window unit's queue. Every mutant task must pass and every broken task
+# fail, and a task that errs or times out fails.
+LP_PROOFS := $(LP_VERIFY)/proofs
+LP_PROOF_PATCH = $(firstword $(wildcard lp/formal/faults/$(notdir $(1))) $(1))
+LP_PROOF_FILES := $(addprefix lp/formal/,revision.sby revision_env.sv slot.sby load_gate_props.sv window.sby \
+	window_queue_props.sv gate_cell.sv) eco/eco2/formal/cells.sv eco/eco2/formal/dering_props.sv formal/handoff_top.sv
+LP_PROOF_COPIES := survivor_revision_first_inverted:dbf_revision_cell survivor_revision_second_inverted:dbf_revision_cell \
+	survivor_revision_second_stuck:dbf_revision_cell
+LP_PROOF_BREAKS := slot_transpose_start_only slot_dering_start_only window_queue_reset_one
+LP_PROOF_TASKS := revision:first_inverted:PASS revision:first_inverted_one:FAIL revision:second_inverted:PASS \
+	revision:second_inverted_one:FAIL revision:second_stuck:PASS revision:second_stuck_one:FAIL \
+	slot:stage:PASS slot:stage_broken:FAIL slot:dering:PASS slot:dering_broken:FAIL \
+	window:queue:PASS window:queue_broken:FAIL
+
+# Each task of $(2), FILE:TASK:VERDICT, in the folder $(1)
+define lp_prove_tasks
+	status=0; \
+	for entry in $(2); do \
+		file=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; wanted=$${rest#*:}; \
+		folder=$(abspath $(1))/$${file}_$$task; \
+		(cd $(1) && TMPDIR=/tmp timeout 3600 sby -f $$file.sby $$task) > $(1)/$${file}_$$task.log 2>&1; \
+		code=$$?; \
+		verdict=$$(cut -d ' ' -f 1 $$folder/status 2>/dev/null); \
+		seconds=$$(grep -o 'Elapsed clock time \[H:MM:SS (secs)\]: [0-9:]* ([0-9]*)' $(1)/$${file}_$$task.log \
+			| sed 's/.*(\([0-9]*\))/\1/'); \
+		if [ $$code -eq 0 ] && [ "$$verdict" = "$$wanted" ]; then \
+			echo "survivor proofs: $$file $$task ended $$verdict as it must, $${seconds:-?} s"; \
+		else \
+			echo "survivor proofs: $$file $$task ended '$$verdict' (exit $$code), it must end $$wanted"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+endef
+
+# A changed copy of the module $(3) from the fault patch $(2) in the folder $(1)
+define lp_changed_copy
+	@mkdir -p $(1)/faults/$(notdir $(2:.patch=)) && cp -r $(LP_VERIFY_SRC)/rtl $(1)/faults/$(notdir $(2:.patch=))/ \
+		&& patch -s -p1 --fuzz=0 -d $(1)/faults/$(notdir $(2:.patch=)) < $(call LP_PROOF_PATCH,$(2)) \
+		$(if $(3),&& sed -e 's/^module $(3)\b/module $(3)_changed/' $(1)/faults/$(notdir $(2:.patch=))/rtl/$(3).sv \
+			> $(1)/faults/$(notdir $(2:.patch=))/$(3)_changed.sv \
+		&& grep -q '^module $(3)_changed\b' $(1)/faults/$(notdir $(2:.patch=))/$(3)_changed.sv) \
+		|| { echo "survivor proofs: no copy from $(2)"; exit 1; }
+
+endef
+
+lp-prove-survivors: lp-verify-copies lp/formal/proofs.patch lp/formal/handoff_top.patch $(LP_PROOF_FILES) \
+		$(wildcard lp/formal/faults/*)
+	@rm -rf $(LP_PROOFS) && mkdir -p $(LP_PROOFS)/eco2/faults $(LP_PROOFS)/eco3/faults $(LP_PROOFS)/lp/faults
+	@echo $$(date +%s) > $(LP_PROOFS)/start
+	@for set in eco2 eco3 lp; do cp -r $(LP_VERIFY_SRC)/rtl $(LP_PROOFS)/$$set/ || exit 1; done
+	@cp $(LP_PROOF_FILES) $(LP_PROOFS)/lp/
+	@patch -s -p2 --fuzz=0 -d $(LP_PROOFS)/lp < lp/formal/handoff_top.patch
+	@cp formal/survivor_seq.sv eco/eco2/formal/* lp/formal/gate_cell.sv $(LP_PROOFS)/eco2/
+	@sed -e 's|^\.\./rtl/|rtl/|' -e 's|\.\./build/survivor_proofs/faults/|faults/|' formal/survivors.sby \
+		> $(LP_PROOFS)/eco2/survivors.sby
+	@cp eco/eco3/formal/* lp/formal/gate_cell.sv $(LP_PROOFS)/eco3/
+	@patch -s -p1 --fuzz=0 -d $(LP_PROOFS) < lp/formal/proofs.patch
+	@$(foreach fault,seq_pending_reset seq_last_set_reset,$(call lp_changed_copy,$(LP_PROOFS)/eco2,tests/faults/$(fault).patch,dbf_seq))
+	@$(foreach fault,$(ECO2_PROOF_BREAKS),$(call lp_changed_copy,$(LP_PROOFS)/eco2,eco/eco2/faults/$(fault).patch))
+	@$(foreach fault,$(ECO2_PROOF_APB),$(call lp_changed_copy,$(LP_PROOFS)/eco2,eco/eco2/faults/$(fault).patch,dbf_apb))
+	@$(foreach copy,$(ECO3_PROOF_COPIES),$(call lp_changed_copy,$(LP_PROOFS)/eco3,eco/eco3/faults/$(firstword $(subst :, ,$(copy))).patch,$(lastword $(subst :, ,$(copy)))))
+	@$(foreach copy,$(LP_PROOF_COPIES),$(call lp_changed_copy,$(LP_PROOFS)/lp,lp/formal/faults/$(firstword $(subst :, ,$(copy))).patch,$(lastword $(subst :, ,$(copy)))))
+	@$(foreach fault,$(LP_PROOF_BREAKS),$(call lp_changed_copy,$(LP_PROOFS)/lp,lp/formal/faults/$(fault).patch))
+# The reader takes a module inside celldefine for a black box, so the copies
+# of the kit's models lose those lines.
+	@for model in $(ECO2_SRAM_MODELS); do sed '/celldefine/d' $$model > $(LP_PROOFS)/eco2/$$(basename $$model) || exit 1; done
+	@status=0; \
+	($(call lp_prove_tasks,$(LP_PROOFS)/eco2,$(ECO2_PROOF_TASKS))) || status=1; \
+	($(call lp_prove_tasks,$(LP_PROOFS)/eco3,$(ECO3_PROOF_TASKS))) || status=1; \
+	($(call lp_prove_tasks,$(LP_PROOFS)/lp,$(LP_PROOF_TASKS))) || status=1; \
+	echo "survivor proofs: every task together took $$(($$(date +%s) - $$(cat $(LP_PROOFS)/start))) s"; \
+	exit $$status
+
+# Sign-off's mutant draws with other seeds, each in its own folder, as
+# release 1.3's review draws ran
+LP_SIGNOFF_CONFIG := signoff/oconee_dbf_$(LP).toml
+LP_DRAWS ?= 2 3 4 5
+
+lp-mutant-draws: lp-verify-copies
+	@status=0; \
+	for seed in $(LP_DRAWS); do \
+		signoff run $(LP_SIGNOFF_CONFIG) --only mutants --seed $$seed -j 8 --out $(SIGNOFF_OUT)/$(LP)_mutants_seed$$seed \
+			|| status=1; \
+	done; \
+	exit $$status
+
+# Survivors of the draws that the gate watch answers
+# Each patch reproduces one mutant of sign-off's draws on release 2.0, and
+# the race run with both watches must then fail with that mutant's message:
+# extra ticks of its load gate, or the unit gate's message of release 1.3's
+# watch, where the unchanged copy passes. Sign-off's bench may not reach inside the design, so these mutants
+# still count as survivors in its draws.
+LP_SURVIVOR_WATCH := $(LP_VERIFY)/survivor_watch
+LP_SURVIVOR_FAULTS := survivor_pass_h_gate_enable survivor_result_gate_open survivor_edge_gate_open \
+	survivor_save_clock_inverted survivor_save_gate_open survivor_transpose_clock_inverted
+LP_SURVIVOR_PATCH = $(firstword $(wildcard lp/survivors/$(1).patch eco/eco3/faults/$(1).patch))
+LP_SURVIVOR_SAYS_survivor_pass_h_gate_enable := GATE WATCH FAIL: the pass 2 clock ticked at edge
+LP_SURVIVOR_SAYS_survivor_result_gate_open := \
+	LOAD GATE WATCH FAIL: $(LP_WATCH_DUT).u_pass_h.g_horizontal.g_result[1].u_load_gate ticked at its edge
+LP_SURVIVOR_SAYS_survivor_edge_gate_open := \
+	LOAD GATE WATCH FAIL: $(LP_WATCH_DUT).u_pass_v.g_vertical.g_edge_set[0].g_edge_row[2].u_load_gate ticked at its edge
+LP_SURVIVOR_SAYS_survivor_save_clock_inverted := \
+	LOAD GATE WATCH FAIL: $(LP_WATCH_DUT).u_pass_v.g_vertical.g_save[7].u_load_gate stopped at its edge
+LP_SURVIVOR_SAYS_survivor_save_gate_open := \
+	LOAD GATE WATCH FAIL: $(LP_WATCH_DUT).u_pass_v.g_vertical.g_save[14].u_load_gate ticked at its edge
+LP_SURVIVOR_SAYS_survivor_transpose_clock_inverted := \
+	LOAD GATE WATCH FAIL: $(LP_WATCH_DUT).u_transpose.g_side[1].g_column[6].u_load_gate stopped at its edge
+
+define lp_survivor_watch
+	@folder=$(abspath $(LP_SURVIVOR_WATCH))/$(1); \
+	rm -rf $$folder && mkdir -p $$folder/src && (cd $(LP_VERIFY_SRC) && tar -cf - --exclude=./build .) | tar -xf - -C $$folder/src \
+		|| exit 1; \
+	patch -s -p1 --fuzz=0 -d $$folder/src < $(call LP_SURVIVOR_PATCH,$(1)) || { echo "survivor watch: $(1) does not apply"; exit 1; }; \
+	sed -n '$(LP_MUTANT_RUN)p' $(LP_SURVIVOR_WATCH)/plusargs.txt > $$folder/rows.txt; \
+	(cd $$folder/src && $(call simulate_runs,$$folder/rows.txt,$$folder/runs,$(call lp_watch_sources,.))) || exit 1; \
+	if ($(call lp_watch_passed,$$folder/runs/run1)); then echo "survivor watch: the copy with $(1) passed"; exit 1; fi; \
+	grep -q -F '$(LP_SURVIVOR_SAYS_$(1))' $$folder/runs/run1.log \
+		|| { echo "survivor watch: the copy with $(1) did not fail with '$(LP_SURVIVOR_SAYS_$(1))'"; \
+		grep -m 3 'FAIL\|rror' $$folder/runs/run1.log; exit 1; }; \
+	echo "survivor watch: $(1) fails: $$(grep -m 1 -F '$(LP_SURVIVOR_SAYS_$(1))' $$folder/runs/run1.log | cut -c 1-160)"
+
+endef
+
+.PHONY: lp-survivor-watch
+
+lp-survivor-watch: lp-verify-copies $(LP_WATCH_FILES) $(foreach fault,$(LP_SURVIVOR_FAULTS),$(call LP_SURVIVOR_PATCH,$(fault)))
+	@rm -rf $(LP_SURVIVOR_WATCH) && mkdir -p $(LP_SURVIVOR_WATCH)
+	@cd $(LP_VERIFY_SRC) && $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(abspath $(LP_SURVIVOR_WATCH))/plusargs.txt
+	@sed -n '$(LP_MUTANT_RUN)p' $(LP_SURVIVOR_WATCH)/plusargs.txt > $(LP_SURVIVOR_WATCH)/rows.txt
+	@(cd $(LP_VERIFY_SRC) && $(call simulate_runs,$(abspath $(LP_SURVIVOR_WATCH))/rows.txt,$(abspath $(LP_SURVIVOR_WATCH))/unchanged,$(call lp_watch_sources,.))) \
+		|| exit 1
+	@$(call lp_watch_passed,$(LP_SURVIVOR_WATCH)/unchanged/run1) \
+		|| { echo "survivor watch: the race run fails on the unchanged copy"; exit 1; }
+	$(foreach fault,$(LP_SURVIVOR_FAULTS),$(call lp_survivor_watch,$(fault)))
