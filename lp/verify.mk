@@ -104,8 +104,8 @@ lp-equivalence-rtl: lp-verify-copies lp/equivalence/release_id.patch lp/register
 	$(call lp_equivalence_synth,$(LP_EQUIVALENCE_LP),$(LP_EQUIVALENCE)/lp/proof)
 	$(call lp_equivalence_netlists,$(LP_EQUIVALENCE)/gates,$(LP_EQUIVALENCE_LP))
 	$(call lp_equivalence_gates,$(LP_EQUIVALENCE)/gates)
-	@echo "lp-equivalence-rtl: release 2.0's RTL equals release 1.3's with release 2.0's ID, three proofs in \
-		$$(($$(date +%s) - $$(cat $(LP_VERIFY)/equivalence.start))) s"
+	@seconds=$$(($$(date +%s) - $$(cat $(LP_VERIFY)/equivalence.start))); \
+	echo "lp-equivalence-rtl: release 2.0's RTL equals release 1.3's with release 2.0's ID, three proofs in $$seconds s"
 
 lp-equivalence-rtl-selftest: lp-equivalence-rtl $(foreach fault,$(LP_EQUIVALENCE_FAULTS),lp/equivalence/$(firstword $(subst :, ,$(fault))).patch)
 	$(foreach fault,$(LP_EQUIVALENCE_FAULTS),$(call lp_equivalence_fault,$(firstword $(subst :, ,$(fault))),$(lastword $(subst :, ,$(fault)))))
