@@ -1,6 +1,7 @@
 # Detailed placement with port buffers, design repair and setup repair
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] release.tcl]
 
 load_stage scan_stitch
 set_dont_use $dont_use
@@ -13,6 +14,28 @@ foreach port $held_inputs {
     set net [[[block] findBTerm $port] getNet]
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
         -buffer_name ${port}_input_buffer -net_name ${port}_buffered
+}
+
+# A later release keeps the port cells of the one it follows, in place and
+# unchanged, with Metal1 under their released wires kept free for them.
+if {[info exists frozen_port_file]} {
+    source [file join [file dirname [info script]] interface.tcl]
+    set frozen [freeze_port_cells]
+    set blocked [block_port_wires]
+    puts "detail_place: [llength $frozen] port cells frozen, $blocked placement blockages under port wires"
+}
+# Cells that no repair may change or remove
+if {[info exists kept_cells]} {
+    set kept 0
+    foreach inst [[block] getInsts] {
+        foreach pattern $kept_cells {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "detail_place: $kept cells kept"
 }
 
 repair_design

@@ -1,6 +1,7 @@
 # Fill and detailed route
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] release.tcl]
 set_thread_count 8
 
 load_routed_stage global_route
@@ -14,11 +15,23 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# A later release draws the port wires of the one it follows, held as
+# special nets while the others are routed, so that the router keeps to them
+# and leaves them alone.
+if {[info exists frozen_port_file]} {
+    source [file join [file dirname [info script]] interface.tcl]
+    puts "detail_route: [hold_port_wires] port nets held with their released wires"
+}
+
 # Route
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
+
+if {[info exists frozen_port_file]} {
+    puts "detail_route: [release_port_wires] port nets given back their released wires"
+}
 
 # Checkpoint
 global_connect

@@ -1,6 +1,7 @@
 # Floorplan
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] release.tcl]
 
 read_views
 read_verilog $flow_dir/synth/$design.v
@@ -237,6 +238,12 @@ set mid_height [expr {($core_y + $core_top) / 2.0}]
 place_pin -pin_name $mid_west_pin -layer $pin_layer_horizontal -location [list 0 $mid_height] \
     -pin_size {0.8 0.2} -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# A later release keeps the pins of the one it follows, since the pin placer
+# orders them by the netlist.
+if {[info exists frozen_pins]} {
+    read_def -incremental $frozen_pins
+}
 
 set_routing_layers -signal $signal_layers
 

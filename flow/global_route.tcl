@@ -1,6 +1,7 @@
 # Global route
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] release.tcl]
 set_thread_count 8
 
 load_routed_stage clock_tree
@@ -95,6 +96,7 @@ while {[llength $frontier]} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family drive]} continue
+            if {[$inst isDoNotTouch]} continue
             set output [[$inst findITerm [expr {$family eq "sg13g2_buf" ? "X" : "Y"}]] getNet]
             if {$output eq "NULL"} continue
             lappend next $output
@@ -123,6 +125,13 @@ check_placement
 # Antenna repair
 set diode_cell sg13g2_antennanp
 repair_antennas $diode_cell -ratio_margin 10
+# A later release's port nets get the released wires in the detailed route,
+# which passed with the released diodes alone, so a diode that the repair
+# put on one goes again.
+if {[info exists frozen_port_file]} {
+    source [file join [file dirname [info script]] interface.tcl]
+    puts "global_route: [remove_port_diodes] diodes on port nets removed"
+}
 check_placement
 global_connect
 set antennas [check_antennas -report_file $out/antenna.rpt]

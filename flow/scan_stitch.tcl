@@ -1,6 +1,7 @@
 # Scan stitch by location
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] release.tcl]
 
 load_stage global_place
 
@@ -210,6 +211,9 @@ lassign [west_band] west_low west_high
 set_io_pin_constraint -pin_names [get_ports [list ${scan_in_ports}* ${scan_out_ports}*]] \
     -region left:$west_low-$west_high
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[info exists frozen_scan_pins]} {
+    read_def -incremental $frozen_scan_pins
+}
 
 global_connect
 
