@@ -1,11 +1,21 @@
 # Clock tree and the repairs behind it
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] release.tcl]
 set_thread_count 8
+
+# The stage before the tree, and the spine level whose nets feed the clock
+# gates, unless a later release's settings give others
+if {![info exists clock_tree_from]} {
+    set clock_tree_from detail_place
+}
+if {![info exists gate_feed_level]} {
+    set gate_feed_level 0
+}
 
 set ::clock_tree_built 0
 read_corner_libraries
-read_db $flow_dir/detail_place/$design.odb
+read_db $flow_dir/$clock_tree_from/$design.odb
 read_modes
 set_dont_use $dont_use
 
@@ -106,6 +116,7 @@ set trunk [list [trunk_buffer clk_pin_buffer [expr {$west + 4.0}] $pin_y $clock_
 lappend trunk [trunk_buffer clk_middle_buffer $middle_x $band_middle $run $spine]
 
 set parents [list $spine]
+set level_nets [dict create 0 $parents]
 set spine_levels 3
 for {set level 1} {$level <= $spine_levels} {incr level} {
     set count [expr {1 << $level}]
@@ -118,6 +129,7 @@ for {set level 1} {$level <= $spine_levels} {incr level} {
         lappend outputs $out
     }
     set parents $outputs
+    dict set level_nets $level $outputs
 }
 set ribs $parents
 
@@ -145,17 +157,32 @@ foreach iterm $sinks {
 }
 puts "clock_tree: [llength $sinks] clock pins moved to the taps"
 
+# Where clock gates take most registers, a tap can be left with none, and
+# its buffer goes.
+foreach net $taps {
+    if {[llength [$net getITerms]] > 1} continue
+    set buffer [[driver_of $net] getInst]
+    set trunk [lsearch -all -inline -not -exact $trunk $buffer]
+    set taps [lsearch -all -inline -not -exact $taps $net]
+    set name [$net getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts "clock_tree: $name has no clock pins, and its buffer is removed"
+}
+
 # Clock gates. Each moves to the middle of its registers and hangs on the
 # spine, since the gate, its buffer and its own tree take about as long as
 # the rest of the trunk and a tap's tree. The gate cell has drive 1 only, so
 # it drives one buffer and nothing else.
-set gate_buffer_cell sg13g2_buf_8
-set gate_roots {}
-foreach gate $gates {
-    set output [[$gate findITerm GCLK] getNet]
+# Gates hang on the nets of spine level gate_feed_level, each on the net of
+# its part of the band. Where a net would pass the library's fanout limit,
+# its gates are taken in groups of that size, west to east, each behind a
+# feed buffer of its own at the group's middle.
+set tree_fanout 8
+proc gate_middle {gate} {
     set xs {}
     set ys {}
-    foreach iterm [$output getITerms] {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm getInst] eq $gate} continue
         lassign [iterm_centre $iterm] x y
         lappend xs $x
@@ -163,17 +190,99 @@ foreach gate $gates {
     }
     set x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
     set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
-    $gate setLocation [dbu $x] [dbu $y]
-    set input [$gate findITerm CLK]
-    $input disconnect
-    $input connect $spine
-    set name [lindex [split [$gate getName] .] 0]
+    return [list $x $y]
+}
+
+set feed_nets [dict get $level_nets $gate_feed_level]
+set by_feed {}
+foreach gate $gates {
+    lassign [gate_middle $gate] x y
+    set count [llength $feed_nets]
+    set index [expr {min($count - 1, max(0, int(($x - $west) / $width * $count)))}]
+    dict lappend by_feed $index [list $x $y $gate]
+}
+set gate_feed {}
+set feed_buffers 0
+dict for {index members} $by_feed {
+    set net [lindex $feed_nets $index]
+    set loads [llength [$net getITerms]]
+    if {$loads - 1 + [llength $members] <= $tree_fanout} {
+        foreach member $members {
+            dict set gate_feed [lindex $member 2] $net
+        }
+        continue
+    }
+    set groups [expr {([llength $members] + $tree_fanout - 1) / $tree_fanout}]
+    if {$loads - 1 + $groups > $tree_fanout} {
+        fail "[llength $members] clock gates need $groups feed buffers on [$net getName], which has room for\
+            [expr {$tree_fanout - $loads + 1}]"
+    }
+    set members [lsort -real -index 0 $members]
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $members [expr {$group * [llength $members] / $groups}] \
+            [expr {($group + 1) * [llength $members] / $groups - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $part { lindex $member 0 }]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $part { lindex $member 1 }]] / [llength $part]}]
+        set name clk_feed_${gate_feed_level}_${index}_$group
+        set out [new_net $name]
+        lappend trunk [trunk_buffer ${name}_buffer $x $y $net $out]
+        incr feed_buffers
+        foreach member $part {
+            dict set gate_feed [lindex $member 2] $out
+        }
+    }
+}
+
+set gate_buffer_cell sg13g2_buf_8
+proc buffer_gate {gate x y} {
+    global gate_buffer_cell
+    set output [[$gate findITerm GCLK] getNet]
+    regsub {\.u_cell$} [$gate getName] {} name
     set buffer [insert_buffer -buffer_cell $gate_buffer_cell -net [get_nets [$output getName]] \
         -location [list [expr {$x + 10.0}] $y] -buffer_name ${name}_buffer -net_name ${name}_root]
     set buffer [[block] findInst [get_full_name $buffer]]
-    lappend gate_roots [[$buffer findITerm X] getNet]
+    return [[$buffer findITerm X] getNet]
 }
-puts "clock_tree: [llength $gates] clock gates on the spine, each with one buffer"
+set gate_roots {}
+set gate_of {}
+foreach gate $gates {
+    lassign [gate_middle $gate] x y
+    $gate setLocation [dbu $x] [dbu $y]
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect [dict get $gate_feed $gate]
+    lappend gate_roots [buffer_gate $gate $x $y]
+    dict set gate_of [[lindex $gate_roots end] getName] $gate
+}
+puts "clock_tree: [llength $gates] clock gates on spine level $gate_feed_level, each with one buffer,\
+    $feed_buffers feed buffers"
+
+# Gates of pclk, whose tree is the tree builder's alone, hang on the net
+# behind its root buffer once the tree is built.
+set pclk_net [[[block] findBTerm pclk] getNet]
+set pclk_gates {}
+foreach iterm [$pclk_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getMaster] eq [master sg13g2_slgcp_1]} {
+        lappend pclk_gates $inst
+    }
+}
+set pclk_gate_roots {}
+foreach gate $pclk_gates {
+    lassign [gate_middle $gate] x y
+    $gate setLocation [dbu $x] [dbu $y]
+    [$gate findITerm CLK] disconnect
+    lappend pclk_gate_roots [buffer_gate $gate $x $y]
+}
+
+# A gate behind another gate would need a trunk of its own.
+foreach inst [[block] getInsts] {
+    if {[$inst getMaster] ne [master sg13g2_slgcp_1] || $inst in $pclk_gates} continue
+    set source [[$inst findITerm CLK] getNet]
+    if {$source eq "NULL" || [lsearch -exact [dict values $gate_feed] $source] < 0} {
+        fail "clock gate [$inst getName] is clocked from neither clk nor pclk"
+    }
+}
 
 # Leaf trees below each tap, each gate buffer and pclk. The tree builder
 # holds the fanout limit only below a root buffer of its own, so every tree
@@ -183,10 +292,43 @@ set leaf_cell sg13g2_buf_4
 set cluster_size 8
 set cluster_diameter 60
 set tree_skew 0.15
-set roots [lmap net [concat $taps $gate_roots [list [[[block] findBTerm pclk] getNet]]] { $net getName }]
+set roots [lmap net [concat $taps $gate_roots $pclk_gate_roots [list $pclk_net]] { $net getName }]
 clock_tree_synthesis -clk_nets $roots -buf_list $tree_cells -root_buf $trunk_cell \
     -sink_clustering_buffer $leaf_cell -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -apply_ndr none -max_skew $tree_skew
+
+# The rest of that net's loads go behind a buffer of their own, so that
+# their tree can be balanced against the gates' trees.
+set pclk_balanced {}
+if {[llength $pclk_gates]} {
+    set pclk_root [[lindex [$pclk_net getITerms] 0] getInst]
+    set pclk_trunk [[$pclk_root findITerm X] getNet]
+    set free_pins {}
+    foreach iterm [$pclk_trunk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend free_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    lassign [centre $pclk_root] x y
+    set buffer [insert_buffer -buffer_cell $leaf_cell -load_pins [get_pins $free_pins] \
+        -location [list [expr {$x + 6.0}] $y] -buffer_name pclk_free_buffer -net_name pclk_free]
+    set buffer [[block] findInst [get_full_name $buffer]]
+    lappend pclk_balanced [[[$buffer findITerm X] getNet] getName]
+    foreach gate $pclk_gates {
+        [$gate findITerm CLK] connect $pclk_trunk
+    }
+    if {[llength [$pclk_trunk getITerms]] - 1 > $tree_fanout} {
+        fail "[$pclk_trunk getName] drives [expr {[llength [$pclk_trunk getITerms]] - 1}] cells"
+    }
+    set pclk_balanced [concat $pclk_balanced [lmap net $pclk_gate_roots { $net getName }]]
+    puts "clock_tree: [llength $pclk_gates] clock gates of pclk on [$pclk_trunk getName]"
+}
+
+# A later release keeps the clock ports' cells of the one it follows.
+if {[info exists frozen_port_file]} {
+    source [file join [file dirname [info script]] interface.tcl]
+    puts "clock_tree: port cells of [freeze_port_cells] frozen"
+}
 
 # Legalisation, trunk held in place
 set joined [join_fences]
@@ -246,11 +388,11 @@ proc sinks_below {net} {
     return $found
 }
 
-proc mean_arrival {net} {
+proc mean_arrival {net {clock clk}} {
     set total 0.0
     set count 0
     foreach iterm [sinks_below $net] {
-        set time [arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow clk]
+        set time [arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow $clock]
         if {$time ne ""} {
             set total [expr {$total + $time}]
             incr count
@@ -259,31 +401,85 @@ proc mean_arrival {net} {
     return [expr {$count ? $total / $count : 0.0}]
 }
 
+set balance_cell sg13g2_buf_4
+set balance_step 0.13
+
+# Gate feeds. A gate whose tree ends well after the middle of the others
+# moves up the trunk by one buffer, from its feed buffer to the spine net
+# above it or from a spine net to its parent, where the net has room. Its
+# registers then get their clock about one stage earlier, and fewer trees
+# need balance buffers. A later release's settings give the rounds.
+if {![info exists gate_refeed_rounds]} {
+    set gate_refeed_rounds 0
+}
+proc net_above {net} {
+    global level_nets
+    if {[regexp {^clk_feed_(\d+)_(\d+)_\d+$} [$net getName] -> level index]} {
+        return [lindex [dict get $level_nets $level] $index]
+    }
+    dict for {level nets} $level_nets {
+        set index [lsearch -exact $nets $net]
+        if {$index >= 0 && $level > 0} {
+            return [lindex [dict get $level_nets [expr {$level - 1}]] [expr {$index / 2}]]
+        }
+    }
+    return NULL
+}
+set refed 0
+for {set round 0} {$round < $gate_refeed_rounds} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {name gate} $gate_of {
+        dict set means $name [mean_arrival [[block] findNet $name]]
+    }
+    set ordered [lsort -real -decreasing -stride 2 -index 1 $means]
+    set middle [lindex [lsort -real [dict values $means]] [expr {[dict size $means] / 2}]]
+    set moved 0
+    foreach {name mean} $ordered {
+        if {$mean <= $middle + $balance_step} break
+        set gate [dict get $gate_of $name]
+        set input [$gate findITerm CLK]
+        set above [net_above [$input getNet]]
+        if {$above eq "NULL" || [llength [$above getITerms]] - 1 >= $tree_fanout} continue
+        $input disconnect
+        $input connect $above
+        incr moved
+        puts [format "clock_tree: feed round %d, %s ends at %.3f ns, %.3f past the middle, moves up to %s" \
+            $round [$gate getName] $mean [expr {$mean - $middle}] [$above getName]]
+    }
+    incr refed $moved
+    if {!$moved} break
+}
+
 # Balance. Each leaf tree that ends early gets buffers at its root. A second
 # round corrects the first and rounds down, so that no tree overtakes the
 # latest one and starts a race.
-set balance_cell sg13g2_buf_4
-set balance_step 0.13
-set balanced [lrange $roots 0 end-1]
+set balanced [lrange $roots 0 [expr {[llength $taps] + [llength $gate_roots] - 1}]]
+set balance_groups [list clk $balanced]
+if {[llength $pclk_balanced]} {
+    lappend balance_groups pclk $pclk_balanced
+}
 set balance_buffers 0
 foreach round {0 1} rounding {0.5 0.3} {
     estimate_parasitics -placement
-    set means {}
-    foreach name $balanced {
-        dict set means $name [mean_arrival [[block] findNet $name]]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
     set added 0
-    dict for {name mean} $means {
-        set count [expr {int(($latest - $mean) / $balance_step + $rounding)}]
-        set net [[block] findNet $name]
-        lassign [centre [[driver_of $net] getInst]] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $balance_cell -net [get_nets $name] -location [list [expr {$x + 6.0}] $y] \
-                -buffer_name ${name}_balance -net_name ${name}_balanced
-            incr added
+    foreach {clock group} $balance_groups {
+        set means {}
+        foreach name $group {
+            dict set means $name [mean_arrival [[block] findNet $name] $clock]
         }
-        puts [format "clock_tree: round %d, %s ends at %.3f ns, %d buffers added" $round $name $mean $count]
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        dict for {name mean} $means {
+            set count [expr {int(($latest - $mean) / $balance_step + $rounding)}]
+            set net [[block] findNet $name]
+            lassign [centre [[driver_of $net] getInst]] x y
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $balance_cell -net [get_nets $name] -location [list [expr {$x + 6.0}] $y] \
+                    -buffer_name ${name}_balance -net_name ${name}_balanced
+                incr added
+            }
+            puts [format "clock_tree: round %d, %s ends at %.3f ns, %d buffers added" $round $name $mean $count]
+        }
     }
     incr balance_buffers $added
     if {!$added} break
@@ -291,8 +487,10 @@ foreach round {0 1} rounding {0.5 0.3} {
     detailed_placement
 }
 estimate_parasitics -placement
-foreach name $balanced {
-    puts [format "clock_tree: %s ends at %.3f ns after balancing" $name [mean_arrival [[block] findNet $name]]]
+foreach {clock group} $balance_groups {
+    foreach name $group {
+        puts [format "clock_tree: %s ends at %.3f ns after balancing" $name [mean_arrival [[block] findNet $name] $clock]]
+    }
 }
 puts "clock_tree: $balance_buffers balance buffers"
 
