@@ -46,3 +46,223 @@ lp-bench lp-signoff-function: $(LP_DESIGN)
 
 endif
 
+# Interface of release 1.0: the pins after the floorplan and after the scan
+# stitch, and the cells and wires of the port nets in the routed layout
+LP_INTERFACE := $(LP_BUILD)/interface
+LP_FROZEN := $(LP_INTERFACE)/floorplan_pins.def $(LP_INTERFACE)/scan_stitch_pins.def $(LP_INTERFACE)/ports.tcl
+
+ifneq ($(ECO),$(LP))
+
+$(LP_INTERFACE)/floorplan_pins.def: $(call stage_db,floorplan) $(call stamp,flow/frozen_interface.py)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/frozen_interface.py $(FLOW)/floorplan/$(DESIGN).def --pins $@
+
+$(LP_INTERFACE)/scan_stitch_pins.def: $(call stage_db,scan_stitch) $(call stamp,flow/frozen_interface.py)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/frozen_interface.py $(FLOW)/scan_stitch/$(DESIGN).def --pins $@
+
+$(LP_INTERFACE)/ports.tcl: $(FINAL)/$(DESIGN).def $(call stamp,flow/frozen_interface.py)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/frozen_interface.py $< --ports $@
+
+endif
+
+# Layout stages of release 1.0, each from the checkpoint of the one before,
+# run inside the copy with release 2.0's settings on top of the flow's
+lp_db = $(LP_FLOW)/$(1)/$(DESIGN).odb
+LP_CONSTRAINTS := $(addprefix $(LP_SRC)/,$(CONSTRAINTS))
+LP_SCRIPTS := $(FLOW_SCRIPTS) flow/release.tcl lp/settings.tcl
+LP_LAYOUT = cd $(LP_SRC) && RELEASE_SETTINGS=$(CURDIR)/lp/settings.tcl $(LAYOUT)
+
+ifneq ($(ECO),$(LP))
+
+$(LP_CONSTRAINTS): $(LP_DESIGN) ;
+
+define lp_stage
+.PHONY: lp-$(1)
+lp-$(1): $(call lp_db,$(1))
+
+$(call lp_db,$(1)): $(call stamp,flow/$(1).tcl $(LP_SCRIPTS) $(LP_CONSTRAINTS) $(2))
+	@mkdir -p $(LP_FLOW)/$(1)
+	$(LP_LAYOUT) $(CURDIR)/flow/$(1).tcl > build/flow/$(1)/$(1).log 2>&1 \
+		|| (tail -20 $(CURDIR)/$(LP_FLOW)/$(1)/$(1).log; exit 1)
+endef
+
+$(eval $(call lp_stage,floorplan,$(LP_SYNTH) $(LP_INTERFACE)/floorplan_pins.def))
+$(eval $(call lp_stage,scan_swap,$(call lp_db,floorplan)))
+$(eval $(call lp_stage,pdn,$(call lp_db,scan_swap)))
+$(eval $(call lp_stage,global_place,$(call lp_db,pdn)))
+$(eval $(call lp_stage,scan_stitch,$(call lp_db,global_place) $(LP_FLOW)/synth/synchronisers.txt \
+	$(LP_INTERFACE)/scan_stitch_pins.def))
+$(eval $(call lp_stage,detail_place,$(call lp_db,scan_stitch) $(LP_INTERFACE)/ports.tcl flow/interface.tcl))
+
+$(LP_FLOW)/synth/synchronisers.txt: $(LP_SYNTH) ;
+
+endif
+
+# Placed timing, congestion probe and picture
+LP_PLACED_REPORT := $(LP_FLOW)/report_place/figures.txt
+
+.PHONY: lp-place
+
+lp-place: $(LP_PLACED_REPORT) $(LP_FLOW)/detail_place/$(DESIGN).png
+
+ifneq ($(ECO),$(LP))
+
+$(LP_PLACED_REPORT): $(call stamp,flow/report_place.tcl $(LP_SCRIPTS) $(LP_CONSTRAINTS) $(call lp_db,detail_place))
+	@mkdir -p $(@D)
+	$(LP_LAYOUT) $(CURDIR)/flow/report_place.tcl > build/flow/report_place/report_place.log 2>&1 || \
+		(tail -20 $(CURDIR)/$(LP_FLOW)/report_place/report_place.log; exit 1)
+	@cat $@
+
+$(LP_FLOW)/detail_place/$(DESIGN).png: $(call stamp,flow/picture.tcl $(call lp_db,detail_place))
+	cd $(LP_SRC) && PICTURE_STAGE=detail_place QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl \
+		> build/flow/detail_place/picture.log 2>&1 || (tail -20 $(CURDIR)/$(LP_FLOW)/detail_place/picture.log; exit 1)
+
+endif
+
+# Spares of release 1.2's plan, on the placed database
+# Release 1.2's spare stage runs unchanged. It reads the placed database
+# under the name of the ECO stage before it (eco_place), and writes
+# eco_spares, which the clock tree then reads. Every placed cell is locked
+# while the spares are legalised.
+LP_SPARES := $(LP_FLOW)/eco_spares/$(DESIGN).odb
+
+.PHONY: lp-spares lp-check-spares lp-check-spares-selftest
+
+lp-spares: $(LP_SPARES)
+
+ifneq ($(ECO),$(LP))
+
+$(LP_SPARES): $(call stamp,flow/eco/spares.tcl flow/eco/common.tcl eco/spares_plan.py $(LP_SCRIPTS) flow/corners.tcl \
+		$(LP_CONSTRAINTS) $(call lp_db,detail_place))
+	@mkdir -p $(LP_FLOW)/eco_place $(LP_FLOW)/eco_spares
+	cp $(call lp_db,detail_place) $(LP_FLOW)/eco_place/$(DESIGN).odb
+	cd $(LP_SRC) && RELEASE_FLOW=$(CURDIR)/$(FLOW) $(LAYOUT) $(CURDIR)/flow/eco/spares.tcl \
+		> build/flow/eco_spares/eco_spares.log 2>&1 || (tail -20 $(CURDIR)/$(LP_FLOW)/eco_spares/eco_spares.log; exit 1)
+	@grep "^spares:" $(LP_FLOW)/eco_spares/eco_spares.log
+
+endif
+
+# Clock tree to routed layout
+ifneq ($(ECO),$(LP))
+
+$(eval $(call lp_stage,clock_tree,$(LP_SPARES) flow/corners.tcl flow/interface.tcl $(LP_INTERFACE)/ports.tcl))
+$(eval $(call lp_stage,global_route,$(call lp_db,clock_tree) flow/corners.tcl flow/interface.tcl))
+$(eval $(call lp_stage,detail_route,$(call lp_db,global_route) flow/corners.tcl flow/interface.tcl))
+$(eval $(call lp_stage,final,$(call lp_db,detail_route) flow/corners.tcl))
+
+endif
+
+# GDS merge, picture, abstract and the layout's own checks
+LP_FINAL := $(LP_FLOW)/final
+LP_GDS := $(LP_FINAL)/$(DESIGN).gds
+LP_PICTURE := $(LP_FINAL)/$(DESIGN).png
+LP_ABSTRACT := $(LP_BUILD)/abstract
+LP_LEF := $(LP_ABSTRACT)/$(DESIGN).lef
+LP_CHECKS := $(LP_BUILD)/checks
+
+.PHONY: lp-gds lp-picture lp-lef lp-lef-selftest lp-interface lp-interface-selftest lp-clock-report lp-own
+
+lp-gds: $(LP_GDS)
+lp-picture: $(LP_PICTURE)
+
+ifneq ($(ECO),$(LP))
+
+$(LP_FINAL)/$(DESIGN).def $(LP_FINAL)/$(DESIGN).v $(LP_FINAL)/$(DESIGN).spef: $(call lp_db,final) ;
+
+$(LP_GDS): $(LP_FINAL)/$(DESIGN).def $(call stamp,flow/merge_gds.py)
+	mkdir -p $(LP_FINAL)/klayout
+	cp $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(LP_FINAL)/klayout/
+	$(PYTHON) flow/merge_gds.py --def $< --top $(DESIGN) --out $@ \
+		--tech $(LP_FINAL)/klayout/sg13g2.lyt --map $(LP_FINAL)/klayout/sg13g2.map \
+		--lef $(KIT_LEF) --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+		$(foreach macro,$(MACROS),--lef $(KIT_REF)/sg13g2_sram/lef/$(macro).lef \
+			--gds $(KIT_REF)/sg13g2_sram/gds/$(macro).gds) > $(LP_FINAL)/merge_gds.log 2>&1 \
+		|| (tail -20 $(LP_FINAL)/merge_gds.log; exit 1)
+	@tail -1 $(LP_FINAL)/merge_gds.log
+
+$(LP_PICTURE): $(LP_FINAL)/$(DESIGN).def $(call stamp,flow/picture.tcl)
+	cd $(LP_SRC) && PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/picture.tcl \
+		> build/flow/final/picture.log 2>&1 || (tail -20 $(CURDIR)/$(LP_FINAL)/picture.log; exit 1)
+
+# The abstract, written inside the copy from its final stage, and held to
+# release 1.0's byte for byte. The self-test moves one pin rectangle of a
+# copy by 5 nm, and the check must refuse the copy.
+$(LP_LEF): $(call lp_db,final) $(call stamp,flow/abstract.tcl)
+	@mkdir -p $(@D)
+	cd $(LP_SRC) && ABSTRACT_LEF=$(CURDIR)/$@ $(LAYOUT) $(CURDIR)/flow/abstract.tcl \
+		> $(CURDIR)/$(LP_ABSTRACT)/abstract.log 2>&1 \
+		|| (tail -20 $(CURDIR)/$(LP_ABSTRACT)/abstract.log; rm -f $(CURDIR)/$@; exit 1)
+	@grep "^abstract:" $(LP_ABSTRACT)/abstract.log
+
+lp-lef: $(LP_LEF)
+	$(MAKE) --no-print-directory eco-lef ECO_LEF=$(LP_LEF) ECO_RELEASE=2.0
+
+lp-lef-selftest: $(LP_LEF)
+	@perl -0pe 's/(PIN apb_psel\b.*?RECT\s+)(-?[0-9.]+)/$$1 . sprintf("%.3f", $$2 + 0.005)/se or die "no apb_psel rectangle\n"' \
+		$(LP_LEF) > $(LP_ABSTRACT)/broken.lef
+	@$(MAKE) --no-print-directory eco-lef ECO_LEF=$(LP_ABSTRACT)/broken.lef ECO_RELEASE=2.0 \
+		> $(LP_ABSTRACT)/broken_lef.log 2>&1; status=$$?; \
+		if test $$status -ne 0 && grep -q "eco-lef: FAIL" $(LP_ABSTRACT)/broken_lef.log; then \
+			echo "lp-lef selftest: the copy with apb_psel moved by 5 nm fails: $$(grep -m 1 '^[<>]' $(LP_ABSTRACT)/broken_lef.log)"; \
+		else echo "lp-lef selftest: the broken copy passed"; exit 1; fi
+
+# Interface against release 1.0: outline, pins and macros after the
+# floorplan and after the scan stitch, and in the final layout the port
+# cells and port wires too. The self-test moves one pin of a copy of the
+# final DEF by 5 nm and one port cell by a site, and each must fail.
+LP_INTERFACE_CHECK = $(PYTHON) flow/frozen_interface.py
+
+lp-interface: $(call lp_db,final) $(call stage_db,final)
+	$(LP_INTERFACE_CHECK) $(LP_FLOW)/floorplan/$(DESIGN).def --against $(FLOW)/floorplan/$(DESIGN).def --parts outline,pins,macros
+	$(LP_INTERFACE_CHECK) $(LP_FLOW)/scan_stitch/$(DESIGN).def --against $(FLOW)/scan_stitch/$(DESIGN).def --parts outline,pins,macros
+	$(LP_INTERFACE_CHECK) $(LP_FINAL)/$(DESIGN).def --against $(FINAL)/$(DESIGN).def
+
+lp-interface-selftest: $(call lp_db,final) $(call stage_db,final)
+	@mkdir -p $(LP_CHECKS)/selftest/interface
+	@perl -pe 'if (/^\s*- apb_psel \+ NET/ .. /;\s*$$/) { s/\+ (PLACED|FIXED) \( (\d+) (\d+) \)/"+ $$1 ( $$2 " . ($$3 + 5) . " )"/e }' \
+		$(LP_FINAL)/$(DESIGN).def > $(LP_CHECKS)/selftest/interface/pin.def
+	@perl -pe 'if (!$$done && /^\s*- \S+ sg13g2_dlygate4sd3_1 .*\+ FIXED \( (\d+) (\d+) \)/) { my $$x = $$1 + 480; s/\+ FIXED \( \d+/+ FIXED ( $$x/; $$done = 1 }' \
+		$(LP_FINAL)/$(DESIGN).def > $(LP_CHECKS)/selftest/interface/cell.def
+	@for fault in pin:pins cell:cells; do kind=$${fault%%:*}; part=$${fault#*:}; \
+		if $(LP_INTERFACE_CHECK) $(LP_CHECKS)/selftest/interface/$$kind.def --against $(FINAL)/$(DESIGN).def \
+			> $(LP_CHECKS)/selftest/interface/$$kind.log 2>&1; then \
+			echo "lp-interface selftest: the copy with a moved $$kind passed"; exit 1; fi; \
+		grep -q "FAIL $$part:" $(LP_CHECKS)/selftest/interface/$$kind.log \
+			|| { echo "lp-interface selftest: the moved $$kind failed without a $$part fault"; exit 1; }; \
+		echo "lp-interface selftest: the copy with a moved $$kind fails: $$(grep -m 1 "FAIL $$part:" $(LP_CHECKS)/selftest/interface/$$kind.log)"; \
+		rm -f $(LP_CHECKS)/selftest/interface/$$kind.def; done
+
+# Clock network figures of release 2.0 and, beside them, of release 1.0
+lp-clock-report: $(call lp_db,final) $(call stage_db,final) $(call stamp,scripts/report_clock_tree.tcl)
+	@mkdir -p $(LP_CHECKS)/clock_tree
+	for release in 1.0:$(FINAL) 2.0:$(LP_FINAL); do final=$${release#*:}; \
+		CLOCK_DB=$$final/$(DESIGN).odb CLOCK_SPEF=$$final/$(DESIGN).spef \
+		CLOCK_REPORT=$(LP_CHECKS)/clock_tree/release_$${release%%:*}.txt $(LAYOUT) scripts/report_clock_tree.tcl \
+			> $(LP_CHECKS)/clock_tree/release_$${release%%:*}.log 2>&1 \
+			|| { tail -5 $(LP_CHECKS)/clock_tree/release_$${release%%:*}.log; exit 1; }; done
+	@awk 'FNR == 1 {next} NR == FNR {first[$$1] = $$2; next} {printf "%-24s %10s %10s\n", $$1, \
+		($$1 in first) ? first[$$1] : 0, $$2}' $(LP_CHECKS)/clock_tree/release_1.0.txt \
+		$(LP_CHECKS)/clock_tree/release_2.0.txt | sed '1i figure                     release 1.0 release 2.0'
+
+endif
+
+# The project's own layout checks on release 2.0: clock slew, insertion and
+# skew at every corner and mode, trunk layers, outline and utilization,
+# TopMetal2, and the spare clusters. Current density needs a whole
+# sign-off run's currents and is left to it.
+LP_CHECK_VARIABLES = CHECKS=$(LP_CHECKS) CLOCK_DB=$(LP_FINAL)/$(DESIGN).odb TRUNK_DB=$(LP_FINAL)/$(DESIGN).odb \
+	LAYOUT_DEF=$(LP_FINAL)/$(DESIGN).def START_DEF=$(LP_FLOW)/floorplan/$(DESIGN).def LAYOUT_GDS=$(LP_GDS)
+
+lp-check-spares lp-check-spares-selftest: $(call lp_db,final)
+	$(MAKE) --no-print-directory $(subst lp-,,$@) $(LP_CHECK_VARIABLES)
+
+lp-own: $(LP_GDS)
+	@status=0; \
+	for target in check-clock check-trunk check-outline check-tm2 check-spares check-spares-selftest; do \
+		$(MAKE) --no-print-directory $$target $(LP_CHECK_VARIABLES) || { echo "own check of release 2.0 failed: $$target"; status=1; }; \
+	done; \
+	exit $$status

@@ -1,0 +1,33 @@
+# Flow settings of release 2.0, on top of flow/settings.tcl, by stage
+# Paths are from the copy's root, where the stages run.
+
+# Interface of release 1.0
+# The abstract must stay release 1.0's byte for byte, so its pins, the cells
+# on its port nets and their wires are taken from release 1.0's layout
+# (flow/frozen_interface.py writes them under build/lp/interface).
+set interface_dir ../interface
+
+# Floorplan
+set frozen_pins $interface_dir/floorplan_pins.def
+
+# Scan
+set frozen_scan_pins $interface_dir/scan_stitch_pins.def
+
+# Placement
+# The gated trees route far more clock wire over the passes than release
+# 1.0's, which left Metal2 and Metal3 past the route's adjusted capacity
+# where pass 1 is densest, so the cells are spread a little further.
+set place_density 0.55
+
+# Detailed placement
+set frozen_port_file $interface_dir/ports.tcl
+set kept_cells {*u_revision.u_*}
+
+# Clock tree
+# The tree is built on the placed database with the spares in it. Each of
+# the eight ribs feeds the clock gates of its eighth of the band, through
+# feed buffers of up to eight gates each.
+set clock_tree_from eco_spares
+set gate_feed_level 3
+# Gates whose trees end late move up the trunk, in up to three rounds.
+set gate_refeed_rounds 3
