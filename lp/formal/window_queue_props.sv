@@ -3,7 +3,9 @@
 module window_queue_props (
   input logic       clk,
   input logic       rst_n,
+  input logic       w_start,
   input logic       w_done,
+  input logic       pixels_wanted,
   input logic       queue_write_q,
   input logic       queue_read_q,
   input logic [1:0] queue_count_q
@@ -19,9 +21,22 @@ module window_queue_props (
     end
   end
 
+  // The sequencer moves w_slot and w_drop only at a step, which waits for
+  // the unit to be done, so what the unit wants holds through its slot.
+  logic wanted_q;
+
+  always_ff @(posedge clk) begin
+    if (w_done && w_start) begin
+      wanted_q <= pixels_wanted;
+    end
+  end
+
   always_comb begin
     if (!reset_seen_q) begin
       assume (!rst_n);
+    end
+    if (rst_n && reset_seen_q && !w_done) begin
+      assume (pixels_wanted == wanted_q);
     end
   end
 
