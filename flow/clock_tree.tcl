@@ -233,10 +233,19 @@ dict for {index members} $by_feed {
     }
 }
 
+# A later release may leave the gate's one buffer to the tree builder, whose
+# root buffer each tree has anyway, and buffer only a gate whose registers
+# got no tree.
 set gate_buffer_cell sg13g2_buf_8
+if {![info exists gate_buffer_by_tree]} {
+    set gate_buffer_by_tree 0
+}
 proc buffer_gate {gate x y} {
-    global gate_buffer_cell
+    global gate_buffer_cell gate_buffer_by_tree
     set output [[$gate findITerm GCLK] getNet]
+    if {$gate_buffer_by_tree} {
+        return $output
+    }
     regsub {\.u_cell$} [$gate getName] {} name
     set buffer [insert_buffer -buffer_cell $gate_buffer_cell -net [get_nets [$output getName]] \
         -location [list [expr {$x + 10.0}] $y] -buffer_name ${name}_buffer -net_name ${name}_root]
@@ -288,14 +297,32 @@ foreach inst [[block] getInsts] {
 # holds the fanout limit only below a root buffer of its own, so every tree
 # gets one.
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {![info exists tree_root_cell]} {
+    set tree_root_cell $trunk_cell
+}
 set leaf_cell sg13g2_buf_4
 set cluster_size 8
 set cluster_diameter 60
 set tree_skew 0.15
 set roots [lmap net [concat $taps $gate_roots $pclk_gate_roots [list $pclk_net]] { $net getName }]
-clock_tree_synthesis -clk_nets $roots -buf_list $tree_cells -root_buf $trunk_cell \
+clock_tree_synthesis -clk_nets $roots -buf_list $tree_cells -root_buf $tree_root_cell \
     -sink_clustering_buffer $leaf_cell -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -apply_ndr none -max_skew $tree_skew
+
+if {$gate_buffer_by_tree} {
+    set buffered 0
+    foreach gate [concat $gates $pclk_gates] {
+        set output [[$gate findITerm GCLK] getNet]
+        set loads [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
+        if {[llength $loads] == 1 && [is_tree_cell [[lindex $loads 0] getInst]]} continue
+        lassign [centre $gate] x y
+        regsub {\.u_cell$} [$gate getName] {} name
+        insert_buffer -buffer_cell $gate_buffer_cell -net [get_nets [$output getName]] \
+            -location [list [expr {$x + 10.0}] $y] -buffer_name ${name}_buffer -net_name ${name}_root
+        incr buffered
+    }
+    puts "clock_tree: $buffered clock gates got a buffer of their own, the tree builder's root buffer serving the others"
+}
 
 # The rest of that net's loads go behind a buffer of their own, so that
 # their tree can be balanced against the gates' trees.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The block's interface in a layout: outline, pins, macros, the cells on its port nets and their wires.
+"""The block's interface in a layout: outline, pins, macros, power grid, the cells on its port nets and their wires.
 
 A later layout that must keep a released abstract reads the release's
 interface: the pins as a DEF of pins alone, and the port cells and port
@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 HEADER = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA")
-PARTS = ("outline", "pins", "macros", "cells", "wires")
+PARTS = ("outline", "pins", "macros", "grid", "cells", "wires")
 
 
 class Unreadable(Exception):
@@ -92,6 +92,10 @@ def read_interface(path):
             if match.group(2).startswith("RM_"):
                 macros[match.group(1)] = match.groups()[1:]
     interface["macros"] = macros
+    grid = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS\n", text, re.S | re.M)
+    interface["grid"] = {}
+    for item in statements(grid.group(1) if grid else ""):
+        interface["grid"][item.split()[1]] = item
     cells = {}
     wires = {}
     rules = {}

@@ -96,10 +96,11 @@ while {[llength $frontier]} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family drive]} continue
-            if {[$inst isDoNotTouch]} continue
             set output [[$inst findITerm [expr {$family eq "sg13g2_buf" ? "X" : "Y"}]] getNet]
             if {$output eq "NULL"} continue
             lappend next $output
+            # A frozen port cell keeps its size, and the cells behind it are sized.
+            if {[$inst isDoNotTouch]} continue
             set load [net_load $output]
             foreach size {1 2 4 8 16} {
                 if {$load <= $size * $cap_per_drive} break
