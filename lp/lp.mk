@@ -266,3 +266,24 @@ lp-own: $(LP_GDS)
 		$(MAKE) --no-print-directory $$target $(LP_CHECK_VARIABLES) || { echo "own check of release 2.0 failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+# Routing demand at global route, for judging the route before the detailed
+# one (the router's own overflow is in the stage's congestion reports)
+LP_CONGESTION := $(LP_FLOW)/global_route/$(DESIGN)_congestion.png
+
+.PHONY: lp-congestion-picture
+
+lp-congestion-picture: $(LP_CONGESTION)
+
+ifneq ($(ECO),$(LP))
+
+$(LP_FLOW)/global_route/$(DESIGN).def: $(call lp_db,global_route) $(call stamp,flow/stage_def.tcl)
+	cd $(LP_SRC) && DEF_STAGE=global_route $(LAYOUT) $(CURDIR)/flow/stage_def.tcl > build/flow/global_route/stage_def.log 2>&1 \
+		|| (tail -20 $(CURDIR)/$(LP_FLOW)/global_route/stage_def.log; exit 1)
+
+$(LP_CONGESTION): $(LP_FLOW)/global_route/$(DESIGN).def $(call stamp,flow/congestion_picture.tcl)
+	cd $(LP_SRC) && PICTURE_STAGE=global_route QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/congestion_picture.tcl \
+		> build/flow/global_route/congestion_picture.log 2>&1 \
+		|| (tail -20 $(CURDIR)/$(LP_FLOW)/global_route/congestion_picture.log; exit 1)
+
+endif

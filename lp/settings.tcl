@@ -23,6 +23,13 @@ set place_density 0.55
 set frozen_port_file $interface_dir/ports.tcl
 set kept_cells {*u_revision.u_*}
 
+# Repairs
+# The test enable of the hundred clock gates is one constant net over the
+# whole band, behind the OR of the scan controls, where the constant-net
+# sizing of the global route does not reach. Its extracted slew came 9%
+# over the limit from the 15% margin, so limits are repaired with more.
+set repair_margin 30
+
 # Clock tree
 # The tree is built on the placed database with the spares in it. Each of
 # the eight ribs feeds the clock gates of its eighth of the band, through
@@ -31,3 +38,7 @@ set clock_tree_from eco_spares
 set gate_feed_level 3
 # Gates whose trees end late move up the trunk, in up to three rounds.
 set gate_refeed_rounds 3
+# Each gate drives the tree builder's root buffer alone, a drive 8 at every
+# root, which saves a buffer and a stage on each gated tree.
+set gate_buffer_by_tree 1
+set tree_root_cell sg13g2_buf_8
