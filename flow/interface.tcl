@@ -59,9 +59,13 @@ proc freeze_port_cells {} {
         }
         set inst [$iterm getInst]
         place_frozen $inst $master $x $y $orient
+        # Diode names keep to letters, digits and underscores, since a bus
+        # index in an instance name reads back as a net in some parasitics
+        # readers.
         foreach diode $diodes {
             lassign $diode master pin x y orient
-            set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] ${port}_frozen_diode]
+            set name frozen_diode_[string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]
+            set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
             [$inst findITerm $pin] connect $net
             place_frozen $inst $master $x $y $orient
         }
