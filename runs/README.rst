@@ -151,6 +151,36 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks pass
      - 65,383 (0 new, 11 spares used) and 131,656 fill
      - 3772.80 x 1077.30
+   * - R26 (release 2.0, placed)
+     - d057056
+     - detailed placement, 100 clock gates
+     - +0.435
+     - 0
+     - n/a (ideal)
+     - 0 edges (probe)
+     - n/a
+     - 58,724
+     - 3772.80 x 1077.30
+   * - R26 (release 2.0, global route)
+     - d057056
+     - spares, clock tree, global route and repair
+     - +0.407
+     - 0
+     - +0.100 (fast)
+     - 0 edges, 0 after repair
+     - n/a
+     - 66,753
+     - 3772.80 x 1077.30
+   * - R26 (release 2.0, final, extracted)
+     - d057056
+     - detailed route, GDS, abstract equal to 1.0's
+     - +0.400 (sign-off +0.416)
+     - 0
+     - +0.053 (sign-off +0.064)
+     - 0 edges
+     - 0 router markers; kit decks not run
+     - 66,753 and 132,828 fill
+     - 3772.80 x 1077.30
 
 Sign-off runs on the RTL:
 
@@ -253,4 +283,6 @@ CI (R24)                  4d1054e  .ci/run passes in 16 min 16 s, beside the
 power analysis (R25)      1754dac  release 1.3's whole run: 57.86 mW, 79% in
                                    clock pins and tree; plan of fine-grain
                                    gates
+slack, electrical (R26)   d057056  release 2.0: both pass (39 and 19 items);
+                                   setup +0.416 ns, hold +0.064 ns
 ========================= ======== ============================================
