@@ -193,6 +193,32 @@ proc gate_middle {gate} {
     return [list $x $y]
 }
 
+# The spine net above a net of the trunk, NULL above the spine
+proc net_above {net} {
+    global level_nets
+    if {[regexp {^clk_feed_(\d+)_(\d+)_\d+_\d+$} [$net getName] -> level index]} {
+        return [lindex [dict get $level_nets $level] $index]
+    }
+    dict for {level nets} $level_nets {
+        set index [lsearch -exact $nets $net]
+        if {$index >= 0 && $level > 0} {
+            return [lindex [dict get $level_nets [expr {$level - 1}]] [expr {$index / 2}]]
+        }
+    }
+    return NULL
+}
+
+proc spine_position {net} {
+    global level_nets
+    dict for {level nets} $level_nets {
+        set index [lsearch -exact $nets $net]
+        if {$index >= 0} {
+            return [list $level $index]
+        }
+    }
+    fail "[$net getName] is no spine net"
+}
+
 set feed_nets [dict get $level_nets $gate_feed_level]
 set by_feed {}
 foreach gate $gates {
@@ -212,20 +238,26 @@ dict for {index members} $by_feed {
         }
         continue
     }
+    # Feed buffers that the net has no room for hang on the spine nets above
+    # it, one stage earlier, which the feed moves and the balance allow for.
     set groups [expr {([llength $members] + $tree_fanout - 1) / $tree_fanout}]
-    if {$loads - 1 + $groups > $tree_fanout} {
-        fail "[llength $members] clock gates need $groups feed buffers on [$net getName], which has room for\
-            [expr {$tree_fanout - $loads + 1}]"
-    }
     set members [lsort -real -index 0 $members]
+    set parent $net
     for {set group 0} {$group < $groups} {incr group} {
+        while {$parent ne "NULL" && [llength [$parent getITerms]] - 1 >= $tree_fanout} {
+            set parent [net_above $parent]
+        }
+        if {$parent eq "NULL"} {
+            fail "[llength $members] clock gates need $groups feed buffers below [$net getName], and the spine has\
+                room for $group"
+        }
         set part [lrange $members [expr {$group * [llength $members] / $groups}] \
             [expr {($group + 1) * [llength $members] / $groups - 1}]]
         set x [expr {[tcl::mathop::+ {*}[lmap member $part { lindex $member 0 }]] / [llength $part]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $part { lindex $member 1 }]] / [llength $part]}]
-        set name clk_feed_${gate_feed_level}_${index}_$group
+        set name clk_feed_[join [spine_position $parent] _]_${index}_$group
         set out [new_net $name]
-        lappend trunk [trunk_buffer ${name}_buffer $x $y $net $out]
+        lappend trunk [trunk_buffer ${name}_buffer $x $y $parent $out]
         incr feed_buffers
         foreach member $part {
             dict set gate_feed [lindex $member 2] $out
@@ -438,19 +470,6 @@ set balance_step 0.13
 # need balance buffers. A later release's settings give the rounds.
 if {![info exists gate_refeed_rounds]} {
     set gate_refeed_rounds 0
-}
-proc net_above {net} {
-    global level_nets
-    if {[regexp {^clk_feed_(\d+)_(\d+)_\d+$} [$net getName] -> level index]} {
-        return [lindex [dict get $level_nets $level] $index]
-    }
-    dict for {level nets} $level_nets {
-        set index [lsearch -exact $nets $net]
-        if {$index >= 0 && $level > 0} {
-            return [lindex [dict get $level_nets [expr {$level - 1}]] [expr {$index / 2}]]
-        }
-    }
-    return NULL
 }
 set refed 0
 for {set round 0} {$round < $gate_refeed_rounds} {incr round} {
