@@ -1,9 +1,13 @@
 # Power analysis of a whole sign-off run
-# By default release 1.3's run, read with the routed netlist that it judged.
+# By default release 1.3's run, read with the routed netlist that the run
+# itself exported from the layout it judged.
 
 POWER_RUN ?= $(SIGNOFF_OUT)/eco3_full
-POWER_NETLIST ?= $(BUILD)/eco3/src/build/flow/final/$(DESIGN).v
+POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
 POWER_REPORT ?= $(BUILD)/analysis/$(notdir $(POWER_RUN))
+# The measures' estimate applies to release 1.3's banks. Give POWER_PLAN= for
+# a run of release 2.0.
+POWER_PLAN ?= lp/measures.txt
 
 .PHONY: power-breakdown
 
@@ -11,4 +15,4 @@ power-breakdown:
 	$(call need,$(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl $(POWER_NETLIST))
 	@mkdir -p $(POWER_REPORT)
 	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
-		--out $(POWER_REPORT)/breakdown.txt --tsv $(POWER_REPORT)/banks.tsv --plan lp/measures.txt
+		--out $(POWER_REPORT)/breakdown.txt --tsv $(POWER_REPORT)/banks.tsv $(if $(POWER_PLAN),--plan $(POWER_PLAN))
