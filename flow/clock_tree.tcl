@@ -341,6 +341,7 @@ clock_tree_synthesis -clk_nets $roots -buf_list $tree_cells -root_buf $tree_root
     -sink_clustering_buffer $leaf_cell -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -apply_ndr none -max_skew $tree_skew
 
+# Gates whose registers the tree builder left without a tree
 if {$gate_buffer_by_tree} {
     set buffered 0
     foreach gate [concat $gates $pclk_gates] {
@@ -356,8 +357,9 @@ if {$gate_buffer_by_tree} {
     puts "clock_tree: $buffered clock gates got a buffer of their own, the tree builder's root buffer serving the others"
 }
 
-# The rest of that net's loads go behind a buffer of their own, so that
-# their tree can be balanced against the gates' trees.
+# Gates of pclk on the net behind its root buffer. That net's other loads
+# go behind a buffer of their own, so that their tree can be balanced
+# against the gates' trees.
 set pclk_balanced {}
 if {[llength $pclk_gates]} {
     set pclk_root [[lindex [$pclk_net getITerms] 0] getInst]
@@ -581,5 +583,10 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes {slow fast shift_slow shift_fast} -group_path_count 5 \
     -format full_clock_expanded -digits 3 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+set gate_figures {}
+if {$gate_feed_level || $gate_refeed_rounds} {
+    set gate_figures [list clock_gates [expr {[llength $gates] + [llength $pclk_gates]}] feed_buffers $feed_buffers \
+        gate_feed_moves $refed]
+}
 write_figures clock_tree [concat $tree_figures [list trunk_buffers [llength $trunk] \
-    balance_buffers $balance_buffers tree_cells [llength $tree_insts] trunk_nets [llength $trunk_nets]]]
+    balance_buffers $balance_buffers tree_cells [llength $tree_insts] trunk_nets [llength $trunk_nets]] $gate_figures]

@@ -62,9 +62,10 @@ proc freeze_port_cells {} {
         # Diode names keep to letters, digits and underscores, since a bus
         # index in an instance name reads back as a net in some parasitics
         # readers.
+        set count 0
         foreach diode $diodes {
             lassign $diode master pin x y orient
-            set name frozen_diode_[string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]
+            set name frozen_diode_[string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]_[incr count]
             set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
             [$inst findITerm $pin] connect $net
             place_frozen $inst $master $x $y $orient
