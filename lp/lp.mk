@@ -44,6 +44,14 @@ $(LP_SYNTH): $(LP_DESIGN) FORCE
 lp-bench lp-signoff-function: $(LP_DESIGN)
 	$(LP_MAKE) $(subst lp-,eco-,$@)
 
+# The routed netlist against the copy's RTL, in the two proofs of the ECOs.
+# The copy's make takes the final stage as made here, or it would look for
+# it at the end of an ECO's stages.
+.PHONY: lp-equivalence lp-equivalence-selftest
+
+lp-equivalence lp-equivalence-selftest: $(LP_SYNTH) $(LP_FLOW)/final/$(DESIGN).v
+	$(LP_MAKE) -o $(LP_FLOW)/final/$(DESIGN).odb -o $(LP_FLOW)/final/$(DESIGN).v $(subst lp-,eco-,$@)
+
 endif
 
 # Interface of release 1.0: the pins after the floorplan and after the scan
