@@ -260,17 +260,20 @@ endif
 
 # The project's own layout checks on release 2.0: clock slew, insertion and
 # skew at every corner and mode, trunk layers, outline and utilization,
-# TopMetal2, and the spare clusters. Current density needs a whole
-# sign-off run's currents and is left to it.
-LP_CHECK_VARIABLES = CHECKS=$(LP_CHECKS) CLOCK_DB=$(LP_FINAL)/$(DESIGN).odb TRUNK_DB=$(LP_FINAL)/$(DESIGN).odb \
-	LAYOUT_DEF=$(LP_FINAL)/$(DESIGN).def START_DEF=$(LP_FLOW)/floorplan/$(DESIGN).def LAYOUT_GDS=$(LP_GDS)
+# TopMetal2, the spare clusters and the scan shift through every chain of
+# the routed netlist. Current density needs a whole sign-off run's currents
+# and is left to it.
+LP_CHECK_VARIABLES = CHECKS=$(LP_CHECKS) VERIF=$(LP_BUILD)/verif CLOCK_DB=$(LP_FINAL)/$(DESIGN).odb \
+	TRUNK_DB=$(LP_FINAL)/$(DESIGN).odb LAYOUT_DEF=$(LP_FINAL)/$(DESIGN).def START_DEF=$(LP_FLOW)/floorplan/$(DESIGN).def \
+	LAYOUT_GDS=$(LP_GDS) SIM_NETLIST=$(LP_FINAL)/$(DESIGN).v SCAN_CHAINS=$(LP_FLOW)/scan_stitch/scan_chains.tsv
 
 lp-check-spares lp-check-spares-selftest: $(call lp_db,final)
 	$(MAKE) --no-print-directory $(subst lp-,,$@) $(LP_CHECK_VARIABLES)
 
 lp-own: $(LP_GDS)
 	@status=0; \
-	for target in check-clock check-trunk check-outline check-tm2 check-spares check-spares-selftest; do \
+	for target in check-clock check-trunk check-outline check-tm2 check-spares check-spares-selftest \
+			scan-shift scan-shift-selftest; do \
 		$(MAKE) --no-print-directory $$target $(LP_CHECK_VARIABLES) || { echo "own check of release 2.0 failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
