@@ -96,7 +96,13 @@ trunk, outline and TopMetal2 checks (``make lp-own``).
 Release 1.0's stages were run again after each change to a script that
 they run, and gave the same databases and DEF files (routed DEF bc73dcc8).
 
-Not run: the whole sign-off run, so the power goal (46.3 mW) and the
-clocks, DRC, LVS, IR and current checks of release 2.0 are open. A power run
-on an earlier layout of this flow stopped on two antenna diodes whose names
-held a port's bus index; they are now named ``frozen_diode_<port>``.
+Sign-off's power group alone, run on this layout after the diodes were
+renamed (``build/signoff/lp_power_probe``), read 30.26 mW on the workload
+at the typical corner, 8.65 mW of it in the clock network, against the goal
+of 46.3 mW and release 1.3's 57.86 mW. Its first run, on an earlier layout
+of this flow, had stopped on the two antenna diodes of the frozen interface,
+whose names held a port's bus index; they are now named
+``frozen_diode_<port>_<n>``.
+
+Not run: the whole sign-off run, so the goals and the clocks, DRC, LVS, IR
+and current checks of release 2.0 are still open.
