@@ -60,8 +60,9 @@ SIGNOFF_FULL_RUN = signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
 # would start the run a second time. Release 1.0 comes first, then the ECO
 # of release 1.1, which starts from its routed database, and then the ECO of
 # release 1.2, which starts from release 1.1's, and last the metal-only ECO
-# of release 1.3 on release 1.2's.
-signoff: gds route-picture eco-gds eco-picture eco2-gds eco2-picture eco3-gds eco3-picture
+# of release 1.3 on release 1.2's. Release 2.0, a new layout of its own,
+# comes last.
+signoff: gds route-picture eco-gds eco-picture eco2-gds eco2-picture eco3-gds eco3-picture lp-gds lp-picture
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	if [ -e $(SIGNOFF_REPORT) ]; then $(MAKE) handoff || status=1; \
@@ -80,6 +81,11 @@ signoff: gds route-picture eco-gds eco-picture eco2-gds eco2-picture eco3-gds ec
 	if [ -e $(ECO3_SIGNOFF_REPORT) ]; then $(MAKE) eco3-handoff eco3-reference-arrival || status=1; \
 	else echo "make signoff: no $(ECO3_SIGNOFF_REPORT), so no hand-off views of release 1.3"; status=1; fi; \
 	$(MAKE) eco3-signoff-own || status=1; \
+	$(MAKE) lp-signoff-run || status=1; \
+	if [ -e $(LP_SIGNOFF_REPORT) ]; then $(MAKE) lp-handoff || status=1; \
+	else echo "make signoff: no $(LP_SIGNOFF_REPORT), so no hand-off views of release 2.0"; status=1; fi; \
+	$(MAKE) lp-power-corners || status=1; \
+	$(MAKE) lp-signoff-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see above"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -89,12 +95,13 @@ signoff-run:
 # Release bars
 .PHONY: signoff-release
 
-signoff-release: gds eco-gds eco2-gds eco3-gds
+signoff-release: gds eco-gds eco2-gds eco3-gds lp-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/release || status=1; \
 	$(MAKE) eco-signoff-release || status=1; \
 	$(MAKE) eco2-signoff-release || status=1; \
 	$(MAKE) eco3-signoff-release || status=1; \
+	$(MAKE) lp-signoff-release || status=1; \
 	exit $$status
 
 signoff-own:
@@ -106,7 +113,8 @@ signoff-own:
 
 # Landing check
 ci: signoff-function ci-flow own-sim signoff-early eco-model eco-signoff-function eco2-model eco2-signoff-function \
-	eco2-words eco2-words-selftest eco2-bench-faults eco3-model eco3-signoff-function eco3-words eco3-words-selftest
+	eco2-words eco2-words-selftest eco2-bench-faults eco3-model eco3-signoff-function eco3-words eco3-words-selftest \
+	lp-signoff-function lp-words lp-words-selftest
 
 # Project simulations and their self-tests
 .PHONY: own-sim
@@ -357,3 +365,5 @@ include lp/analysis.mk
 include lp/lp.mk
 include lp/watch.mk
 include lp/verify.mk
+include lp/trial.mk
+include lp/release.mk

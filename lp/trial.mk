@@ -13,7 +13,8 @@ LP_TRIAL_BIT ?= 0
 lp-trial: $(LP_TRIAL_FINAL)/$(DESIGN).def $(LP_TRIAL_FINAL)/$(DESIGN).gds \
 		$(call stamp,flow/eco/trial.tcl flow/merge_gds.py)
 	rm -rf $(LP_TRIAL) && mkdir -p $(LP_TRIAL)
-	cd $(LP_TRIAL_SRC) && TRIAL_BIT=$(LP_TRIAL_BIT) TRIAL_VALUE=0 TRIAL_OUT=$(CURDIR)/$(LP_TRIAL) \
+	cd $(LP_TRIAL_SRC) && RELEASE_FLOW=$(CURDIR)/$(LP_TRIAL_SRC)/build/flow RELEASE_SETTINGS=$(CURDIR)/lp/settings.tcl \
+		TRIAL_BIT=$(LP_TRIAL_BIT) TRIAL_VALUE=0 TRIAL_OUT=$(CURDIR)/$(LP_TRIAL) \
 		$(LAYOUT) $(CURDIR)/flow/eco/trial.tcl > $(CURDIR)/$(LP_TRIAL)/trial.log 2>&1 \
 		|| (tail -20 $(CURDIR)/$(LP_TRIAL)/trial.log; exit 1)
 	@grep "^trial:" $(LP_TRIAL)/trial.log
