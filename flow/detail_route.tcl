@@ -9,6 +9,28 @@ set out $flow_dir/detail_route
 file mkdir $out
 file delete -force $out/route_drc.rpt
 
+# The blockages under a later release's port wires have kept other cells
+# away. Fill must still close the gaps beside them, or the wells of the
+# cells on either side leave notches under 0.62 um (NW.b), so they go
+# before the fill. The halos of the macros stay.
+if {[info exists frozen_port_file]} {
+    set halos {}
+    set halo [expr {round($macro_halo * [[block] getDbUnitsPerMicron])}]
+    foreach inst [macro_instances] {
+        set box [$inst getBBox]
+        lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set removed 0
+    foreach blockage [[block] getBlockages] {
+        set box [$blockage getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $halos} continue
+        odb::dbBlockage_destroy $blockage
+        incr removed
+    }
+    puts "detail_route: $removed placement blockages under port wires removed before the fill"
+}
+
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells

@@ -85,6 +85,13 @@ if {[llength $west_cells]} {
     lassign [west_band] low high
     set y1 [expr {round($low * $dbu)}]
     set y2 [expr {round($high * $dbu)}]
+    # The fence starts at the halo of the west macros, where their capture
+    # fences lie too. Where a release asks for it, the band stays clear of
+    # them, since check_placement refuses a cell in two exclusive regions.
+    if {[info exists west_clear_of_capture] && $west_clear_of_capture} {
+        set y1 [expr {$y1 + $depth}]
+        set y2 [expr {$y2 - $depth}]
+    }
     set x1 [$core xMin]
     set x2 [expr {$x1 + round($west_area / $fence_utilization / ($y2 - $y1))}]
     set region [odb::dbRegion_create [block] west_units]

@@ -18,6 +18,10 @@ set frozen_scan_pins $interface_dir/scan_stitch_pins.def
 # 1.0's, which left Metal2 and Metal3 past the route's adjusted capacity
 # where pass 1 is densest, so the cells are spread a little further.
 set place_density 0.55
+# The APB fence of release 1.0 overlaps the capture fences of the input
+# buffer 0 and the metadata store by one capture band at each end, where
+# sign-off's placement check found five APB registers of the first layout.
+set west_clear_of_capture 1
 
 # Detailed placement
 set frozen_port_file $interface_dir/ports.tcl
