@@ -1,9 +1,14 @@
 # Final checks, views and extracted timing
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] release.tcl]
 set_thread_count 8
 
-load_routed_stage detail_route
+# A release may repair its routed layout in a stage after the route.
+if {![info exists final_from]} {
+    set final_from detail_route
+}
+load_routed_stage $final_from
 set out $flow_dir/final
 file mkdir $out
 file delete -force $out/route_drc.rpt

@@ -16,3 +16,15 @@ power-breakdown:
 	@mkdir -p $(POWER_REPORT)
 	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
 		--out $(POWER_REPORT)/breakdown.txt --tsv $(POWER_REPORT)/banks.tsv $(if $(POWER_PLAN),--plan $(POWER_PLAN))
+
+# Each measure's clock power in release 1.3's run against release 2.0's
+LP_POWER_RUN ?= $(SIGNOFF_OUT)/lp_full
+
+.PHONY: lp-measure-savings
+
+lp-measure-savings:
+	$(MAKE) --no-print-directory power-breakdown
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(LP_POWER_RUN) POWER_PLAN=
+	$(PYTHON) lp/measure_savings.py --before $(BUILD)/analysis/eco3_full/breakdown.txt \
+		--after $(BUILD)/analysis/$(notdir $(LP_POWER_RUN))/breakdown.txt --gates lp/measure_gates.txt \
+		--out $(BUILD)/analysis/measure_savings.txt

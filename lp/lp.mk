@@ -158,7 +158,8 @@ ifneq ($(ECO),$(LP))
 $(eval $(call lp_stage,clock_tree,$(LP_SPARES) flow/corners.tcl flow/interface.tcl $(LP_INTERFACE)/ports.tcl))
 $(eval $(call lp_stage,global_route,$(call lp_db,clock_tree) flow/corners.tcl flow/interface.tcl))
 $(eval $(call lp_stage,detail_route,$(call lp_db,global_route) flow/corners.tcl flow/interface.tcl))
-$(eval $(call lp_stage,final,$(call lp_db,detail_route) flow/corners.tcl))
+$(eval $(call lp_stage,route_eco,$(call lp_db,detail_route) flow/corners.tcl flow/interface.tcl))
+$(eval $(call lp_stage,final,$(call lp_db,route_eco) flow/corners.tcl))
 
 endif
 

@@ -46,3 +46,12 @@ set gate_refeed_rounds 3
 # root, which saves a buffer and a stage on each gated tree.
 set gate_buffer_by_tree 1
 set tree_root_cell sg13g2_buf_8
+
+# Repair on the routed layout
+# Sign-off's max RC is 1.12 times the nominal extraction. A net of the first
+# full layout ended at 1.036 ns of slew there (limit 1 ns) after passing
+# the flow's checks, so nets within 30% of a limit on the nominal
+# extraction are repaired once more after the route.
+set route_eco_margin 30
+set final_from route_eco
+
