@@ -71,3 +71,21 @@ oconee_dbf_eco3,setup_slack_ns,0.335231
 oconee_dbf_eco3,synth_cells,50709
 oconee_dbf_eco3,timed_endpoints,38313
 oconee_dbf_eco3,wire_length_um,4.2668e+06
+oconee_dbf_lp,bench_lanes,4
+oconee_dbf_lp,bench_mb_cycles,152.26
+oconee_dbf_lp,bench_steady_from_ns,176232
+oconee_dbf_lp,bench_steady_to_ns,348600
+oconee_dbf_lp,cell_area_um2,1.09196e+06
+oconee_dbf_lp,core_area_um2,4.06444e+06
+oconee_dbf_lp,die_area_um2,4.13826e+06
+oconee_dbf_lp,excepted_endpoints,4144
+oconee_dbf_lp,exceptions,8
+oconee_dbf_lp,hold_slack_ns,0.057866
+oconee_dbf_lp,max_delays_ns,49.433
+oconee_dbf_lp,mb_lane_cycles,609.04
+oconee_dbf_lp,period_ns,9.433
+oconee_dbf_lp,power_mw,30.7169
+oconee_dbf_lp,setup_slack_ns,0.341815
+oconee_dbf_lp,synth_cells,51032
+oconee_dbf_lp,timed_endpoints,38502
+oconee_dbf_lp,wire_length_um,4.40036e+06
