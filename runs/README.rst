@@ -181,6 +181,16 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks not run
      - 66,753 and 132,828 fill
      - 3772.80 x 1077.30
+   * - R27 (release 2.0, final, extracted)
+     - 304bade
+     - fence and fill fixes, repair after the route, GDS
+     - +0.326 (sign-off +0.342)
+     - 0
+     - +0.050 (sign-off +0.058)
+     - 0 edges
+     - 0 router markers; kit decks pass
+     - 67,263 and 133,771 fill
+     - 3772.80 x 1077.30
 
 Sign-off runs on the RTL:
 
@@ -285,4 +295,14 @@ power analysis (R25)      1754dac  release 1.3's whole run: 57.86 mW, 79% in
                                    gates
 slack, electrical (R26)   d057056  release 2.0: both pass (39 and 19 items);
                                    setup +0.416 ns, hold +0.064 ns
+power (R26)               d057056  release 2.0, power group alone: 30.26 mW
+whole run (R27)           6971909  release 2.0: SIGNOFF FAIL on placement (five
+                                   APB registers in two fences) and drc (132
+                                   NW.b); record not yet written
+whole run (R27)           916e17b  stopped by hand: electrical fails on one
+                                   net at 1.036 ns of slew
+whole run (R27)           304bade  SIGNOFF PASS, 29 checks, 30.72 mW, 18
+                                   figures recorded
+revision trial (R28)      304bade  bit 0 flipped: 0 added, removed, moved,
+                                   resized; 5 masks (Metal1-3, Via1-2)
 ========================= ======== ============================================
