@@ -485,6 +485,13 @@ sign-off holds clock pins to 150 ps at the typical corner and ``A_CLK`` to
 0.38 ns at the fast one), and at least 90% of trunk wire on Metal4 and Metal5
 at double width. ``pclk`` is a small tree at the west end.
 
+From release 2.0 the spine has no room for the gates: 99 gates of ``clk``
+hang on the eight ribs, through feed buffers of at most eight gates each,
+and the ``pclk`` gate behind ``pclk``'s root buffer. Each gate sits at the
+median of its registers and drives the tree builder's root buffer of its
+own subtree (drive 8), and the gates whose trees end latest move one level
+up the trunk. The limits above hold on every gated clock.
+
 Clocks and resets
 -----------------
 
@@ -526,6 +533,13 @@ at which it raises done, and not after. Every unit therefore drops its memory
 enables and valid outputs by the edge at which it reports done. The gates are
 also open while the core is in reset. The gates' test enable is
 ``scan_en | test_mode``.
+
+From release 2.0, 95 load gates (``dbf_load_gate`` around the same
+``dbf_clock_gate``) also stop the clock of each row, block or configuration
+register while it holds. A load gate takes the free clock and opens with
+its unit's slot and its register's load enable, in reset and in test. The
+registers keep their load enables, so they load exactly what and when
+release 1.3's do.
 
 When a gate must be closed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
