@@ -158,8 +158,75 @@ A later metal fix in the APB unit finds only cluster 002's buffer free,
 and cluster 001 as the next whole cluster. It should keep to the same masks
 where it can.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function at lower power, as a new full-mask
+layout. ``ID`` reads 0x0DBF_0200 (a new full-mask release, revision 0).
+Every word at the write port and its order, and every register field and
+response, is release 1.3's. 95 fine-grain clock gates stop the clock of
+each row, block and configuration register while it holds, and the units'
+five gates stay. The layout was made again from synthesis (runs R26 and
+R27). ``make lp-handoff`` writes its views to ``build/handoff_lp``. For the
+chip:
+
+- What stays: the outline, the pins and their order, the power grid and
+  its pins, the port cells and their wires, and so the LEF abstract, which
+  is byte for byte release 1.0's (``make lp-lef``). The SDC files keep
+  every budget and stand against sign-off's reference pins, as from
+  release 1.2.
+- Power on the workload at the typical corner is 30.72 mW, against 57.86
+  mW for release 1.3 (R27). The clock network draws 9.12 mW of it and the
+  registers 11.25 mW. The figures at the fast and slow corners, and the
+  current density at the fast corner, are in the table below.
+- The Liberty views carry timing alone, as in every release: no internal
+  or leakage power groups. The chip takes the block's power from this
+  section.
+- Everything drawn changes: all masks, the netlists, the SPEF and the
+  Liberty values. The Liberty views keep every pin and arc.
+- Scan keeps its ports and eight chains, stitched anew and balanced: chains
+  0 to 6 hold 1,175 or 1,176 flops each and chain 7 (``pclk``) 363, 8,592
+  in all. The test program must take ``scan_chains.tsv`` of release 2.0.
+  Every flop behind a new gate is scanned, and the gates pass the clock
+  while ``scan_en`` or ``test_mode`` is high.
+- The clock trees of ``clk`` end later and spread more: the latency at the
+  slow corner is 2.52 ns against 2.19 ns (sign-off's figure), within the
+  specification's 2.7 ns, and the skew 0.24 ns. The chip balances to the
+  clock pins as before.
+- Spares and revision cells are part of the layout from placement: 113
+  complete clusters of release 1.2's kind, 2.01% of the standard-cell
+  area, with a cluster within 150 um of every logic cell (135.4 um at
+  worst). ``spares.rpt`` lists them, none used.
+
+================================= ============== ============== ==============
+figure (workload run)             fast           typical        slow
+================================= ============== ============== ==============
+power                             38.00 mW       30.72 mW       25.11 mW
+static drop, VDD                  0.05%          0.05%          0.05%
+worst current density, of 80% of  14.0% (Metal1) 12.4% (Metal1) n/a
+the LEF limit
+================================= ============== ============== ==============
+
+The typical column is the whole sign-off run of R27, and the fast and slow
+columns its runs of power and drop alone at those corners (``make
+lp-power-corners``), on the same layout. The current density is the
+project's own check (``make check-em``) on each run's currents.
+
+Revision cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit of ``ID[7:0]`` has a tie-high and a tie-low cell, and both drive
+the bit's logic, which gives 1 when the tie-high drives its first input and
+the tie-low its second, and 0 the other way round. Every bit reads 0. To
+flip a bit, swap the two cells' output wires, in metal and via layers
+alone: no tie cell is ever left without a load, so sign-off's frozen check
+counts no cell added or removed. A trial on a copy of the routed database
+flipped bit 0 so and changed Metal1 to Metal3 and Via1 to Via2 only, with
+every cell, fill cell and base layer kept (R28).
+
 The rest of these notes give the figures of release 1.0, and they hold for
-releases 1.1 to 1.3 within the differences above.
+releases 1.1 to 1.3, and for release 2.0 where the section above does not
+say otherwise.
 
 Hand-off views
 --------------

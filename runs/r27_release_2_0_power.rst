@@ -138,6 +138,13 @@ byte for byte (``make lp-lef``), the DRC and LVS decks pass, and the
 routed netlist is proved equal to the copy's RTL (``make lp-equivalence``,
 R26).
 
+At the other corners (``make lp-power-corners``, power and drop alone on
+the same layout) the block draws 38.00 mW at the fast corner and 25.11 mW
+at the slow one. The static drop stays at 0.05% of VDD at every corner, and
+the worst current density at the fast corner is 14.0% of the derated limit
+(80% of the technology LEF's), on a Metal1 rail (``make check-em`` on the
+fast run's currents).
+
 Layout pictures
 ---------------
 
