@@ -303,6 +303,8 @@ whole run (R27)           916e17b  stopped by hand: electrical fails on one
                                    net at 1.036 ns of slew
 whole run (R27)           304bade  SIGNOFF PASS, 29 checks, 30.72 mW, 18
                                    figures recorded
+release bars (R27)        304bade  release 2.0: SIGNOFF PASS, 30 checks,
+                                   record 20 of 20 (working tree)
 revision trial (R28)      304bade  bit 0 flipped: 0 added, removed, moved,
                                    resized; 5 masks (Metal1-3, Via1-2)
 ========================= ======== ============================================

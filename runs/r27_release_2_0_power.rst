@@ -145,6 +145,17 @@ the worst current density at the fast corner is 14.0% of the derated limit
 (80% of the technology LEF's), on a Metal1 rail (``make check-em`` on the
 fast run's currents).
 
+Release bars
+------------
+
+``signoff run signoff/oconee_dbf_lp.toml --release`` on the same layout, in
+the working tree (``build/signoff/lp_release``), ended with::
+
+    SIGNOFF PASS oconee_dbf_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check found all 20 figures as recorded. The configuration lists
+no ``[[fault]]``, so that check had nothing to judge.
+
 Layout pictures
 ---------------
 
