@@ -134,9 +134,18 @@ Setup slack is release 1.3's. Hold spends 50 ps of its margin, since the
 gated trees end later than the free ones and the balance buffers leave
 more spread. Clock latency and skew grow with the gates and stay within the
 specification's 2.7 ns and 0.6 ns. The hand-off LEF equals release 1.0's
-byte for byte (``make lp-lef``), the DRC and LVS decks pass, and the
-routed netlist is proved equal to the copy's RTL (``make lp-equivalence``,
-R26).
+byte for byte (the hand-off copy against release 1.0's), and the DRC and
+LVS decks pass. On the final layout the project's own checks were run
+again: the routed netlist is proved equal to the copy's RTL in both steps
+(``make lp-equivalence``, EQUIVALENT, and NOT-EQUIVALENT on the self-test's
+changed gate), the scan shift passes through all eight chains (1,175 or
+1,176 flops in chains 0 to 6 and 363 in chain 7, 8,592 in all, with its
+self-test), and the clock, trunk, outline, TopMetal2 and spare checks pass
+(``make lp-own``): clock insertion 2.613 ns, skew 0.240 ns and slew 0.318
+ns at the slow corner, 93.6% of the trunk on Metal4 and Metal5, and a
+spare cluster within 135.4 um of every logic cell (2.01% of the area).
+The word comparison, the RTL proofs, the gate watch and the survivor
+proofs ran on the same RTL before the layout rounds (7a7c5a5).
 
 At the other corners (``make lp-power-corners``, power and drop alone on
 the same layout) the block draws 38.00 mW at the fast corner and 25.11 mW
