@@ -65,8 +65,8 @@ run. Sign-off's own split gives the clock network 9.12 mW against 16.50 mW
 and the registers 11.25 mW against 30.82 mW.
 
 The clock network itself grows: 3,099 clock buffers against 1,901 in
-release 1.0, 303 of them balance buffers, and 295.9 mm of clock wire
-against 200.5 mm (R26). The feed buffers and the trunk toward the 100 gates
+release 1.0, whose tree releases 1.1 to 1.3 keep, 303 of them balance
+buffers, and 295.9 mm of clock wire against 200.5 mm (R26). The feed buffers and the trunk toward the 100 gates
 run every cycle. What the gates save below them is far more.
 
 Rounds after R26
