@@ -307,4 +307,6 @@ release bars (R27)        304bade  release 2.0: SIGNOFF PASS, 30 checks,
                                    record 20 of 20 (working tree)
 revision trial (R28)      304bade  bit 0 flipped: 0 added, removed, moved,
                                    resized; 5 masks (Metal1-3, Via1-2)
+CI (R27)                  2371afe  .ci/run passes in 25 min 3 s with release
+                                   2.0's function group and word comparison
 ========================= ======== ============================================

@@ -175,6 +175,15 @@ and the wires of every clock net, with the supplies, Metal1 and Metal5
 hidden. The two dense knots lie over pass 1 (x about 1,250 to 1,650 um)
 and pass 2 (2,500 to 2,950 um), which hold most of the gated registers.
 
+CI
+--
+
+``.ci/run`` passed on a clean clone of commit 2371afe, without the lock
+folder beside it, in 25 minutes 3 seconds. It now adds release 2.0's
+sign-off function group (lock, design, bench, coverage and mutants on the
+copy) and the word comparison with release 1.3, with its self-test, and so
+runs past the 20 minutes that it aims at.
+
 Not run or left
 ---------------
 
