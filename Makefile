@@ -61,9 +61,21 @@ SIGNOFF_FULL_RUN = signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
 # of release 1.1, which starts from its routed database, and then the ECO of
 # release 1.2, which starts from release 1.1's, and last the metal-only ECO
 # of release 1.3 on release 1.2's. Release 2.0, a new layout of its own,
-# comes last.
-signoff: gds route-picture eco-gds eco-picture eco2-gds eco2-picture eco3-gds eco3-picture lp-gds lp-picture
-	@status=0; \
+# comes last. Sign-off runs one at a time; release 2.0's checks of its RTL,
+# which read only the source copies of releases 1.3 and 2.0, run beside the
+# rest from the start, with their simulations on CPUs of their own, and
+# their log is shown at the end.
+SIGNOFF_LAYOUTS := gds route-picture eco-gds eco-picture eco2-gds eco2-picture eco3-gds eco3-picture lp-gds lp-picture
+SIGNOFF_RTL_LOG := $(BUILD)/signoff_rtl_checks.log
+
+signoff:
+	@$(MAKE) kit eco3-src lp-src || { echo "make signoff: FAILED, the source copies could not be made"; exit 1; }
+	@rm -f $(SIGNOFF_RTL_LOG) $(SIGNOFF_RTL_LOG).status; \
+	echo "make signoff: release 2.0's checks of its RTL start beside the layouts, log $(SIGNOFF_RTL_LOG)"; \
+	( $(MAKE) --no-print-directory lp-signoff-own-rtl LP_VERIFY_COPY= SIMULATE_RUN_CPUS=8-14 \
+		> $(SIGNOFF_RTL_LOG) 2>&1; echo $$? > $(SIGNOFF_RTL_LOG).status ) & rtl_checks=$$!; \
+	status=0; \
+	if $(MAKE) $(SIGNOFF_LAYOUTS); then \
 	$(MAKE) signoff-run || status=1; \
 	if [ -e $(SIGNOFF_REPORT) ]; then $(MAKE) handoff || status=1; \
 	else echo "make signoff: no $(SIGNOFF_REPORT), so no hand-off views"; status=1; fi; \
@@ -85,7 +97,12 @@ signoff: gds route-picture eco-gds eco-picture eco2-gds eco2-picture eco3-gds ec
 	if [ -e $(LP_SIGNOFF_REPORT) ]; then $(MAKE) lp-handoff || status=1; \
 	else echo "make signoff: no $(LP_SIGNOFF_REPORT), so no hand-off views of release 2.0"; status=1; fi; \
 	$(MAKE) lp-power-corners || status=1; \
-	$(MAKE) lp-signoff-own || status=1; \
+	$(MAKE) lp-signoff-own-layout || status=1; \
+	else echo "make signoff: a layout failed, so nothing was signed off"; status=1; fi; \
+	wait $$rtl_checks; \
+	echo "make signoff: release 2.0's checks of its RTL, from $(SIGNOFF_RTL_LOG):"; cat $(SIGNOFF_RTL_LOG); \
+	if [ "$$(cat $(SIGNOFF_RTL_LOG).status 2>/dev/null)" != 0 ]; then \
+		echo "make signoff: release 2.0's checks of its RTL failed"; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see above"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -126,10 +143,12 @@ own-sim: xprop-rtl xprop-selftest scan-shift scan-shift-selftest xprop-netlist x
 # restarts from the first stage whose inputs really changed.
 stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
 
+# Each make writes its own temporary file and renames it into place, so that
+# two makes that run side by side (make signoff runs two) can both check a
+# stamp.
 $(STAMPS)/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 FORCE:
 

@@ -31,20 +31,36 @@ lp-handoff: $(LP_GDS) $(LP_SYNTH)
 		-o $(LP_GDS) -o $(LP_SIGNOFF_REPORT) ECO_SCAN_CHAINS=$(LP_FLOW)/scan_stitch/scan_chains.tsv \
 		ECO_SDC_REFERENCE=slow_1p08V_125C ECO_HANDOFF_EXTRA=spares.rpt ECO_RELEASE=2.0 eco-handoff
 
-# Every own check of release 2.0, each run even when one before fails
-LP_OWN_CHECKS := lp-own lp-interface lp-interface-selftest lp-lef lp-lef-selftest lp-equivalence \
-	lp-equivalence-selftest lp-clock-report lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
-	lp-xprop-rtl lp-xprop-rtl-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants \
-	lp-trial lp-trial-selftest
+# Every own check of release 2.0, each run even when one before fails. The
+# checks of the RTL read only the two source copies, so make signoff runs
+# them beside the layouts; the rest read the final layout or its sign-off run.
+LP_OWN_LAYOUT_CHECKS := lp-own lp-interface lp-interface-selftest lp-lef lp-lef-selftest lp-equivalence \
+	lp-equivalence-selftest lp-clock-report lp-trial lp-trial-selftest
+LP_OWN_RTL_CHECKS := lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
+	lp-xprop-rtl lp-xprop-rtl-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
+LP_OWN_CHECKS := $(LP_OWN_LAYOUT_CHECKS) $(LP_OWN_RTL_CHECKS)
 
-lp-signoff-own:
+.PHONY: lp-signoff-own-layout lp-signoff-own-rtl
+
+# Each target of $(1), then check-em where $(2) is set
+define lp_own_loop
 	@status=0; \
-	for target in $(LP_OWN_CHECKS); do \
+	for target in $(1); do \
 		$(MAKE) --no-print-directory $$target || { echo "own check of release 2.0 failed: $$target"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory check-em $(LP_CHECK_VARIABLES) EM_CURRENTS=$(LP_SIGNOFF_FULL)/ir \
-		|| { echo "own check of release 2.0 failed: check-em"; status=1; }; \
+	$(if $(2),$(MAKE) --no-print-directory check-em $(LP_CHECK_VARIABLES) EM_CURRENTS=$(LP_SIGNOFF_FULL)/ir \
+		|| { echo "own check of release 2.0 failed: check-em"; status=1; };) \
 	exit $$status
+endef
+
+lp-signoff-own:
+	$(call lp_own_loop,$(LP_OWN_CHECKS),em)
+
+lp-signoff-own-layout:
+	$(call lp_own_loop,$(LP_OWN_LAYOUT_CHECKS),em)
+
+lp-signoff-own-rtl:
+	$(call lp_own_loop,$(LP_OWN_RTL_CHECKS))
 
 endif
 

@@ -159,13 +159,16 @@ LP_PROOF_TASKS := revision:first_inverted:PASS revision:first_inverted_one:FAIL 
 	slot:stage:PASS slot:stage_broken:FAIL slot:dering:PASS slot:dering_broken:FAIL \
 	window:queue:PASS window:queue_broken:FAIL
 
-# Each task of $(2), FILE:TASK:VERDICT, in the folder $(1)
+# Each task of $(2), FILE:TASK:VERDICT, in the folder $(1). On release 2.0's
+# RTL the metadata task meta_read_up_left took 3,492 s of the hour that
+# release 1.3's proofs allow, so a task here gets three hours; one that runs
+# out of time still fails.
 define lp_prove_tasks
 	status=0; \
 	for entry in $(2); do \
 		file=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; wanted=$${rest#*:}; \
 		folder=$(abspath $(1))/$${file}_$$task; \
-		(cd $(1) && TMPDIR=/tmp timeout 3600 sby -f $$file.sby $$task) > $(1)/$${file}_$$task.log 2>&1; \
+		(cd $(1) && TMPDIR=/tmp timeout 10800 sby -f $$file.sby $$task) > $(1)/$${file}_$$task.log 2>&1; \
 		code=$$?; \
 		verdict=$$(cut -d ' ' -f 1 $$folder/status 2>/dev/null); \
 		seconds=$$(grep -o 'Elapsed clock time \[H:MM:SS (secs)\]: [0-9:]* ([0-9]*)' $(1)/$${file}_$$task.log \
