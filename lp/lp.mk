@@ -44,6 +44,29 @@ $(LP_SYNTH): $(LP_DESIGN) FORCE
 lp-bench lp-signoff-function: $(LP_DESIGN)
 	$(LP_MAKE) $(subst lp-,eco-,$@)
 
+# The extra bench (the new cases of releases 1.1 to 1.3) and the twelve
+# design runs on release 2.0's copy as it stands, for the [[fault]] entries of
+# signoff/oconee_dbf_lp.toml: the copy is not made afresh, so that a fault
+# planted in it (lp/planted) stays.
+.PHONY: lp-extra-bench lp-design-bench
+
+lp-extra-bench:
+	$(call need,$(LP_BUILD)/extra/design.json)
+	sh $(LP_BUILD)/extra/tb/run.sh
+
+# The design runs go through a root of links to the copy, like the extra
+# bench's, whose design.json adds release 2.0's ID to the copy's.
+LP_DESIGN_RUNS := $(LP_BUILD)/design_runs
+
+lp-design-bench:
+	$(call need,$(LP_SRC)/design.json)
+	@rm -rf $(LP_DESIGN_RUNS) && mkdir -p $(LP_DESIGN_RUNS)
+	@for tree in rtl tb tests; do ln -s ../src/$$tree $(LP_DESIGN_RUNS)/$$tree || exit 1; done
+	@EXPECTED_ID="$(LP_ID)" $(PYTHON) -c 'import json, os; design = json.load(open("$(LP_SRC)/design.json")); \
+		bench = design["bench"]; bench["defines"] = {**(bench.get("defines") or {}), "EXPECTED_ID": os.environ["EXPECTED_ID"]}; \
+		json.dump(design, open("$(LP_DESIGN_RUNS)/design.json", "w"), indent=2)'
+	sh $(LP_DESIGN_RUNS)/tb/run.sh
+
 # The routed netlist against the copy's RTL, in the two proofs of the ECOs.
 # The copy's make takes the final stage as made here, or it would look for
 # it at the end of an ECO's stages.

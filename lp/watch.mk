@@ -27,7 +27,12 @@ LP_WATCH_RUNS := $(LP_WATCH)/runs
 
 .PHONY: lp-gate-watch lp-gate-watch-mutants
 
-lp-gate-watch: lp-src $(LP_WATCH_FILES) $(LP_WATCH_TOTALS)
+# LP_WATCH_COPY brings release 2.0's copy up to date first. Set empty, the
+# watch runs on the copy as it stands, as the [[fault]] entries need.
+LP_WATCH_COPY ?= lp-src
+
+lp-gate-watch: $(LP_WATCH_COPY) $(LP_WATCH_FILES) $(LP_WATCH_TOTALS)
+	$(call need,$(LP_SRC)/design.json)
 	@rm -rf $(LP_WATCH_RUNS) && mkdir -p $(LP_WATCH)
 	@cd $(LP_SRC) && $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 		> $(abspath $(LP_WATCH))/plusargs.txt

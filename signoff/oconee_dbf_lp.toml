@@ -152,6 +152,48 @@ top = "late_metadata_tb"
 files = ["tests/survivors/late_metadata_tb.sv"]
 plusargs = [""]
 
+# Release 1.1's and release 1.3's logic broken in the copy of release 2.0,
+# as in release 1.3's configuration. The chroma bits are set only in the
+# runs of the extra bench; the ID write and the error flag are in the
+# design's twelve runs.
+[[fault]]
+name = "chroma_deblocking_ignores_c_dbk_off"
+patch = "lp/planted/chroma_deblocking_on.patch"
+command = "make lp-extra-bench"
+says = "FAIL case=chroma_dbk_off"
+
+[[fault]]
+name = "chroma_deringing_ignores_c_dr_off"
+patch = "lp/planted/chroma_deringing_on.patch"
+command = "make lp-extra-bench"
+says = "FAIL case=chroma_dr_off"
+
+[[fault]]
+name = "id_write_without_error"
+patch = "lp/planted/id_write_no_error.patch"
+command = "make lp-design-bench"
+says = "to 028 answered apb_pslverr=0, expected 1"
+
+[[fault]]
+name = "err_follows_last_transfer"
+patch = "lp/planted/err_not_sticky.patch"
+command = "make lp-design-bench"
+says = "STATUS.ERR reads 0, expected 1"
+
+# Release 2.0's load gates broken in every gate at once, caught by the gate
+# watch over the twelve runs, on the copy as it stands
+[[fault]]
+name = "load_gate_closed_in_reset"
+patch = "lp/planted/load_gate_no_reset.patch"
+command = "make lp-gate-watch LP_WATCH_COPY="
+says = "with its gate open (slot & load 0, reset 1, test 0)"
+
+[[fault]]
+name = "load_gate_slot_or_load"
+patch = "lp/planted/load_gate_slot_or_load.patch"
+command = "make lp-gate-watch LP_WATCH_COPY="
+says = "ticked at its edge"
+
 # Release 2.0's own targets: the power that the gating must save on the
 # workload, at the throughput of release 1.3
 [[goal]]
