@@ -35,7 +35,7 @@ lp-handoff: $(LP_GDS) $(LP_SYNTH)
 # checks of the RTL read only the two source copies, so make signoff runs
 # them beside the layouts; the rest read the final layout or its sign-off run.
 LP_OWN_LAYOUT_CHECKS := lp-own lp-interface lp-interface-selftest lp-lef lp-lef-selftest lp-equivalence \
-	lp-equivalence-selftest lp-clock-report lp-trial lp-trial-selftest
+	lp-equivalence-selftest lp-clock-report lp-trial lp-trial-selftest lp-xprop-netlist lp-xprop-netlist-selftest
 LP_OWN_RTL_CHECKS := lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
 	lp-xprop-rtl lp-xprop-rtl-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
 LP_OWN_CHECKS := $(LP_OWN_LAYOUT_CHECKS) $(LP_OWN_RTL_CHECKS)

@@ -133,6 +133,25 @@ lp-xprop-rtl lp-xprop-rtl-selftest: lp-verify-copies lp/xprop.patch
 	patch -s -p1 --fuzz=0 -d $(LP_XPROP) < lp/xprop.patch
 	$(MAKE) --no-print-directory $(if $(filter %-selftest,$@),xprop-selftest,xprop-rtl) $(LP_XPROP_VARIABLES)
 
+# Four-state run of the routed netlist
+# The same bench on release 2.0's final netlist with the kit's cell models,
+# from X in every flop, as make xprop-netlist runs it on release 1.0's. The
+# self-test, make xprop-netlist-selftest's, runs a copy of the netlist whose
+# fbw_valid flop is never reset, and it must fail. The netlist is taken as
+# it stands: make signoff builds the layout first.
+LP_XPROP_NETLIST := $(LP_VERIFY)/xprop_netlist
+LP_XPROP_NETLIST_TB := $(LP_XPROP_NETLIST)/tests/xprop/xprop_tb.sv
+
+.PHONY: lp-xprop-netlist lp-xprop-netlist-selftest
+
+lp-xprop-netlist lp-xprop-netlist-selftest: lp-verify-copies lp/xprop.patch
+	$(call need,$(LP_FLOW)/final/$(DESIGN).v)
+	rm -rf $(LP_XPROP_NETLIST)/$(@:lp-%=%) && mkdir -p $(LP_XPROP_NETLIST)/$(@:lp-%=%)/tests/xprop
+	cp $(LP_VERIFY_SRC)/tests/xprop/xprop_tb.sv $(LP_XPROP_NETLIST)/$(@:lp-%=%)/tests/xprop/
+	patch -s -p1 --fuzz=0 -d $(LP_XPROP_NETLIST)/$(@:lp-%=%) < lp/xprop.patch
+	$(MAKE) --no-print-directory $(@:lp-%=%) SIM_NETLIST=$(LP_FLOW)/final/$(DESIGN).v \
+		XPROP_TB=$(LP_XPROP_NETLIST)/$(@:lp-%=%)/tests/xprop/xprop_tb.sv VERIF=$(LP_XPROP_NETLIST)/$(@:lp-%=%)
+
 # Survivor proofs
 # Release 1.3's proof set runs again on release 2.0's RTL: release 1.2's
 # tasks and release 1.3's new ones, with the same mutants and broken copies.
