@@ -134,8 +134,9 @@ lp-xprop-rtl lp-xprop-rtl-selftest: lp-verify-copies lp/xprop.patch
 	$(MAKE) --no-print-directory $(if $(filter %-selftest,$@),xprop-selftest,xprop-rtl) $(LP_XPROP_VARIABLES)
 
 # Four-state run of the routed netlist
-# The same bench on release 2.0's final netlist with the kit's cell models,
-# from X in every flop, as make xprop-netlist runs it on release 1.0's. The
+# The four-state bench of lp-xprop-rtl on release 2.0's final netlist with
+# the kit's cell models, from X in every flop, as make xprop-netlist runs it
+# on release 1.0's. The
 # self-test, make xprop-netlist-selftest's, runs a copy of the netlist whose
 # fbw_valid flop is never reset, and it must fail. The netlist is taken as
 # it stands: make signoff builds the layout first.
