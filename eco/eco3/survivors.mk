@@ -99,11 +99,14 @@ eco3-prove-new: eco3-src $(wildcard eco/eco3/formal/*) \
 		&& grep -q "^module $${module}_changed\$$" $$folder/$${module}_changed.sv \
 		|| { echo "survivor proofs: no changed copy from $$fault"; exit 1; }; \
 	done
+# A task gets three hours. The metadata task read_up_left took 742 s in
+# R24 and 3,157 s in R29 on the same model, so an hour left it too little
+# room; a task that runs out of time still fails.
 	@status=0; \
 	for entry in $(ECO3_PROOF_TASKS); do \
 		file=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; wanted=$${rest#*:}; \
 		folder=$(abspath $(ECO3_PROOFS))/$${file}_$$task; \
-		(cd $(ECO3_PROOFS) && TMPDIR=/tmp timeout 3600 sby -f $$file.sby $$task) > $(ECO3_PROOFS)/$${file}_$$task.log 2>&1; \
+		(cd $(ECO3_PROOFS) && TMPDIR=/tmp timeout 10800 sby -f $$file.sby $$task) > $(ECO3_PROOFS)/$${file}_$$task.log 2>&1; \
 		code=$$?; \
 		verdict=$$(cut -d ' ' -f 1 $$folder/status 2>/dev/null); \
 		seconds=$$(grep -o 'Elapsed clock time \[H:MM:SS (secs)\]: [0-9:]* ([0-9]*)' $(ECO3_PROOFS)/$${file}_$$task.log \
