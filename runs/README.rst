@@ -309,4 +309,14 @@ revision trial (R28)      304bade  bit 0 flipped: 0 added, removed, moved,
                                    resized; 5 masks (Metal1-3, Via1-2)
 CI (R27)                  2371afe  .ci/run passes in 25 min 3 s with release
                                    2.0's function group and word comparison
+faults (R29)              1dc64ff  release 2.0: faults 6 of 6, 331 s (working
+                                   tree)
+make signoff (R29)        685699c  releases 1.0 to 1.3 and 2.0: SIGNOFF PASS,
+                                   31, 32, 32, 32 and 30 checks, every layout
+                                   byte for byte, views, every own check;
+                                   4 h 19 min
+release bars (R29)        5449774  release 2.0: SIGNOFF PASS, 31 checks,
+                                   faults 6 of 6, record 20 of 20 (clean clone)
+CI (R29)                  d712533  .ci/run passes in 23 min 58 s, beside the
+                                   clean-clone make signoff
 ========================= ======== ============================================
