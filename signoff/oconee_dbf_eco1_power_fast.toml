@@ -1,7 +1,0 @@
-# Power, drop and grid currents of release 1.1 at the worst-current corner:
-# signoff run signoff/oconee_dbf_eco1_power_fast.toml --only power,ir
-include = "signoff/oconee_dbf_eco1.toml"
-name = "oconee_dbf_eco1-power_fast"
-
-[power]
-corner = "fast_1p32V_m40C"

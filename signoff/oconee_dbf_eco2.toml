@@ -1,267 +1,0 @@
-include = "signoff/oconee_dbf_eco2.limits.toml"
-design = "build/eco2/design.json"
-
-# Release 1.2: ECO 2 on the routed database of release 1.1. It adds the
-# revision cells behind ID and the spare clusters. The design is the patched
-# copy that make writes under build/eco2, and the layout is the ECO's, made
-# in that copy.
-[files]
-synth = "build/eco2/src/build/flow/synth/oconee_dbf.v"
-def = "build/eco2/src/build/flow/final/oconee_dbf.def"
-gds = "build/eco2/src/build/flow/final/oconee_dbf.gds"
-
-# Against the routed database of release 1.1
-[frozen]
-start = "build/eco1/src/build/flow/final/oconee_dbf.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 2 adds the revision cells, the new read cones of ID and the spare clusters in free sites around the locked cells of release 1.1"
-except = [
-    # Removed: the old read cones of ID's low byte (prdata_q[7:0]), which
-    # nothing else reads once the new cones and the revision cells drive them.
-    # Some are cells that ECO 1 added and buffers of its repairs.
-    "eco1_cell_250",
-    "eco1_cell_251",
-    "eco1_cell_252",
-    "eco1_cell_253",
-    "eco1_cell_254",
-    "eco1_cell_255",
-    "eco1_cell_256",
-    "eco1_cell_257",
-    "eco1_cell_258",
-    "eco1_cell_259",
-    "eco1_cell_260",
-    "eco1_cell_261",
-    "eco1_cell_262",
-    "eco1_cell_263",
-    "eco1_cell_271",
-    "eco1_cell_272",
-    "eco1_cell_273",
-    "eco1_cell_274",
-    "eco1_cell_275",
-    "eco1_cell_278",
-    "eco1_cell_279",
-    "eco1_cell_280",
-    "eco1_cell_281",
-    "eco1_cell_282",
-    "eco1_cell_297",
-    "eco1_cell_298",
-    "eco1_cell_299",
-    "eco1_cell_300",
-    "eco1_cell_301",
-    "eco1_cell_302",
-    "eco1_cell_303",
-    "eco1_cell_304",
-    "eco1_cell_305",
-    "eco1_cell_306",
-    "eco1_cell_307",
-    "eco1_cell_308",
-    "eco1_cell_309",
-    "eco1_cell_310",
-    "eco1_cell_311",
-    "eco1_cell_312",
-    "eco1_cell_313",
-    "rebuffer13404",
-    "rebuffer20819",
-    "u_apb._2548_",
-    "u_apb._2550_",
-    "u_apb._2551_",
-    "u_apb._2568_",
-    "u_apb._2569_",
-    "u_apb._2570_",
-    "u_apb._2576_",
-    "u_apb._2579_",
-    "u_apb._2580_",
-    "u_apb._2581_",
-    "u_apb._2582_",
-    "u_apb._2584_",
-    "u_apb._2586_",
-    "u_apb._2587_",
-    "u_apb._2588_",
-    "u_apb._2589_",
-    "u_apb._2590_",
-    "u_apb._2591_",
-    "u_apb._2592_",
-    "u_apb._2593_",
-    "u_apb._2594_",
-    "u_apb._2595_",
-    "u_apb._2596_",
-    # Counted as added to the clock tree: the 120 spare flops, whose clock pin
-    # is tied low and joins no clock net until a metal fix uses the flop
-    "spare_*_flop_0",
-]
-
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
-
-[platform]
-lef = ["build/kit/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# Budgets the specification sets where the requirements are silent
-[[timing.port]]
-name = "fbw_ready"
-modes = ["func"]
-input_ns = [0.0, 3.8]
-
-[[timing.port]]
-name = "pix_ready"
-modes = ["func"]
-output_ns = [0.0, 4.7]
-
-[[timing.port]]
-name = "meta_ready"
-modes = ["func"]
-output_ns = [0.0, 4.7]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 4.7]
-
-# Shift mode keeps the functional budgets on the other ports
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 4.7]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# Crossings between clk and pclk, and the asynchronous resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request_q", "u_apb.ack_q", "u_apb.core_idle_q", "u_apb.dropped_toggle_q", "u_apb.has_set_q", "u_apb.need_q"]
-reason = "request and acknowledge of the committed set, and the status levels and drop toggle back to pclk, each through a two-stage dbf_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.committed_q"]
-to = ["u_apb.pending_q"]
-reason = "the committed set is held stable from COMMIT until the acknowledge is seen, and the core copies it only on the synchronised request"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rst_core.stage1_q", "u_rst_core.stage2_q"]
-modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through u_rst_core"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_rst_apb.stage1_q", "u_rst_apb.stage2_q"]
-modes = ["func"]
-reason = "APB reset pin, asserted asynchronously and released through u_rst_apb"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_rst_apb.stage2_q", "u_rst_core.stage2_q"]
-modes = ["func"]
-reason = "each domain's released reset enters the other domain only through a synchroniser: the APB reset as a level into the core, both resets into the status synchroniser's reset"
-
-# Structure
-[[allow]]
-what = "constant_output"
-names = ["fbw_addr[0]", "fbw_addr[1]", "fbw_addr[2]"]
-reason = "write-port addresses are of 64-bit words, so the three low bits are always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["meta_data[14]", "meta_data[15]", "meta_data[16]", "meta_data[17]", "meta_data[18]", "meta_data[19]", "meta_data[20]", "meta_data[21]", "meta_data[22]", "meta_data[23]", "meta_data[24]", "meta_data[25]", "meta_data[26]", "meta_data[27]", "meta_data[28]", "meta_data[29]", "meta_data[30]", "meta_data[31]"]
-reason = "reserved bits of the metadata word, which the specification says are ignored"
-
-# The block has over 10,000 cells, so the kit's extra DRC rules are left out,
-# as at a release.
-[decks]
-extra_rules = false
-
-# Runs of CTRL.C_DBK_OFF and CTRL.C_DR_OFF
-# The cases of these runs exist only in the patched copy, so the bench is
-# built with its case folder moved there.
-[[extra_bench]]
-top = "oconee_dbf_tb"
-files = ["build/eco2/src/tb/oconee_dbf_tb.sv"]
-defines = { CASE_FOLDER = '"build/eco2/src/tests/cases"' }
-plusargs = [
-  "+case=chroma_dbk_off +seed=21 +gap_pct=10 +fbw=random +fbw_pct=70",
-  "+case=chroma_dr_off +seed=22 +gap_pct=5 +fbw=long +fbw_low=600 +fbw_high=300",
-  "+case=chroma_off +seed=23 +fbw=random +fbw_pct=80 +drop_first",
-  "+case=chroma_backtoback +seed=24 +gap_pct=5 +fbw=long +fbw_low=1200 +fbw_high=300 +reuse",
-  "+case=chroma_race +seed=25 +gap_pct=5 +fbw=random +fbw_pct=80 +ctrl_writes +race_idle",
-  "+case=chroma_resets +seed=26 +gap_pct=5",
-]
-
-# Metadata far behind the pixels, as in release 1.0
-[[extra_bench]]
-top = "late_metadata_tb"
-files = ["tests/survivors/late_metadata_tb.sv"]
-plusargs = [""]
-
-# The new logic ignoring its bits. Only the runs of the extra bench set them,
-# and the project's bench script runs those alone.
-[[fault]]
-name = "chroma_deblocking_ignores_c_dbk_off"
-patch = "eco/eco2/faults/chroma_deblocking_on.patch"
-command = "make eco2-bench"
-says = "FAIL case=chroma_dbk_off"
-
-[[fault]]
-name = "chroma_deringing_ignores_c_dr_off"
-patch = "eco/eco2/faults/chroma_deringing_on.patch"
-command = "make eco2-bench"
-says = "FAIL case=chroma_dr_off"
-
-# The ECO's own targets (run R17)
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The comparison with release 1.1's synthesis counts 120 cells to add (104
-# in the read cones of ID's low byte and 16 revision cells) and 37 to
-# remove. The spare stage plans 120 clusters of 16 cells, 1,920 in all.
-[[goal]]
-figure = "cells_added"
-max = 2160
-
-[[goal]]
-figure = "cells_removed"
-max = 74
-
-[[goal]]
-figure = "nets_rerouted"
