@@ -18,126 +18,26 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SLOW_LIBS := $(KIT)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(KIT)/$(macro)_slow_1p08V_125C.lib)
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 
+# The current release and its sign-off configuration
+RELEASE_VERSION := 2.0
+RELEASE_ID := 32'h0DBF_0200
+SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
+
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
 include tools/sim.mk
+include tests/bench.mk
 include tests/survivors/survivors.mk
-include formal/survivors.mk
 include flow/checks.mk
+include releases/rebuild.mk
 
-.PHONY: all ci kit synth floorplan scan_swap pdn global_place scan_stitch detail_place place picture \
+.PHONY: all layout ci kit synth floorplan scan_swap pdn global_place scan_stitch detail_place place picture \
 	ci-flow check-floorplan check-floorplan-selftest flow-selftest clean-flow FORCE
 
-all: place
+all: layout
 
-# Sign-off runs
-# Each run gets a folder of its own, because a run empties its folder first.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_OUT := $(BUILD)/signoff
-
-.PHONY: bench signoff-function signoff-early
-
-bench:
-	sh tb/run.sh
-
-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
-
-signoff-early: $(call stage_db,detail_place)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place/$(DESIGN).def --out $(SIGNOFF_OUT)/early
-
-# Full sign-off
-# Each step after the layout runs even when an earlier one fails, and the
-# target fails if any of them did.
-SIGNOFF_FULL := $(SIGNOFF_OUT)/full
-SIGNOFF_REPORT := $(SIGNOFF_FULL)/report.json
-SIGNOFF_FULL_RUN = signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
-
-.PHONY: signoff signoff-run signoff-own
-
-# A run that ended without its report gets no views, since the hand-off
-# would start the run a second time. Release 1.0 comes first, then the ECO
-# of release 1.1, which starts from its routed database, and then the ECO of
-# release 1.2, which starts from release 1.1's, and last the metal-only ECO
-# of release 1.3 on release 1.2's. Release 2.0, a new layout of its own,
-# comes last. Sign-off runs one at a time; release 2.0's checks of its RTL,
-# which read only the source copies of releases 1.3 and 2.0, run beside the
-# rest from the start, with their simulations on CPUs of their own, and
-# their log is shown at the end.
-SIGNOFF_LAYOUTS := gds route-picture eco-gds eco-picture eco2-gds eco2-picture eco3-gds eco3-picture lp-gds lp-picture
-SIGNOFF_RTL_LOG := $(BUILD)/signoff_rtl_checks.log
-
-signoff:
-	@$(MAKE) kit eco3-src lp-src || { echo "make signoff: FAILED, the source copies could not be made"; exit 1; }
-	@rm -f $(SIGNOFF_RTL_LOG) $(SIGNOFF_RTL_LOG).status; \
-	echo "make signoff: release 2.0's checks of its RTL start beside the layouts, log $(SIGNOFF_RTL_LOG)"; \
-	( $(MAKE) --no-print-directory lp-signoff-own-rtl LP_VERIFY_COPY= SIMULATE_RUN_CPUS=8-14 \
-		> $(SIGNOFF_RTL_LOG) 2>&1; echo $$? > $(SIGNOFF_RTL_LOG).status ) & rtl_checks=$$!; \
-	status=0; \
-	if $(MAKE) $(SIGNOFF_LAYOUTS); then \
-	$(MAKE) signoff-run || status=1; \
-	if [ -e $(SIGNOFF_REPORT) ]; then $(MAKE) handoff || status=1; \
-	else echo "make signoff: no $(SIGNOFF_REPORT), so no hand-off views"; status=1; fi; \
-	$(MAKE) signoff-own || status=1; \
-	$(MAKE) eco-signoff-run || status=1; \
-	if [ -e $(ECO_SIGNOFF_REPORT) ]; then $(MAKE) eco-handoff || status=1; \
-	else echo "make signoff: no $(ECO_SIGNOFF_REPORT), so no hand-off views of the ECO"; status=1; fi; \
-	$(MAKE) eco-signoff-own || status=1; \
-	$(MAKE) eco2-signoff-run || status=1; \
-	if [ -e $(ECO2_SIGNOFF_REPORT) ]; then $(MAKE) eco2-handoff eco2-reference-arrival || status=1; \
-	else echo "make signoff: no $(ECO2_SIGNOFF_REPORT), so no hand-off views of release 1.2"; status=1; fi; \
-	$(MAKE) eco2-signoff-own || status=1; \
-	$(MAKE) eco2-trial eco2-trial-selftest || status=1; \
-	$(MAKE) eco3-signoff-run || status=1; \
-	if [ -e $(ECO3_SIGNOFF_REPORT) ]; then $(MAKE) eco3-handoff eco3-reference-arrival || status=1; \
-	else echo "make signoff: no $(ECO3_SIGNOFF_REPORT), so no hand-off views of release 1.3"; status=1; fi; \
-	$(MAKE) eco3-signoff-own || status=1; \
-	$(MAKE) lp-signoff-run || status=1; \
-	if [ -e $(LP_SIGNOFF_REPORT) ]; then $(MAKE) lp-handoff || status=1; \
-	else echo "make signoff: no $(LP_SIGNOFF_REPORT), so no hand-off views of release 2.0"; status=1; fi; \
-	$(MAKE) lp-power-corners || status=1; \
-	$(MAKE) lp-signoff-own-layout || status=1; \
-	else echo "make signoff: a layout failed, so nothing was signed off"; status=1; fi; \
-	wait $$rtl_checks; \
-	echo "make signoff: release 2.0's checks of its RTL, from $(SIGNOFF_RTL_LOG):"; cat $(SIGNOFF_RTL_LOG); \
-	if [ "$$(cat $(SIGNOFF_RTL_LOG).status 2>/dev/null)" != 0 ]; then \
-		echo "make signoff: release 2.0's checks of its RTL failed"; status=1; fi; \
-	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see above"; exit 1; fi; \
-	echo "make signoff: every step passed"
-
-signoff-run:
-	$(SIGNOFF_FULL_RUN)
-
-# Release bars
-.PHONY: signoff-release
-
-signoff-release: gds eco-gds eco2-gds eco3-gds lp-gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/release || status=1; \
-	$(MAKE) eco-signoff-release || status=1; \
-	$(MAKE) eco2-signoff-release || status=1; \
-	$(MAKE) eco3-signoff-release || status=1; \
-	$(MAKE) lp-signoff-release || status=1; \
-	exit $$status
-
-signoff-own:
-	@status=0; \
-	for target in check-layout check-layout-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest; do \
-		$(MAKE) $$target EM_CURRENTS=$(SIGNOFF_FULL)/ir SIM_NETLIST=$(FLOW)/final/$(DESIGN).v || { echo "own check failed: $$target"; status=1; }; \
-	done; \
-	exit $$status
-
-# Landing check
-ci: signoff-function ci-flow own-sim signoff-early eco-model eco-signoff-function eco2-model eco2-signoff-function \
-	eco2-words eco2-words-selftest eco2-bench-faults eco3-model eco3-signoff-function eco3-words eco3-words-selftest \
-	lp-signoff-function lp-words lp-words-selftest
-
-# Project simulations and their self-tests
-.PHONY: own-sim
-
-own-sim: xprop-rtl xprop-selftest scan-shift scan-shift-selftest xprop-netlist xprop-netlist-selftest \
-	check-survivors check-survivors-selftest check-late-metadata check-late-metadata-selftest
+layout: gds route-picture
 
 # Content stamps: a stamp changes only when its file's content does, so make
 # restarts from the first stage whose inputs really changed.
@@ -159,6 +59,38 @@ kit: $(KIT_LEF)
 
 $(KIT_LEF): $(call stamp,scripts/tech_setup.py)
 	$(PYTHON) scripts/tech_setup.py --out $(KIT) $(MACROS)
+
+# Interface of release 1.0
+# The chip keeps release 1.0's abstract, so the pins after the floorplan and
+# after the scan stitch, and the cells and wires of the port nets, are taken
+# from release 1.0's layout, which make rebuilds from its own commit. Its
+# make runs on every call and changes nothing once the layout is built.
+INTERFACE_SRC := $(RELEASE_ROOT)/1.0/src
+INTERFACE_FLOW := $(INTERFACE_SRC)/build/flow
+INTERFACE := $(BUILD)/interface
+INTERFACE_LEF := $(INTERFACE_SRC)/build/handoff/$(DESIGN).lef
+
+.PHONY: interface-release
+
+interface-release:
+	@$(MAKE) --no-print-directory release-rebuild RELEASE=1.0
+	@$(MAKE) --no-print-directory -C $(INTERFACE_SRC) build/handoff/$(DESIGN).lef > $(RELEASE_ROOT)/1.0/lef.log 2>&1 \
+		|| { tail -20 $(RELEASE_ROOT)/1.0/lef.log; exit 1; }
+
+$(INTERFACE_FLOW)/floorplan/$(DESIGN).def $(INTERFACE_FLOW)/scan_stitch/$(DESIGN).def $(INTERFACE_FLOW)/final/$(DESIGN).def \
+	$(INTERFACE_LEF): interface-release ;
+
+$(INTERFACE)/floorplan_pins.def: $(call stamp,$(INTERFACE_FLOW)/floorplan/$(DESIGN).def flow/frozen_interface.py)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/frozen_interface.py $(INTERFACE_FLOW)/floorplan/$(DESIGN).def --pins $@
+
+$(INTERFACE)/scan_stitch_pins.def: $(call stamp,$(INTERFACE_FLOW)/scan_stitch/$(DESIGN).def flow/frozen_interface.py)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/frozen_interface.py $(INTERFACE_FLOW)/scan_stitch/$(DESIGN).def --pins $@
+
+$(INTERFACE)/ports.tcl: $(call stamp,$(INTERFACE_FLOW)/final/$(DESIGN).def flow/frozen_interface.py)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/frozen_interface.py $(INTERFACE_FLOW)/final/$(DESIGN).def --ports $@
 
 # Synthesis
 SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN).v
@@ -184,26 +116,46 @@ $(call stage_db,$(1)): $(call stamp,flow/$(1).tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(LAYOUT) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || (tail -20 $(FLOW)/$(1)/$(1).log; exit 1)
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST) $(INTERFACE)/floorplan_pins.def))
 $(eval $(call layout_stage,scan_swap,$(call stage_db,floorplan)))
 $(eval $(call layout_stage,pdn,$(call stage_db,scan_swap)))
 $(eval $(call layout_stage,global_place,$(call stage_db,pdn)))
-$(eval $(call layout_stage,scan_stitch,$(call stage_db,global_place) $(FLOW)/synth/synchronisers.txt))
-$(eval $(call layout_stage,detail_place,$(call stage_db,scan_stitch)))
+$(eval $(call layout_stage,scan_stitch,$(call stage_db,global_place) $(FLOW)/synth/synchronisers.txt \
+	$(INTERFACE)/scan_stitch_pins.def))
+$(eval $(call layout_stage,detail_place,$(call stage_db,scan_stitch) $(INTERFACE)/ports.tcl flow/interface.tcl))
 
 $(FLOW)/detail_place/$(DESIGN).v: $(call stage_db,detail_place) ;
 
-# Clock tree to routed layout
-$(eval $(call layout_stage,clock_tree,$(call stage_db,detail_place) flow/corners.tcl))
-$(eval $(call layout_stage,global_route,$(call stage_db,clock_tree) flow/corners.tcl))
-$(eval $(call layout_stage,detail_route,$(call stage_db,global_route) flow/corners.tcl))
-$(eval $(call layout_stage,final,$(call stage_db,detail_route) flow/corners.tcl))
+# Spares
+# The spare stage reads the placed database under the name eco_place and
+# writes eco_spares, which the clock tree then reads. Every placed cell is
+# locked while the spares are legalised.
+SPARES_DB := $(FLOW)/eco_spares/$(DESIGN).odb
 
-.PHONY: clock_tree global_route detail_route final gds handoff route-picture
+.PHONY: spares
+
+spares: $(SPARES_DB)
+
+$(SPARES_DB): $(call stamp,flow/eco/spares.tcl flow/eco/common.tcl eco/spares_plan.py $(FLOW_SCRIPTS) flow/corners.tcl \
+		$(CONSTRAINTS) $(call stage_db,detail_place))
+	@mkdir -p $(FLOW)/eco_place $(FLOW)/eco_spares
+	cp $(call stage_db,detail_place) $(FLOW)/eco_place/$(DESIGN).odb
+	RELEASE_FLOW=$(CURDIR)/$(FLOW) $(LAYOUT) flow/eco/spares.tcl > $(FLOW)/eco_spares/eco_spares.log 2>&1 \
+		|| (tail -20 $(FLOW)/eco_spares/eco_spares.log; exit 1)
+	@grep "^spares:" $(FLOW)/eco_spares/eco_spares.log
+
+# Clock tree to routed layout
+$(eval $(call layout_stage,clock_tree,$(SPARES_DB) flow/corners.tcl flow/interface.tcl $(INTERFACE)/ports.tcl))
+$(eval $(call layout_stage,global_route,$(call stage_db,clock_tree) flow/corners.tcl flow/interface.tcl))
+$(eval $(call layout_stage,detail_route,$(call stage_db,global_route) flow/corners.tcl flow/interface.tcl))
+$(eval $(call layout_stage,route_eco,$(call stage_db,detail_route) flow/corners.tcl flow/interface.tcl))
+$(eval $(call layout_stage,final,$(call stage_db,route_eco) flow/corners.tcl))
+
+.PHONY: clock_tree global_route detail_route route_eco final gds route-picture
 
 FINAL := $(FLOW)/final
 FINAL_VIEWS := $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef \
-	$(FINAL)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN)_shift.sdc
+	$(FINAL)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN)_power.v
 $(FINAL_VIEWS): $(call stage_db,final) ;
 
 # GDS merge
@@ -226,16 +178,123 @@ $(GDS): $(FINAL)/$(DESIGN).def $(call stamp,flow/merge_gds.py)
 		|| (tail -20 $(FINAL)/merge_gds.log; exit 1)
 	@tail -1 $(FINAL)/merge_gds.log
 
-# Hand-off views
-# The SPEF files are copied from the whole sign-off run, so that the views
-# match what it timed. A report newer than the routed DEF and GDS stands for
-# that run, and an input that no rule here makes must exist or the view fails.
-$(SIGNOFF_REPORT): $(FINAL)/$(DESIGN).def $(GDS)
+# Pictures: the routed layout, and the clock network alone (macros, gates,
+# tree buffers and the wires of every clock net)
+ROUTE_PICTURE := $(FINAL)/$(DESIGN).png
+CLOCK_PICTURE := $(FLOW)/clock_cells/$(DESIGN).png
+
+.PHONY: clock-picture
+
+route-picture: $(ROUTE_PICTURE)
+clock-picture: $(CLOCK_PICTURE)
+
+$(ROUTE_PICTURE): $(FINAL)/$(DESIGN).def $(call stamp,flow/picture.tcl)
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+		> $(FINAL)/picture.log 2>&1 || (tail -20 $(FINAL)/picture.log; exit 1)
+
+$(CLOCK_PICTURE): $(FINAL)/$(DESIGN).def $(call stamp,flow/picture.tcl lp/clock_def.py)
+	@mkdir -p $(@D)
+	$(PYTHON) lp/clock_def.py --def $(FINAL)/$(DESIGN).def --out $(FLOW)/clock_cells/$(DESIGN).def
+	PICTURE_STAGE=clock_cells QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+		> $(FLOW)/clock_cells/picture.log 2>&1 || (tail -20 $(FLOW)/clock_cells/picture.log; exit 1)
+
+# Placed timing, congestion probe and picture
+PLACED_REPORT := $(FLOW)/report_place/figures.txt
+PICTURE := $(FLOW)/detail_place/$(DESIGN).png
+
+$(PLACED_REPORT): $(call stamp,flow/report_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(call stage_db,detail_place))
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/report_place.tcl > $(FLOW)/report_place/report_place.log 2>&1 || \
+		(tail -20 $(FLOW)/report_place/report_place.log; exit 1)
+	@cat $@
+
+$(PICTURE): $(call stamp,flow/picture.tcl $(call stage_db,detail_place))
+	PICTURE_STAGE=detail_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+		> $(FLOW)/detail_place/picture.log 2>&1 || (tail -20 $(FLOW)/detail_place/picture.log; exit 1)
+
+picture: $(PICTURE)
+
+place: $(PLACED_REPORT) $(PICTURE)
+
+# Routing demand at global route, for judging the route before the detailed
+# one (the router's own overflow is in the stage's congestion reports)
+CONGESTION_PICTURE := $(FLOW)/global_route/$(DESIGN)_congestion.png
+
+.PHONY: congestion-picture
+
+congestion-picture: $(CONGESTION_PICTURE)
+
+$(FLOW)/global_route/$(DESIGN).def: $(call stage_db,global_route) $(call stamp,flow/stage_def.tcl)
+	DEF_STAGE=global_route $(LAYOUT) flow/stage_def.tcl > $(FLOW)/global_route/stage_def.log 2>&1 \
+		|| (tail -20 $(FLOW)/global_route/stage_def.log; exit 1)
+
+$(CONGESTION_PICTURE): $(FLOW)/global_route/$(DESIGN).def $(call stamp,flow/congestion_picture.tcl)
+	PICTURE_STAGE=global_route QT_QPA_PLATFORM=offscreen openroad -exit flow/congestion_picture.tcl \
+		> $(FLOW)/global_route/congestion_picture.log 2>&1 || (tail -20 $(FLOW)/global_route/congestion_picture.log; exit 1)
+
+# Floorplan and scan targets
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	--lef $(KIT_LEF) --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	--figures $(FLOW)/floorplan/floorplan.txt --synchronisers $(FLOW)/synth/synchronisers.txt \
+	--chains $(FLOW)/scan_stitch/scan_chains.tsv
+
+check-floorplan: $(call stage_db,detail_place)
+	$(CHECK_FLOORPLAN) $(FLOW)/detail_place/$(DESIGN).def
+
+# Checker on broken copies
+check-floorplan-selftest: $(call stage_db,detail_place)
+	$(CHECK_FLOORPLAN) --selftest $(FLOW)/selftest/check_floorplan $(FLOW)/detail_place/$(DESIGN).def
+
+# Flow checks on broken copies
+flow-selftest: $(call stage_db,detail_place)
+	$(LAYOUT) flow/selftest.tcl > $(FLOW)/selftest.log 2>&1 || (cat $(FLOW)/selftest.log; exit 1)
+	@grep "flow selftest:" $(FLOW)/selftest.log
+
+clean-flow:
+	rm -rf $(FLOW) $(KIT)
+
+# Sign-off runs
+# Each run gets a folder of its own, because a run empties its folder first.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FULL := $(SIGNOFF_OUT)/full
+SIGNOFF_REPORT := $(SIGNOFF_FULL)/report.json
+SIGNOFF_FULL_RUN = signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL)
+
+.PHONY: signoff-function signoff-early signoff-run signoff-release power-corners
+
+signoff-function: $(BENCH_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
+
+signoff-early: $(call stage_db,detail_place) $(BENCH_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place/$(DESIGN).def --out $(SIGNOFF_OUT)/early
+
+signoff-run: $(GDS) $(SYNTH_NETLIST) $(BENCH_DESIGN)
 	$(SIGNOFF_FULL_RUN)
 
+signoff-release: $(GDS) $(SYNTH_NETLIST) $(BENCH_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/release
+
+# A report newer than the routed DEF and GDS stands for the whole run.
+$(SIGNOFF_REPORT): $(FINAL)/$(DESIGN).def $(GDS) $(SYNTH_NETLIST) $(BENCH_DESIGN)
+	$(SIGNOFF_FULL_RUN)
+
+# Power, drop and grid currents at the fast and slow corners, for the record
+power-corners: $(GDS) $(SYNTH_NETLIST) $(BENCH_DESIGN)
+	@status=0; for corner in fast slow; do \
+		signoff run signoff/$(DESIGN)_lp_power_$$corner.toml --only power,ir -j 8 \
+			--out $(SIGNOFF_OUT)/power_$$corner || status=1; \
+	done; exit $$status
+
+# Hand-off views
+# The SPEF files are copied from the whole sign-off run, so that the views
+# match what it timed, and the port budgets of the SDC stand against the
+# reference pins that the run took for each clock. An input that no rule
+# here makes must exist or the view fails.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 SIGNOFF_PARASITICS := $(SIGNOFF_FULL)/parasitics
+SDC_REFERENCE := slow_1p08V_125C
 
 # View corner, RC corner and sign-off corner
 # Sign-off scales one nominal extraction by 1.12 for max RC and 0.88 for min RC.
@@ -243,13 +302,13 @@ HANDOFF_CORNERS := slow:rcmax:slow_1p08V_125C fast:rcmin:fast_1p32V_m40C typ:rct
 corner_field = $(word $(2),$(subst :, ,$(1)))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_power.v \
-	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc trunk.rpt current_density.rpt scan_chains.tsv) \
+	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc trunk.rpt current_density.rpt scan_chains.tsv spares.rpt) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),2).spef \
 		$(HANDOFF)/$(DESIGN)_$(call corner_field,$(corner),1).lib)
 
-handoff: $(HANDOFF)/MANIFEST.txt
+.PHONY: handoff
 
-$(FINAL)/$(DESIGN)_power.v: $(call stage_db,final) ;
+handoff: $(HANDOFF)/MANIFEST.txt
 
 $(HANDOFF)/$(DESIGN).gds: $(GDS)
 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v: $(HANDOFF)/%: $(FINAL)/%
@@ -262,12 +321,17 @@ $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(H
 # session at another corner has not loaded. The hand-off copies name the
 # cell alone, so that it binds in whichever library is loaded. No line may
 # then read another file.
-$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/%: $(FINAL)/%
-	@mkdir -p $(@D)
-	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $< > $@.new
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/%: $(FINAL)/% $(SIGNOFF_REPORT) \
+		$(call stamp,scripts/handoff_reference.py)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $(FINAL)/$* > $@.new
 	@if grep -En '^\s*(source|read_sdc|read_liberty)\b|\s-library\s' $@.new; then \
 		echo "$@: the lines above need files outside the hand-off"; rm $@.new; exit 1; fi
-	mv $@.new $@
+	$(PYTHON) scripts/handoff_reference.py --sdc $@.new \
+		--signoff $(SIGNOFF_FULL)/timing/$(patsubst $(DESIGN)_%.sdc,%,$*)/$(SDC_REFERENCE)/effective.sdc \
+		--out $@.ref --report $(HANDOFF_WORK)/reference_$(patsubst $(DESIGN)_%.sdc,%,$*).txt
+	mv $@.ref $@
+	rm -f $@.new
 
 $(HANDOFF_WORK)/$(DESIGN)_view.sdc: $(FINAL)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
@@ -298,7 +362,7 @@ $(HANDOFF)/$(DESIGN).lef: $(call stage_db,final) $(call stamp,flow/abstract.tcl)
 		|| (tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1)
 	@grep "^abstract:" $(HANDOFF_WORK)/abstract.log
 
-# Trunk and current-density reports
+# Trunk, current-density and spare reports
 # A failing check still writes the report that the manifest quotes, but a
 # check that writes none fails the hand-off.
 $(HANDOFF)/trunk.rpt: $(call stage_db,final) $(call stamp,scripts/check_trunk.tcl)
@@ -312,77 +376,190 @@ $(HANDOFF)/current_density.rpt: $(SIGNOFF_REPORT) $(FINAL)/$(DESIGN).def $(call 
 		LAYOUT_DEF=$(FINAL)/$(DESIGN).def
 	cp $(HANDOFF_WORK)/em/em.rpt $@
 
+$(HANDOFF)/spares.rpt: $(FINAL)/$(DESIGN).def $(call stamp,scripts/check_spares.py)
+	$(MAKE) --no-print-directory spares-report LAYOUT_DEF=$(FINAL)/$(DESIGN).def CHECKS=$(HANDOFF_WORK)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/spares/spares.rpt $@
+
 # Manifest
 # It fails when the routed DEF or GDS is not the one that the run judged.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(SIGNOFF_REPORT) $(call stamp,scripts/handoff_manifest.py)
 	$(PYTHON) scripts/handoff_manifest.py --report $(SIGNOFF_REPORT) \
 		--signed $(FINAL)/$(DESIGN).def --signed $(GDS) --out $@ $(HANDOFF_VIEWS)
 
-# Picture of the routed layout
-ROUTE_PICTURE := $(FINAL)/$(DESIGN).png
+# Own checks of the layout
+# Clock slew, insertion and skew at every corner and mode, trunk layers,
+# current density from the whole run's currents, outline, TopMetal2, spare
+# clusters, the scan shift through every chain and the four-state run of the
+# routed netlist, release 1.0's interface and abstract, the routed netlist
+# against the RTL and the revision trial. Each runs even when one before
+# fails.
+OWN_CHECK_VARIABLES = EM_CURRENTS=$(SIGNOFF_FULL)/ir SIM_NETLIST=$(FINAL)/$(DESIGN).v
+OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spares-selftest scan-shift scan-shift-selftest \
+	xprop-netlist xprop-netlist-selftest interface-check interface-check-selftest lef-check lef-check-selftest \
+	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
 
-route-picture: $(ROUTE_PICTURE)
+# The checks of the RTL against release 1.3 (lp/verify.mk, lp/watch.mk)
+OWN_RTL_CHECKS := prove-handoff lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
+	xprop-rtl xprop-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
 
-$(ROUTE_PICTURE): $(FINAL)/$(DESIGN).def $(call stamp,flow/picture.tcl)
-	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
-		> $(FINAL)/picture.log 2>&1 || (tail -20 $(FINAL)/picture.log; exit 1)
+.PHONY: signoff-own signoff-own-layout signoff-own-rtl
 
-PLACED_REPORT := $(FLOW)/report_place/figures.txt
+define own_loop
+	@status=0; \
+	for target in $(1); do \
+		$(MAKE) --no-print-directory $$target $(OWN_CHECK_VARIABLES) || { echo "own check failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
+endef
 
-$(PLACED_REPORT): $(call stamp,flow/report_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(call stage_db,detail_place))
-	@mkdir -p $(@D)
-	$(LAYOUT) flow/report_place.tcl > $(FLOW)/report_place/report_place.log 2>&1 || \
-		(tail -20 $(FLOW)/report_place/report_place.log; exit 1)
-	@cat $@
+signoff-own: signoff-own-layout signoff-own-rtl
 
-PICTURE := $(FLOW)/detail_place/$(DESIGN).png
+signoff-own-layout:
+	$(call own_loop,$(OWN_LAYOUT_CHECKS))
 
-$(PICTURE): $(call stamp,flow/picture.tcl $(call stage_db,detail_place))
-	PICTURE_STAGE=detail_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
-		> $(FLOW)/detail_place/picture.log 2>&1 || (tail -20 $(FLOW)/detail_place/picture.log; exit 1)
+signoff-own-rtl:
+	$(call own_loop,$(OWN_RTL_CHECKS))
 
-picture: $(PICTURE)
+# Interface against release 1.0: outline, pins and macros after the
+# floorplan and after the scan stitch, and in the final layout the port
+# cells and port wires too. The self-test moves one pin of a copy of the
+# final DEF by 5 nm and one port cell by a site, and each must fail.
+INTERFACE_CHECK = $(PYTHON) flow/frozen_interface.py
 
-place: $(PLACED_REPORT) $(PICTURE)
+.PHONY: interface-check interface-check-selftest lef-check lef-check-selftest clock-report
 
-# Floorplan and scan targets
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
-	--lef $(KIT_LEF) --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(foreach macro,$(MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
-	--figures $(FLOW)/floorplan/floorplan.txt --synchronisers $(FLOW)/synth/synchronisers.txt \
-	--chains $(FLOW)/scan_stitch/scan_chains.tsv
+interface-check: $(call stage_db,final) $(INTERFACE_FLOW)/final/$(DESIGN).def
+	$(INTERFACE_CHECK) $(FLOW)/floorplan/$(DESIGN).def --against $(INTERFACE_FLOW)/floorplan/$(DESIGN).def --parts outline,pins,macros
+	$(INTERFACE_CHECK) $(FLOW)/scan_stitch/$(DESIGN).def --against $(INTERFACE_FLOW)/scan_stitch/$(DESIGN).def --parts outline,pins,macros
+	$(INTERFACE_CHECK) $(FINAL)/$(DESIGN).def --against $(INTERFACE_FLOW)/final/$(DESIGN).def
 
-check-floorplan: $(call stage_db,detail_place)
-	$(CHECK_FLOORPLAN) $(FLOW)/detail_place/$(DESIGN).def
+interface-check-selftest: $(call stage_db,final) $(INTERFACE_FLOW)/final/$(DESIGN).def
+	@mkdir -p $(CHECKS)/selftest/interface
+	@perl -pe 'if (/^\s*- apb_psel \+ NET/ .. /;\s*$$/) { s/\+ (PLACED|FIXED) \( (\d+) (\d+) \)/"+ $$1 ( $$2 " . ($$3 + 5) . " )"/e }' \
+		$(FINAL)/$(DESIGN).def > $(CHECKS)/selftest/interface/pin.def
+	@perl -pe 'if (!$$done && /^\s*- \S+ sg13g2_dlygate4sd3_1 .*\+ FIXED \( (\d+) (\d+) \)/) { my $$x = $$1 + 480; s/\+ FIXED \( \d+/+ FIXED ( $$x/; $$done = 1 }' \
+		$(FINAL)/$(DESIGN).def > $(CHECKS)/selftest/interface/cell.def
+	@for fault in pin:pins cell:cells; do kind=$${fault%%:*}; part=$${fault#*:}; \
+		if $(INTERFACE_CHECK) $(CHECKS)/selftest/interface/$$kind.def --against $(INTERFACE_FLOW)/final/$(DESIGN).def \
+			> $(CHECKS)/selftest/interface/$$kind.log 2>&1; then \
+			echo "interface-check selftest: the copy with a moved $$kind passed"; exit 1; fi; \
+		grep -q "FAIL $$part:" $(CHECKS)/selftest/interface/$$kind.log \
+			|| { echo "interface-check selftest: the moved $$kind failed without a $$part fault"; exit 1; }; \
+		echo "interface-check selftest: the copy with a moved $$kind fails: $$(grep -m 1 "FAIL $$part:" $(CHECKS)/selftest/interface/$$kind.log)"; \
+		rm -f $(CHECKS)/selftest/interface/$$kind.def; done
 
-# Checker on broken copies
-check-floorplan-selftest: $(call stage_db,detail_place)
-	$(CHECK_FLOORPLAN) --selftest $(FLOW)/selftest/check_floorplan $(FLOW)/detail_place/$(DESIGN).def
+# The abstract must equal release 1.0's byte for byte. The self-test moves
+# one pin rectangle of a copy by 5 nm, and the check must refuse the copy.
+LEF_REFERENCE ?= $(INTERFACE_LEF)
+LEF_CANDIDATE ?= $(HANDOFF)/$(DESIGN).lef
 
-# Flow checks on broken copies
-flow-selftest: $(call stage_db,detail_place)
-	$(LAYOUT) flow/selftest.tcl > $(FLOW)/selftest.log 2>&1 || (cat $(FLOW)/selftest.log; exit 1)
-	@grep "flow selftest:" $(FLOW)/selftest.log
+lef-check: $(LEF_REFERENCE) $(LEF_CANDIDATE)
+	$(call need,$(LEF_REFERENCE) $(LEF_CANDIDATE))
+	@if cmp -s $(LEF_REFERENCE) $(LEF_CANDIDATE); then echo "lef-check: the abstract of release $(RELEASE_VERSION) equals release 1.0's"; \
+	else diff $(LEF_REFERENCE) $(LEF_CANDIDATE) | head -20; echo "lef-check: FAIL, the abstracts differ"; exit 1; fi
 
-# CI flow through placement
+lef-check-selftest: $(LEF_REFERENCE) $(LEF_CANDIDATE)
+	@mkdir -p $(CHECKS)/selftest/lef
+	@perl -0pe 's/(PIN apb_psel\b.*?RECT\s+)(-?[0-9.]+)/$$1 . sprintf("%.3f", $$2 + 0.005)/se or die "no apb_psel rectangle\n"' \
+		$(LEF_CANDIDATE) > $(CHECKS)/selftest/lef/broken.lef
+	@$(MAKE) --no-print-directory lef-check LEF_CANDIDATE=$(CHECKS)/selftest/lef/broken.lef \
+		> $(CHECKS)/selftest/lef/broken_lef.log 2>&1; status=$$?; \
+		if test $$status -ne 0 && grep -q "lef-check: FAIL" $(CHECKS)/selftest/lef/broken_lef.log; then \
+			echo "lef-check selftest: the copy with apb_psel moved by 5 nm fails: $$(grep -m 1 '^[<>]' $(CHECKS)/selftest/lef/broken_lef.log)"; \
+		else echo "lef-check selftest: the broken copy passed"; exit 1; fi
+
+# Clock network figures of this release and, beside them, of release 1.0
+clock-report: $(call stage_db,final) $(INTERFACE_FLOW)/final/$(DESIGN).def $(call stamp,scripts/report_clock_tree.tcl)
+	@mkdir -p $(CHECKS)/clock_tree
+	for release in 1.0:$(INTERFACE_FLOW)/final $(RELEASE_VERSION):$(FINAL); do final=$${release#*:}; \
+		CLOCK_DB=$$final/$(DESIGN).odb CLOCK_SPEF=$$final/$(DESIGN).spef \
+		CLOCK_REPORT=$(CHECKS)/clock_tree/release_$${release%%:*}.txt $(LAYOUT) scripts/report_clock_tree.tcl \
+			> $(CHECKS)/clock_tree/release_$${release%%:*}.log 2>&1 \
+			|| { tail -5 $(CHECKS)/clock_tree/release_$${release%%:*}.log; exit 1; }; done
+	@awk 'FNR == 1 {next} NR == FNR {first[$$1] = $$2; next} {printf "%-24s %10s %10s\n", $$1, \
+		($$1 in first) ? first[$$1] : 0, $$2}' $(CHECKS)/clock_tree/release_1.0.txt \
+		$(CHECKS)/clock_tree/release_$(RELEASE_VERSION).txt | sed '1i figure                     release 1.0 release $(RELEASE_VERSION)'
+
+# Hand-off between the passes
+# The bound of the specification (at most 5 cycles from a block's last row
+# leaving pass 1 to its first column entering pass 2) is proved at 4 and 8
+# lanes, and the same proof must fail with a hand-off delayed to 6 cycles.
+HANDOFF_PROOF := $(BUILD)/formal/handoff
+
+.PHONY: prove-handoff
+
+prove-handoff: formal/handoff.sby formal/handoff_top.sv lp/formal/gate_cell.sv $(RTL_FILES)
+	rm -rf $(HANDOFF_PROOF) && mkdir -p $(HANDOFF_PROOF)
+	cp formal/handoff.sby formal/handoff_top.sv $(HANDOFF_PROOF)/
+	cd $(HANDOFF_PROOF) && sed -i 's|^\.\./|$(CURDIR)/|' handoff.sby && \
+		TMPDIR=/tmp timeout 3600 sby -f --prefix handoff handoff.sby > handoff.log 2>&1 \
+		|| { tail -20 handoff.log; exit 1; }
+	@for entry in lanes8:PASS lanes4:PASS delayed:FAIL; do \
+		task=$${entry%%:*}; wanted=$${entry#*:}; \
+		verdict=$$(cut -d ' ' -f 1 $(HANDOFF_PROOF)/handoff_$$task/status 2>/dev/null); \
+		if [ "$$verdict" = "$$wanted" ]; then echo "prove-handoff: $$task ended $$verdict as it must"; \
+		else echo "prove-handoff: $$task ended '$$verdict', it must end $$wanted"; exit 1; fi; done
+
+# Full sign-off
+# The checks of the RTL read only the sources and release 1.3's copy, so they
+# start beside the layout, with their simulations on CPUs of their own, and
+# their log is shown at the end. Each step after the layout runs even when
+# an earlier one fails, and the target fails if any of them did. A run that
+# ended without its report gets no views, since the hand-off would start the
+# run a second time.
+SIGNOFF_RTL_LOG := $(BUILD)/signoff_rtl_checks.log
+
+.PHONY: signoff
+
+signoff:
+	@$(MAKE) kit bench-src lp-reference-src || { echo "make signoff: FAILED, the bench or release 1.3's copy could not be made"; exit 1; }
+	@rm -f $(SIGNOFF_RTL_LOG) $(SIGNOFF_RTL_LOG).status; \
+	echo "make signoff: the checks of the RTL start beside the layout, log $(SIGNOFF_RTL_LOG)"; \
+	( $(MAKE) --no-print-directory signoff-own-rtl SIMULATE_RUN_CPUS=8-14 \
+		> $(SIGNOFF_RTL_LOG) 2>&1; echo $$? > $(SIGNOFF_RTL_LOG).status ) & rtl_checks=$$!; \
+	status=0; \
+	if $(MAKE) layout clock-picture; then \
+	$(MAKE) signoff-run || status=1; \
+	if [ -e $(SIGNOFF_REPORT) ]; then $(MAKE) handoff || status=1; \
+	else echo "make signoff: no $(SIGNOFF_REPORT), so no hand-off views"; status=1; fi; \
+	$(MAKE) power-corners || status=1; \
+	$(MAKE) signoff-own-layout || status=1; \
+	else echo "make signoff: the layout failed, so nothing was signed off"; status=1; fi; \
+	wait $$rtl_checks; \
+	echo "make signoff: the checks of the RTL, from $(SIGNOFF_RTL_LOG):"; cat $(SIGNOFF_RTL_LOG); \
+	if [ "$$(cat $(SIGNOFF_RTL_LOG).status 2>/dev/null)" != 0 ]; then \
+		echo "make signoff: the checks of the RTL failed"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see above"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# Landing check
+# Placement is judged against the floorplan targets and by sign-off's early
+# check, the placed netlist is proved equal to the RTL, and the bench, the
+# mutants and the own simulations run on the RTL.
+.PHONY: ci ci-flow own-sim
+
+ci: signoff-function ci-flow own-sim signoff-early release-check
+
 ci-flow: $(call stage_db,detail_place)
 	$(CHECK_FLOORPLAN) $(FLOW)/detail_place/$(DESIGN).def
 	$(CHECK_FLOORPLAN) --selftest $(FLOW)/selftest/check_floorplan $(FLOW)/detail_place/$(DESIGN).def
 	$(MAKE) flow-selftest
 	$(MAKE) equivalence-selftest
 
-clean-flow:
-	rm -rf $(FLOW) $(KIT)
-include eco/eco.mk
+own-sim: xprop-rtl xprop-selftest check-late-metadata check-late-metadata-selftest lp-words lp-words-selftest
+
+# Release 1.0's routed DEF, rebuilt from its commit for the interface, must
+# keep its digest, and the digest check must refuse a wrong one.
+.PHONY: release-check
+
+release-check: interface-release
+	$(MAKE) --no-print-directory release-digest-selftest RELEASE=1.0
+
 include eco/reference.mk
-include eco/eco2.mk
 include eco/spares.mk
-include eco/eco2/bench.mk
-include eco/eco3.mk
 include eco/masks.mk
 include lp/analysis.mk
-include lp/lp.mk
-include lp/watch.mk
 include lp/verify.mk
+include lp/watch.mk
 include lp/trial.mk
-include lp/release.mk

@@ -1,6 +1,6 @@
 # Mask comparison of two GDS files, layer by layer
 
-.PHONY: mask-xor mask-xor-selftest eco3-mask-xor eco3-mask-xor-selftest
+.PHONY: mask-xor mask-xor-selftest
 
 MASK_LAYERS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 MASK_XOR = $(KLAYOUT_PYTHON) scripts/mask_xor.py --layers $(MASK_LAYERS) --top $(DESIGN) --threads 2
@@ -52,12 +52,3 @@ mask-xor-selftest:
 		echo "mask_xor selftest: a file that is no GDS fails as unreadable"; \
 	else echo "mask_xor selftest: a file that is no GDS did NOT fail as unreadable, see $(MASK_SELFTEST)/junk.log"; status=1; fi; \
 	if test $$status -eq 0; then echo "mask_xor selftest: PASS"; else echo "mask_xor selftest: FAIL"; exit 1; fi
-
-# Release 1.3 against release 1.2, and the self-test on release 1.2
-eco3-mask-xor eco3-mask-xor-selftest: MASK_BEFORE = $(ECO2_FINAL)/$(DESIGN).gds
-eco3-mask-xor: MASK_AFTER = $(ECO3_FINAL)/$(DESIGN).gds
-eco3-mask-xor: MASK_OUT = $(BUILD)/checks_eco3/masks/masks.rpt
-eco3-mask-xor-selftest: CHECKS = $(BUILD)/checks_eco3
-
-eco3-mask-xor: mask-xor
-eco3-mask-xor-selftest: mask-xor-selftest

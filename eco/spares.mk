@@ -2,11 +2,6 @@
 
 .PHONY: check-spares check-spares-selftest spares-report
 
-# Release 1.2's layout unless the command line names another
-SPARES_TARGETS := check-spares check-spares-selftest spares-report
-$(SPARES_TARGETS): LAYOUT_DEF = $(BUILD)/eco2/src/build/flow/final/$(DESIGN).def
-$(SPARES_TARGETS): CHECKS = $(BUILD)/checks_eco2
-
 CHECK_SPARES = $(PYTHON) scripts/check_spares.py --lef $(CELL_LEF) $(MACRO_LEFS)
 
 # After a metal change, SPARES_USED=1 takes the spares that the layout

@@ -1,7 +1,6 @@
 # Clock tree and the repairs behind it
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] release.tcl]
 set_thread_count 8
 
 # The stage before the tree, and the spine level whose nets feed the clock

@@ -324,9 +324,8 @@ proc clock_slew {tree_insts leaf_nets limit} {
 
 # The scan and test controls are constant in both modes, so the timer and
 # repair_design pass over every net behind them, the clock gates' test
-# enable included. Limits are repaired with the case analysis lifted, and
-# with a margin for the extraction corners' 12% more capacitance.
-set repair_margin 15
+# enable included. Limits are repaired with the case analysis lifted
+# (repair_margin in the settings).
 proc lift_case_analysis {} {
     global modes
     foreach {mode file} $modes {

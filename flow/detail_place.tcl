@@ -1,7 +1,6 @@
 # Detailed placement with port buffers, design repair and setup repair
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] release.tcl]
 
 load_stage scan_stitch
 set_dont_use $dont_use

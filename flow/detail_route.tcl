@@ -1,7 +1,6 @@
 # Fill and detailed route
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] release.tcl]
 set_thread_count 8
 
 load_routed_stage global_route

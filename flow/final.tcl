@@ -1,7 +1,6 @@
 # Final checks, views and extracted timing
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] release.tcl]
 set_thread_count 8
 
 # A release may repair its routed layout in a stage after the route.

@@ -1,7 +1,6 @@
 # Floorplan
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] release.tcl]
 
 read_views
 read_verilog $flow_dir/synth/$design.v

@@ -1,7 +1,6 @@
 # Global placement, with each SRAM's read-data capture held at its pin edge
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] release.tcl]
 
 load_stage pdn
 set_dont_use $dont_use

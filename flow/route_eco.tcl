@@ -6,7 +6,6 @@
 # again.
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] release.tcl]
 set_thread_count 8
 
 load_routed_stage detail_route

@@ -1,7 +1,6 @@
 # Scan stitch by location
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] release.tcl]
 
 load_stage global_place
 

@@ -10,6 +10,12 @@ set sdc_file constraints/func.sdc
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set threads 4
 
+# Interface of release 1.0
+# The abstract must stay release 1.0's byte for byte, so its pins, the cells
+# on its port nets and their wires are taken from release 1.0's layout
+# (flow/frozen_interface.py writes them under build/interface).
+set interface_dir build/interface
+
 # Clock gates only where the RTL places them
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
@@ -26,6 +32,8 @@ set pin_channel 150.0
 # Four 784.48 um buffers, three gaps of 54 um and the channel make the
 # 3.45 mm that the south row needs. The floorplan stops on a narrower core.
 set min_macro_gap 54.0
+
+set frozen_pins $interface_dir/floorplan_pins.def
 
 # Macro rows, west to east
 # A group is a master and a pattern on the wrapper instance, taken in name
@@ -66,6 +74,7 @@ set scan_enable_port scan_en
 set scan_in_ports scan_in
 set scan_out_ports scan_out
 set scan_chain_clocks {clk clk clk clk clk clk clk pclk}
+set frozen_scan_pins $interface_dir/scan_stitch_pins.def
 
 # Power grid
 set power_net VDD
@@ -86,7 +95,10 @@ set tm1_strap_pitch 75.6
 set tm1_strap_offset 18.9
 
 # Placement
-set place_density 0.60
+# The gated trees route far more clock wire over the passes than release
+# 1.0's, which left Metal2 and Metal3 past the route's adjusted capacity
+# where pass 1 is densest, so the cells are spread a little further.
+set place_density 0.55
 # Read-data capture fences
 # capture_depth counts gates from A_DOUT, and the fence is six rows deep.
 set capture_depth 3
@@ -95,7 +107,45 @@ set west_units {u_apb}
 set fence_utilization 0.5
 set port_buffer sg13g2_buf_4
 set held_inputs {scan_en test_mode}
+# The APB fence of release 1.0 overlaps the capture fences of the input
+# buffer 0 and the metadata store by one capture band at each end, where
+# sign-off's placement check found five APB registers of the first layout.
+set west_clear_of_capture 1
+
+# Detailed placement
+set frozen_port_file $interface_dir/ports.tcl
+set kept_cells {*u_revision.u_*}
 
 # Global route
 # The placement stage runs it only as a congestion probe.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Repairs
+# The scan and test controls are constant in both modes, so limits are
+# repaired with the case analysis lifted, and with a margin for the
+# extraction corners' 12% more capacitance. The test enable of the hundred
+# clock gates is one constant net over the whole band, where the
+# constant-net sizing of the global route does not reach, and its extracted
+# slew came 9% over the limit from a 15% margin, so the margin is 30%.
+set repair_margin 30
+
+# Clock tree
+# The tree is built on the placed database with the spares in it. Each of
+# the eight ribs feeds the clock gates of its eighth of the band, through
+# feed buffers of up to eight gates each.
+set clock_tree_from eco_spares
+set gate_feed_level 3
+# Gates whose trees end late move up the trunk, in up to three rounds.
+set gate_refeed_rounds 3
+# Each gate drives the tree builder's root buffer alone, a drive 8 at every
+# root, which saves a buffer and a stage on each gated tree.
+set gate_buffer_by_tree 1
+set tree_root_cell sg13g2_buf_8
+
+# Repair on the routed layout
+# Sign-off's max RC is 1.12 times the nominal extraction. A net of release
+# 2.0's first full layout ended at 1.036 ns of slew there (limit 1 ns)
+# after passing the flow's checks, so nets within 30% of a limit on the
+# nominal extraction are repaired once more after the route.
+set route_eco_margin 30
+set final_from route_eco

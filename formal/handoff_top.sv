@@ -50,6 +50,8 @@ module handoff_top
     .VERTICAL (1'b1)
   ) u_pass_v (
     .clk         (clk),
+    .clk_free    (clk),
+    .test_enable (1'b0),
     .rst_n       (rst_n),
     .p_start     (p_start),
     .p_slot      (p_slot),
@@ -82,6 +84,8 @@ module handoff_top
 
   dbf_transpose u_transpose (
     .clk         (clk),
+    .clk_free    (clk),
+    .test_enable (1'b0),
     .rst_n       (rst_n),
     .p_start     (p_start),
     .done        (done_t),
@@ -99,6 +103,8 @@ module handoff_top
     .VERTICAL (1'b0)
   ) u_pass_h (
     .clk         (clk),
+    .clk_free    (clk),
+    .test_enable (1'b0),
     .rst_n       (rst_n),
     .p_start     (p_start),
     .p_slot      (p_slot),

@@ -1,8 +1,9 @@
 # Power analysis of a whole sign-off run
-# By default release 1.3's run, read with the routed netlist that the run
-# itself exported from the layout it judged.
+# By default release 1.3's run in the tree of its commit (make -C
+# build/releases/1.3/src eco3-signoff-run), read with the routed netlist that
+# the run itself exported from the layout it judged.
 
-POWER_RUN ?= $(SIGNOFF_OUT)/eco3_full
+POWER_RUN ?= $(RELEASE_ROOT)/1.3/src/build/signoff/eco3_full
 POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
 POWER_REPORT ?= $(BUILD)/analysis/$(notdir $(POWER_RUN))
 # The measures' estimate applies to release 1.3's banks. Give POWER_PLAN= for
@@ -18,7 +19,7 @@ power-breakdown:
 		--out $(POWER_REPORT)/breakdown.txt --tsv $(POWER_REPORT)/banks.tsv $(if $(POWER_PLAN),--plan $(POWER_PLAN))
 
 # Each measure's clock power in release 1.3's run against release 2.0's
-LP_POWER_RUN ?= $(SIGNOFF_OUT)/lp_full
+LP_POWER_RUN ?= $(SIGNOFF_FULL)
 
 .PHONY: lp-measure-savings
 

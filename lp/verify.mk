@@ -1,29 +1,43 @@
 # Verification of release 2.0 against release 1.3
 # Release 2.0 must keep release 1.3's function, so its write-port words, its
-# RTL and its survivor proofs are checked against release 1.3's. The checks
-# read release 2.0's copy under build/lp and release 1.3's under build/eco3,
-# and write under build/lp_verify.
+# RTL and its survivor proofs are checked against release 1.3's. Release
+# 1.3's sources are the patched copy that its own commit's make writes
+# (make lp-reference-src). The checks write under build/lp_verify.
 
 LP_VERIFY := $(BUILD)/lp_verify
+LP_ID := $(RELEASE_ID)
 LP_RELEASE_ID := 32'h0DBF_0103
 
-# LP_VERIFY_COPY is the target that brings release 2.0's copy up to date. It
-# may be set empty to read the copy as it stands while its layout runs.
-LP_VERIFY_SRC ?= $(LP_SRC)
-LP_VERIFY_COPY ?= lp-src
+# Release 1.3's copy, from its commit's tree
+ECO3_TREE := $(RELEASE_ROOT)/1.3/src
+ECO3_BUILD := $(ECO3_TREE)/build/eco3
+ECO3_SRC := $(ECO3_BUILD)/src
 
-# Release 2.0's RTL files, with the copy's path
+.PHONY: lp-reference-src
+
+lp-reference-src:
+	@$(MAKE) --no-print-directory release-tree RELEASE=1.3
+	@$(MAKE) --no-print-directory -C $(ECO3_TREE) eco3-src > $(RELEASE_ROOT)/1.3/eco3_src.log 2>&1 \
+		|| { tail -20 $(RELEASE_ROOT)/1.3/eco3_src.log; exit 1; }
+
+# The files of the design.json in the folder $(1)
+eco3_design_files = $$(cd $(1) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Release 2.0's sources: the bench's folder, whose links lead to the
+# project's RTL and whose bench is built with every release's test patch.
+# LP_VERIFY_COPY is the target that brings it up to date.
+LP_VERIFY_SRC ?= $(BENCH)
+LP_VERIFY_COPY ?= bench-src
+
+# Release 2.0's RTL files, with the folder's path
 LP_VERIFY_RTL = $(addprefix $(LP_VERIFY_SRC)/,$(shell test -f $(LP_VERIFY_SRC)/design.json && $(PYTHON) -c \
 	'import json; print(" ".join(json.load(open("$(LP_VERIFY_SRC)/design.json"))["files"]))'))
 
 .PHONY: lp-verify-copies lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
-	lp-prove-survivors lp-xprop-rtl lp-xprop-rtl-selftest lp-mutant-draws
+	lp-prove-survivors lp-mutant-draws
 
-# Release 1.3's copy is made only where it is missing, because other checks
-# may be reading it.
-lp-verify-copies: $(LP_VERIFY_COPY)
-	$(call need,$(LP_VERIFY_SRC)/design.json)
-	@test -e $(ECO3_BUILD)/design.json || $(MAKE) --no-print-directory eco3-src
+lp-verify-copies: $(LP_VERIFY_COPY) lp-reference-src
+	$(call need,$(LP_VERIFY_SRC)/design.json $(ECO3_SRC)/design.json)
 
 # Write-port words
 # Both copies run release 2.0's bench, which is release 1.3's, each with its
@@ -80,7 +94,7 @@ include tools/lp_equivalence.mk
 # where one is given, and synthesized with the copy's own file list
 define lp_synthesized_copy
 	rm -rf $(2) && mkdir -p $(2)/build/flow/synth
-	(cd $(1) && tar -cf - --exclude=./build .) | tar -xf - -C $(2)
+	(cd $(1) && tar -chf - --exclude=./build .) | tar -xf - -C $(2)
 	ln -sfn $(CURDIR)/$(KIT) $(2)/build/kit
 	$(if $(3),patch -s -p1 --fuzz=0 -d $(2) < $(3))
 	$(MAKE) --no-print-directory lp-equivalence-synthesis LP_SYNTHESIS_COPY=$(2) RTL_FILES="$(call eco3_design_files,$(2))"
@@ -118,41 +132,6 @@ define lp_equivalence_fault
 
 endef
 
-# Four-state run
-# Release 2.0's RTL in the four-state bench of release 1.3, which must read
-# release 2.0's ID (lp/xprop.patch), with the self-test of make
-# xprop-selftest on the copy's files.
-LP_XPROP := $(LP_VERIFY)/xprop
-LP_XPROP_TB := $(LP_XPROP)/tests/xprop/xprop_tb.sv
-LP_XPROP_VARIABLES = RTL_FILES="$(LP_VERIFY_RTL)" XPROP_TB=$(LP_XPROP_TB) VERIF=$(LP_VERIFY)/verif \
-	XPROP_BREAKS="$(LP_VERIFY_SRC)/rtl/dbf_fbw.sv:fbw_valid $(LP_VERIFY_SRC)/rtl/dbf_meta.sv:head_valid_q"
-
-lp-xprop-rtl lp-xprop-rtl-selftest: lp-verify-copies lp/xprop.patch
-	rm -rf $(LP_XPROP) && mkdir -p $(dir $(LP_XPROP_TB))
-	cp $(LP_VERIFY_SRC)/tests/xprop/xprop_tb.sv $(LP_XPROP_TB)
-	patch -s -p1 --fuzz=0 -d $(LP_XPROP) < lp/xprop.patch
-	$(MAKE) --no-print-directory $(if $(filter %-selftest,$@),xprop-selftest,xprop-rtl) $(LP_XPROP_VARIABLES)
-
-# Four-state run of the routed netlist
-# The four-state bench of lp-xprop-rtl on release 2.0's final netlist with
-# the kit's cell models, from X in every flop, as make xprop-netlist runs it
-# on release 1.0's. The
-# self-test, make xprop-netlist-selftest's, runs a copy of the netlist whose
-# fbw_valid flop is never reset, and it must fail. The netlist is taken as
-# it stands: make signoff builds the layout first.
-LP_XPROP_NETLIST := $(LP_VERIFY)/xprop_netlist
-LP_XPROP_NETLIST_TB := $(LP_XPROP_NETLIST)/tests/xprop/xprop_tb.sv
-
-.PHONY: lp-xprop-netlist lp-xprop-netlist-selftest
-
-lp-xprop-netlist lp-xprop-netlist-selftest: lp-verify-copies lp/xprop.patch
-	$(call need,$(LP_FLOW)/final/$(DESIGN).v)
-	rm -rf $(LP_XPROP_NETLIST)/$(@:lp-%=%) && mkdir -p $(LP_XPROP_NETLIST)/$(@:lp-%=%)/tests/xprop
-	cp $(LP_VERIFY_SRC)/tests/xprop/xprop_tb.sv $(LP_XPROP_NETLIST)/$(@:lp-%=%)/tests/xprop/
-	patch -s -p1 --fuzz=0 -d $(LP_XPROP_NETLIST)/$(@:lp-%=%) < lp/xprop.patch
-	$(MAKE) --no-print-directory $(@:lp-%=%) SIM_NETLIST=$(LP_FLOW)/final/$(DESIGN).v \
-		XPROP_TB=$(LP_XPROP_NETLIST)/$(@:lp-%=%)/tests/xprop/xprop_tb.sv VERIF=$(LP_XPROP_NETLIST)/$(@:lp-%=%)
-
 # Survivor proofs
 # Release 1.3's proof set runs again on release 2.0's RTL: release 1.2's
 # tasks and release 1.3's new ones, with the same mutants and broken copies.
@@ -168,6 +147,27 @@ lp-xprop-netlist lp-xprop-netlist-selftest: lp-verify-copies lp/xprop.patch
 # window unit's queue. Every mutant task must pass and every broken task
 # fail, and a task that errs or times out fails.
 LP_PROOFS := $(LP_VERIFY)/proofs
+
+# Release 1.2's and release 1.3's proof sets
+ECO2_PROOF_BREAKS := dering_group_free dering_read_while_done dering_window_at_start seq_picture_other_entry \
+	window_busy_after_reset pass_busy_after_reset sram_read_odd_only pass_h_store_mx0
+ECO2_PROOF_TASKS := survivors:pending:PASS survivors:last_set:FAIL \
+	units:dering:PASS units:dering_group_broken:FAIL units:dering_drained_broken:FAIL \
+	units:dering_visible_broken:FAIL units:seq:PASS units:seq_broken:FAIL units:window:PASS \
+	units:window_broken:FAIL units:pass_v:PASS units:pass_v_broken:FAIL \
+	sram:buffer:PASS sram:metadata:PASS sram:buffer_broken:FAIL \
+	apb:status_inverted:PASS apb:status_inverted_broken:FAIL apb:request_loose:PASS \
+	apb:request_loose_test:FAIL apb:status_loose:FAIL \
+	schedule:pass_v_carry:PASS schedule:pass_h_store:PASS schedule:pass_h_store_mutant:PASS \
+	schedule:dering_length:PASS schedule:window_reads:PASS schedule:window_reads_early_carry:FAIL \
+	schedule:window_reads_early_store:FAIL
+ECO2_PROOF_APB := apb_status_toggle_inverted apb_status_core_set_inverted apb_request_stage2_loose \
+	apb_status_reset_loose
+ECO2_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
+	RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+ECO3_PROOF_COPIES := survivor_meta_read_up_left:dbf_meta survivor_meta_no_up_read:dbf_meta \
+	survivor_pass_v_landing:dbf_edge_pass survivor_pass_v_landing_broken:dbf_edge_pass
+ECO3_PROOF_TASKS := meta:read_up_left:PASS meta:no_up_read:FAIL pass_v:landing:PASS pass_v:landing_broken:FAIL
 LP_PROOF_PATCH = $(firstword $(wildcard lp/formal/faults/$(notdir $(1))) $(1))
 LP_PROOF_FILES := $(addprefix lp/formal/,revision.sby revision_env.sv slot.sby load_gate_props.sv window.sby \
 	window_queue_props.sv gate_cell.sv) eco/eco2/formal/cells.sv eco/eco2/formal/dering_props.sv formal/handoff_top.sv
@@ -204,7 +204,7 @@ endef
 
 # A changed copy of the module $(3) from the fault patch $(2) in the folder $(1)
 define lp_changed_copy
-	@mkdir -p $(1)/faults/$(notdir $(2:.patch=)) && cp -r $(LP_VERIFY_SRC)/rtl $(1)/faults/$(notdir $(2:.patch=))/ \
+	@mkdir -p $(1)/faults/$(notdir $(2:.patch=)) && cp -rL $(LP_VERIFY_SRC)/rtl $(1)/faults/$(notdir $(2:.patch=))/ \
 		&& patch -s -p1 --fuzz=0 -d $(1)/faults/$(notdir $(2:.patch=)) < $(call LP_PROOF_PATCH,$(2)) \
 		$(if $(3),&& sed -e 's/^module $(3)\b/module $(3)_changed/' $(1)/faults/$(notdir $(2:.patch=))/rtl/$(3).sv \
 			> $(1)/faults/$(notdir $(2:.patch=))/$(3)_changed.sv \
@@ -213,13 +213,12 @@ define lp_changed_copy
 
 endef
 
-lp-prove-survivors: lp-verify-copies lp/formal/proofs.patch lp/formal/handoff_top.patch $(LP_PROOF_FILES) \
+lp-prove-survivors: lp-verify-copies lp/formal/proofs.patch $(LP_PROOF_FILES) \
 		$(wildcard lp/formal/faults/*)
 	@rm -rf $(LP_PROOFS) && mkdir -p $(LP_PROOFS)/eco2/faults $(LP_PROOFS)/eco3/faults $(LP_PROOFS)/lp/faults
 	@echo $$(date +%s) > $(LP_PROOFS)/start
-	@for set in eco2 eco3 lp; do cp -r $(LP_VERIFY_SRC)/rtl $(LP_PROOFS)/$$set/ || exit 1; done
+	@for set in eco2 eco3 lp; do cp -rL $(LP_VERIFY_SRC)/rtl $(LP_PROOFS)/$$set/ || exit 1; done
 	@cp $(LP_PROOF_FILES) $(LP_PROOFS)/lp/
-	@patch -s -p2 --fuzz=0 -d $(LP_PROOFS)/lp < lp/formal/handoff_top.patch
 	@cp formal/survivor_seq.sv eco/eco2/formal/* lp/formal/gate_cell.sv $(LP_PROOFS)/eco2/
 	@sed -e 's|^\.\./rtl/|rtl/|' -e 's|\.\./build/survivor_proofs/faults/|faults/|' formal/survivors.sby \
 		> $(LP_PROOFS)/eco2/survivors.sby
@@ -243,13 +242,12 @@ lp-prove-survivors: lp-verify-copies lp/formal/proofs.patch lp/formal/handoff_to
 
 # Sign-off's mutant draws with other seeds, each in its own folder, as
 # release 1.3's review draws ran
-LP_SIGNOFF_CONFIG := signoff/oconee_dbf_$(LP).toml
 LP_DRAWS ?= 2 3 4 5
 
 lp-mutant-draws: lp-verify-copies
 	@status=0; \
 	for seed in $(LP_DRAWS); do \
-		signoff run $(LP_SIGNOFF_CONFIG) --only mutants --seed $$seed -j 8 --out $(SIGNOFF_OUT)/$(LP)_mutants_seed$$seed \
+		signoff run $(SIGNOFF_CONFIG) --only mutants --seed $$seed -j 8 --out $(SIGNOFF_OUT)/mutants_seed$$seed \
 			|| status=1; \
 	done; \
 	exit $$status
@@ -278,7 +276,7 @@ LP_SURVIVOR_SAYS_survivor_transpose_clock_inverted := \
 
 define lp_survivor_watch
 	@folder=$(abspath $(LP_SURVIVOR_WATCH))/$(1); \
-	rm -rf $$folder && mkdir -p $$folder/src && (cd $(LP_VERIFY_SRC) && tar -cf - --exclude=./build .) | tar -xf - -C $$folder/src \
+	rm -rf $$folder && mkdir -p $$folder/src && (cd $(LP_VERIFY_SRC) && tar -chf - --exclude=./build .) | tar -xf - -C $$folder/src \
 		|| exit 1; \
 	patch -s -p1 --fuzz=0 -d $$folder/src < $(call LP_SURVIVOR_PATCH,$(1)) || { echo "survivor watch: $(1) does not apply"; exit 1; }; \
 	sed -n '$(LP_MUTANT_RUN)p' $(LP_SURVIVOR_WATCH)/plusargs.txt > $$folder/rows.txt; \

@@ -27,20 +27,20 @@ LP_WATCH_RUNS := $(LP_WATCH)/runs
 
 .PHONY: lp-gate-watch lp-gate-watch-mutants
 
-# LP_WATCH_COPY brings release 2.0's copy up to date first. Set empty, the
-# watch runs on the copy as it stands, as the [[fault]] entries need.
-LP_WATCH_COPY ?= lp-src
+# LP_WATCH_COPY brings the bench's folder up to date first. Set empty, the
+# watch runs on the folder as it stands.
+LP_WATCH_COPY ?= bench-src
 
 lp-gate-watch: $(LP_WATCH_COPY) $(LP_WATCH_FILES) $(LP_WATCH_TOTALS)
-	$(call need,$(LP_SRC)/design.json)
+	$(call need,$(BENCH)/design.json)
 	@rm -rf $(LP_WATCH_RUNS) && mkdir -p $(LP_WATCH)
-	@cd $(LP_SRC) && $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@cd $(BENCH) && $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 		> $(abspath $(LP_WATCH))/plusargs.txt
 	@test "$$(grep -c . $(LP_WATCH)/plusargs.txt)" -eq 12 \
 		|| { echo "gate watch: the copy's design.json lists $$(grep -c . $(LP_WATCH)/plusargs.txt) runs, the bench has twelve"; exit 1; }
 	@sed 's/$$/ +load_gate_table/' $(LP_WATCH)/plusargs.txt > $(LP_WATCH)/rows.txt
 	@start=$$(date +%s); \
-	cd $(LP_SRC) && $(call simulate_runs,$(abspath $(LP_WATCH))/rows.txt,$(abspath $(LP_WATCH_RUNS)),$(call lp_watch_sources,.)) \
+	cd $(BENCH) && $(call simulate_runs,$(abspath $(LP_WATCH))/rows.txt,$(abspath $(LP_WATCH_RUNS)),$(call lp_watch_sources,.)) \
 		|| exit 1; \
 	echo "gate watch: twelve runs of one build in $$(($$(date +%s) - start)) s"
 	@rm -rf $(LP_WATCH)/tables && mkdir -p $(LP_WATCH)/tables
@@ -76,7 +76,7 @@ LP_FAULT_SAYS_load_gate_no_reset := with its gate open (slot & load 0, reset 1, 
 
 define lp_watch_fault
 	@folder=$(abspath $(LP_MUTANTS))/$(1); \
-	rm -rf $$folder && mkdir -p $$folder/src && (cd $(LP_SRC) && tar -cf - --exclude=./build .) | tar -xf - -C $$folder/src \
+	rm -rf $$folder && mkdir -p $$folder/src && (cd $(BENCH) && tar -chf - --exclude=./build .) | tar -xf - -C $$folder/src \
 		|| exit 1; \
 	patch -s -p1 -d $$folder/src < lp/faults/$(1).patch || { echo "gate watch mutants: $(1) does not apply"; exit 1; }; \
 	sed -n '$(LP_MUTANT_RUN)p' $(LP_WATCH)/plusargs.txt > $$folder/rows.txt; \
@@ -100,7 +100,7 @@ lp-gate-watch-mutants: lp-gate-watch $(foreach fault,$(LP_FAULTS),lp/faults/$(fa
 			$(LP_WATCH)/tables/run$(LP_MUTANT_RUN).tsv; \
 	done > $(LP_MUTANTS)/rows.txt
 	@start=$$(date +%s); \
-	cd $(LP_SRC) && $(call simulate_runs,$(abspath $(LP_MUTANTS))/rows.txt,$(abspath $(LP_MUTANTS))/runs,$(call lp_watch_sources,.)) \
+	cd $(BENCH) && $(call simulate_runs,$(abspath $(LP_MUTANTS))/rows.txt,$(abspath $(LP_MUTANTS))/runs,$(call lp_watch_sources,.)) \
 		|| exit 1; \
 	echo "gate watch mutants: $$(grep -c . $(abspath $(LP_MUTANTS))/rows.txt) runs of one build in $$(($$(date +%s) - start)) s"
 	@caught=0; at_loads=0; number=0; missed=""; \

@@ -167,3 +167,79 @@ CASES = (
                 cb_base=0x1120_0000, cr_base=0x1130_0000),
     )),
 )
+
+
+# Release 1.1: chroma deblocking and deringing switched off by CTRL bits 2 and 3
+C_DBK_OFF = 0x4
+C_DR_OFF = 0x8
+
+
+def chroma_race_pictures():
+    """Each content under set X and then under set Y, with sets that differ in bits 2 and 3."""
+    pictures = []
+    sets = (
+        (1536, 0x3, 0x3 | C_DBK_OFF | C_DR_OFF),
+        (1519, 0x3 | C_DBK_OFF, 0x3 | C_DR_OFF),
+        (1520, 0x3 | C_DBK_OFF | C_DR_OFF, 0x3),
+    )
+    for seed, ctrl_x, ctrl_y in sets:
+        shared = Picture(32, 32, seed, qp_range=(12, 31))
+        pictures.append(replace(shared, ctrl=ctrl_x, **RACE_X))
+        pictures.append(replace(shared, ctrl=ctrl_y, **RACE_Y))
+    return tuple(pictures)
+
+
+CHROMA_CASES = (
+    Case("chroma_dbk_off", "Natural and flat pictures with C_DBK_OFF set and C_DR_OFF clear.", (
+        Picture(64, 48, 1201, ctrl=0x3 | C_DBK_OFF),
+        Picture(48, 40, 1202, ctrl=0x1 | C_DBK_OFF, thresh=thresh(3, 5, 8), qp_range=(12, 31),
+                **bases(0x1100_0000, 0x1_0000)),
+        Picture(32, 32, 1203, content="flat", ctrl=0x3 | C_DBK_OFF, qp_range=(8, 24),
+                **bases(0x1200_0000, 0x1_0000)),
+    )),
+    Case("chroma_dr_off", "Natural pictures with C_DR_OFF set and C_DBK_OFF clear.", (
+        Picture(64, 48, 1301, ctrl=0x3 | C_DR_OFF),
+        Picture(48, 40, 1302, ctrl=0x2 | C_DR_OFF, thresh=thresh(2, 6, 8), qp_range=(12, 31),
+                **bases(0x1100_0000, 0x1_0000)),
+        Picture(32, 32, 1303, ctrl=0x3 | C_DR_OFF, thresh=thresh(3, 5, 8), qp_range=(16, 31),
+                **bases(0x1200_0000, 0x1_0000)),
+    )),
+    Case("chroma_off", "Natural pictures with C_DBK_OFF and C_DR_OFF both set, with and without "
+         "DBK_EN and DR_EN.", (
+        Picture(64, 48, 1401, ctrl=0x3 | C_DBK_OFF | C_DR_OFF),
+        Picture(48, 32, 1402, ctrl=0x1 | C_DBK_OFF | C_DR_OFF, qp_range=(12, 31),
+                **bases(0x1100_0000, 0x1_0000)),
+        Picture(32, 32, 1403, ctrl=0x2 | C_DBK_OFF | C_DR_OFF, thresh=thresh(2, 6, 8),
+                **bases(0x1200_0000, 0x1_0000)),
+    )),
+    Case("chroma_backtoback", "One natural content under four sets that differ in C_DBK_OFF and "
+         "C_DR_OFF, then a second content under two more.", (
+        Picture(48, 32, 1601, qp_range=(12, 31)),
+        Picture(48, 32, 1601, ctrl=0x3 | C_DBK_OFF | C_DR_OFF, qp_range=(12, 31),
+                **bases(0x1100_0000, 0x1_0000)),
+        Picture(48, 32, 1601, ctrl=0x3 | C_DBK_OFF, qp_range=(12, 31), **bases(0x1200_0000, 0x1_0000)),
+        Picture(48, 32, 1601, ctrl=0x3 | C_DR_OFF, qp_range=(12, 31), **bases(0x1300_0000, 0x1_0000)),
+        Picture(32, 48, 1602, thresh=thresh(3, 5, 8), **bases(0x1400_0000, 0x1_0000)),
+        Picture(32, 48, 1602, ctrl=0x3 | C_DBK_OFF | C_DR_OFF, thresh=thresh(3, 5, 8),
+                **bases(0x1500_0000, 0x1_0000)),
+    )),
+    Case("chroma_race", "Three 32x32 contents, each under set X and then under set Y, where X and Y "
+         "differ in C_DBK_OFF and C_DR_OFF.", chroma_race_pictures()),
+    Case("chroma_resets", "Four 32x32 natural pictures, each with C_DBK_OFF or C_DR_OFF set.", (
+        Picture(32, 32, 1701, ctrl=0x3 | C_DBK_OFF),
+        Picture(32, 32, 1702, ctrl=0x3 | C_DR_OFF, thresh=thresh(2, 6, 8),
+                **bases(0x1100_0000, 0x1_0000)),
+        Picture(32, 32, 1703, ctrl=0x3 | C_DBK_OFF | C_DR_OFF, **bases(0x1200_0000, 0x1_0000)),
+        Picture(32, 32, 1704, ctrl=0x3 | C_DR_OFF, thresh=thresh(2, 6, 8),
+                **bases(0x1300_0000, 0x1_0000)),
+    )),
+)
+
+
+# Release 1.2: a chroma plane of 500 lines, whose last block row is cut at
+# line 500. Its cut rows lie between lines 256 and 511 of the plane.
+ECO2_CASES = (
+    Case("tall_cut", "A 32x1000 natural picture, whose chroma planes end four lines into a block row.", (
+        Picture(32, 1000, 1801, thresh=thresh(2, 6, 8), **bases(0x2800_0000, 0x10_0000)),
+    )),
+)

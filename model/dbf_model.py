@@ -35,6 +35,8 @@ DERING_WEIGHTS = ((1, 2, 1), (2, 4, 2), (1, 2, 1))
 class Config:
     dbk_en: bool
     dr_en: bool
+    chroma_dbk_off: bool
+    chroma_dr_off: bool
     width: int
     height: int
     thr1: int
@@ -99,6 +101,8 @@ def decode_config(cfg):
     return Config(
         dbk_en=bool(cfg["ctrl"] & 1),
         dr_en=bool((cfg["ctrl"] >> 1) & 1),
+        chroma_dbk_off=bool((cfg["ctrl"] >> 2) & 1),
+        chroma_dr_off=bool((cfg["ctrl"] >> 3) & 1),
         width=width,
         height=height,
         thr1=cfg["thresh"] & 0xF,
@@ -338,13 +342,15 @@ def filter_luma(plane, config, stats):
 
 def filter_chroma(plane, config, stats):
     """Each block row takes its top edge and is then deringed before the edge below."""
-    if config.dbk_en:
+    deblock = config.dbk_en and not config.chroma_dbk_off
+    dering = config.dr_en and not config.chroma_dr_off
+    if deblock:
         vertical_edges(plane, config, stats)
-    edge_lines = set(horizontal_edge_lines(plane)) if config.dbk_en else set()
+    edge_lines = set(horizontal_edge_lines(plane)) if deblock else set()
     for block_row in block_rows(plane):
         if 8 * block_row in edge_lines:
             horizontal_edge(plane, 8 * block_row, config, stats, chroma=True)
-        if config.dr_en:
+        if dering:
             dering_block_row(plane, block_row, config, stats)
 
 

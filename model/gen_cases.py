@@ -4,10 +4,11 @@
 import argparse
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import dbf_model
-from cases import CASES
+from cases import CASES, CHROMA_CASES, ECO2_CASES
 
 ROOT = Path(__file__).resolve().parent.parent
 OUT_DIR = ROOT / "tests" / "cases"
@@ -271,10 +272,29 @@ def hex_file(values, digits):
     return "\n".join(lines) + "\n"
 
 
+# CTRL bits 2 (C_DBK_OFF) and 3 (C_DR_OFF), each with the enable bit that it acts on
+CHROMA_BITS = ((2, 0), (3, 1))
+
+
+def chroma_differences(picture, expected):
+    """Words that change when CTRL bits 2 and 3 are cleared together, then each alone (None if clear)."""
+    if not picture.ctrl & 0xC:
+        return None
+    counts = []
+    for mask in (0xC, 0x4, 0x8):
+        if not picture.ctrl & mask:
+            counts.append(None)
+            continue
+        other = dict(build_picture(replace(picture, ctrl=picture.ctrl & ~mask))[3])
+        counts.append(sum(other[addr] != data for addr, data in expected))
+    return counts
+
+
 def case_files(case):
     """Return the text of every file of one case and its statistics per picture."""
     index, cfg, meta, pix, exp = [], [], [], [], []
     rows = []
+    differences = []
     for picture in case.pictures:
         registers, meta_words, pix_words, expected, stats = build_picture(picture)
         index += [len(meta_words), len(meta), len(pix), len(expected), len(exp)]
@@ -283,6 +303,7 @@ def case_files(case):
         pix += pix_words
         exp += [(addr << 64) | data for addr, data in expected]
         rows.append((picture, stats))
+        differences.append((len(expected), chroma_differences(picture, expected)))
     index.append(0xFFFF_FFFF)
 
     files = {
@@ -291,10 +312,10 @@ def case_files(case):
         "meta.hex": hex_file(meta, 8),
         "pix.hex": hex_file(pix, 16),
         "exp.hex": hex_file(exp, 24),
-        "README": readme(case, rows),
+        "README": readme(case, rows, differences),
     }
     sizes = (len(index), len(cfg), len(meta), len(pix), len(exp))
-    return files, sizes, rows
+    return files, sizes, rows, differences
 
 
 STAT_COLUMNS = (
@@ -324,7 +345,17 @@ def stats_table(rows):
     return ["  ".join(cell.rjust(width) for cell, width in zip(line, widths)).rstrip() for line in lines], total
 
 
-def readme(case, rows):
+def differences_table(rows, differences):
+    header = ["picture", "ctrl", "words", "bits 2, 3 clear", "bit 2 clear", "bit 3 clear"]
+    lines = [header]
+    for number, ((picture, _), (words, counts)) in enumerate(zip(rows, differences)):
+        cells = ["-" if count is None else str(count) for count in counts or (None, None, None)]
+        lines.append([str(number), f"{picture.ctrl:x}", str(words)] + cells)
+    widths = [max(len(line[i]) for line in lines) for i in range(len(header))]
+    return ["  ".join(cell.rjust(width) for cell, width in zip(line, widths)).rstrip() for line in lines]
+
+
+def readme(case, rows, differences):
     table, _ = stats_table(rows)
     text = [
         HEADER.capitalize() + ".",
@@ -338,7 +369,16 @@ def readme(case, rows):
         "neighbourhood (dr pixels) and those whose value changed (dr changed).",
         "",
     ]
-    return "\n".join(text + table) + "\n"
+    text += table
+    if any(counts for _, counts in differences):
+        text += [
+            "",
+            "CTRL bits 2 (C_DBK_OFF) and 3 (C_DR_OFF) change the words below, counted against the same",
+            "picture with both bits cleared and with each bit cleared alone (- where the bit is clear).",
+            "",
+        ]
+        text += differences_table(rows, differences)
+    return "\n".join(text) + "\n"
 
 
 def sizes_file(sizes):
@@ -350,9 +390,15 @@ def sizes_file(sizes):
     return "\n".join(lines) + "\n"
 
 
-def check_coverage(case, total):
+def check_coverage(case, total, differences):
     """Names of the outcomes that no picture of the case reached."""
     missing = []
+    for number, (picture, (_, counts)) in enumerate(zip(case.pictures, differences)):
+        if not counts:
+            continue
+        for (bit, enable), count in zip(CHROMA_BITS, counts[1:]):
+            if (picture.ctrl >> bit) & (picture.ctrl >> enable) & 1 and count == 0:
+                missing.append(f"word that CTRL bit {bit} changes in picture {number}")
     if total.flat_smoothed == 0:
         missing.append("flat smoothing")
     if total.textured_corrected == 0:
@@ -374,13 +420,21 @@ def main():
     outputs = {}
     sizes = {}
     failures = []
-    for case in CASES:
-        files, sizes[case.name], rows = case_files(case)
+    for case in CASES + CHROMA_CASES + ECO2_CASES:
+        files, lengths, rows, differences = case_files(case)
+
+        # sizes.txt is frozen with the release 1.0 cases, so it lists only them
+        if case in CASES:
+            sizes[case.name] = lengths
+
         table, total = stats_table(rows)
-        print(f"{case.name}: {len(case.pictures)} pictures, {sizes[case.name][3]} pixel words")
+        print(f"{case.name}: {len(case.pictures)} pictures, {lengths[3]} pixel words")
         for line in table:
             print("  " + line)
-        for outcome in check_coverage(case, total):
+        if any(counts for _, counts in differences):
+            for line in differences_table(rows, differences):
+                print("  " + line)
+        for outcome in check_coverage(case, total, differences):
             failures.append(f"{case.name} reaches no {outcome}")
         for name, text in files.items():
             outputs[OUT_DIR / case.name / name] = text

@@ -2,8 +2,11 @@
 """Hand-worked examples of every arithmetic rule of the model."""
 
 import unittest
+from dataclasses import replace
 
 import dbf_model as m
+from cases import Picture as CasePicture
+from gen_cases import build_picture
 
 DEFAULT = dict(thresh=0x0010_0602, y_stride=0, c_stride=0, y_base=0, cb_base=0x10_0000, cr_base=0x20_0000)
 
@@ -339,6 +342,102 @@ class Picture(unittest.TestCase):
             words = word_map(m.process_picture(registers(32, 16, ctrl=0x1), meta, mbs))
             self.assertEqual(words[0x10_0000], pack([10, 10, 10, 10, 11, 11, 13, 14]))
             self.assertEqual(words[0x20_0000], pack([10] * 8))
+
+
+class ChromaOff(unittest.TestCase):
+    """CTRL bits 2 (C_DBK_OFF) and 3 (C_DR_OFF) on a 32x32 intra picture at qp 4.
+
+    Cb block (0, 0) is the one of test_chroma_order, with 102 below it. Cr steps from 100 to 104 at
+    column 8, and luma from 50 to 53 at column 16.
+    """
+
+    CB_INPUT = [200] * 4 + [100] * 4 + [102] * 8
+    CR_INPUT = [100] * 8 + [104] * 8
+    LUMA_INPUT = [50] * 16 + [53] * 16
+
+    # Deringing sets rows 5-7 of Cb column 2 to 102 before the edge at line 8
+    CB_DERINGED = [200] * 4 + [100, 102, 102, 102] + [102] * 8
+
+    # The edge at line 8 reads rows 4-7 as deringing left them
+    CB_BOTH = [200] * 4 + [101, 101, 102, 102] + [102] * 8
+
+    # The edge at line 8 reads rows 4-7 as they left deblocking: v1 to v4 at 100, v5 to v9 at 102
+    CB_DEBLOCKED = [200] * 4 + [100, 100, 101, 101, 101, 102, 102, 102] + [102] * 4
+
+    # The edge at column 8 smooths a step of 4, below 2 * QP
+    CR_DEBLOCKED = [100] * 5 + [101, 101, 102, 103, 103] + [104] * 6
+
+    LUMA_DEBLOCKED = [50] * 14 + [51, 51, 52, 52] + [53] * 14
+
+    def words(self, ctrl):
+        cb_top = [[200] * 8 for _ in range(4)] + [[100, 104] * 4 for _ in range(4)]
+        cb_bottom = [[102] * 8 for _ in range(8)]
+        left = mb_words([[50] * 16] * 16, cb_top, [[100] * 8] * 8)
+        right = mb_words([[53] * 16] * 16, cb_top, [[104] * 8] * 8)
+        left_below = mb_words([[50] * 16] * 16, cb_bottom, [[100] * 8] * 8)
+        right_below = mb_words([[53] * 16] * 16, cb_bottom, [[104] * 8] * 8)
+        meta = [meta_word(4, sop=True)] + [meta_word(4)] * 3
+        pix = left + right + left_below + right_below
+        return word_map(m.process_picture(registers(32, 32, ctrl=ctrl), meta, pix))
+
+    def lines(self, ctrl):
+        """Cb column 2 from top to bottom, Cr line 0 and luma line 0."""
+        words = self.words(ctrl)
+
+        def unpack(word):
+            return [(word >> (8 * i)) & 0xFF for i in range(8)]
+
+        cb = [unpack(words[0x10_0000 + 16 * y])[2] for y in range(16)]
+        cr = unpack(words[0x20_0000]) + unpack(words[0x20_0008])
+        luma = sum((unpack(words[8 * cw]) for cw in range(4)), [])
+        return cb, cr, luma
+
+    def test_decode(self):
+        for ctrl, bits in ((0x4, (False, False, True, False)), (0x8, (False, False, False, True)),
+                           (0xF, (True, True, True, True)), (0xFFFF_FFF3, (True, True, False, False))):
+            config = m.decode_config(registers(16, 16, ctrl=ctrl))
+            fields = (config.dbk_en, config.dr_en, config.chroma_dbk_off, config.chroma_dr_off)
+            self.assertEqual(fields, bits, hex(ctrl))
+
+    def test_both_clear(self):
+        self.assertEqual(self.lines(0x3), (self.CB_BOTH, self.CR_DEBLOCKED, self.LUMA_DEBLOCKED))
+        self.assertEqual(self.lines(0x0), (self.CB_INPUT, self.CR_INPUT, self.LUMA_INPUT))
+
+        # Bits 31 to 4 are not fields
+        for ctrl in range(16):
+            self.assertEqual(self.words(ctrl | 0xFFFF_FFF0), self.words(ctrl), hex(ctrl))
+
+    def test_chroma_deblocking_off(self):
+        self.assertEqual(self.lines(0x7), (self.CB_DERINGED, self.CR_INPUT, self.LUMA_DEBLOCKED))
+
+        # Without DBK_EN there is no chroma edge to switch off
+        self.assertEqual(self.words(0x6), self.words(0x2))
+
+    def test_chroma_deringing_off(self):
+        self.assertEqual(self.lines(0xB), (self.CB_DEBLOCKED, self.CR_DEBLOCKED, self.LUMA_DEBLOCKED))
+        self.assertEqual(self.words(0x9), self.words(0x1))
+
+    def test_both_off(self):
+        self.assertEqual(self.lines(0xF), (self.CB_INPUT, self.CR_INPUT, self.LUMA_DEBLOCKED))
+        self.assertEqual(self.words(0xC), self.words(0x0))
+
+    def test_natural_picture(self):
+        # Luma follows DBK_EN and DR_EN alone, and chroma is filtered as if the enable were clear
+        picture = CasePicture(48, 32, 1601, qp_range=(12, 31))
+        chroma_base = picture.cb_base
+
+        def planes(ctrl):
+            words = build_picture(replace(picture, ctrl=ctrl))[3]
+            return ([word for word in words if word[0] < chroma_base],
+                    [word for word in words if word[0] >= chroma_base])
+
+        luma, _ = planes(0x3)
+        self.assertNotEqual(luma, planes(0x0)[0])
+        for ctrl, same_chroma in ((0x7, 0x2), (0xB, 0x1), (0xF, 0x0)):
+            luma_off, chroma_off = planes(ctrl)
+            self.assertEqual(luma_off, luma, hex(ctrl))
+            self.assertEqual(chroma_off, planes(same_chroma)[1], hex(ctrl))
+            self.assertNotEqual(chroma_off, planes(0x3)[1], hex(ctrl))
 
 
 class Output(unittest.TestCase):

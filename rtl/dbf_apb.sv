@@ -21,6 +21,7 @@ module dbf_apb
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        test_enable,
   output logic        set_valid,
   output dbf_cfg_t    set_cfg,
   input  logic        set_take,
@@ -41,7 +42,10 @@ module dbf_apb
   localparam logic [11:0] ADDR_STATUS   = 12'h024;
   localparam logic [11:0] ADDR_ID       = 12'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'h0DBF_0100;
+  // Family and release of ID. Its low byte, the revision, comes from cells
+  // that a metal edit can change.
+  localparam logic [23:0] ID_BASE  = 24'h0DBF_02;
+  localparam logic [7:0]  REVISION = 8'h00;
 
   localparam int SETTLE_CYCLES = 4;
 
@@ -58,7 +62,11 @@ module dbf_apb
   } core_state_t;
 
   // A set without the bits that are constant by the register rules
+  // Fields added after release 1.0 stand first, so that each earlier field
+  // keeps its bit positions.
   typedef struct packed {
+    logic        c_dbk_off;
+    logic        c_dr_off;
     logic [6:0]  width_mb;
     logic [9:0]  height_half;
     logic [6:0]  height_mb;
@@ -77,6 +85,8 @@ module dbf_apb
   // Shadow registers
   logic        dbk_en_q;
   logic        dr_en_q;
+  logic        c_dbk_off_q;
+  logic        c_dr_off_q;
   logic [6:0]  width_mb_q;
   logic [9:0]  height_half_q;
   logic [3:0]  thr1_q;
@@ -88,6 +98,7 @@ module dbf_apb
   logic [31:3] cb_base_q;
   logic [31:3] cr_base_q;
   logic        dropped_q;
+  logic        error_q;
 
   // Handshake, APB side
   apb_state_t  apb_state_q;
@@ -116,6 +127,7 @@ module dbf_apb
   logic        address_ok;
   logic        transfer_error;
   logic [31:0] read_value;
+  logic [7:0]  revision;
   logic [31:0] prdata_q;
   logic        pslverr_q;
   logic        write_strobe;
@@ -177,13 +189,14 @@ module dbf_apb
 
   assign transfer_error = ~address_ok
                         | (apb_pwrite & (apb_paddr == ADDR_SIZE) & ~size_ok)
+                        | (apb_pwrite & (apb_paddr == ADDR_ID))
                         | (commit_transfer & busy);
 
   // Read mux
   always_comb begin
     read_value = 32'd0;
     case (apb_paddr)
-      ADDR_CTRL:     read_value = {30'd0, dr_en_q, dbk_en_q};
+      ADDR_CTRL:     read_value = {28'd0, c_dr_off_q, c_dbk_off_q, dr_en_q, dbk_en_q};
       ADDR_SIZE:     read_value = {5'd0, height_half_q, 6'd0, width_mb_q, 4'd0};
       ADDR_THRESH:   read_value = {8'd0, dr_range_q, 4'd0, thr2_q, 4'd0, thr1_q};
       ADDR_Y_STRIDE: read_value = {16'd0, y_stride_q, 3'd0};
@@ -192,10 +205,19 @@ module dbf_apb
       ADDR_CB_BASE:  read_value = {cb_base_q, 3'd0};
       ADDR_CR_BASE:  read_value = {cr_base_q, 3'd0};
       ADDR_COMMIT:   read_value = {31'd0, busy};
-      ADDR_STATUS:   read_value = {28'd0, idle_sync, core_set_sync, dropped_q, busy};
-      ADDR_ID:       read_value = ID_VALUE;
+      ADDR_STATUS:   read_value = {27'd0, error_q, idle_sync, core_set_sync, dropped_q, busy};
+      ADDR_ID:       read_value = {ID_BASE, revision};
       default:       read_value = 32'd0;
     endcase
+  end
+
+  // Revision cells
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    dbf_revision_cell #(
+      .VALUE (REVISION[index])
+    ) u_revision (
+      .value (revision[index])
+    );
   end
 
   // Response decoded ahead of the access phase
@@ -224,6 +246,8 @@ module dbf_apb
     if (!presetn) begin
       dbk_en_q      <= 1'b1;
       dr_en_q       <= 1'b1;
+      c_dbk_off_q   <= 1'b0;
+      c_dr_off_q    <= 1'b0;
       width_mb_q    <= 7'd120;
       height_half_q <= 10'd540;
       thr1_q        <= 4'd2;
@@ -237,8 +261,10 @@ module dbf_apb
     end else if (write_strobe) begin
       case (apb_paddr)
         ADDR_CTRL: begin
-          dbk_en_q <= apb_pwdata[0];
-          dr_en_q  <= apb_pwdata[1];
+          dbk_en_q    <= apb_pwdata[0];
+          dr_en_q     <= apb_pwdata[1];
+          c_dbk_off_q <= apb_pwdata[2];
+          c_dr_off_q  <= apb_pwdata[3];
         end
         ADDR_SIZE: begin
           width_mb_q    <= apb_pwdata[10:4];
@@ -276,12 +302,25 @@ module dbf_apb
     shadow_set.dr_range    = dr_range_q;
     shadow_set.dbk_en      = dbk_en_q;
     shadow_set.dr_en       = dr_en_q;
+    shadow_set.c_dbk_off   = c_dbk_off_q;
+    shadow_set.c_dr_off    = c_dr_off_q;
   end
 
   // Committed set
   // An APB reset must not touch these, because the core may be copying them
   // when it arrives.
-  always_ff @(posedge pclk) begin
+  logic commit_clk;
+
+  dbf_load_gate u_commit_gate (
+    .clk         (pclk),
+    .rst_n       (presetn),
+    .slot        (1'b1),
+    .load        (commit_accept),
+    .test_enable (test_enable),
+    .gclk        (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
     if (commit_accept) begin
       committed_q <= shadow_set;
     end
@@ -391,6 +430,19 @@ module dbf_apb
     end
   end
 
+  // ERR, write 1 to clear
+  // A transfer that ends with an error is never a write strobe, so setting
+  // and clearing cannot meet in one cycle.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      error_q <= 1'b0;
+    end else if (access_phase && pslverr_q) begin
+      error_q <= 1'b1;
+    end else if (write_strobe && apb_paddr == ADDR_STATUS && apb_pwdata[4]) begin
+      error_q <= 1'b0;
+    end
+  end
+
   // Core side of the handshake
   dbf_sync u_sync_request (
     .clk   (clk),
@@ -419,12 +471,10 @@ module dbf_apb
       ack_q          <= 1'b0;
       aborted_q      <= 1'b0;
       settle_count_q <= 2'd0;
-      pending_q      <= '0;
     end else begin
       case (core_state_q)
         CORE_IDLE: begin
           if (request_sync && apb_live_sync && !pending_valid_q) begin
-            pending_q    <= committed_q;
             ack_q        <= 1'b1;
             aborted_q    <= 1'b0;
             core_state_q <= CORE_ACK;
@@ -454,6 +504,29 @@ module dbf_apb
           core_state_q <= CORE_IDLE;
         end
       endcase
+    end
+  end
+
+  // The set copied at the request
+  logic pending_load;
+  logic pending_clk;
+
+  assign pending_load = core_state_q == CORE_IDLE && request_sync && apb_live_sync && !pending_valid_q;
+
+  dbf_load_gate u_pending_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot        (1'b1),
+    .load        (pending_load),
+    .test_enable (test_enable),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+    end else if (pending_load) begin
+      pending_q <= committed_q;
     end
   end
 
@@ -510,6 +583,8 @@ module dbf_apb
     set_cfg.dr_range  = pending_q.dr_range;
     set_cfg.dbk_en    = pending_q.dbk_en;
     set_cfg.dr_en     = pending_q.dr_en;
+    set_cfg.c_dbk_off = pending_q.c_dbk_off;
+    set_cfg.c_dr_off  = pending_q.c_dr_off;
   end
 
   // Handshake rules

@@ -11,6 +11,8 @@ module dbf_dering
   import dbf_pkg::*;
 (
   input  logic        clk,
+  input  logic        clk_free,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        d_start,
@@ -150,16 +152,37 @@ module dbf_dering
 
   assign push = read_d2;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop) begin
-        if (push && (4'(i) == count - 4'd1)) begin
-          queue[i] <= d_db_rdata;
-        end else if (i < DEPTH - 1) begin
-          queue[i] <= queue[i + 1];
-        end
-      end else if (push && (4'(i) == count)) begin
-        queue[i] <= d_db_rdata;
+  // Cycles of the unit's own gate, for the gates of the row registers
+  logic slot;
+
+  assign slot = d_start | ~d_done;
+
+  // Each entry loads at a push into it and, while a pop shifts the queue, from
+  // the entry above.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic        push_here;
+    logic        shift_here;
+    logic        entry_clk;
+    logic [63:0] row_q;
+
+    assign push_here = push && (pop ? 4'(i) == count - 4'd1 : 4'(i) == count);
+    assign shift_here = pop && !push_here && i < DEPTH - 1;
+    assign queue[i] = row_q;
+
+    dbf_load_gate u_load_gate (
+      .clk         (clk_free),
+      .rst_n       (rst_n),
+      .slot        (slot),
+      .load        (push_here | shift_here),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push_here) begin
+        row_q <= d_db_rdata;
+      end else if (shift_here) begin
+        row_q <= queue[(i < DEPTH - 1) ? i + 1 : i];
       end
     end
   end
@@ -404,20 +427,47 @@ module dbf_dering
         cur_valid <= 1'b0;
       end
       if (pop && head_info.first) begin
-        window_active <= head_info.filtered && ready_active;
+        window_active <= head_info.filtered && ready_active && !(head_info.chroma && d_cfg.c_dr_off);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic step_clk;
+  logic pop_clk;
+
+  dbf_load_gate u_step_gate (
+    .clk         (clk_free),
+    .rst_n       (rst_n),
+    .slot        (slot),
+    .load        (step),
+    .test_enable (test_enable),
+    .gclk        (step_clk)
+  );
+
+  dbf_load_gate u_pop_gate (
+    .clk         (clk_free),
+    .rst_n       (rst_n),
+    .slot        (slot),
+    .load        (pop),
+    .test_enable (test_enable),
+    .gclk        (pop_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (step) begin
       prev_row  <= cur_row;
       prev_bits <= cur_bits;
     end
+  end
+
+  always_ff @(posedge pop_clk) begin
     if (pop) begin
       cur_row  <= head;
       cur_bits <= head_bits;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (pop && head_info.first) begin
       window_thr <= ready_thr;
       window_md  <= ready_md;
@@ -480,7 +530,7 @@ module dbf_dering
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (step) begin
       f1_sum <= column_sum;
       f1_row <= cur_row;

@@ -25,6 +25,8 @@ module dbf_edge_pass
   parameter bit VERTICAL = 1'b1
 ) (
   input  logic                 clk,
+  input  logic                 clk_free,
+  input  logic                 test_enable,
   input  logic                 rst_n,
   input  logic                 p_start,
   input  dbf_slot_t            p_slot,
@@ -247,6 +249,12 @@ module dbf_edge_pass
 
   assign done = done_q;
 
+  // Cycles of the unit's own gate, for the row and block stores' gates on
+  // the free clock
+  logic slot;
+
+  assign slot = p_start | ~done_q;
+
   always_ff @(posedge clk) begin
     if (p_start) begin
       assert (done_q) else $error("dbf_edge_pass: start while busy");
@@ -448,9 +456,29 @@ module dbf_edge_pass
 
     assign right_out = {result_rest_q, filtered[63:32]};
 
-    always_ff @(posedge clk) begin
-      if (result_q) begin
-        edge_q[result_phase_q[0]][result_row_q] <= filtered[31:0];
+    for (genvar parity = 0; parity < 2; parity++) begin : g_edge_set
+      for (genvar row = 0; row < 8; row++) begin : g_edge_row
+        logic        load;
+        logic        edge_clk;
+        logic [31:0] pixels_q;
+
+        assign load = result_q && result_phase_q[0] == 1'(parity) && result_row_q == 3'(row);
+        assign edge_q[parity][row] = pixels_q;
+
+        dbf_load_gate u_load_gate (
+          .clk         (clk_free),
+          .rst_n       (rst_n),
+          .slot        (slot),
+          .load        (load),
+          .test_enable (test_enable),
+          .gclk        (edge_clk)
+        );
+
+        always_ff @(posedge edge_clk) begin
+          if (load) begin
+            pixels_q <= filtered[31:0];
+          end
+        end
       end
     end
 
@@ -460,12 +488,40 @@ module dbf_edge_pass
 
     assign first_blocks = (int'(result_phase_q) == UL) || (int'(result_phase_q) == LL);
 
-    always_ff @(posedge clk) begin
-      if (!done_q && landing.valid && landing.kind == READ_LEFT) begin
-        save_q[region(int'(landing.group)) + landing.index] <= p_ib_rdata;
-      end
-      if (result_q && first_blocks) begin
-        save_q[region(int'(result_phase_q)) + 4'(result_row_q)] <= right_out;
+    logic       left_lands;
+    logic [3:0] left_entry;
+    logic [3:0] right_entry;
+
+    assign left_lands = !done_q && landing.valid && landing.kind == READ_LEFT;
+    assign left_entry = region(int'(landing.group)) + landing.index;
+    assign right_entry = region(int'(result_phase_q)) + 4'(result_row_q);
+
+    for (genvar entry = 0; entry < 16; entry++) begin : g_save
+      logic        left_load;
+      logic        right_load;
+      logic        save_clk;
+      logic [63:0] row_q;
+
+      assign left_load = left_lands && left_entry == 4'(entry);
+      assign right_load = result_q && first_blocks && right_entry == 4'(entry);
+      assign save_q[entry] = row_q;
+
+      dbf_load_gate u_load_gate (
+        .clk         (clk_free),
+        .rst_n       (rst_n),
+        .slot        (slot),
+        .load        (left_load | right_load),
+        .test_enable (test_enable),
+        .gclk        (save_clk)
+      );
+
+      always_ff @(posedge save_clk) begin
+        if (left_load) begin
+          row_q <= p_ib_rdata;
+        end
+        if (right_load) begin
+          row_q <= right_out;
+        end
       end
     end
 
@@ -636,11 +692,27 @@ module dbf_edge_pass
     // The row stores below use constant part-selects under decoded enables.
     // Yosys, which the sign-off mutant runs read the RTL with, kept only one
     // part of an array word written with a variable part-select.
-    always_ff @(posedge clk) begin
-      for (int row = 0; row < 8; row++) begin
+    for (genvar row = 0; row < 8; row++) begin : g_block_row
+      logic        load;
+      logic        block_clk;
+      logic [63:0] row_q;
+
+      assign load = p_tr_re && int'(p_tr_row) == row;
+      assign block_q[row] = row_q;
+
+      dbf_load_gate u_load_gate (
+        .clk         (clk_free),
+        .rst_n       (rst_n),
+        .slot        (slot),
+        .load        (load),
+        .test_enable (test_enable),
+        .gclk        (block_clk)
+      );
+
+      always_ff @(posedge block_clk) begin
         for (int half = 0; half < SPAN; half++) begin
-          if (p_tr_re && int'(p_tr_row) == row && int'(p_tr_half) == half) begin
-            block_q[row][8 * LANES * half +: 8 * LANES] <= p_tr_data;
+          if (load && int'(p_tr_half) == half) begin
+            row_q[8 * LANES * half +: 8 * LANES] <= p_tr_data;
           end
         end
       end
@@ -648,15 +720,33 @@ module dbf_edge_pass
 
     // Context rows from the read data. The store keeps no row 3 of a chroma
     // block, so the v0 of a chroma edge repeats v1.
-    always_ff @(posedge clk) begin
-      if (!done_q && landing.valid && landing.kind == READ_CONTEXT) begin
-        if (landing.group < 3'd2) begin
-          context_q[landing.index[2:0]] <= p_ib_rdata;
-        end else begin
-          context_q[landing.index[2:0] + 3'd1] <= p_ib_rdata;
-          if (landing.index == 4'd0) begin
-            context_q[0] <= p_ib_rdata;
-          end
+    logic context_lands;
+
+    assign context_lands = !done_q && landing.valid && landing.kind == READ_CONTEXT;
+
+    for (genvar row = 0; row < 5; row++) begin : g_context
+      logic        load;
+      logic        context_clk;
+      logic [63:0] row_q;
+
+      assign context_q[row] = row_q;
+
+      assign load = context_lands && (landing.group < 3'd2 ? landing.index[2:0] == 3'(row)
+                                                             : landing.index[2:0] + 3'd1 == 3'(row)
+                                                               || (row == 0 && landing.index == 4'd0));
+
+      dbf_load_gate u_load_gate (
+        .clk         (clk_free),
+        .rst_n       (rst_n),
+        .slot        (slot),
+        .load        (load),
+        .test_enable (test_enable),
+        .gclk        (context_clk)
+      );
+
+      always_ff @(posedge context_clk) begin
+        if (load) begin
+          row_q <= p_ib_rdata;
         end
       end
     end
@@ -787,12 +877,33 @@ module dbf_edge_pass
       );
     end
 
-    always_ff @(posedge clk) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        if (stage3_q && int'(stage3_group_q) == group) begin
+    // A filter group writes its columns of all eight result rows at once,
+    // so the result words are gated by column group.
+    for (genvar group = 0; group < GROUPS; group++) begin : g_result
+      logic                 load;
+      logic                 result_clk;
+      logic [8*FILTERS-1:0] column_q [8];
+
+      assign load = stage3_q && int'(stage3_group_q) == group;
+
+      for (genvar k = 0; k < 8; k++) begin : g_row
+        assign result_q[k][8 * FILTERS * group +: 8 * FILTERS] = column_q[k];
+      end
+
+      dbf_load_gate u_load_gate (
+        .clk         (clk_free),
+        .rst_n       (rst_n),
+        .slot        (slot),
+        .load        (load),
+        .test_enable (test_enable),
+        .gclk        (result_clk)
+      );
+
+      always_ff @(posedge result_clk) begin
+        if (load) begin
           for (int unit = 0; unit < FILTERS; unit++) begin
             for (int k = 0; k < 8; k++) begin
-              result_q[k][8 * (FILTERS * group + unit) +: 8] <= filtered[unit][8 * k +: 8];
+              column_q[k][8 * unit +: 8] <= filtered[unit][8 * k +: 8];
             end
           end
         end
@@ -801,18 +912,53 @@ module dbf_edge_pass
 
     // The second edge's v0 is the first edge's v8, and v1 to v4 are rows 4
     // to 7 of the upper block as they came from pass 1.
-    always_ff @(posedge clk) begin
+    logic        first_results;
+    logic        first_clk;
+    logic [63:0] upper_first_q;
+
+    assign first_results = stage3_q && (int'(stage3_phase_q) == UL || int'(stage3_phase_q) == UR);
+    assign upper_q[0] = upper_first_q;
+
+    dbf_load_gate u_first_gate (
+      .clk         (clk_free),
+      .rst_n       (rst_n),
+      .slot        (slot),
+      .load        (first_results),
+      .test_enable (test_enable),
+      .gclk        (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
       for (int group = 0; group < GROUPS; group++) begin
-        if (stage3_q && (int'(stage3_phase_q) == UL || int'(stage3_phase_q) == UR) && int'(stage3_group_q) == group) begin
+        if (first_results && int'(stage3_group_q) == group) begin
           for (int unit = 0; unit < FILTERS; unit++) begin
-            upper_q[0][8 * (FILTERS * group + unit) +: 8] <= filtered[unit][63:56];
+            upper_first_q[8 * (FILTERS * group + unit) +: 8] <= filtered[unit][63:56];
           end
         end
       end
-      for (int row = 0; row < 4; row++) begin
+    end
+
+    for (genvar row = 0; row < 4; row++) begin : g_upper_row
+      logic        load;
+      logic        upper_clk;
+      logic [63:0] row_q;
+
+      assign load = p_tr_re && first_block && p_tr_row[2] && int'(p_tr_row[1:0]) == row;
+      assign upper_q[row + 1] = row_q;
+
+      dbf_load_gate u_load_gate (
+        .clk         (clk_free),
+        .rst_n       (rst_n),
+        .slot        (slot),
+        .load        (load),
+        .test_enable (test_enable),
+        .gclk        (upper_clk)
+      );
+
+      always_ff @(posedge upper_clk) begin
         for (int half = 0; half < SPAN; half++) begin
-          if (p_tr_re && first_block && p_tr_row[2] && int'(p_tr_row[1:0]) == row && int'(p_tr_half) == half) begin
-            upper_q[row + 1][8 * LANES * half +: 8 * LANES] <= p_tr_data;
+          if (load && int'(p_tr_half) == half) begin
+            row_q[8 * LANES * half +: 8 * LANES] <= p_tr_data;
           end
         end
       end

@@ -231,6 +231,7 @@ module dbf_meta
 
   // Border terms
   logic        deblock;
+  logic        deblock_chroma;
   logic        col_left;
   logic        col_inside;
   logic        row_up;
@@ -242,6 +243,7 @@ module dbf_meta
   logic        vertical_ok;
 
   assign deblock = m_cfg.dbk_en;
+  assign deblock_chroma = m_cfg.dbk_en & ~m_cfg.c_dbk_off;
   assign col_left = (m_slot.mx != 8'd0);
   assign col_inside = inside_x;
   assign row_up = (m_slot.my != 7'd0);
@@ -265,8 +267,8 @@ module dbf_meta
       m_vedge.en_i_up <= deblock & col_inside & row_inside & (active(current_q, 0) | active(current_q, 1));
       m_vedge.en_i_lo <= deblock & col_inside & row_inside & (active(current_q, 2) | active(current_q, 3));
       m_vedge.qp_i <= quant(current_q);
-      m_vedge.en_cb <= deblock & vertical_ok & (active(left_q, 4) | active(current_q, 4));
-      m_vedge.en_cr <= deblock & vertical_ok & (active(left_q, 5) | active(current_q, 5));
+      m_vedge.en_cb <= deblock_chroma & vertical_ok & (active(left_q, 4) | active(current_q, 4));
+      m_vedge.en_cr <= deblock_chroma & vertical_ok & (active(left_q, 5) | active(current_q, 5));
       m_vedge.qp_c <= mean_quant(left_q, current_q);
 
       m_hedge.en_b0 <= deblock & col_left & row_up & luma_edge_ok & (active(up_left_q, 3) | active(left_q, 1));
@@ -277,8 +279,8 @@ module dbf_meta
       m_hedge.qp_i0 <= quant(left_q);
       m_hedge.en_i1 <= deblock & col_inside & luma_inner_ok & (active(current_q, 0) | active(current_q, 2));
       m_hedge.qp_i1 <= quant(current_q);
-      m_hedge.en_cb <= deblock & col_left & row_up & chroma_edge_ok & (active(up_left_q, 4) | active(left_q, 4));
-      m_hedge.en_cr <= deblock & col_left & row_up & chroma_edge_ok & (active(up_left_q, 5) | active(left_q, 5));
+      m_hedge.en_cb <= deblock_chroma & col_left & row_up & chroma_edge_ok & (active(up_left_q, 4) | active(left_q, 4));
+      m_hedge.en_cr <= deblock_chroma & col_left & row_up & chroma_edge_ok & (active(up_left_q, 5) | active(left_q, 5));
       m_hedge.qp_c <= mean_quant(up_left_q, left_q);
 
       m_dparam.qp_ul <= quant(up_left_q);

@@ -6,7 +6,11 @@ package dbf_pkg;
   parameter int LANES = 4;
 
   // Picture configuration of one entry
+  // Fields added after release 1.0 stand first, so that each earlier field
+  // keeps its bit positions.
   typedef struct packed {
+    logic        c_dbk_off;
+    logic        c_dr_off;
     logic [7:0]  width_mb;
     logic [10:0] height;
     logic [6:0]  height_mb;

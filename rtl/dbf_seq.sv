@@ -13,6 +13,7 @@ module dbf_seq
   import dbf_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        set_valid,
@@ -275,12 +276,29 @@ module dbf_seq
   end
 
   // Entry contents stay after release, so the newest entry is the last set
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_q[0] <= '0;
-      entry_q[1] <= '0;
-    end else if (step & new_picture) begin
-      entry_q[free_index] <= set_valid ? set_cfg : entry_q[last_index_q];
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic     load;
+    logic     entry_clk;
+    dbf_cfg_t cfg_q;
+
+    assign load = step & new_picture & (free_index == 1'(index));
+    assign entry_q[index] = cfg_q;
+
+    dbf_load_gate u_load_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .slot        (1'b1),
+      .load        (load),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_q <= '0;
+      end else if (load) begin
+        cfg_q <= set_valid ? set_cfg : entry_q[last_index_q];
+      end
     end
   end
 

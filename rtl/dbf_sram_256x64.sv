@@ -2,6 +2,8 @@
 
 module dbf_sram_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -38,7 +40,18 @@ module dbf_sram_256x64 (
     read_q <= en & ~we;
   end
 
-  always_ff @(posedge clk) begin
+  logic capture_clk;
+
+  dbf_load_gate u_load_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot        (1'b1),
+    .load        (read_q),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (read_q) begin
       rdata_q <= macro_dout;
     end

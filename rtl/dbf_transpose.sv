@@ -8,6 +8,8 @@ module dbf_transpose
   import dbf_pkg::*;
 (
   input  logic               clk,
+  input  logic               clk_free,
+  input  logic               test_enable,
   input  logic               rst_n,
   input  logic               p_start,
   output logic               done,
@@ -47,17 +49,42 @@ module dbf_transpose
 
   // Every byte has its own write enable. Written with a variable part-select
   // into an array word, this store was read wrongly by Yosys (only one byte of
-  // each row kept), which the sign-off mutant runs simulate.
-  always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      for (int half = 0; half < SPAN; half++) begin
-        for (int k = 0; k < LANES; k++) begin
-          for (int column = 0; column < 8; column++) begin
-            if (p_tw_we && write_side_q == 1'(side) && int'(p_tw_half) == half && int'(p_tw_column) == column) begin
-              array_q[side][LANES * half + k][column] <= p_tw_data[8 * k +: 8];
+  // each row kept), which the sign-off mutant runs simulate. Each column of
+  // a side is a register of its own, with a gate on the free clock that is
+  // open while the unit holds its slot and writes that column.
+  logic slot;
+
+  assign slot = p_start | ~done_q;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    for (genvar column = 0; column < 8; column++) begin : g_column
+      logic       load;
+      logic       column_clk;
+      logic [7:0] column_q [8];
+
+      assign load = p_tw_we && write_side_q == 1'(side) && int'(p_tw_column) == column;
+
+      dbf_load_gate u_load_gate (
+        .clk         (clk_free),
+        .rst_n       (rst_n),
+        .slot        (slot),
+        .load        (load),
+        .test_enable (test_enable),
+        .gclk        (column_clk)
+      );
+
+      always_ff @(posedge column_clk) begin
+        for (int half = 0; half < SPAN; half++) begin
+          for (int k = 0; k < LANES; k++) begin
+            if (load && int'(p_tw_half) == half) begin
+              column_q[LANES * half + k] <= p_tw_data[8 * k +: 8];
             end
           end
         end
+      end
+
+      for (genvar row = 0; row < 8; row++) begin : g_row
+        assign array_q[side][row][column] = column_q[row];
       end
     end
   end

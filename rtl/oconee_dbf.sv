@@ -211,6 +211,7 @@ module oconee_dbf
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .test_enable     (test_enable),
     .set_valid       (set_valid),
     .set_cfg         (set_cfg),
     .set_take        (set_take),
@@ -222,6 +223,7 @@ module oconee_dbf
   // Sequencer
   dbf_seq u_seq (
     .clk             (clk),
+    .test_enable     (test_enable),
     .rst_n           (core_rst_n),
     .set_valid       (set_valid),
     .set_cfg         (set_cfg),
@@ -335,6 +337,8 @@ module oconee_dbf
     .VERTICAL (1'b1)
   ) u_pass_v (
     .clk         (clk_pass_v),
+    .clk_free    (clk),
+    .test_enable (test_enable),
     .rst_n       (core_rst_n),
     .p_start     (p_start),
     .p_slot      (p_slot),
@@ -367,6 +371,8 @@ module oconee_dbf
 
   dbf_transpose u_transpose (
     .clk         (clk_transpose),
+    .clk_free    (clk),
+    .test_enable (test_enable),
     .rst_n       (core_rst_n),
     .p_start     (p_start),
     .done        (p_done_t),
@@ -384,6 +390,8 @@ module oconee_dbf
     .VERTICAL (1'b0)
   ) u_pass_h (
     .clk         (clk_pass_h),
+    .clk_free    (clk),
+    .test_enable (test_enable),
     .rst_n       (core_rst_n),
     .p_start     (p_start),
     .p_slot      (p_slot),
@@ -417,6 +425,8 @@ module oconee_dbf
   // D stage and write port
   dbf_dering u_dering (
     .clk         (clk_dering),
+    .clk_free    (clk),
+    .test_enable (test_enable),
     .rst_n       (core_rst_n),
     .d_start     (d_start),
     .d_slot      (d_slot),
@@ -477,21 +487,25 @@ module oconee_dbf
   assign p_ib_rdata = phase ? ib_rdata[0] : ib_rdata[1];
 
   dbf_sram_256x64 u_in_buf0 (
-    .clk   (clk),
-    .en    (ib_en[0]),
-    .we    (ib_we[0]),
-    .addr  (ib_addr[0]),
-    .wdata (w_ib_wdata),
-    .rdata (ib_rdata[0])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .en          (ib_en[0]),
+    .we          (ib_we[0]),
+    .addr        (ib_addr[0]),
+    .wdata       (w_ib_wdata),
+    .rdata       (ib_rdata[0])
   );
 
   dbf_sram_256x64 u_in_buf1 (
-    .clk   (clk),
-    .en    (ib_en[1]),
-    .we    (ib_we[1]),
-    .addr  (ib_addr[1]),
-    .wdata (w_ib_wdata),
-    .rdata (ib_rdata[1])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .en          (ib_en[1]),
+    .we          (ib_we[1]),
+    .addr        (ib_addr[1]),
+    .wdata       (w_ib_wdata),
+    .rdata       (ib_rdata[1])
   );
 
   // Deblocked buffers
@@ -517,21 +531,25 @@ module oconee_dbf
   assign d_db_rdata = phase ? db_rdata[1] : db_rdata[0];
 
   dbf_sram_256x64 u_dbk_buf0 (
-    .clk   (clk),
-    .en    (db_en[0]),
-    .we    (db_we[0]),
-    .addr  (db_addr[0]),
-    .wdata (p_db_wdata),
-    .rdata (db_rdata[0])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .en          (db_en[0]),
+    .we          (db_we[0]),
+    .addr        (db_addr[0]),
+    .wdata       (p_db_wdata),
+    .rdata       (db_rdata[0])
   );
 
   dbf_sram_256x64 u_dbk_buf1 (
-    .clk   (clk),
-    .en    (db_en[1]),
-    .we    (db_we[1]),
-    .addr  (db_addr[1]),
-    .wdata (p_db_wdata),
-    .rdata (db_rdata[1])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .en          (db_en[1]),
+    .we          (db_we[1]),
+    .addr        (db_addr[1]),
+    .wdata       (p_db_wdata),
+    .rdata       (db_rdata[1])
   );
 
   // Top-neighbour stores
@@ -553,30 +571,36 @@ module oconee_dbf
   assign st_wdata[2] = d_st_wdata;
 
   dbf_sram_1024x64 u_top_store0 (
-    .clk   (clk),
-    .en    (st_en[0]),
-    .we    (st_we[0]),
-    .addr  (st_addr[0]),
-    .wdata (st_wdata[0]),
-    .rdata (w_st_rdata0)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .en          (st_en[0]),
+    .we          (st_we[0]),
+    .addr        (st_addr[0]),
+    .wdata       (st_wdata[0]),
+    .rdata       (w_st_rdata0)
   );
 
   dbf_sram_1024x64 u_top_store1 (
-    .clk   (clk),
-    .en    (st_en[1]),
-    .we    (st_we[1]),
-    .addr  (st_addr[1]),
-    .wdata (st_wdata[1]),
-    .rdata (w_st_rdata1)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .en          (st_en[1]),
+    .we          (st_we[1]),
+    .addr        (st_addr[1]),
+    .wdata       (st_wdata[1]),
+    .rdata       (w_st_rdata1)
   );
 
   dbf_sram_1024x64 u_top_store2 (
-    .clk   (clk),
-    .en    (st_en[2]),
-    .we    (st_we[2]),
-    .addr  (st_addr[2]),
-    .wdata (st_wdata[2]),
-    .rdata (w_st_rdata2)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .en          (st_en[2]),
+    .we          (st_we[2]),
+    .addr        (st_addr[2]),
+    .wdata       (st_wdata[2]),
+    .rdata       (w_st_rdata2)
   );
 
 endmodule

@@ -1,14 +1,14 @@
 include = "signoff/oconee_dbf_lp.limits.toml"
-design = "build/lp/design.json"
+design = "design.json"
 
 # Release 2.0: release 1.3's function with fine-grain clock gating, as a new
 # full-mask layout from synthesis up on release 1.0's outline, pins and grid.
-# The design is the patched copy that make writes under build/lp, and the
-# layout is the full flow's, run in that copy.
+# The bench is release 1.0's with every release's test patch, built by make
+# under build/bench.
 [files]
-synth = "build/lp/src/build/flow/synth/oconee_dbf.v"
-def = "build/lp/src/build/flow/final/oconee_dbf.def"
-gds = "build/lp/src/build/flow/final/oconee_dbf.gds"
+synth = "build/flow/synth/oconee_dbf.v"
+def = "build/flow/final/oconee_dbf.def"
+gds = "build/flow/final/oconee_dbf.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -130,13 +130,12 @@ reason = "reserved bits of the metadata word, which the specification says are i
 [decks]
 extra_rules = false
 
-# Runs of CTRL.C_DBK_OFF and CTRL.C_DR_OFF
-# The cases of these runs exist only in the patched copy, so the bench is
-# built with its case folder moved there, and with release 2.0's ID.
+# Runs of CTRL.C_DBK_OFF and CTRL.C_DR_OFF, from the bench's folder, whose
+# cases include release 1.1's
 [[extra_bench]]
 top = "oconee_dbf_tb"
-files = ["build/lp/src/tb/oconee_dbf_tb.sv"]
-defines = { CASE_FOLDER = '"build/lp/src/tests/cases"', EXPECTED_ID = "32'h0DBF_0200" }
+files = ["build/bench/tb/oconee_dbf_tb.sv"]
+defines = { CASE_FOLDER = '"build/bench/tests/cases"', EXPECTED_ID = "32'h0DBF_0200" }
 plusargs = [
   "+case=chroma_dbk_off +seed=21 +gap_pct=10 +fbw=random +fbw_pct=70",
   "+case=chroma_dr_off +seed=22 +gap_pct=5 +fbw=long +fbw_low=600 +fbw_high=300",
@@ -152,46 +151,46 @@ top = "late_metadata_tb"
 files = ["tests/survivors/late_metadata_tb.sv"]
 plusargs = [""]
 
-# Release 1.1's and release 1.3's logic broken in the copy of release 2.0,
-# as in release 1.3's configuration. The chroma bits are set only in the
+# Release 1.1's and release 1.3's logic broken in release 2.0's RTL, as in
+# release 1.3's configuration. The chroma bits are set only in the
 # runs of the extra bench; the ID write and the error flag are in the
 # design's twelve runs.
 [[fault]]
 name = "chroma_deblocking_ignores_c_dbk_off"
 patch = "lp/planted/chroma_deblocking_on.patch"
-command = "make lp-extra-bench"
+command = "make bench-extra"
 says = "FAIL case=chroma_dbk_off"
 
 [[fault]]
 name = "chroma_deringing_ignores_c_dr_off"
 patch = "lp/planted/chroma_deringing_on.patch"
-command = "make lp-extra-bench"
+command = "make bench-extra"
 says = "FAIL case=chroma_dr_off"
 
 [[fault]]
 name = "id_write_without_error"
 patch = "lp/planted/id_write_no_error.patch"
-command = "make lp-design-bench"
+command = "make bench"
 says = "to 028 answered apb_pslverr=0, expected 1"
 
 [[fault]]
 name = "err_follows_last_transfer"
 patch = "lp/planted/err_not_sticky.patch"
-command = "make lp-design-bench"
+command = "make bench"
 says = "STATUS.ERR reads 0, expected 1"
 
 # Release 2.0's load gates broken in every gate at once, caught by the gate
-# watch over the twelve runs, on the copy as it stands
+# watch over the twelve runs
 [[fault]]
 name = "load_gate_closed_in_reset"
 patch = "lp/planted/load_gate_no_reset.patch"
-command = "make lp-gate-watch LP_WATCH_COPY="
+command = "make lp-gate-watch"
 says = "with its gate open (slot & load 0, reset 1, test 0)"
 
 [[fault]]
 name = "load_gate_slot_or_load"
 patch = "lp/planted/load_gate_slot_or_load.patch"
-command = "make lp-gate-watch LP_WATCH_COPY="
+command = "make lp-gate-watch"
 says = "ticked at its edge"
 
 # Release 2.0's own targets: the power that the gating must save on the

@@ -1,17 +1,17 @@
 include = "signoff/oconee_dbf_lp.limits.toml"
 name = "oconee_dbf_lp-revision_trial"
-design = "build/lp/design.json"
+design = "design.json"
 
 # Metal-only trial on a scratch copy of release 2.0's layout, never a
 # release: revision bit 0 flips as its two tie cells swap their nets.
-# make lp-trial runs the frozen check alone on it:
+# make revision-trial runs the frozen check alone on it:
 # signoff run signoff/oconee_dbf_lp_trial.toml --only frozen
 [files]
-synth = "build/lp/src/build/flow/synth/oconee_dbf.v"
-def = "build/lp/trial/oconee_dbf.def"
+synth = "build/flow/synth/oconee_dbf.v"
+def = "build/trial/oconee_dbf.def"
 
 [frozen]
-start = "build/lp/src/build/flow/final/oconee_dbf.def"
+start = "build/flow/final/oconee_dbf.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 reason = "a revision bit is changed in metal and via layers alone, so every cell and fill cell stays as in release 2.0"
 
