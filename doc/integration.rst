@@ -24,8 +24,8 @@ Release 1.1 adds the chroma disables ``CTRL.C_DBK_OFF`` and
 0x0DBF_0101. It was made as a functional ECO on the routed database of
 release 1.0 (run R15): 557 cells were added and 34 removed around the cells
 of 1.0, none of which moved, and the clock trees, the pins and the outline
-are those of 1.0. ``make eco-handoff`` writes its views to
-``build/handoff_eco1``, the same set as below. For the chip:
+are those of 1.0. In the tree of its commit, ``make eco-handoff`` writes
+its views to ``build/handoff_eco1``, the same set as below. For the chip:
 
 - The LEF abstract is byte for byte that of release 1.0, so the chip's
   floorplan, pin access and power connection stand as they are.
@@ -51,8 +51,8 @@ revision cells behind the low byte of ``ID``, which now reads 0x0DBF_0102,
 and 120 clusters of spare cells. Nothing else of the function changes:
 every run of the testbench writes the same words in the same order as
 release 1.1. It was made as an ECO on the routed database of release 1.1
-(runs R17 and R18), and no cell of 1.1 moved. ``make eco2-handoff`` writes
-its views to ``build/handoff_eco2``. For the chip:
+(runs R17 and R18), and no cell of 1.1 moved. In the tree of its commit,
+``make eco2-handoff`` writes its views to ``build/handoff_eco2``. For the chip:
 
 - The LEF abstract is byte for byte that of release 1.0 (and 1.1).
 - The SDC files now write the port budgets against the reference pins that
@@ -124,8 +124,9 @@ field and response, is release 1.2's. It was made on the routed database of
 release 1.2 by connection changes alone (run R22): eleven spare cells of
 cluster 002, beside the APB unit at the west edge, took the new logic, and
 revision bit 0 reads 1 from the tie-high cell that bit 1 uses. No cell was added, removed,
-moved or resized, and the base layers are those of 1.2. ``make
-eco3-handoff`` writes its views to ``build/handoff_eco3``. For the chip:
+moved or resized, and the base layers are those of 1.2. In the tree of its
+commit, ``make eco3-handoff`` writes its views to ``build/handoff_eco3``.
+For the chip:
 
 - Seven masks change: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4
   (a single via and a 0.48 um stub on the last two). Every layer up to and
@@ -167,12 +168,12 @@ Every word at the write port and its order, and every register field and
 response, is release 1.3's. 95 fine-grain clock gates stop the clock of
 each row, block and configuration register while it holds, and the units'
 five gates stay. The layout was made again from synthesis (runs R26 and
-R27). ``make lp-handoff`` writes its views to ``build/handoff_lp``. For the
-chip:
+R27). At the head, ``make handoff`` writes its views to ``build/handoff``.
+For the chip:
 
 - What stays: the outline, the pins and their order, the power grid and
   its pins, the port cells and their wires, and so the LEF abstract, which
-  is byte for byte release 1.0's (``make lp-lef``). The SDC files keep
+  is byte for byte release 1.0's (``make lef-check``). The SDC files keep
   every budget and stand against sign-off's reference pins, as from
   release 1.2.
 - Power on the workload at the typical corner is 30.72 mW, against 57.86
@@ -209,7 +210,7 @@ the LEF limit
 
 The typical column is the whole sign-off run of R27, and the fast and slow
 columns its runs of power and drop alone at those corners (``make
-lp-power-corners``), on the same layout. The current density is the
+power-corners``), on the same layout. The current density is the
 project's own check (``make check-em``) on each run's currents.
 
 Revision cells of release 2.0

@@ -319,4 +319,10 @@ release bars (R29)        5449774  release 2.0: SIGNOFF PASS, 31 checks,
                                    faults 6 of 6, record 20 of 20 (clean clone)
 CI (R29)                  d712533  .ci/run passes in 23 min 58 s, beside the
                                    clean-clone make signoff
+layout (R30)              047896d  the head's plain files give release 2.0's
+                                   routed DEF byte for byte (85687419...)
+rebuilds (R30)            047896d  releases 2.0 and 1.3 from their commits:
+                                   routed DEF digests equal (9 and 11 min)
+CI (R30)                  047896d  .ci/run passes in 12 min 31 s on a clean
+                                   clone
 ========================= ======== ============================================

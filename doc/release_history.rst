@@ -1,0 +1,634 @@
+Oconee-DBF release history
+==========================
+
+Oconee-DBF has had five releases on one outline, one set of pins and one
+LEF abstract. Release 1.0 is the first full layout, releases 1.1 to 1.3 are
+ECOs on the routed database of the release before, and release 2.0 is a new
+full-mask layout of release 1.3's function with fine-grain clock gating.
+Releases 1.0 to 1.3 are signed off at their targets and pass their release
+bars (R14, R16, R21, R24). ``make signoff`` from a clean clone of commit
+685699c rebuilt all five layouts byte for byte and gave SIGNOFF PASS on
+each, with every view and own check, in 4 hours 19 minutes (R29). Release
+2.0 passes its release bars there too (R29).
+
+Each release is rebuilt from its own commit with ``make release-rebuild
+RELEASE=V``, which unpacks the commit into ``build/releases/V/src``, runs
+that tree's make and compares the routed DEF with the digest in
+``releases/releases.tsv``. The make targets and build paths named below are
+those of the release's own tree, and ``make -C build/releases/V/src
+signoff`` signs the release off there as at its release.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit cbb9bb7 (run R14). Its RTL, testbench, model,
+constraints and flow scripts are frozen. ``make signoff`` at that commit
+builds its routed database, and ``make release-rebuild RELEASE=1.0`` does
+the same from the head.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit f46000b, and the outline with it (core 3772.80 x
+1077.30 um, die 3788.16 x 1092.42 um, 4,138,261.7 um2), which the
+specification's limits now bound. Layout figures are from the routed design
+that ``make signoff`` built at commit cbb9bb7 (release 1.0, run R14),
+which is the layout of R11 and R12, and from the runs named.
+
+=================================== ==================== ==================== ==========
+target                              limit                measured             run
+=================================== ==================== ==================== ==========
+sustained throughput,               at most 1,024        609 (152.26 cycles   R14
+``mb_cycles * LANES``                                    a MB, 4 lanes)
+pass hand-off                       at most 5 cycles     1 cycle; proved at   formal
+                                                         4 and 8 lanes        proof
+cells (planned 31,000; limit)       62,000               50,641 after         R14
+                                                         synthesis
+die area                            4,138,262 um2        4,138,261.7 um2      R14
+placed setup slack on ``clk``       -0.47 ns or better   +0.425 ns            R04
+setup slack, both modes, 3 corners  0 ns                 +0.333 ns (slow)     R14
+hold slack, both modes, 3 corners   0 ns                 +0.107 ns (fast)     R14
+starting utilization                52%                  52.0% (54.8% final)  R14, own
+outline                             3.5:1                3.502:1 (core)       R14, own
+clock insertion delay               2.7 ns               2.215 ns             R14, own
+clock skew, SRAM clock pins in      0.6 ns               0.175 ns             R14, own
+clock slew, every tree pin          0.5 ns               0.178 ns             R14, own
+trunk wire on Metal4/5 double width 90%                  96.5%                R14, own
+grid current density, worst current 80% of LEF limits    21.9% of it, VDD     R12, own
+(fast corner)                                            Metal1
+grid current density, typical       80% of LEF limits    19.4% of it          R14, own
+static IR drop, typical / fast      2% a rail            0.081% / 0.083%      R14, R12
+router violations, antennas         0                    0, 0                 R14
+DRC, LVS (kit decks)                no marker            0, 12 of 12 passed   R14
+mutants, all / control              26 of 30 / 14 of 20  28 / 19 (28 / 18     R14, R13
+                                                         at the release
+                                                         bars); the 4
+                                                         survivors answered
+                                                         in R13
+coverage, lines / branches          90% / 90%            99.4% / 98.9%        R14
+TopMetal2 shapes                    none                 0                    R14, own
+release bars                        SIGNOFF PASS         SIGNOFF PASS         R14
+=================================== ==================== ==================== ==========
+
+"own" marks a figure of the project's own scripts (``make signoff-own``).
+Clock figures are the own script's, which takes the latest derated arrival;
+sign-off's clocks check passed on the same layout. Power on the workload is
+58.7 mW at the typical corner and 72.2 mW at the fast corner, which draws the
+most current (54.7 mA, run R12).
+
+Pictures
+~~~~~~~~
+
+.. image:: images/routed.png
+   :width: 700
+   :alt: routed layout, decoder row of macros at the top, write-port row at the bottom
+
+The picture is the routed design of release 1.0 (``make route-picture``; a
+copy of the flow's generated ``build/flow/final/oconee_dbf.png``, with the
+supplies, Metal1 and Metal5 hidden). The north row holds the metadata store
+and the three top-neighbour stores, the south row the input and deblocked
+buffers, and the logic band between them runs west to east in the order of
+the data flow. ``doc/images/placed.png`` is the placed design of run R04.
+The routed designs of releases 1.1 and 1.2 look the same at this scale.
+
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the full-size RTL of every unit passes the twelve testbench runs
+against the reference model, the mutant bars and coverage; the hand-off bound
+is proved; the flow runs from synthesis to GDS and the hand-off views; the
+whole sign-off run and the release bars pass on the routed design (R14); and
+the own checks pass on that layout: clock slew, insertion and skew at every
+corner and mode, trunk layers, current density, outline and utilization,
+TopMetal2, the scan shift through all eight chains, the four-state
+simulation after reset, the checks of pass 2's store writes and clock gate,
+and the bench with metadata behind the pixels. ``make handoff`` writes the
+views that the integration notes describe.
+
+Open, and listed where it belongs:
+
+- The kit's extra DRC rules are left out of the whole run and the release
+  bars (``[decks] extra_rules = false``, as at a release of a design of over
+  10,000 cells). A separate DRC run with them passed on the release layout
+  (862 rules, no marker, R14). The density rules were run in neither, and
+  the block is delivered without metal fill.
+- The IR drop is fed at the block's TopMetal1 straps, so it is optimistic
+  until the chip's feed points are known. The current limits are the LEF's
+  as the kit gives them, with the specification's 20% held back.
+- Sign-off's mutant check at a release counts its own bench alone, and
+  lists four survivors there. R13 answers each: the own checks of pass 2
+  catch 97 and 11, a bench with metadata behind the pixels catches 106 (an
+  extra bench, which a release does not count), and a proof shows that 16
+  changes no output. The proof takes 19 to 25 minutes and is not in CI.
+- The aging derate is written in the SDC (the constraints' derates) rather
+  than in the run-time kit copy, so that sign-off reads it. The timing views
+  carry it by scaling their clock-to-output arcs, which leaves the late arcs
+  15 to 19 ps pessimistic (R10).
+- The hand-off SDC measures the ``clk`` port budgets from the SRAM clock pin
+  that the flow's session chose, 0.076 ns earlier at the slow corner than
+  the register that sign-off chose (R10). The views of releases 1.0 and 1.1
+  stay so; release 1.2's use sign-off's pins (R17).
+- The design is one flat level, so no flat-timing script across a hierarchy
+  is needed.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 9ff8d99 (run R16). It adds the chroma disables
+``CTRL.C_DBK_OFF`` and ``CTRL.C_DR_OFF``, as a functional ECO on the
+routed database of release 1.0 (run R15). Its RTL and test changes are
+patches in ``eco/`` that the build applies to a copy, and its layout keeps
+every cell, pin, clock tree and the abstract of 1.0.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same limits bind release 1.1 (``signoff/oconee_dbf_eco1.limits.toml``),
+with the ECO's own targets as goals of its configuration. Figures are from
+the ECO that ``make signoff`` built at commit 9ff8d99 (run R16), which
+is the layout of R15.
+
+=================================== ==================== ==================== ==========
+target                              limit                measured             run
+=================================== ==================== ==================== ==========
+start cells moved                   0                    0                    R16
+cells added                         1,030 (twice the     557                  R16
+                                    comparison's 515)
+cells removed                       68 (twice 34)        34                   R16
+nets rerouted                       recorded             1,072                R16
+abstract (LEF)                      release 1.0's        byte for byte equal  R16, own
+frozen: ports, pins, pin order,     unchanged            unchanged, 34        R16
+outline, placement, clock tree                           removed cells and 10
+                                                         added flops listed
+equivalence with the patched RTL    proved               proved (two steps)   R16, own
+pass hand-off                       at most 5 cycles     1 cycle; proved at   R16, own
+                                                         4 and 8 lanes
+sustained throughput,               at most 1,024        609                  R16
+``mb_cycles * LANES``
+cells                               62,000               50,674 after         R16
+                                                         synthesis
+die area                            4,138,262 um2        4,138,261.7 um2      R16
+setup slack, both modes, 3 corners  0 ns                 +0.335 ns (slow)     R16
+hold slack, both modes, 3 corners   0 ns                 +0.108 ns (fast)     R16
+clock insertion delay               2.7 ns               2.219 ns             R16, own
+clock skew, SRAM clock pins in      0.6 ns               0.174 ns             R16, own
+clock slew, every tree pin          0.5 ns               0.178 ns             R16, own
+trunk wire on Metal4/5 double width 90%                  96.5%                R16, own
+grid current density, typical       80% of LEF limits    19.4% of it          R16, own
+grid current density, worst current 80% of LEF limits    21.9% of it, VDD     R16, own
+(fast corner)                                            Metal1
+static IR drop, typical / fast      2% a rail            0.081% / 0.083%      R16
+router violations, antennas         0                    0, 0                 R16
+DRC, LVS (kit decks)                no marker            0, 12 of 12 passed   R16
+mutants, all / control              26 of 30 / 14 of 20  28 / 19 (28 / 18     R16
+                                                         at the release bars)
+coverage, lines / branches          90% / 90%            99.4% / 98.9%        R16
+scan shift, all eight chains        every flop           8,591 flops          R16, own
+TopMetal2 shapes                    none                 0                    R16, own
+release bars                        SIGNOFF PASS         SIGNOFF PASS         R16
+=================================== ==================== ==================== ==========
+
+Power on the workload is 58.8 mW at the typical corner and 72.3 mW at
+the fast corner (R16).
+
+Pictures
+~~~~~~~~
+
+.. image:: images/eco1_cells.png
+   :width: 700
+   :alt: the cells that ECO 1 added, beside the macros
+
+The picture shows only the cells that the ECO of release 1.1 added, with
+the macros (``make eco-picture``; a copy of the generated
+``build/eco1/src/build/flow/eco_cells/oconee_dbf.png``). Most sit by the
+sequencer and the metadata unit at the west end, with the APB flops in their
+fence on the west edge, and the buffers of the repair follow the long nets
+east to the deringing unit.
+
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the patched RTL passes the twelve runs with the same words as 1.0 and
+the six runs of the new bits, in sign-off's bench and its extra bench; the
+patched model passes its unit tests and regenerates every case of 1.0 byte
+for byte; the ECO is built by scripted stages on the routed database of 1.0
+(R15); the whole sign-off run and the release bars pass on it (R16), its
+frozen check included; the equivalence tool proves the routed netlist equal
+to the patched RTL; its abstract is byte for byte that of 1.0; and the own
+checks pass on its layout: clock slew, insertion and skew, trunk layers,
+current density, outline, TopMetal2, the scan shift through all eight
+chains and the four-state simulation. ``make eco-handoff`` writes its
+views.
+
+Open, and listed where it belongs:
+
+- Everything listed above for release 1.0 holds for 1.1 as well: extra DRC
+  rules, density and fill, the drop's feed points, the derate in the views,
+  and the hand-off SDC's reference pin (the SDC files are 1.0's).
+- Sign-off's mutant check drew no mutant in the new logic, and the release
+  bars count its own bench, whose twelve runs keep both bits at 0. Two
+  faults of the ECO's configuration show that the six new runs catch new
+  logic that ignores either bit; the release bars leave faults to the whole
+  run. The survivors are those of 1.0 (11, 16 and 97 in the whole run).
+- The ECO's configuration carries none of release 1.0's three faults, whose
+  patches and checks work on the frozen RTL.
+- The proof of mutant 16 was run on the RTL of release 1.0, not on the
+  patched copy, whose sequencer differs only in the width of its entries.
+- The ECO copies whole register-bounded cones (505 cells for a change of
+  about twenty gates), since no tool here computes a minimal patch (R15).
+- Release 1.1's layout exists only beside release 1.0's, whose routed DEF
+  is its start and the frozen check's reference.
+- Four review draws of mutants on release 1.1 (``--seed 2`` to ``5``, R16)
+  found no survivor in the new logic, and one of them drew a mutant there,
+  which the new runs caught. The draw of seed 4 misses the bar (24 of 30)
+  on six survivors in the logic of release 1.0, and gives the same on
+  release 1.0's configuration. Release 1.1 answers none of them; the
+  bench and proofs of release 1.2 answer four, and two are argued only
+  (R19). The bars bind the default draw (28 of 30 on both releases).
+- Writing the new runs showed two weaknesses that predate release 1.1. The
+  interface says that a picture takes a new set if it is pending in the
+  cycle the picture starts, and no port shows that cycle: while the
+  previous picture drains, the core starts a picture hundreds of cycles
+  after its first metadata word. And the three races of release 1.0's race
+  run all take the new set. The bench accepts either set, and the new
+  ``chroma_race`` run starts from an idle core, where it races both ways.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 3f555a9 (run R21). It adds eight revision cells
+behind the low byte of ``ID`` (0x0DBF_0102) and 120 clusters of spare
+cells, as an ECO on the routed database of release 1.1 (runs R17 and
+R18), so that a later fix can be made in metal alone. Its patch in
+``eco/eco2/`` goes on top of release 1.1's, and its layout keeps every
+cell, pin and clock tree of 1.1 and the abstract of 1.0.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same limits bind release 1.2 (``signoff/oconee_dbf_eco2.limits.toml``),
+with the ECO's own targets as goals of its configuration and the spare
+figures of the change request checked by the project's script. Figures are
+from the ECO that ``make signoff`` built at commit 3f555a9 (run R21),
+which is the layout of R17.
+
+=================================== ==================== ==================== ==========
+target                              limit                measured             run
+=================================== ==================== ==================== ==========
+start cells moved                   0                    0                    R21
+cells added                         2,160 (1,920 spares  2,022                R21
+                                    and twice the
+                                    comparison's 120)
+cells removed                       74 (twice 37)        66                   R21
+nets rerouted                       recorded             1,365                R21
+abstract (LEF)                      release 1.0's        byte for byte equal  R21, own
+frozen: ports, pins, pin order,     unchanged            unchanged, 66        R21
+outline, placement, clock tree                           removed cells and
+                                                         120 spare flops
+                                                         listed
+words at the write port             release 1.1's        equal on all 12 runs R19, own
+spare clusters within 150 um        every logic cell     63,445 cells, worst  R21, own
+                                                         131.0 um
+spare area                          1.5% to 3% of cells  2.20%                R21, own
+spare spread, bin correlation       0.6 (own bar)        0.73                 R21, own
+metal-only change of a revision bit base layers kept     frozen passes,       R20
+                                                         Metal1-5, Via1-4
+equivalence with the patched RTL    proved               proved (two steps)   R21, own
+setup slack, both modes, 3 corners  0 ns                 +0.335 ns (slow)     R21
+hold slack, both modes, 3 corners   0 ns                 +0.108 ns (fast)     R21
+clock insertion delay               2.7 ns               2.219 ns             R21, own
+clock skew, SRAM clock pins in      0.6 ns               0.174 ns             R21, own
+clock slew, every tree pin          0.5 ns               0.178 ns             R21, own
+sustained throughput,               at most 1,024        609                  R21
+``mb_cycles * LANES``
+die area                            4,138,262 um2        4,138,261.7 um2      R21
+router violations, antennas         0                    0, 0                 R21
+DRC, LVS (kit decks)                no marker            0, 12 of 12 passed   R21
+mutants, all / control              26 of 30 / 14 of 20  28 / 19 (the same     R21, R19
+                                                         at the release
+                                                         bars)
+coverage, lines / branches          90% / 90%            99.4% / 98.9%        R21
+scan shift, all eight chains        every flop           8,591 flops          R21, own
+release bars                        SIGNOFF PASS         SIGNOFF PASS         R21
+=================================== ==================== ==================== ==========
+
+Power on the workload is 58.81 mW at the typical corner (R17). The hand-off
+SDC now times the ports against sign-off's reference pins (R17).
+
+Pictures
+~~~~~~~~
+
+.. image:: images/eco2_cells.png
+   :width: 700
+   :alt: the cells that ECO 2 added, 120 spare clusters over the logic, beside the macros
+
+The picture shows the cells that the ECO of release 1.2 added
+(``make eco2-picture``; a copy of
+``build/eco2/src/build/flow/eco_cells/oconee_dbf.png``): the spare
+clusters, spread over the logic band, and the new read cones of ``ID`` with
+the revision cells in the APB unit's fence on the west edge.
+
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the patched RTL passes the twelve runs and the six runs of the
+chroma disables with the new ``ID`` and exactly release 1.1's words at the
+write port (``make eco2-words``, with a self-test); the comparison with
+release 1.1's synthesis, the cones, the spare stage, repair, route, fill and
+GDS run as scripted stages on release 1.1's routed database (R17); the
+spare check passes on the final layout and fails on a copy with a cluster
+taken out (R18); a metal-only change of a revision bit on a scratch copy
+keeps the base layers (R20); the whole sign-off run and the release bars
+pass (R21), the frozen check against release 1.1 included; the equivalence
+tool proves the routed netlist equal to the patched RTL; the abstract is
+byte for byte release 1.0's; the hand-off SDC times the ports against
+sign-off's reference pins; and the own checks pass on the layout.
+Of the 27 survivors of the default draw and of seeds 2 to 5 on release
+1.2's configuration, the bench catches six (each shown by a fault patch)
+and ``make eco2-prove-survivors`` proves that fourteen change no output
+(R19). The race run races both ways and counts each outcome, against a
+window that the interface now states from the ports.
+
+Open, and listed where it belongs:
+
+- The items of release 1.0 above, but the hand-off SDC's reference pin,
+  hold for 1.2: extra DRC rules, density and fill, the drop's feed points
+  and the derate in the views.
+- The spare check's spread bar catches crowding, not an even grid, since
+  the logic lies almost evenly along the block (R18). No fix has been made
+  with a spare yet.
+- The metal-only trial let the router move the bit's net on Metal1 to
+  Metal5. A hand edit on fewer layers was not tried (R20).
+- Release 1.2's layout is built beside releases 1.0 and 1.1, whose routed
+  DEF files are its start and its abstract's reference.
+- Seven survivors of the five draws had neither a test nor a proof in R19,
+  and the draw of seed 4 stayed below the all-modules bar (25 of 30). On
+  release 1.2's own configuration that stands; release 1.3's bench, watch
+  and proofs answer all seven, and seed 4's draw there reaches 26 of 30
+  (R23). The proofs are not in CI.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 9776b7b (run R24). It answers writes to ``ID``
+with ``apb_pslverr`` and adds the sticky flag ``STATUS.ERR`` (``ID``
+0x0DBF_0103), made in metal and via layers alone from one spare cluster
+of release 1.2 (run R22). Every cell and base layer of 1.2 is kept, seven
+masks change (Metal1 to Metal4, Via1 to Via3), and the abstract is still
+1.0's. Its patch in ``eco/eco3/`` goes on top of release 1.2's.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same limits bind release 1.3 (``signoff/oconee_dbf_eco3.limits.toml``),
+with the ECO's own targets as goals of its configuration. Figures are from
+the ECO that ``make signoff`` built at commit 9776b7b (run R24), which
+is the layout of R22.
+
+=================================== ==================== ==================== ==========
+target                              limit                measured             run
+=================================== ==================== ==================== ==========
+cells added, removed, moved,        0 each               0, 0, 0, 0           R24
+resized
+nets rerouted                       recorded             35                   R24
+frozen: ports, pins, pin order,     unchanged            unchanged, the spare R24
+outline, base layers, clock tree                         flop on the ``pclk``
+                                                         tree listed
+base layers up to ``Cont`` (GDS)    equal to 1.2's       equal; 7 masks       R24, own
+                                                         change (Metal1-4,
+                                                         Via1-3)
+abstract (LEF)                      release 1.0's        byte for byte equal  R24, own
+words at the write port             release 1.2's        equal on all 12 runs R24, own
+spare clusters within 150 um,       every logic cell     63,456 cells, worst  R24, own
+used spares taken out                                    148.1 um
+equivalence with the patched RTL    proved               proved (two steps)   R24, own
+scan shift, all eight chains        every flop           8,592 flops          R24, own
+``pclk`` skew at port registers     0.6 ns               0.026 ns (0.018 in   R24
+(slow)                                                   1.2)
+setup slack, both modes, 3 corners  0 ns                 +0.335 ns (slow)     R24
+hold slack, both modes, 3 corners   0 ns                 +0.108 ns (fast)     R24
+clock insertion delay               2.7 ns               2.219 ns (``pclk``   R24, own
+                                                         0.800 ns, 0.794 in
+                                                         1.2)
+clock skew, SRAM clock pins in      0.6 ns               0.174 ns (``pclk``   R24, own
+                                                         0.035 ns, 0.029 in
+                                                         1.2)
+clock slew, every tree pin          0.5 ns               0.178 ns             R24, own
+sustained throughput,               at most 1,024        609                  R24
+``mb_cycles * LANES``
+die area                            4,138,262 um2        4,138,261.7 um2      R24
+static IR drop, VDD / VSS           2% a rail            0.080% / 0.068%      R24
+router violations, antennas         0                    0, 0                 R24
+DRC, LVS (kit decks)                no marker            0, passed            R24
+mutants, all / control              26 of 30 / 14 of 20  28 / 19              R24
+coverage, lines / branches          90% / 90%            99.4% / 99.2%        R24
+release bars                        SIGNOFF PASS         SIGNOFF PASS         R24
+=================================== ==================== ==================== ==========
+
+Power on the workload is 57.86 mW at the typical corner (R22); the bench's
+workload run now ends with the APB checks of release 1.3, whose idle cycles
+lower the average.
+
+Pictures
+~~~~~~~~
+
+.. image:: images/eco3_nets.png
+   :width: 350
+   :alt: the nets that the metal fix of release 1.3 changed, at the west end
+
+The picture shows the 35 nets whose wires the metal fix of release
+1.3 changed, with the cells on them, over x 0 to 180 um and y 300 to 560 um
+at the west end (``make eco3-nets-picture``; a copy of
+``build/eco3/src/build/flow/eco_nets/oconee_dbf.png``). The eleven used
+cells of spare cluster 002 sit in the dense knot in the middle, among the
+APB registers, and the long vertical wires reach the decodes and the
+revision cells to the north and the ``pclk`` leaf buffer to the east.
+Metal2 is drawn red and Metal3 green.
+
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the patched RTL passes the twelve runs, with new checks of the
+error response to writes of ``ID`` and of ``STATUS.ERR`` (each cause,
+write 0 and write 1, a core reset alone, an APB reset, the first transfer
+after each reset), and the six chroma runs, with exactly release 1.2's
+words at the write port (``make eco3-words``, with a self-test); two faults
+of the configuration show the new checks failing; the comparison with
+release 1.2's synthesis names the three changed registers; the connection
+changes and the route run as scripted stages on release 1.2's routed
+database with no cell added, removed, moved or resized (R22); the whole
+sign-off run and the release bars pass (R24), the frozen check against
+release 1.2 with ``base_layers`` included; the mask comparison finds every
+layer up to ``Cont`` unchanged and fails on a copy with a moved GatPoly
+shape; the abstract is release 1.0's byte for byte; the spare check passes
+with the used spares taken out; the scan shift passes through all eight
+chains with the spare flop in chain 7; and the seven survivors that R19
+left open each have a test or a proof (R23), which ``make signoff`` of
+its commit runs.
+
+Open, and listed where it belongs:
+
+- The items of release 1.0 above, but the hand-off SDC's reference pin,
+  hold for 1.3: extra DRC rules, density and fill, the drop's feed points
+  and the derate in the views.
+- Seven masks change where five would do: one Via3 and a 0.48 um Metal4
+  stub join ``pslverr_q``'s output net at its Metal4 wire, inside the
+  clearance that the route's obstructions leave round existing shapes
+  (R22). A tighter clearance made the router move 113 nets.
+- Revision bit 0 takes its 1 from bit 1's tie-high cell, not from its own,
+  because sign-off's frozen figures count a tie cell that joins a net for
+  the first time as a cell added (R22). Its own cells stay in place.
+- The new logic reads four decodes of release 1.2 by their generated net
+  names. They are stable because release 1.2 rebuilds byte for byte, and
+  the equivalence proof checks the result.
+- The clock-gate rule is checked by a watch inside the block, outside
+  sign-off's bench, which may not reach into the design; the four gate
+  mutants still count as survivors in sign-off's draws. The two new proofs
+  cut out a neighbouring part, argued sound from the RTL (R23). The proofs
+  are not in CI.
+- The ERR checks run after the last picture of each run; during traffic ERR
+  is checked only through the bench's model on the existing ``STATUS``
+  reads. No transfer is cut by ``presetn`` falling in its middle.
+- Near the APB unit only cluster 002's buffer is left, and the next whole
+  cluster, 001, is the only one in reach of the west edge's cells: a second
+  fix there that uses it would leave cells without a cluster within 150 um
+  (148.1 um at worst now).
+- Release 1.3's layout is built beside releases 1.0 to 1.2, whose routed
+  DEF files are its start and its references.
+
+Release 2.0
+-----------
+
+Release 2.0 is the layout of commit 304bade (runs R25 to R29). It is
+release 1.3's function at 47% less power, 30.72 mW against 57.86 mW on
+the same workload, from 95 fine-grain clock gates that R25's power
+analysis called for (``ID`` 0x0DBF_0200). It is a new full-mask layout,
+made from synthesis up on release 1.0's outline, pins, pin order, power
+grid and abstract, with spares and revision cells from placement. Its RTL
+patch in ``lp/`` goes on top of release 1.3's. The release table names
+commit df11333, the last before the head took release 2.0's RTL,
+constraints and flow as plain files.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same limits bind release 2.0 (``signoff/oconee_dbf_lp.limits.toml``),
+and its configuration ``signoff/oconee_dbf_lp.toml`` adds the power and
+throughput goals. Figures are from the whole sign-off run and the own
+checks on the layout of commit 304bade (R27), with release 1.3's beside
+them on the same bench.
+
+=================================== ==================== ==================== ================ ==========
+target                              limit                release 2.0          release 1.3      run
+=================================== ==================== ==================== ================ ==========
+power on the workload (typical)     at most 46.3 mW      30.72 mW             57.86 mW         R27
+``bench_mb_cycles``                 at most 152.26       152.26               152.26           R27
+words at the write port             release 1.3's        equal on all 12 runs n/a              R27, own
+RTL against release 1.3's RTL       proved               equivalent (three    n/a              R27, own
+                                                         proofs)
+setup slack, both modes, 3 corners  0 ns                 +0.342 ns (slow)     +0.335 ns        R27
+hold slack, both modes, 3 corners   0 ns                 +0.058 ns (fast)     +0.108 ns        R27
+clock insertion delay (slow)        2.7 ns               2.613 ns             2.219 ns         R27, own
+clock skew, SRAM clock pins in      0.6 ns               0.240 ns             0.174 ns         R27, own
+clock slew, every tree pin          0.5 ns               0.318 ns             0.178 ns         R27, own
+trunk on Metal4-5, double width     at least 90%         93.6%                96.5% (1.0)      R27, own
+abstract (LEF)                      release 1.0's        byte for byte equal  equal            R27, own
+outline, pins, grid                 release 1.0's        equal                equal            R26, own
+routed netlist against the RTL      proved               proved (two steps)   proved           R27, own
+scan shift, all eight chains        every flop           8,592 flops          8,592            R27, own
+spare clusters within 150 um        every logic cell     worst 135.4 um,      148.1 um         R27, own
+                                                         2.01% of the area
+revision bit flipped in metal       0 cells added,       0, 0, 0, 0; 5 masks  n/a              R28
+                                    removed, moved,      (Metal1-3, Via1-2)
+                                    resized
+gate watch, 100 gates, 12 runs      every gate open      pass; 190 of 190     n/a              R27, own
+                                    exactly when its     stuck enables caught
+                                    rule says
+four-state run, routed netlist      no unknown output    0 unknown outputs    pass             R29, own
+planted faults                      each caught          6 of 6               4 of 4           R29
+static IR drop, VDD / VSS (typ)     2% a rail            0.052%               0.080%           R27
+router violations, antennas         0                    0, 0                 0, 0             R27
+DRC, LVS (kit decks)                no marker            0, passed            0, passed        R27
+mutants, all / control              26 of 30 / 14 of 20  26 / 18              28 / 19          R27
+coverage, lines / branches          90% / 90%            99.4% / 99.2%        99.4% / 99.2%    R27
+die area                            4,138,262 um2        4,138,261.7 um2      same             R27
+release bars                        SIGNOFF PASS         SIGNOFF PASS, 31     SIGNOFF PASS     R29
+                                                         checks (clean clone)
+=================================== ==================== ==================== ================ ==========
+
+Power at the fast and slow corners and the current density are in the
+integration notes (Release 2.0).
+
+Pictures
+~~~~~~~~
+
+.. image:: images/lp_routed.png
+   :width: 700
+   :alt: routed layout of release 2.0, same macros and outline as release 1.0
+
+The first picture is the routed design of release 2.0 (``make
+lp-picture``; a copy of ``build/lp/src/build/flow/final/oconee_dbf.png``),
+on release 1.0's outline and macros.
+
+.. image:: images/lp_clock.png
+   :width: 700
+   :alt: clock network of release 2.0, gates, tree buffers and clock wires only
+
+The second shows release 2.0's clock network alone: the macros, the 100
+clock gates, the tree buffers and the wires of every clock net (``make
+lp-clock-picture``; a copy of
+``build/lp/src/build/flow/clock_cells/oconee_dbf.png``). The gated trees
+crowd over pass 1 and pass 2, whose row and block stores hold most of the
+gated registers.
+
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: R25's analysis of release 1.3's power by unit, class, clock subtree
+and register bank, and its plan; the 95 load gates of the plan's first nine
+measures, each ``dbf_clock_gate`` on the free clock with the test enable
+``scan_en | test_mode`` and open in reset; the twelve runs of the locked
+bench with exactly release 1.3's words (``make lp-words``, with a
+self-test); release 2.0's RTL proved equal to release 1.3's with the gates
+taken as load enables (``make lp-equivalence-rtl``); the gate watch over
+all 100 gates in all twelve runs, which fails on each of the 190 enables
+held at 1 or 0; the survivor proofs of release 1.3 and twelve new ones on
+release 2.0's RTL, and the four-state run; the new layout on release 1.0's
+outline, pins, grid and port wiring, with the spares and revision cells
+from placement, the clock tree for 100 gates and a scripted repair after the
+route (R26, R27); the whole sign-off run with the power goal met at 30.72
+mW and throughput at release 1.3's 152.26 (R27); the abstract equal to
+release 1.0's; the metal-only flip of a revision bit on a copy of the
+layout, with no cell added, removed, moved or resized (R28); ``make
+signoff`` from a clean clone of commit 685699c with all five releases,
+every layout rebuilt byte for byte, SIGNOFF PASS on each, every view and
+own check (R29); the release bars of release 2.0 (R29); six planted
+faults, release 1.3's four and two that break every load gate, each
+caught (R29); and the four-state run of the routed netlist with its
+self-test (R29).
+
+Open, and listed where it belongs:
+
+- The planted faults and the netlist four-state run came after the commit
+  of R29's clean-clone run, and ran on the same layout in the working tree;
+  the clean-clone run had neither.
+- Seed 3 of the mutant draws catches 24 of 30, under the bar of 26; the
+  default draw, which binds, catches 26. The new survivors are gate
+  mutants, which the bench cannot see at the ports; the gate watch and the
+  new proofs answer them outside sign-off's bench.
+- R25's window, filter-pipeline and write-port measures (3.1 mW by its
+  estimate) were not built, since the nine measures passed the goal.
+- Hold slack falls from +0.108 ns to +0.058 ns, and the clock insertion
+  delay at the slow corner reaches 2.613 ns against the limit of 2.7 ns.
+  The clock slew is 0.318 ns at worst, at a ``pclk`` tree buffer, above the
+  0.2 ns that the tree is built to but within the limit of 0.5 ns.
+- The survivor proofs take over an hour (4,430 s in R29). The metadata
+  task ``read_up_left`` of release 1.3's proofs took 742 s in R24 and 3,157
+  s in R29 on the same model, within 443 s of its hour; its limit, and
+  that of release 2.0's tasks, is now three hours. The proof engine's time
+  on one model is not repeatable.
+- The spare area is 2.01%, just over the plan's 2%.
+- The Liberty views carry no power groups, as in every release.
+- CI takes 24 to 25 minutes with release 2.0's checks, past the 20
+  minutes that it aims at (25 min 3 s in R27; 23 min 58 s in R29, beside the
+  clean-clone run).
