@@ -1,5 +1,5 @@
 R30: the head's sources as plain files, and rebuilds of releases from their commits
-==================================================================================
+===================================================================================
 
 Until this run, release 2.0 existed only as a build: release 1.0's ``rtl/``
 with the patches of releases 1.1 to 1.3 and release 2.0's RTL patch applied
