@@ -563,3 +563,4 @@ include lp/analysis.mk
 include lp/verify.mk
 include lp/watch.mk
 include lp/trial.mk
+include speed/analysis.mk

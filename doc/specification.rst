@@ -763,3 +763,202 @@ and revision cells. Every register keeps its load enable and every output
 word stays release 1.3's, so the function is unchanged. The new layout keeps
 the outline, pins, pin order, power grid and abstract of release 1.0.
 
+Release 3.0 reopens the RTL for speed alone. Its changes are those of the
+plan in Release 3.0 at 120 MHz below, and every output word and its order
+stay release 2.0's.
+
+Release 3.0 at 120 MHz
+----------------------
+
+Release 3.0 is release 2.0's function at 120 MHz (``clk`` at 8.333 ns) on the
+same outline, pins, power grid and abstract, at the same grade. The slow
+corner, the derates, both uncertainties, ``pclk`` at 50 MHz, scan shift at
+25 MHz and the port budgets of this document stay as they are.
+
+Release 2.0 at 8.333 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+R31 timed release 2.0's routed layout (routed DEF 85687419...) at the new
+period with the flow's own timing: both corners, the final stage's
+extraction and release 2.0's functional constraints with the clk period
+alone changed. At 9.433 ns the same run gives the final stage's figures
+(+0.326 ns). At 8.333 ns every endpoint loses exactly 1.100 ns, and 247 of
+the 18,316 ``clk`` endpoints fail, with a WNS of -0.774 ns and a TNS of
+-124.719 ns:
+
+=============================================== ======= ======== ==========
+class (R31)                                     failing WNS (ns) TNS (ns)
+=============================================== ======= ======== ==========
+1024x64 store reads (``u_top_store0..2``)       192     -0.774   -114.522
+write port address (``u_fbw``)                  10      -0.705   -2.515
+pass 2 column choice and stage 3 (``u_pass_h``) 36      -0.622   -7.144
+core reset into a load gate (``u_dbk_buf1``)    1       -0.134   -0.134
+pass 1 stage 3 into the saved rows              5       -0.105   -0.302
+deringing read-data choice (``u_dering``)       3       -0.088   -0.102
+every other class                               0       +0.188   0.000
+=============================================== ======= ======== ==========
+
+The other classes are the 256x64 reads (+1.366 ns), the metadata store reads
+(+1.919 ns), the SRAM inputs (+0.919 ns), the input and output ports (+0.188
+and +0.267 ns), the 159 crossings from ``pclk`` (+5.836 ns), the reset
+releases, the scan data pins and the logic of every other unit. Hold does
+not depend on the period and stays at +0.050 ns at the fast corner and
++0.217 ns at the slow one (R31).
+
+Top-neighbour store reads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock reaches the store macros at 2.37 to 2.48 ns, and a read takes 8.02
+ns derated (7.35 ns in the Liberty, at the slow corner). The wire, buffers
+and load mux to the capture flop add 0.25 to 0.34 ns, the capture clock
+arrives at 2.16 to 2.20 ns with 0.15 ns of reconvergence credit, and the
+capture flop needs 0.32 ns of setup (R31). The macro alone is then 0.29 ns
+longer than 8.333 - 0.28 - 0.32 = 7.73 ns, and the three stores miss by
+0.643, 0.667 and 0.774 ns.
+
+Skew cannot close this. The ``clk`` pins span 2.374 to 2.613 ns (0.240 ns), so
+within the specification's 0.6 ns skew a macro clock can start at 2.013 ns at
+the earliest. That is 0.36 to 0.47 ns ahead of the three store clocks and
+leaves them at -0.28 to -0.33 ns, and the whole 0.6 ns would not reach 0.774
+ns either. An early macro clock would cost nothing elsewhere, because the
+paths into the store macros have +3.12 to +4.08 ns at 8.333 ns, their hold at
+the fast corner (+0.134 to +0.321 ns) would gain, and the reads into the
+capture flops hold by +2.48 ns (R31). The kit's 512x64 macro reads in 6.42 ns
+(about 7.0 ns derated), which with R31's wire and clocks would leave an
+estimated 0.24 ns. Six of them would not fit in one row, though, and two rows
+make the north row at least 46 um deeper, with 0.11 mm2 more macro area on a
+fixed outline.
+
+So each top-neighbour store read takes two cycles. ``A_DOUT`` changes only
+at a read or a write-through, and the wrappers never write through (``A_REN``
+is low in a write), so the data of a read issued at edge k stays until the
+next read of that store. The changes are:
+
+- ``dbf_sram_1024x64`` delays ``read_q`` by one more register
+  (``read_late_q``), and its capture load gate loads on that. Read data is in
+  the wrapper's register in cycle k+3 (k+2 in release 2.0). The 256x64 and
+  256x16 wrappers keep one-cycle reads, with +1.366 and +1.919 ns (R31).
+- ``u_window`` adds a third flight stage to each store's read, so it writes
+  the word to the input buffer one cycle later, and the next read of the
+  same store is issued 5 cycles after the last at the earliest (4 before).
+- The functional constraints get a multicycle path of 2 for setup and 1 for
+  hold from ``u_top_store*.u_macro`` to ``u_top_store*.rdata_q*``, with its
+  written reason.
+- Two cycles hold only while no read of a store follows another in the next
+  cycle, which ``u_window`` gives because it issues no read while one of that
+  store is in flight. ``dbf_sram_1024x64`` asserts it (``en & ~we`` is never
+  high while ``read_q`` is high, and ``read_q`` and ``read_late_q`` are never
+  high together) in every testbench run, and a proof of ``u_window`` with the
+  store ports of the top shows it at 4 and 8 lanes.
+
+With the multicycle path alone added to release 2.0's layout, the store
+reads pass by +7.559 to +7.690 ns, and 55 endpoints still fail (WNS -0.705
+ns, TNS -10.197 ns), all of them in the units below (R31). The macro is still
+clocked every 8.333 ns, longer than its 7.35 ns access, and its Liberty
+gives no minimum period.
+
+Plan by unit
+~~~~~~~~~~~~
+
+Every change below keeps the number of stages in the passes and the
+transpose, so the slot and the schedule table of ``dbf_edge_pass`` stay as
+they are. The added registers come to about 440 flops, which is an estimate
+from the RTL and not a synthesis.
+
+====================== ============== ============================================== ====================
+unit                   R31 failing,   change                                         latency
+                       WNS (ns)
+====================== ============== ============================================== ====================
+``dbf_sram_1024x64``   192, -0.774    two-cycle read as above                        store read data
+(three stores)                                                                       k+3, was k+2
+``u_window``           0, +0.696      one more flight stage on each store read       context word one
+                                                                                     cycle later
+``u_fbw``              10, -0.705     a register stage on the way in holds the word, ``fbw_valid`` one
+                                      the drop decision, the plane's base and        cycle later, one
+                                      y x stride, and the next cycle adds            word a cycle
+                                      ``cw`` and loads the output or skid register.
+                                      ``fbw_idle`` covers the new stage.
+``u_pass_h``           36, -0.622     column choice from one-hot selects decoded a   none
+                                      cycle ahead, one copy for each segment byte,
+                                      with the second-edge choice folded in
+``dbf_edge_lane``      28 in pass 2,  stage 2 registers the 9-tap sums and the       none, three stages
+(both passes)          5 in pass 1    half-step values of ``v4`` and ``v5``. The
+                                      mode flags are registered once for each
+                                      output byte, so stage 3 only chooses.
+``u_dering``,          3, -0.088      each buffer pair's read-data choice takes its  none
+``u_seq``                             own registered copy of the phase bit, placed
+                                      at the mux
+core reset, layout     1, -0.134      ``u_rst_core`` placed at mid-band, and the     none
+                                      reset net to the gate enables built by the
+                                      timing repair at 8.333 ns
+``u_meta``,            0              none                                           none
+``u_transpose``,
+``u_apb``
+====================== ============== ============================================== ====================
+
+The write port computes ``base + y * stride + cw`` in one cycle today, 7.67
+ns of the path (R31). In pass 2 the byte choice ahead of the shared filter
+costs 3.2 ns, so ``v4_down_q`` has +0.958 ns in pass 1 and -0.622 ns in pass
+2, and ``smooth_q`` reaches the result bytes through 12 buffers and
+inverters (2.9 ns). The phase bit takes 2.4 ns of buffers before the
+deringing stage's max and min tree starts. The core reset crosses the band
+to the east end through 25 buffers, and every load gate hangs on a rib with
+its clock at about 0.97 ns while the flops that drive its enable sit on
+leaves at about 2.4 ns. The nearest passing paths of that kind, the pass-2
+first gate (+0.225 ns), the deringing queue gates (+0.046 ns) and the
+transpose gates (+0.611 ns), are the ones to watch in the first layout.
+
+What stays
+~~~~~~~~~~
+
+- The hand-off between the passes stays at most 5 cycles. The passes and
+  the transpose keep their stages and schedule, and the proof must pass
+  again at 4 and 8 lanes on the new RTL.
+- The slot stays 152 cycles at 4 lanes, and ``bench_mb_cycles`` on the
+  locked bench's workload must stay at most 152.26, release 1.3's and 2.0's
+  figure. The added latency lies in the window unit, which needs 104 to 111
+  of the 152 cycles, and at the write port, which still takes a word a cycle.
+  Neither sets the slot.
+- Every word at the write port, and its order, stays release 2.0's. The word
+  comparison with release 2.0 over every run of the testbench must show it.
+- ``ID`` reads ``0x0DBF_0300``, with family and release ``0x0DBF_03`` and a
+  revision byte of 0 from the revision cells.
+- ``LANES`` stays 4.
+
+APB crossing at 50 and 120 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing in ``dbf_apb`` or ``dbf_sync`` assumes a clock ratio. The committed
+set crosses as data held still under a four-phase request and acknowledge,
+each through a two-stage ``dbf_sync``. The status bits cross as levels and
+the dropped event as a toggle, which changes at most once a picture. No
+pulse crosses. The settle count of 4 cycles compares two ``clk``
+synchronisers with each other (the request and ``presetn``), so it counts
+``clk`` cycles on both sides at any ratio. The crossings are bounded by the
+shorter period, now 8.333 ns, and all 159 paths from ``pclk`` pass, the
+worst at +5.836 ns (R31). The resets keep their 80 ns minimum, which is 9.6
+``clk`` cycles at 120 MHz. The set-use times of the interface document are
+counted in cycles of each clock and still hold, but its nanosecond figures
+are those of 106 MHz. For example 8 ``clk`` and 2 ``pclk`` cycles come to
+106.7 ns at 120 MHz, against 115.5 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps release 2.0's structure and limits:
+
+- Insertion was 2.613 ns against the 2.7 ns limit. The new flops join
+  existing gated banks, the tree must not grow, and the own clock check
+  holds it before routing.
+- Skew was 0.240 ns (R31 measures the same). No macro clock is skewed on
+  purpose, since the two-cycle read closes the stores.
+- The ``pclk`` pins at 0.318 ns of slew are the inputs of the six level-3
+  buffers of drive 16 behind ``pclk_free_buffer``, which is the leaf cell of
+  drive 4. Release 3.0's tree gives that buffer a larger cell, the root cell
+  of drive 8 or more, until the slew comes to the 0.2 ns that the tree is
+  built to. ``pclk`` stays at 50 MHz, so this is no timing matter.
+- Hold was +0.058 ns at sign-off and +0.050 ns in the flow, against release
+  1.3's +0.108 ns, with the decoder inputs into the pixel queue and pass
+  registers worst. The layout keeps the 0.1 ns hold repair margin, and the
+  setup repair at 8.333 ns must leave hold at the fast corner no lower than
+  release 2.0's.

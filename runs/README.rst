@@ -325,4 +325,7 @@ rebuilds (R30)            047896d  releases 2.0 and 1.3 from their commits:
                                    routed DEF digests equal (9 and 11 min)
 CI (R30)                  047896d  .ci/run passes in 12 min 31 s on a clean
                                    clone
+120 MHz analysis (R31)    047896d  release 2.0's layout at 8.333 ns: 247 of
+                                   18,316 endpoints fail, WNS -0.774 ns, TNS
+                                   -124.7 ns; 192 of them top-store reads
 ========================= ======== ============================================
