@@ -186,3 +186,125 @@ bench run, and its formal proof passes at 4 and 8 lanes.
        set.
      - ``resets`` run
      - passes
+
+Release 3.0 plan
+----------------
+
+The plan for release 3.0 (Release 3.0 at 120 MHz in the specification, and
+run R31) was reviewed by working concrete cases through it on release 2.0's
+RTL. The testbench ran at 8.333 ns on release 2.0's RTL and on copies with the
+plan's two-cycle store read, the window unit's third flight stage and a model
+of the write-port stage, and the proof of the window unit's store-read
+schedule ran on the changed window unit. Nothing was synthesized, laid out or
+signed off, and the hand-off proof was not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 28 18 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S-1
+     - high
+     - The plan does not say what ``d_out_ready`` becomes once words pass
+       the new write-port stage. If it stays ``!skid_valid || drop``, a
+       dropped word is taken while the output and skid registers are full,
+       and it overwrites the kept word that waits in the stage. A model of
+       the stage showed this on a 16x16 picture with ``fbw_ready`` low:
+       lines 0, 1 and 2 kept, line 20 dropped, then lines 4 and 5. Line 2
+       was never written (4 words of 5). Every word check of the twelve
+       testbench runs passed with this model, so no run reaches the case.
+       The plan's list of what the stage holds also leaves out ``cw``,
+       which the next cycle adds.
+     - The write port gets no stage. The deringing stage registers each
+       word's row address (base plus y x stride) and drop decision beside
+       ``d_out_plane``, ``cw`` and ``y``, from the plane and line that its
+       stage before already holds, and the write port adds ``cw``. The
+       handshake, the skid register and ``d_out_ready`` stay release 2.0's.
+       (A stage whose dropped words never load it, as this review first
+       proposed, also passed the model's case.)
+     - the word comparison with release 2.0 over every testbench run at
+       8.333 ns, which also holds each word's cycle order, and the bench's
+       own check of every written word
+     - open
+   * - S-2
+     - medium
+     - One more cycle at the write port shifts the testbench's random
+       stream, and the race run's check that both sets were taken depends
+       on it. With the model of the write-port stage at 8.333 ns, the race
+       run at its seed 6 took the earlier set in all 9 races and failed
+       with "the races took only the earlier set", although every word
+       matched. Over seeds 1 to 40 that check fails at 8 seeds on release
+       2.0 at 9.433 ns, 10 at 8.333 ns, 12 with the store change alone and
+       7 with the write-port stage too. The plan needs every run to pass.
+     - The testbench is locked, so its race run cannot change. The write
+       port keeps release 2.0's cycles (S-1), so each word meets the same
+       ``fbw_ready`` draw as in release 2.0. The two-cycle store read alone
+       passed the race run at seed 6. That the race check depends on the
+       seed at all (8 of 40 seeds fail on release 2.0) is a weakness of the
+       locked bench, listed in the README.
+     - the race run of the locked bench at 8.333 ns, and the word comparison
+       with release 2.0
+     - open
+   * - S-3
+     - low
+     - In a picture one MB wide the window unit sets the slot, though the
+       plan says it does not. Its store reads wait for deringing in the same
+       step (``ctx_ok``) and then issue 8 reads a store, now 5 cycles apart.
+       With ``fbw_ready`` held high at 8.333 ns the steps of the 16x32
+       picture of the widths case came every 173 to 174 cycles on release
+       2.0 and every 181 to 182 with the plan's store and window changes,
+       against 151 in the wider pictures.
+     - The plan now states that at one MB wide the window unit sets the
+       slot, at about 182 cycles at 4 lanes, and that no throughput target
+       applies there. The workload's 152.26 cycles a MB is unchanged.
+     - a directed run of the widths case with ``fbw_ready`` high that prints
+       the step length at each width
+     - open
+   * - S-4
+     - low
+     - The plan changes the clock and ``ID`` but leaves the interface
+       document (Oconee-DBF interface) and two sections of the specification
+       at earlier values. The interface document gives ``clk`` as 106 MHz,
+       ``ID`` as 0x0DBF_0103 and the COMMIT timing in nanoseconds at 106 MHz.
+       Its example fails at 8.333 ns: a first metadata word accepted 100 ns
+       after the COMMIT ends starts the picture at 108.3 ns, past the
+       earlier-set bound of 8 ``clk`` and 2 ``pclk`` cycles (106.7 ns), so
+       either set may apply. Memories still puts read data in the wrapper's
+       register in cycle k+2, and Clock gating gives ``read_q`` as the load
+       of the ``u_top_store*`` gates.
+     - The plan now lists these documents among its changes. At 120 MHz the
+       bounds are 106.7 and 143.3 ns from P (first ``pix_ready`` at 123.3
+       and 160.0 ns), and 98.3 to 126.7 ns with a set already pending. The
+       example moves to a word accepted 90 ns after P. The stores read in
+       cycle k+3 and their gates load on ``read_late_q``.
+     - the race run's outcome check at 8.333 ns and the bench's ``ID`` read
+       against 0x0DBF_0300 (testbench assertions)
+     - open
+   * - S-5
+     - low
+     - The skew argument says that an early macro clock leaves the stores at
+       -0.28 to -0.33 ns. Moving ``u_top_store1`` from 2.483 to 2.013 ns
+       gains 0.470 ns on its -0.667 ns and leaves -0.197 ns, as R31 records,
+       so the range is -0.20 to -0.33 ns. The conclusion stands.
+     - The range in the specification now reads -0.20 to -0.33 ns.
+     - run R31's table (no new run)
+     - passes
+   * - S-6
+     - low
+     - The plan says that the new flops join existing gated banks, so the
+       clock tree does not grow. The write port has no load gate and runs on
+       the free clock, and its new stage is about 128 flops (64 data, 29
+       base, 24 of y x stride, 9 of ``cw``, valid and drop). In clusters of
+       at most 8 that is about 16 more leaf buffers on the free clock at the
+       east end, with insertion at 2.613 ns against 2.7 ns.
+     - With the fix of S-1 the write port gets no stage. The row address
+       (29 flops) and drop flag join the deringing stage's output bank
+       behind its existing gate.
+     - a layout check, the project's insertion and skew script after the
+       clock tree and before routing
+     - open

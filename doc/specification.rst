@@ -819,7 +819,7 @@ longer than 8.333 - 0.28 - 0.32 = 7.73 ns, and the three stores miss by
 Skew cannot close this. The ``clk`` pins span 2.374 to 2.613 ns (0.240 ns), so
 within the specification's 0.6 ns skew a macro clock can start at 2.013 ns at
 the earliest. That is 0.36 to 0.47 ns ahead of the three store clocks and
-leaves them at -0.28 to -0.33 ns, and the whole 0.6 ns would not reach 0.774
+leaves them at -0.20 to -0.33 ns, and the whole 0.6 ns would not reach 0.774
 ns either. An early macro clock would cost nothing elsewhere, because the
 paths into the store macros have +3.12 to +4.08 ns at 8.333 ns, their hold at
 the fast corner (+0.134 to +0.321 ns) would gain, and the reads into the
@@ -873,11 +873,12 @@ unit                   R31 failing,   change                                    
 (three stores)                                                                       k+3, was k+2
 ``u_window``           0, +0.696      one more flight stage on each store read       context word one
                                                                                      cycle later
-``u_fbw``              10, -0.705     a register stage on the way in holds the word, ``fbw_valid`` one
-                                      the drop decision, the plane's base and        cycle later, one
-                                      y x stride, and the next cycle adds            word a cycle
-                                      ``cw`` and loads the output or skid register.
-                                      ``fbw_idle`` covers the new stage.
+``u_dering``,          10, -0.705     the deringing stage registers each word's      none
+``u_fbw``                             row address (the plane's base plus y x
+                                      stride) and its drop decision beside
+                                      ``d_out_plane``, ``cw`` and ``y``, from the
+                                      plane and line of its stage before, and the
+                                      write port adds ``cw``
 ``u_pass_h``           36, -0.622     column choice from one-hot selects decoded a   none
                                       cycle ahead, one copy for each segment byte,
                                       with the second-edge choice folded in
@@ -897,7 +898,11 @@ core reset, layout     1, -0.134      ``u_rst_core`` placed at mid-band, and the
 ====================== ============== ============================================== ====================
 
 The write port computes ``base + y * stride + cw`` in one cycle today, 7.67
-ns of the path (R31). In pass 2 the byte choice ahead of the shared filter
+ns of the path (R31). The product moves one stage back, where the deringing
+stage already holds the word's plane and line a cycle ahead, so no cycle is
+added at the write port: ``d_out_ready``, the skid register, the cycle of
+each word at ``fbw_valid`` and the testbench's stall pattern stay release
+2.0's (S-1, S-2 and S-6 of the design review). In pass 2 the byte choice ahead of the shared filter
 costs 3.2 ns, so ``v4_down_q`` has +0.958 ns in pass 1 and -0.622 ns in pass
 2, and ``smooth_q`` reaches the result bytes through 12 buffers and
 inverters (2.9 ns). The phase bit takes 2.4 ns of buffers before the
@@ -917,13 +922,24 @@ What stays
 - The slot stays 152 cycles at 4 lanes, and ``bench_mb_cycles`` on the
   locked bench's workload must stay at most 152.26, release 1.3's and 2.0's
   figure. The added latency lies in the window unit, which needs 104 to 111
-  of the 152 cycles, and at the write port, which still takes a word a cycle.
-  Neither sets the slot.
+  of the 152 cycles of a picture two or more MBs wide, so it does not set the
+  slot there. In a picture one MB wide the window unit's store reads wait
+  for the deringing stage and set the slot, which grows from 173 to 174
+  cycles to 181 to 182 at 4 lanes (design review S-3). No throughput target
+  binds such a picture, and the workload picture is 1920 pixels (120 MBs)
+  wide.
 - Every word at the write port, and its order, stays release 2.0's. The word
   comparison with release 2.0 over every run of the testbench must show it.
 - ``ID`` reads ``0x0DBF_0300``, with family and release ``0x0DBF_03`` and a
   revision byte of 0 from the revision cells.
 - ``LANES`` stays 4.
+- The interface document and this specification's sections on memories and
+  clock gating change with the RTL: ``clk`` at 120 MHz, ``ID`` 0x0DBF_0300,
+  store read data in cycle k+3 with the store gates loading on
+  ``read_late_q``, and the COMMIT timing recomputed at 8.333 ns (the
+  earlier-set bound of 8 ``clk`` and 2 ``pclk`` cycles is 106.7 ns, so the
+  interface's example moves to a word accepted 90 ns after P; design review
+  S-4).
 
 APB crossing at 50 and 120 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -947,9 +963,10 @@ Clock tree
 
 The tree keeps release 2.0's structure and limits:
 
-- Insertion was 2.613 ns against the 2.7 ns limit. The new flops join
-  existing gated banks, the tree must not grow, and the own clock check
-  holds it before routing.
+- Insertion was 2.613 ns against the 2.7 ns limit. The new flops sit in
+  the deringing stage's output bank, the store wrappers and the passes,
+  behind their existing gates, and the write port keeps its flops. The tree
+  must not grow, and the own clock check holds it before routing.
 - Skew was 0.240 ns (R31 measures the same). No macro clock is skewed on
   purpose, since the two-cycle read closes the stores.
 - The ``pclk`` pins at 0.318 ns of slew are the inputs of the six level-3
