@@ -560,7 +560,9 @@ include eco/reference.mk
 include eco/spares.mk
 include eco/masks.mk
 include lp/analysis.mk
-include lp/verify.mk
+# The survivor watch's messages name the bench's top, which lp/watch.mk sets.
 include lp/watch.mk
+include lp/verify.mk
 include lp/trial.mk
 include speed/analysis.mk
+include tests/words.mk

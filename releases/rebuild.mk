@@ -7,6 +7,16 @@
 # sign-off, views and own checks can run there as at the release
 # (`make -C build/releases/1.3/src signoff`).
 RELEASES := releases/releases.tsv
+
+# The repository that holds the commits. A release's tree, which is no
+# repository itself, gets it from the make that unpacked it, through git's
+# own variable, which the makes of earlier commits read too.
+ifeq ($(origin GIT_DIR),undefined)
+GIT_DIR := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
+endif
+ifneq ($(GIT_DIR),)
+export GIT_DIR
+endif
 RELEASE ?=
 RELEASE_ROOT := $(BUILD)/releases
 
@@ -19,7 +29,8 @@ release-tree:
 	@test -n "$(RELEASE)" || { echo "release-tree: give RELEASE=version"; exit 1; }
 	@commit=$(call release_field,2); \
 	test -n "$$commit" || { echo "release-tree: no release $(RELEASE) in $(RELEASES)"; exit 1; }; \
-	full=$$(git rev-parse --verify "$$commit^{commit}") || { echo "release-tree: no commit $$commit here"; exit 1; }; \
+	test -n "$(GIT_DIR)" || { echo "release-tree: no repository holds the releases' commits"; exit 1; }; \
+	full=$$(git rev-parse --verify "$$commit^{commit}") || { echo "release-tree: no commit $$commit in $(GIT_DIR)"; exit 1; }; \
 	dir=$(RELEASE_ROOT)/$(RELEASE); \
 	if [ "$$(cat $$dir/commit 2>/dev/null)" != "$$full" ]; then \
 		rm -rf $$dir && mkdir -p $$dir/src && git archive $$full | tar -xf - -C $$dir/src || exit 1; \

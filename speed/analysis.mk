@@ -2,7 +2,7 @@
 # By default release 2.0's routed layout, rebuilt from its commit under
 # build/releases/2.0.
 
-SPEED_ANALYSIS_FINAL ?= $(BUILD)/releases/2.0/src/build/lp/src/build/flow/final
+SPEED_ANALYSIS_FINAL ?= $(BUILD)/releases/2.0/src/build/flow/final
 SPEED_ANALYSIS_OUT ?= $(BUILD)/speed/analysis
 SPEED_ANALYSIS_PERIOD ?= 8.333
 

@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--new", required=True, type=Path, help="patched copy of release 1.2, whose runs and cases are used")
     parser.add_argument("--old-define", action="append", default=[], help="bench define for release 1.1")
     parser.add_argument("--new-define", action="append", default=[], help="bench define for release 1.2")
+    parser.add_argument("--plusarg", action="append", default=[], help="a plusarg of every run on both sides")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
@@ -68,7 +69,8 @@ def main():
             for plusargs in runs:
                 command = (shlex.split(args.simulate) + ["--top", "oconee_dbf_tb"]
                            + [f"+define+{define}" for define in defines]
-                           + [str(args.bench.resolve())] + files + shlex.split(args.models) + plusargs.split())
+                           + [str(args.bench.resolve())] + files + shlex.split(args.models) + plusargs.split()
+                           + args.plusarg)
                 log = folder / f"{run_name(plusargs)}.log"
                 jobs[(side, plusargs)] = pool.submit(simulate, command, log.resolve(), args.new.resolve())
 
