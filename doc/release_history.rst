@@ -505,9 +505,11 @@ the same workload, from 95 fine-grain clock gates that R25's power
 analysis called for (``ID`` 0x0DBF_0200). It is a new full-mask layout,
 made from synthesis up on release 1.0's outline, pins, pin order, power
 grid and abstract, with spares and revision cells from placement. Its RTL
-patch in ``lp/`` goes on top of release 1.3's. The release table names
-commit df11333, the last before the head took release 2.0's RTL,
-constraints and flow as plain files.
+patch in ``lp/`` went on top of release 1.3's up to commit df11333. Since
+run R30 the head holds release 2.0's RTL, constraints and flow as plain
+files, and the release table names commit fe4e71b, which builds the same
+routed DEF from them. ``make signoff`` on a clean clone of commit d845c1f signed it off
+again with every own check, the planted faults inside the whole run (R32).
 
 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

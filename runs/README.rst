@@ -328,4 +328,11 @@ CI (R30)                  047896d  .ci/run passes in 12 min 31 s on a clean
 120 MHz analysis (R31)    047896d  release 2.0's layout at 8.333 ns: 247 of
                                    18,316 endpoints fail, WNS -0.774 ns, TNS
                                    -124.7 ns; 192 of them top-store reads
+make signoff (R32)        fe4e71b  release 2.0 at the head: every step but the
+                                   survivor watch (make include order)
+make signoff (R32)        d845c1f  release 2.0 at the head: SIGNOFF PASS, 31
+                                   checks, faults 6 of 6 in the run, 16 views,
+                                   every own check; 86 min 42 s
+CI (R32)                  d845c1f  .ci/run passes in 12 min 32 s on a clean
+                                   clone
 ========================= ======== ============================================
