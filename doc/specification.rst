@@ -902,8 +902,9 @@ ns of the path (R31). The product moves one stage back, where the deringing
 stage already holds the word's plane and line a cycle ahead, so no cycle is
 added at the write port: ``d_out_ready``, the skid register, the cycle of
 each word at ``fbw_valid`` and the testbench's stall pattern stay release
-2.0's (S-1, S-2 and S-6 of the design review). In pass 2 the byte choice ahead of the shared filter
-costs 3.2 ns, so ``v4_down_q`` has +0.958 ns in pass 1 and -0.622 ns in pass
+2.0's (S-1, S-2 and S-6 of the design review).
+
+In pass 2 the byte choice ahead of the shared filter costs 3.2 ns, so ``v4_down_q`` has +0.958 ns in pass 1 and -0.622 ns in pass
 2, and ``smooth_q`` reaches the result bytes through 12 buffers and
 inverters (2.9 ns). The phase bit takes 2.4 ns of buffers before the
 deringing stage's max and min tree starts. The core reset crosses the band
