@@ -333,6 +333,8 @@ make signoff (R32)        fe4e71b  release 2.0 at the head: every step but the
 make signoff (R32)        d845c1f  release 2.0 at the head: SIGNOFF PASS, 31
                                    checks, faults 6 of 6 in the run, 16 views,
                                    every own check; 86 min 42 s
+release bars (R32)        d845c1f  release 2.0 at the head: SIGNOFF PASS, 31
+                                   checks, faults 6 of 6 (clean clone)
 CI (R32)                  d845c1f  .ci/run passes in 12 min 32 s on a clean
                                    clone
 ========================= ======== ============================================

@@ -47,6 +47,18 @@ The layout lane set the run's length in both runs. The second took
 8 minutes longer than the first while ``.ci/run`` ran beside it on a clean
 clone of d845c1f, which passed in 12 min 32 s.
 
+Release bars
+------------
+
+``make signoff-release`` (``signoff run signoff/oconee_dbf_lp.toml
+--release``) then ran in the same clone on its built layout: SIGNOFF PASS,
+31 checks (lock 3 of 3, goals 4 of 4, faults 6 of 6, record 20 of 20), in
+37 min 16 s::
+
+    PASS  faults       6 of 6 items passed, 295 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS oconee_dbf_lp: 31 passed; not applicable: frozen, rebuilt, levels
+
 Figures
 -------
 
