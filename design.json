@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.433,
-      "target_ns": 9.433
+      "period_ns": 8.333,
+      "target_ns": 8.333
     },
     {
       "port": "pclk",
@@ -73,7 +73,7 @@
     ],
     "defines": {
       "CASE_FOLDER": "\"build/bench/tests/cases\"",
-      "EXPECTED_ID": "32'h0DBF_0200"
+      "EXPECTED_ID": "32'h0DBF_0300"
     }
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 # Functional mode of oconee_dbf
 
-set clk_period 9.433
+set clk_period 8.333
 set pclk_period 20.0
 set here [file dirname [info script]]
 

@@ -1,7 +1,7 @@
 # Gate watch of release 2.0
 
 LP_WATCH := $(BUILD)/lp_watch
-LP_WATCH_ID := +define+EXPECTED_ID=32'h0DBF_0200
+LP_WATCH_ID = +define+EXPECTED_ID=$(RELEASE_ID)
 LP_WATCH_FILES := eco/eco3/gate_watch/gate_watch.sv lp/gate_watch/load_gate_watch.sv
 LP_WATCH_TOTALS := lp/gate_watch/gate_totals.py
 LP_LOAD_GATES := 95
