@@ -63,7 +63,7 @@
       "+case=pad8 +seed=3 +gap_pct=5 +fbw=random +fbw_pct=80",
       "+case=widths +seed=4 +gap_pct=5 +fbw=long +fbw_low=600 +fbw_high=600",
       "+case=backtoback +seed=5 +fbw=long +idle_watch",
-      "+case=race +seed=6 +gap_pct=5 +fbw=random +fbw_pct=80 +race_idle +race_rounds=3 +race_both",
+      "+case=race +seed=6 +gap_pct=5 +fbw=random +fbw_pct=80 +race_idle +race_rounds=6 +race_both",
       "+case=resets +seed=7 +part=1 +gap_pct=5",
       "+case=resets +seed=8 +part=2 +test_mode_drop",
       "+case=w48 +seed=9 +fbw=long +idle_watch +meta_lag=2000",

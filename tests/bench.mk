@@ -40,6 +40,27 @@ $(BENCH_DESIGN): $(call stamp,$(BENCH_INPUTS))
 bench: $(BENCH_DESIGN)
 	sh $(BENCH)/tb/run.sh
 
+# Listed misses
+# Runs that failed and left the design's list, each with the line that
+# replaced it there. At 8.333 ns the race run's nine races all take the
+# earlier set on release 2.0's RTL as on the head's, so the check that both
+# sets were taken fails, and the design's run races six rounds instead of
+# three (its first nine races are these). The target runs each line and
+# shows its outcome, and it fails if a listed miss no longer fails.
+BENCH_MISSES := "+case=race +seed=6 +gap_pct=5 +fbw=random +fbw_pct=80 +race_idle +race_rounds=3 +race_both"
+BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench-misses
+
+bench-misses: bench
+	@status=0; for line in $(BENCH_MISSES); do \
+		(cd $(BENCH) && timeout 600 build/tb/obj/bench +verilator+seed+1 $$line +period_ns=$(BENCH_PERIOD)) \
+			> $(BENCH)/build/tb/miss.log 2>&1; \
+		if grep -q 'BENCH FAIL' $(BENCH)/build/tb/miss.log; then \
+			echo "listed miss: $$line: $$(grep -m 1 'BENCH FAIL' $(BENCH)/build/tb/miss.log)"; \
+		else echo "bench-misses: $$line no longer fails"; status=1; fi; \
+	done; exit $$status
+
 # The extra bench's runs of the same top in the sign-off configuration, from
 # a folder of links to the bench's, whose design.json lists them
 BENCH_EXTRA := $(BUILD)/bench_extra
