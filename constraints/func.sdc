@@ -21,3 +21,4 @@ set scan_input_budget 3.8
 set scan_output_budget 4.7
 source $here/scan_io.sdc
 source $here/crossings.sdc
+source $here/memories.sdc

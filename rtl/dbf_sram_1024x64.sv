@@ -12,6 +12,7 @@ module dbf_sram_1024x64 (
 );
 
   logic        read_q;
+  logic        read_late_q;
   logic [63:0] macro_dout;
   logic [63:0] rdata_q;
 
@@ -35,9 +36,15 @@ module dbf_sram_1024x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // Read data capture at the pin edge
+  // Read data capture two edges after the read
+  // The macro's access does not fit one cycle at 120 MHz, so its data is
+  // taken at the second edge after the read, under a two-cycle path in the
+  // constraints. A_DOUT changes only at a read, and the window unit never
+  // reads a store at two edges in a row, so the data is still in the
+  // macro's output when it is taken.
   always_ff @(posedge clk) begin
     read_q <= en & ~we;
+    read_late_q <= read_q;
   end
 
   logic capture_clk;
@@ -46,14 +53,23 @@ module dbf_sram_1024x64 (
     .clk         (clk),
     .rst_n       (rst_n),
     .slot        (1'b1),
-    .load        (read_q),
+    .load        (read_late_q),
     .test_enable (test_enable),
     .gclk        (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    if (read_q) begin
+    if (read_late_q) begin
       rdata_q <= macro_dout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(en && !we && read_q))
+        else $error("dbf_sram_1024x64: read in the cycle after a read");
+      assert (!(read_q && read_late_q))
+        else $error("dbf_sram_1024x64: reads at two edges in a row");
     end
   end
 

@@ -5,7 +5,10 @@
 // from the three top-neighbour stores (words 48 to 71). Pass 1 writes its
 // left-context carry through the same buffer port, and those writes always win,
 // so pixel words wait in a two-word queue and store words in one register per
-// store. A dropped slot takes its 48 words and writes none of them.
+// store. A held store word stays in its store wrapper's read-data register,
+// which loads two edges after the read and holds until the next read of that
+// store, so the unit writes it from there. A dropped slot takes its 48 words
+// and writes none of them.
 
 module dbf_window
   import dbf_pkg::*;
@@ -84,7 +87,6 @@ module dbf_window
   logic [2:0]  flight1_q;
   logic [2:0]  flight2_q;
   logic [2:0]  held_q;
-  logic [63:0] held_data_q [3];
   logic [2:0]  issue;
   logic [2:0]  reads_left;
   logic [63:0] store_rdata [3];
@@ -126,13 +128,13 @@ module dbf_window
     own_wdata = queue_data_q[queue_read_q];
     if (held_q[0]) begin
       own_addr = {5'd7, write_count_q[0]};
-      own_wdata = held_data_q[0];
+      own_wdata = store_rdata[0];
     end else if (held_q[1]) begin
       own_addr = {5'd6, write_count_q[1]};
-      own_wdata = held_data_q[1];
+      own_wdata = store_rdata[1];
     end else if (held_q[2]) begin
       own_addr = {5'd8, write_count_q[2]};
-      own_wdata = held_data_q[2];
+      own_wdata = store_rdata[2];
     end else if (queue_count_q == 2'd0 || w_drop) begin
       own_we = 1'b0;
     end
@@ -219,11 +221,6 @@ module dbf_window
   always_ff @(posedge clk) begin
     if (accept) begin
       queue_data_q[queue_write_q] <= pix_data;
-    end
-    for (int j = 0; j < 3; j++) begin
-      if (flight2_q[j]) begin
-        held_data_q[j] <= store_rdata[j];
-      end
     end
   end
 
