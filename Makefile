@@ -25,6 +25,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_speed.toml
 
 .DEFAULT_GOAL := all
 
+# Content stamps, defined ahead of the includes, whose rules name them
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
 include tools/tools.mk
 include tools/sim.mk
 include tests/bench.mk
@@ -41,8 +44,6 @@ layout: gds route-picture
 
 # Content stamps: a stamp changes only when its file's content does, so make
 # restarts from the first stage whose inputs really changed.
-stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
-
 # Each make writes its own temporary file and renames it into place, so that
 # two makes that run side by side (make signoff runs two) can both check a
 # stamp.
@@ -282,7 +283,7 @@ $(SIGNOFF_REPORT): $(FINAL)/$(DESIGN).def $(GDS) $(SYNTH_NETLIST) $(BENCH_DESIGN
 # Power, drop and grid currents at the fast and slow corners, for the record
 power-corners: $(GDS) $(SYNTH_NETLIST) $(BENCH_DESIGN)
 	@status=0; for corner in fast slow; do \
-		signoff run signoff/$(DESIGN)_lp_power_$$corner.toml --only power,ir -j 8 \
+		signoff run signoff/$(DESIGN)_speed_power_$$corner.toml --only power,ir -j 8 \
 			--out $(SIGNOFF_OUT)/power_$$corner || status=1; \
 	done; exit $$status
 
@@ -400,7 +401,7 @@ OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spare
 	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
 
 # The checks of the RTL against release 1.3 (lp/verify.mk, lp/watch.mk)
-OWN_RTL_CHECKS := prove-handoff lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
+OWN_RTL_CHECKS := prove-handoff prove-store-reads lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
 	xprop-rtl xprop-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
 
 .PHONY: signoff-own signoff-own-layout signoff-own-rtl
@@ -500,6 +501,27 @@ prove-handoff: formal/handoff.sby formal/handoff_top.sv lp/formal/gate_cell.sv $
 		verdict=$$(cut -d ' ' -f 1 $(HANDOFF_PROOF)/handoff_$$task/status 2>/dev/null); \
 		if [ "$$verdict" = "$$wanted" ]; then echo "prove-handoff: $$task ended $$verdict as it must"; \
 		else echo "prove-handoff: $$task ended '$$verdict', it must end $$wanted"; exit 1; fi; done
+
+# Store reads over two cycles
+# The multicycle path of the top-neighbour store reads needs every store read
+# at most once in two edges. The proof binds the top's store enables into the
+# window unit at 4 and 8 lanes, and must fail on a copy whose reads no longer
+# wait for the first flight stage.
+STORE_READS_PROOF := $(BUILD)/formal/store_reads
+
+.PHONY: prove-store-reads
+
+prove-store-reads: formal/store_reads.sby formal/store_reads_props.sv rtl/dbf_pkg.sv rtl/dbf_window.sv
+	rm -rf $(STORE_READS_PROOF) && mkdir -p $(STORE_READS_PROOF)
+	cp formal/store_reads.sby formal/store_reads_props.sv $(STORE_READS_PROOF)/
+	cd $(STORE_READS_PROOF) && sed -i 's|^\.\./|$(CURDIR)/|' store_reads.sby && \
+		TMPDIR=/tmp timeout 1800 sby -f --prefix store_reads store_reads.sby > store_reads.log 2>&1 \
+		|| { tail -20 store_reads.log; exit 1; }
+	@for entry in lanes4:PASS lanes8:PASS back_to_back:FAIL; do \
+		task=$${entry%%:*}; wanted=$${entry#*:}; \
+		verdict=$$(cut -d ' ' -f 1 $(STORE_READS_PROOF)/store_reads_$$task/status 2>/dev/null); \
+		if [ "$$verdict" = "$$wanted" ]; then echo "prove-store-reads: $$task ended $$verdict as it must"; \
+		else echo "prove-store-reads: $$task ended '$$verdict', it must end $$wanted"; exit 1; fi; done
 
 # Full sign-off
 # The checks of the RTL read only the sources and release 1.3's copy, so they
