@@ -64,8 +64,10 @@ module dbf_sram_1024x64 (
     end
   end
 
+  // Flops without a reset start unknown in four-state runs, so the checks
+  // wait for known values.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && (^{en, we, read_q, read_late_q}) !== 1'bx) begin
       assert (!(en && !we && read_q))
         else $error("dbf_sram_1024x64: read in the cycle after a read");
       assert (!(read_q && read_late_q))

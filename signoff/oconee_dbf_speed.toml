@@ -194,6 +194,23 @@ patch = "lp/planted/load_gate_slot_or_load.patch"
 command = "make lp-gate-watch"
 says = "ticked at its edge"
 
+# Release 3.0's two-cycle store reads broken: a window unit that reads a
+# store again in the cycle after a read, caught by the store wrapper's
+# assertion in the design's runs, and a wrapper that loads its read data at
+# the first edge, which the RTL runs cannot see (the macro's model answers at
+# once) and the capture proof catches
+[[fault]]
+name = "store_reads_back_to_back"
+patch = "lp/planted/store_reads_back_to_back.patch"
+command = "make bench"
+says = "dbf_sram_1024x64: read in the cycle after a read"
+
+[[fault]]
+name = "store_read_data_at_first_edge"
+patch = "lp/planted/store_read_one_edge.patch"
+command = "make prove-store-reads"
+says = "capture ended 'FAIL', it must end PASS"
+
 # Release 3.0's targets: release 2.0's power bar on the workload at 120 MHz,
 # and release 1.3's and 2.0's throughput
 [[goal]]

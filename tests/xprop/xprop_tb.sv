@@ -3,7 +3,7 @@
 // No control output unknown after reset, from an all-X start
 module xprop_tb;
 
-  localparam realtime CLK_PERIOD = 9.433;
+  localparam realtime CLK_PERIOD = 8.333;
   localparam realtime PCLK_PERIOD = 20.0;
   localparam realtime PCLK_OFFSET = 3.1;
   localparam realtime RESET_LENGTH = 80.0;
