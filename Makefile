@@ -400,8 +400,14 @@ OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spare
 	xprop-netlist xprop-netlist-selftest interface-check interface-check-selftest lef-check lef-check-selftest \
 	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
 
-# The checks of the RTL against release 1.3 (lp/verify.mk, lp/watch.mk)
-OWN_RTL_CHECKS := prove-handoff prove-store-reads lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
+# The checks of the RTL: its proofs, its write-port words against release
+# 2.0's (tests/words.mk) and release 1.3's (lp/verify.mk), the listed misses
+# of the bench, the four-state runs, the survivor proofs and the watches
+# (lp/watch.mk). Release 2.0's register-by-register equivalence with release
+# 1.3 (lp-equivalence-rtl) is no check of release 3.0, whose store wrappers
+# load their read data an edge later and whose window unit holds no copy of
+# it.
+OWN_RTL_CHECKS := prove-handoff prove-store-reads words words-selftest bench-misses lp-words lp-words-selftest \
 	xprop-rtl xprop-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
 
 .PHONY: signoff-own signoff-own-layout signoff-own-rtl
@@ -504,24 +510,29 @@ prove-handoff: formal/handoff.sby formal/handoff_top.sv lp/formal/gate_cell.sv $
 
 # Store reads over two cycles
 # The multicycle path of the top-neighbour store reads needs every store read
-# at most once in two edges. The proof binds the top's store enables into the
+# at most once in two edges, and read data that is never loaded in the first
+# cycle of a read. The first proof binds the top's store enables into the
 # window unit at 4 and 8 lanes, and must fail on a copy whose reads no longer
-# wait for the first flight stage.
+# wait for the first flight stage. The second gives the store wrapper a macro
+# whose output is free in every cycle, under the first proof's fact, and
+# must fail on a wrapper that loads at the first edge.
 STORE_READS_PROOF := $(BUILD)/formal/store_reads
 
 .PHONY: prove-store-reads
 
-prove-store-reads: formal/store_reads.sby formal/store_reads_props.sv rtl/dbf_pkg.sv rtl/dbf_window.sv
+prove-store-reads: formal/store_reads.sby formal/store_reads_props.sv formal/store_capture_props.sv \
+		rtl/dbf_pkg.sv rtl/dbf_window.sv rtl/dbf_sram_1024x64.sv rtl/dbf_load_gate.sv rtl/dbf_clock_gate.sv lp/formal/gate_cell.sv
 	rm -rf $(STORE_READS_PROOF) && mkdir -p $(STORE_READS_PROOF)
-	cp formal/store_reads.sby formal/store_reads_props.sv $(STORE_READS_PROOF)/
+	cp formal/store_reads.sby formal/store_reads_props.sv formal/store_capture_props.sv $(STORE_READS_PROOF)/
 	cd $(STORE_READS_PROOF) && sed -i 's|^\.\./|$(CURDIR)/|' store_reads.sby && \
-		TMPDIR=/tmp timeout 1800 sby -f --prefix store_reads store_reads.sby > store_reads.log 2>&1 \
-		|| { tail -20 store_reads.log; exit 1; }
-	@for entry in lanes4:PASS lanes8:PASS back_to_back:FAIL; do \
+		TMPDIR=/tmp timeout 1800 sby -f --prefix store_reads store_reads.sby > store_reads.log 2>&1; \
+		echo "proof tool exit $$?" >> store_reads.log
+	@status=0; for entry in lanes4:PASS lanes8:PASS back_to_back:FAIL capture:PASS capture_one_edge:FAIL; do \
 		task=$${entry%%:*}; wanted=$${entry#*:}; \
 		verdict=$$(cut -d ' ' -f 1 $(STORE_READS_PROOF)/store_reads_$$task/status 2>/dev/null); \
 		if [ "$$verdict" = "$$wanted" ]; then echo "prove-store-reads: $$task ended $$verdict as it must"; \
-		else echo "prove-store-reads: $$task ended '$$verdict', it must end $$wanted"; exit 1; fi; done
+		else echo "prove-store-reads: $$task ended '$$verdict', it must end $$wanted"; status=1; fi; done; \
+	test $$status -eq 0 || { tail -5 $(STORE_READS_PROOF)/store_reads.log; exit 1; }
 
 # Full sign-off
 # The checks of the RTL read only the sources and release 1.3's copy, so they
@@ -535,7 +546,8 @@ SIGNOFF_RTL_LOG := $(BUILD)/signoff_rtl_checks.log
 .PHONY: signoff
 
 signoff:
-	@$(MAKE) kit bench-src lp-reference-src || { echo "make signoff: FAILED, the bench or release 1.3's copy could not be made"; exit 1; }
+	@$(MAKE) kit bench-src lp-reference-src words-reference \
+		|| { echo "make signoff: FAILED, the bench or the copies of releases 1.3 and 2.0 could not be made"; exit 1; }
 	@rm -f $(SIGNOFF_RTL_LOG) $(SIGNOFF_RTL_LOG).status; \
 	echo "make signoff: the checks of the RTL start beside the layout, log $(SIGNOFF_RTL_LOG)"; \
 	( $(MAKE) --no-print-directory signoff-own-rtl SIMULATE_RUN_CPUS=8-14 \
@@ -569,7 +581,8 @@ ci-flow: $(call stage_db,detail_place)
 	$(MAKE) flow-selftest
 	$(MAKE) equivalence-selftest
 
-own-sim: xprop-rtl xprop-selftest check-late-metadata check-late-metadata-selftest lp-words lp-words-selftest
+own-sim: xprop-rtl xprop-selftest check-late-metadata check-late-metadata-selftest lp-words lp-words-selftest \
+	words words-selftest prove-store-reads
 
 # Release 1.0's routed DEF, rebuilt from its commit for the interface, must
 # keep its digest, and the digest check must refuse a wrong one.
