@@ -41,3 +41,32 @@ words-selftest: $(BENCH_DESIGN) words-reference
 		grep 'FAIL' $(WORDS)/selftest.log | $(WORDS_RENAME); \
 	else echo "words selftest: the comparison did not fail on its words alone (exit $$status)"; \
 		$(WORDS_RENAME) $(WORDS)/selftest.log; exit 1; fi
+
+# Every output in every cycle against the previous release
+# The same runs with a digest of the block's outputs at every clk and pclk
+# edge, bound into both releases' RTL: the ready outputs and the write
+# port's valid in each cycle, its address and data while valid, and the APB
+# outputs (without the data of ID reads). The self-test inverts the head's
+# fbw_valid in the digest of cycle 5000, and the comparison must then fail.
+PORTS := $(BUILD)/ports
+PORTS_COMPARE = $(subst --models "$(CELL_MODELS) $(MACRO_MODELS)",--models "$(CELL_MODELS) $(MACRO_MODELS) $(abspath tests/ports/port_trace.sv)",$(WORDS_COMPARE)) \
+	--digest PORTS --what "outputs in every cycle"
+PORTS_RENAME = $(subst s/^eco2-words:/words:/,s/^eco2-words:/ports:/,$(WORDS_RENAME))
+
+.PHONY: ports ports-selftest
+
+ports: $(BENCH_DESIGN) words-reference tests/ports/port_trace.sv
+	rm -rf $(PORTS)/compare && mkdir -p $(PORTS)
+	@$(PORTS_COMPARE) --out $(PORTS)/compare > $(PORTS)/compare.log 2>&1; status=$$?; \
+	$(PORTS_RENAME) $(PORTS)/compare.log; \
+	exit $$status
+
+ports-selftest: $(BENCH_DESIGN) words-reference tests/ports/port_trace.sv
+	rm -rf $(PORTS)/selftest && mkdir -p $(PORTS)
+	@$(PORTS_COMPARE) --new-define FLIP_PORT_CYCLE=5000 --out $(PORTS)/selftest > $(PORTS)/selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^eco2-words: FAIL' $(PORTS)/selftest.log \
+		&& ! grep -q "ended '\|no PORTS line" $(PORTS)/selftest.log; then \
+		echo "ports selftest: fbw_valid of cycle 5000 of release $(RELEASE_VERSION) inverted in the digest fails:"; \
+		grep 'FAIL' $(PORTS)/selftest.log | $(PORTS_RENAME); \
+	else echo "ports selftest: the comparison did not fail on its digest alone (exit $$status)"; \
+		$(PORTS_RENAME) $(PORTS)/selftest.log; exit 1; fi

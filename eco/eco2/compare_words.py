@@ -10,7 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-WORDS = re.compile(r"^WORDS (\d+) ([0-9a-f]{16})$")
+def digest_line(name):
+    return re.compile(rf"^{name} (\d+) ([0-9a-f]{{16}})$")
 
 
 def design_files(root):
@@ -27,11 +28,11 @@ def run_name(plusargs):
     return ",".join(part.lstrip("+") for part in plusargs.split()) or "default"
 
 
-def simulate(command, log, cwd):
+def simulate(command, log, cwd, pattern):
     with open(log, "w") as output:
         code = subprocess.run(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT).returncode
     lines = Path(log).read_text(errors="replace").splitlines()
-    words = [WORDS.match(line) for line in lines]
+    words = [pattern.match(line) for line in lines]
     words = [match for match in words if match]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     return {
@@ -52,10 +53,13 @@ def main():
     parser.add_argument("--new-define", action="append", default=[], help="bench define for release 1.2")
     parser.add_argument("--plusarg", action="append", default=[], help="a plusarg of every run on both sides")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--digest", default="WORDS", help="name of the bench's digest line to compare")
+    parser.add_argument("--what", default="write-port words", help="what the digest covers, for the messages")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     runs = bench_runs(args.new)
+    pattern = digest_line(args.digest)
     sides = {
         "1.1": (args.old, args.old_define),
         "1.2": (args.new, args.new_define),
@@ -72,7 +76,7 @@ def main():
                            + [str(args.bench.resolve())] + files + shlex.split(args.models) + plusargs.split()
                            + args.plusarg)
                 log = folder / f"{run_name(plusargs)}.log"
-                jobs[(side, plusargs)] = pool.submit(simulate, command, log.resolve(), args.new.resolve())
+                jobs[(side, plusargs)] = pool.submit(simulate, command, log.resolve(), args.new.resolve(), pattern)
 
     failures = 0
     print(f"{'run':<62} {'words':>6}  {'release 1.1':<16}  {'release 1.2':<16}")
@@ -84,9 +88,9 @@ def main():
             if result["code"] != 0 or result["verdict"] != "BENCH PASS":
                 problems.append(f"release {side} ended '{result['verdict']}' (exit {result['code']})")
             if result["words"] is None:
-                problems.append(f"release {side} printed no WORDS line")
+                problems.append(f"release {side} printed no {args.digest} line")
         if not problems and old["words"] != new["words"]:
-            problems.append("the words differ")
+            problems.append(f"the {args.what} differ")
         count = new["words"][0] if new["words"] else 0
         digests = [result["words"][1] if result["words"] else "-" for result in (old, new)]
         print(f"{run_name(plusargs):<62} {count:>6}  {digests[0]:<16}  {digests[1]:<16}"
@@ -96,7 +100,7 @@ def main():
     if failures:
         print(f"eco2-words: FAIL in {failures} of {len(runs)} runs; logs in {args.out}")
         return 1
-    print(f"eco2-words: the write-port words of all {len(runs)} runs are the same on both releases")
+    print(f"eco2-words: the {args.what} of all {len(runs)} runs are the same on both releases")
     return 0
 
 
