@@ -400,14 +400,15 @@ OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spare
 	xprop-netlist xprop-netlist-selftest interface-check interface-check-selftest lef-check lef-check-selftest \
 	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
 
-# The checks of the RTL: its proofs, its write-port words against release
-# 2.0's (tests/words.mk) and release 1.3's (lp/verify.mk), the listed misses
+# The checks of the RTL: its proofs, its write-port words and its outputs in
+# every cycle against release 2.0's (tests/words.mk), its words against
+# release 1.3's (lp/verify.mk), the listed misses
 # of the bench, the four-state runs, the survivor proofs and the watches
 # (lp/watch.mk). Release 2.0's register-by-register equivalence with release
 # 1.3 (lp-equivalence-rtl) is no check of release 3.0, whose store wrappers
 # load their read data an edge later and whose window unit holds no copy of
 # it.
-OWN_RTL_CHECKS := prove-handoff prove-store-reads words words-selftest bench-misses lp-words lp-words-selftest \
+OWN_RTL_CHECKS := prove-handoff prove-store-reads words words-selftest ports ports-selftest bench-misses lp-words lp-words-selftest \
 	xprop-rtl xprop-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
 
 .PHONY: signoff-own signoff-own-layout signoff-own-rtl
@@ -582,7 +583,7 @@ ci-flow: $(call stage_db,detail_place)
 	$(MAKE) equivalence-selftest
 
 own-sim: xprop-rtl xprop-selftest check-late-metadata check-late-metadata-selftest lp-words lp-words-selftest \
-	words words-selftest prove-store-reads
+	words words-selftest ports prove-store-reads
 
 # Release 1.0's routed DEF, rebuilt from its commit for the interface, must
 # keep its digest, and the digest check must refuse a wrong one.
