@@ -370,7 +370,7 @@ if {[llength $pclk_gates]} {
         }
     }
     lassign [centre $pclk_root] x y
-    set buffer [insert_buffer -buffer_cell $leaf_cell -load_pins [get_pins $free_pins] \
+    set buffer [insert_buffer -buffer_cell $pclk_free_cell -load_pins [get_pins $free_pins] \
         -location [list [expr {$x + 6.0}] $y] -buffer_name pclk_free_buffer -net_name pclk_free]
     set buffer [[block] findInst [get_full_name $buffer]]
     lappend pclk_balanced [[[$buffer findITerm X] getNet] getName]

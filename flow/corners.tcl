@@ -311,15 +311,19 @@ proc clock_slew {tree_insts leaf_nets limit} {
         }
     }
     set worst 0.0
+    set worst_pin ""
     set over {}
     foreach name $pins {
         set slew [get_property [get_pins $name] slew_max]
-        set worst [expr {max($worst, $slew)}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
         if {$slew > $limit} {
             lappend over $name
         }
     }
-    return [list $worst $over [llength $pins]]
+    return [list $worst $over [llength $pins] $worst_pin]
 }
 
 # The scan and test controls are constant in both modes, so the timer and

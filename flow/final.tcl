@@ -55,8 +55,9 @@ read_spef $out/$design.spef
 # Clock figures and figures file
 lassign [clock_network] tree_insts trunk_nets leaf_nets
 set clock_figures [concat [clock_figures clk $leaf_nets] [clock_figures pclk $leaf_nets]]
-lassign [clock_slew $tree_insts $leaf_nets 0.5] worst_slew over pins
+lassign [clock_slew $tree_insts $leaf_nets 0.5] worst_slew over pins worst_slew_pin
 set slew_file [open $out/clock_slew.txt w]
+puts $slew_file "worst [format %.3f $worst_slew] ns at $worst_slew_pin"
 puts $slew_file [join $over \n]
 close $slew_file
 

@@ -141,6 +141,9 @@ set gate_refeed_rounds 3
 # root, which saves a buffer and a stage on each gated tree.
 set gate_buffer_by_tree 1
 set tree_root_cell sg13g2_buf_8
+# The buffer of pclk's free registers drives six drive-16 buffers, whose
+# inputs a drive-4 cell brought to 0.318 ns of slew in release 2.0.
+set pclk_free_cell sg13g2_buf_8
 
 # Repair on the routed layout
 # Sign-off's max RC is 1.12 times the nominal extraction. A net of release
@@ -148,4 +151,10 @@ set tree_root_cell sg13g2_buf_8
 # after passing the flow's checks, so nets within 30% of a limit on the
 # nominal extraction are repaired once more after the route.
 set route_eco_margin 30
+# The hold repair before routing keeps 0.1 ns on the global route's
+# estimate, and release 2.0 and this layout's first route came to +0.058 and
+# +0.050 ns at sign-off, on scan data pins a cell apart. Hold is repaired
+# again here on the extraction, with 0.12 ns, since sign-off read 0.017 ns
+# less than the flow on the same path.
+set route_eco_hold_margin 0.12
 set final_from route_eco
