@@ -12,7 +12,7 @@ Ports
 ================== ===== ====== ====== =========================================
 port               dir   width  clock  meaning
 ================== ===== ====== ====== =========================================
-``clk``            in    1             core clock, 106 MHz
+``clk``            in    1             core clock, 120 MHz (106 MHz before 3.0)
 ``rst_n``          in    1             core reset, active low, asynchronous
 ``pclk``           in    1             APB clock, 50 MHz
 ``presetn``        in    1             APB reset, active low, asynchronous
@@ -108,9 +108,8 @@ address register     access fields                                           res
 0x024   ``STATUS``   r/w1c  0 ``BUSY``, 1 ``DROPPED`` (write 1 to clear),    0
                             2 ``CORE_SET``, 3 ``IDLE``, 4 ``ERR`` (write
                             1 to clear; from release 1.3)
-0x028   ``ID``       r      31:8 0x0DBF_01, 7:0 revision (release 1.3;       0x0DBF_0103
-                            0x0DBF_0100 in 1.0, 0x0DBF_0101 in 1.1,
-                            0x0DBF_0102 in 1.2)
+0x028   ``ID``       r      31:8 0x0DBF_03, 7:0 revision (release 3.0;       0x0DBF_0300
+                            earlier releases in the release table)
 ======= ============ ====== ================================================ =============
 
 A write to ``SIZE`` with a width that is not a multiple of 16 in 16 to 1920,
@@ -236,28 +235,30 @@ cycles after it.
 
 A picture uses the earlier set (the pending one, or else the last set) if its
 start edge comes first, and the new set if its start edge comes after. Counted
-from P at 106 MHz and 50 MHz:
+from P at 120 MHz and 50 MHz (release 3.0):
 
 ============================================ =========================== ===========
 start edge after P                           first ``pix_ready`` after P set used
 ============================================ =========================== ===========
-up to 115.5 ns (8 ``clk`` + 2 ``pclk``)      up to 134.3 ns              earlier set
-115.5 to 154.3 ns (10 ``clk`` + 3 ``pclk``)  134.3 to 173.2 ns           either set
-over 154.3 ns                                over 173.2 ns               new set
+up to 106.7 ns (8 ``clk`` + 2 ``pclk``)      up to 123.3 ns              earlier set
+106.7 to 143.3 ns (10 ``clk`` + 3 ``pclk``)  123.3 to 160.0 ns           either set
+over 143.3 ns                                over 160.0 ns               new set
 after a read of ``BUSY`` low that followed P any                         new set
 ============================================ =========================== ===========
 
 For example, with an idle core and a COMMIT that ends at P, a picture whose
-first metadata word is accepted 100 ns after P starts one ``clk`` cycle later,
-at 109.4 ns, and uses the earlier set. One accepted 150 ns after P starts at
-159.4 ns and uses the new set. Between them the outcome depends on the phase
-of the two clocks.
+first metadata word is accepted 90 ns after P starts one ``clk`` cycle later,
+at 98.3 ns, and uses the earlier set. One accepted 150 ns after P starts at
+158.3 ns and uses the new set. Between them the outcome depends on the phase
+of the two clocks. At 106 MHz, before release 3.0, the bounds were 115.5 and
+154.3 ns.
 
 If the core still holds a pending set at P, the new set reaches the core only
 after a picture has taken the pending one, and that picture never uses the new
 set. The new set then becomes pending more than 7 ``clk`` and 2 ``pclk``
 cycles, and at most 8 ``clk`` and 3 ``pclk`` cycles, after that picture's
-start edge (106.0 to 135.5 ns), because the request has already crossed.
+start edge (98.3 to 126.7 ns at 120 MHz), because the request has already
+crossed.
 
 Resets
 ------
@@ -322,4 +323,10 @@ release ``ID``       change
                      (bit 4), made in metal and via layers alone from the spare
                      cells of 1.2; the write port's words and every other
                      register field and response are those of 1.2
+2.0     0x0DBF_0200  clock gates (five unit gates and 95 load gates) in a new
+                     layout on 1.0's outline, pins and abstract; every output
+                     word is that of 1.3
+3.0     0x0DBF_0300  ``clk`` at 120 MHz, with the top-neighbour store reads over
+                     two cycles, in a new layout on 1.0's outline, pins and
+                     abstract; every output in every cycle is that of 2.0
 ======= ============ ==========================================================

@@ -12,6 +12,7 @@ nothing else.
 
 The block is one flat level on IHP SG13G2 with eight SRAM macros, closed at
 106 MHz at the slow corner (1.08 V, 125 C) with the Grade 2 aging derate.
+Release 3.0 closes the same block at 120 MHz (Release 3.0 at 120 MHz).
 Port and register tables are in the interface document (Oconee-DBF interface).
 
 Pictures and data formats
@@ -326,9 +327,12 @@ instance                  macro                            words contents
 ``u_meta_store``          RM_IHPSG13_1P_256x16_c2_bm_bist   240  16 bits a MB, two MB rows
 ========================= ================================ ===== ==============================
 
-Every macro is single-port. Read data is registered in the wrapper at once, so
-a read issued in cycle ``k`` gives data from the wrapper's register in cycle
-``k+2``. ``A_DLY`` is tied to 1 and the BIST inputs are tied off.
+Every macro is single-port. The 256x64 and 256x16 wrappers register read
+data at once, so a read issued in cycle ``k`` gives data from the wrapper's
+register in cycle ``k+2``. The 1024x64 wrappers register it one edge later
+(``read_late_q``), in cycle ``k+3``, since their access does not fit one cycle
+at 120 MHz, and the window unit reads a store at most once in four cycles.
+``A_DLY`` is tied to 1 and the BIST inputs are tied off.
 
 Word layouts
 ~~~~~~~~~~~~
@@ -402,7 +406,8 @@ slots for every picture. The specification's goal,
 
 A 1920 x 1080 picture is 69 rows of 121 slots, 8,349 slots. At 4 lanes and a
 152-cycle slot that is about 1,270,000 cycles, well under the 2,120,000 cycles
-of a frame at 50 frames/s and 106 MHz. The values of ``LANES`` are 4 and 8.
+of a frame at 50 frames/s and 106 MHz (2,400,000 at 120 MHz). The values of
+``LANES`` are 4 and 8.
 Values of 5 to 7 would give the 4-lane rate with more cells and are rejected
 at elaboration.
 
@@ -495,12 +500,12 @@ up the trunk. The limits above hold on every gated clock.
 Clocks and resets
 -----------------
 
-``clk`` (106 MHz) runs everything but the APB registers, which run on
-``pclk`` (50 MHz, asynchronous). Each reset is asserted asynchronously and
-released through a two-stage synchroniser of its own clock
-(``dbf_reset_sync``). Single signals cross through two-stage synchronisers
-(``dbf_sync``), and the committed set crosses as data held stable under the
-request and acknowledge.
+``clk`` (106 MHz, 120 MHz from release 3.0) runs everything but the APB
+registers, which run on ``pclk`` (50 MHz, asynchronous). Each reset is
+asserted asynchronously and released through a two-stage synchroniser of its
+own clock (``dbf_reset_sync``). Single signals cross through two-stage
+synchronisers (``dbf_sync``), and the committed set crosses as data held
+stable under the request and acknowledge.
 
 A core reset (``rst_n``) alone empties the pipeline, drops the picture in
 flight and clears both configuration entries and the pending and last sets.
@@ -672,11 +677,16 @@ without a gate name ends in ``u_load_gate``):
      - ``clk``
      - ``cur_row``, ``cur_bits``
      - ``pop``
-   * - ``u_in_buf*``, ``u_dbk_buf*``, ``u_top_store*``
-     - 7
+   * - ``u_in_buf*``, ``u_dbk_buf*``
+     - 4
      - ``clk``
      - ``rdata_q`` of the wrapper
      - ``read_q``, a read of the macro in the cycle before
+   * - ``u_top_store*``
+     - 3
+     - ``clk``
+     - ``rdata_q`` of the wrapper
+     - ``read_late_q``, a read of the macro two cycles before
 
 Here too a gate that opens too often changes nothing at the ports, because
 each register still loads only with its own enable. ``make lp-gate-watch``
@@ -763,9 +773,10 @@ and revision cells. Every register keeps its load enable and every output
 word stays release 1.3's, so the function is unchanged. The new layout keeps
 the outline, pins, pin order, power grid and abstract of release 1.0.
 
-Release 3.0 reopens the RTL for speed alone. Its changes are those of the
-plan in Release 3.0 at 120 MHz below, and every output word and its order
-stay release 2.0's.
+Release 3.0 reopens the RTL for speed alone. Its one change is the two-cycle
+read of the top-neighbour stores (Release 3.0 at 120 MHz below), and every
+output of the block in every cycle stays release 2.0's. The RTL of release
+3.0 is frozen at commit c615224.
 
 Release 3.0 at 120 MHz
 ----------------------
@@ -838,18 +849,30 @@ next read of that store. The changes are:
   (``read_late_q``), and its capture load gate loads on that. Read data is in
   the wrapper's register in cycle k+3 (k+2 in release 2.0). The 256x64 and
   256x16 wrappers keep one-cycle reads, with +1.366 and +1.919 ns (R31).
-- ``u_window`` adds a third flight stage to each store's read, so it writes
-  the word to the input buffer one cycle later, and the next read of the
-  same store is issued 5 cycles after the last at the earliest (4 before).
+- ``u_window`` writes each held store word to the input buffer straight from
+  the wrapper's register. That register holds the word until the next read
+  of its store, and the window unit issues that read only once the word is
+  written, so the unit's three 64-bit held-data registers go. The read
+  schedule, the held cycles and every buffer-port write stay release 2.0's.
 - The functional constraints get a multicycle path of 2 for setup and 1 for
-  hold from ``u_top_store*.u_macro`` to ``u_top_store*.rdata_q*``, with its
-  written reason.
+  hold from the 1024x64 macros (``constraints/memories.sdc``), whose only
+  loads are their wrappers' read-data registers, with its written reason.
 - Two cycles hold only while no read of a store follows another in the next
   cycle, which ``u_window`` gives because it issues no read while one of that
   store is in flight. ``dbf_sram_1024x64`` asserts it (``en & ~we`` is never
   high while ``read_q`` is high, and ``read_q`` and ``read_late_q`` are never
-  high together) in every testbench run, and a proof of ``u_window`` with the
-  store ports of the top shows it at 4 and 8 lanes.
+  high together) in every testbench run. ``formal/store_reads.sby`` proves it
+  for ``u_window`` with the store enables of the top at 4 and 8 lanes, and
+  proves that the wrapper, with a macro output that may change in any cycle,
+  never loads its register at the first edge after a read.
+
+The plan first gave ``u_window`` a third flight stage, so that it wrote each
+word one cycle later and read a store every 5 cycles. In the first run of
+that RTL the held words met the pixel words at the buffer port in other
+cycles, ``pix_ready`` fell in other cycles, and the race run's random stream
+and outcomes moved (R33). Writing from the wrapper's register keeps every
+cycle at the window unit's ports, and at the block's ports, as in release
+2.0.
 
 With the multicycle path alone added to release 2.0's layout, the store
 reads pass by +7.559 to +7.690 ns, and 55 endpoints still fail (WNS -0.705
@@ -857,12 +880,22 @@ ns, TNS -10.197 ns), all of them in the units below (R31). The macro is still
 clocked every 8.333 ns, longer than its 7.35 ns access, and its Liberty
 gives no minimum period.
 
-Plan by unit
-~~~~~~~~~~~~
+Logic paths
+~~~~~~~~~~~
+
+R31 timed release 2.0's layout, whose synthesis and repairs aimed at 9.433
+ns and stopped once its paths met that. The plan by unit below was written
+from it. The RTL with the store change alone, synthesized and laid out at
+8.333 ns (R33), met the period at every stage: +0.72 ns after the clock
+tree's repair, +0.66 ns at global route and +0.58 ns in the flow's final
+timing, with +0.37 ns at sign-off on a pass-1 load gate's enable. None of
+the unit changes below was needed, so none was made, and every unit but the
+store wrappers and the window unit keeps release 2.0's RTL. The table stays
+as the plan that was reviewed.
 
 Every change below keeps the number of stages in the passes and the
 transpose, so the slot and the schedule table of ``dbf_edge_pass`` stay as
-they are. The added registers come to about 440 flops, which is an estimate
+they are. The added registers came to about 440 flops, which is an estimate
 from the RTL and not a synthesis.
 
 ====================== ============== ============================================== ====================
@@ -922,13 +955,10 @@ What stays
   again at 4 and 8 lanes on the new RTL.
 - The slot stays 152 cycles at 4 lanes, and ``bench_mb_cycles`` on the
   locked bench's workload must stay at most 152.26, release 1.3's and 2.0's
-  figure. The added latency lies in the window unit, which needs 104 to 111
-  of the 152 cycles of a picture two or more MBs wide, so it does not set the
-  slot there. In a picture one MB wide the window unit's store reads wait
-  for the deringing stage and set the slot, which grows from 173 to 174
-  cycles to 181 to 182 at 4 lanes (design review S-3). No throughput target
-  binds such a picture, and the workload picture is 1920 pixels (120 MBs)
-  wide.
+  figure. With the window unit's third flight stage of the plan, a picture
+  one MB wide would have had a slot of 181 to 182 cycles instead of 173 to
+  174 (design review S-3). The store reads as built keep the window unit's
+  cycles, so the slot is release 2.0's at every width (R33).
 - Every word at the write port, and its order, stays release 2.0's. The word
   comparison with release 2.0 over every run of the testbench must show it.
 - ``ID`` reads ``0x0DBF_0300``, with family and release ``0x0DBF_03`` and a
