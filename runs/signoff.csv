@@ -89,3 +89,22 @@ oconee_dbf_lp,setup_slack_ns,0.341815
 oconee_dbf_lp,synth_cells,51032
 oconee_dbf_lp,timed_endpoints,38502
 oconee_dbf_lp,wire_length_um,4.40036e+06
+oconee_dbf_speed,bench_lanes,4
+oconee_dbf_speed,bench_mb_cycles,152.26
+oconee_dbf_speed,bench_steady_from_ns,156233
+oconee_dbf_speed,bench_steady_to_ns,308504
+oconee_dbf_speed,cell_area_um2,1.07864e+06
+oconee_dbf_speed,core_area_um2,4.06444e+06
+oconee_dbf_speed,die_area_um2,4.13826e+06
+oconee_dbf_speed,excepted_endpoints,4526
+oconee_dbf_speed,exceptions,10
+oconee_dbf_speed,hold_slack_ns,0.049916
+oconee_dbf_speed,max_delays_ns,48.333
+oconee_dbf_speed,mb_lane_cycles,609.04
+oconee_dbf_speed,multicycles,3
+oconee_dbf_speed,period_ns,8.333
+oconee_dbf_speed,power_mw,33.4105
+oconee_dbf_speed,setup_slack_ns,0.365166
+oconee_dbf_speed,synth_cells,50448
+oconee_dbf_speed,timed_endpoints,37745
+oconee_dbf_speed,wire_length_um,4.40671e+06
