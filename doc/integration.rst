@@ -225,9 +225,59 @@ counts no cell added or removed. A trial on a copy of the routed database
 flipped bit 0 so and changed Metal1 to Metal3 and Via1 to Via2 only, with
 every cell, fill cell and base layer kept (R28).
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's function at 120 MHz (``clk`` at 8.333 ns), as
+a new full-mask layout. ``ID`` reads 0x0DBF_0300 (revision 0). Every output
+of the block in every ``clk`` and ``pclk`` cycle is release 2.0's in all
+twelve runs of the testbench (``make ports``, R33), so the chip sees the
+same words, the same ready and valid cycles and the same register
+responses. The three top-neighbour stores read over two cycles inside the
+block, under a multicycle path of the block's own constraints that no port
+path crosses. For the chip:
+
+- What changes: ``clk`` runs at up to 120 MHz, and every timing view, SDC
+  and netlist is release 3.0's. The COMMIT bounds of the interface document
+  are counted in cycles and so hold as before, with their nanosecond values
+  at 120 MHz there. The resets' 80 ns minimum is 9.6 ``clk`` cycles.
+- What stays: the outline, the pins and their order, the power grid and its
+  pins, the port cells and their wires, and so the LEF abstract, byte for
+  byte release 1.0's (``make lef-check``). The port budgets stay (3.8 ns in
+  on ``pix_*`` and ``meta_*``, 4.7 ns out on ``fbw_*``, 10 ns on APB), as do
+  ``pclk`` at 50 MHz, scan shift at 25 MHz and the 100 clock gates.
+- Power on the workload at 120 MHz and the typical corner is 33.41 mW
+  (30.72 mW for release 2.0 at 106 MHz). The table below gives the other
+  corners.
+- The ``clk`` tree's mean latency at the slow corner is 2.34 ns (sign-off's
+  figure, 2.52 ns in release 2.0) and its skew 0.24 ns.
+- Scan keeps its ports and eight chains, stitched anew: chains 0 to 6 hold
+  1,148 or 1,149 flops each and chain 7 (``pclk``) 363, 8,403 in all. The
+  test program must take release 3.0's ``scan_chains.tsv``.
+- Spares and revision cells as in release 2.0: 112 complete clusters, 2.02%
+  of the standard-cell area, with a cluster within 150 um of every logic
+  cell (135.3 um at worst). ``spares.rpt`` lists them, none used.
+- Hold at the fast corner is +0.050 ns inside the block, on scan data pins
+  of the deringing stage (R34). The chip's own hold at the block's ports
+  is judged on the timing views as before.
+
+================================= ============== ============== ==============
+figure (workload run, 120 MHz)    fast           typical        slow
+================================= ============== ============== ==============
+power                             41.31 mW       33.41 mW       27.34 mW
+static drop                       0.05%          0.05%          0.05%
+worst current density, of 80% of  16.1% (Metal1) 14.5% (Metal1) n/a
+the LEF limit
+================================= ============== ============== ==============
+
+The typical column is the whole sign-off run of R35, and the fast and slow
+columns its runs of power and drop alone at those corners (``make
+power-corners``), on the same layout. The current density is the project's
+own check (``make check-em``) on each run's currents.
+
 The rest of these notes give the figures of release 1.0, and they hold for
-releases 1.1 to 1.3, and for release 2.0 where the section above does not
-say otherwise.
+releases 1.1 to 1.3, and for releases 2.0 and 3.0 where their sections
+above do not say otherwise.
 
 Hand-off views
 --------------

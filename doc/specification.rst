@@ -1010,3 +1010,13 @@ The tree keeps release 2.0's structure and limits:
   registers worst. The layout keeps the 0.1 ns hold repair margin, and the
   setup repair at 8.333 ns must leave hold at the fast corner no lower than
   release 2.0's.
+
+As built (R34), the tree has 212 buffers fewer than release 2.0's, with
+2.424 ns of insertion and 0.216 ns of skew in the project's check, and
+``pclk_free_buffer`` is a drive-8 cell whose load sees 0.03 ns. The worst
+slew, 0.247 ns, is behind the root buffer of one of pass 1's gated trees.
+Hold came to +0.050 ns at sign-off, below release 2.0's +0.058 ns, though
+the route ECO stage repairs hold again on the routed extraction with 0.12
+ns. The five worst hold paths end behind ``u_cg_dering``, whose branch net
+sign-off extracts with 3.4 times the flow's resistance, so the flow reads
++0.16 ns there and does not repair them (R34).
