@@ -1,10 +1,11 @@
 Oconee-DBF release history
 ==========================
 
-Oconee-DBF has had five releases on one outline, one set of pins and one
+Oconee-DBF has had six releases on one outline, one set of pins and one
 LEF abstract. Release 1.0 is the first full layout, releases 1.1 to 1.3 are
-ECOs on the routed database of the release before, and release 2.0 is a new
-full-mask layout of release 1.3's function with fine-grain clock gating.
+ECOs on the routed database of the release before, release 2.0 is a new
+full-mask layout of release 1.3's function with fine-grain clock gating, and
+release 3.0 is a new full-mask layout of release 2.0's function at 120 MHz.
 Releases 1.0 to 1.3 are signed off at their targets and pass their release
 bars (R14, R16, R21, R24). ``make signoff`` from a clean clone of commit
 685699c rebuilt all five layouts byte for byte and gave SIGNOFF PASS on
@@ -634,3 +635,72 @@ Open, and listed where it belongs:
 - CI takes 24 to 25 minutes with release 2.0's checks, past the 20
   minutes that it aims at (25 min 3 s in R27; 23 min 58 s in R29, beside the
   clean-clone run).
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 489ff92 (runs R31 and R33 to R35). It is release
+2.0's function, with its 100 clock gates, at 120 MHz (``clk`` at 8.333 ns)
+and the same grade, as a new full-mask layout on release 1.0's outline,
+pins, pin order, power grid and abstract (``ID`` 0x0DBF_0300). R31 timed
+release 2.0's layout at the new period: the 1024x64 store reads missed by
+up to 0.774 ns, since the macro's access alone is 0.29 ns longer than the
+cycle allows, and the logic of four units by up to 0.705 ns. Each store read
+now takes two cycles, under a multicycle path with its proofs, and the
+window unit writes the held words straight from the wrapper's register, so
+every output of the block in every cycle stays release 2.0's (R33).
+Synthesis and repair at 8.333 ns closed the logic without the plan's other
+unit changes, which were not made.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are ``signoff/oconee_dbf_speed.limits.toml``, release 2.0's with
+``clk`` at 8.333 ns, and ``signoff/oconee_dbf_speed.toml`` keeps release
+2.0's power and throughput goals. Figures are from the whole sign-off run
+and the own checks of the clean-clone run (R35).
+
+=================================== ==================== ==================== ================ ==========
+target                              limit                release 3.0          release 2.0      run
+=================================== ==================== ==================== ================ ==========
+power on the workload (typical)     at most 46.3 mW      33.41 mW (120 MHz)   30.72 mW         R35
+``bench_mb_cycles``                 at most 152.26       152.26               152.26           R35
+outputs in every cycle              release 2.0's        equal on all 12 runs n/a              R33, own
+words at the write port             release 2.0's        equal on all 12 runs n/a              R33, own
+setup slack, both modes, 3 corners  0 ns                 +0.365 ns (slow)     +0.342 ns        R35
+hold slack, both modes, 3 corners   0 ns                 +0.050 ns (fast)     +0.058 ns        R35
+clock insertion delay (slow)        2.7 ns               2.424 ns             2.613 ns         R35, own
+clock skew, SRAM clock pins in      0.6 ns               0.216 ns             0.240 ns         R35, own
+clock slew, every tree pin          0.5 ns               0.247 ns             0.318 ns         R35, own
+trunk on Metal4-5, double width     at least 90%         94.0%                93.6%            R35, own
+grid current density (fast)         80% of LEF limits    16.1%, Metal1        14.0%            R35, own
+abstract (LEF)                      release 1.0's        byte for byte equal  equal            R35, own
+spare clusters within 150 um        every logic cell     worst 135.3 um,      135.4 um         R35, own
+                                                         2.02% of the area
+planted faults                      each caught          8 of 8               6 of 6           R35
+mutants, all / control              26 of 30 / 14 of 20  26 / 18              26 / 18          R35
+coverage, lines / branches          90% / 90%            99.4% / 99.2%        99.4% / 99.2%    R35
+DRC, LVS (kit decks)                no marker            0, passed            0, passed        R35
+=================================== ==================== ==================== ================ ==========
+
+The integration notes (Release 3.0) give power and current at each corner.
+
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the head's sources as plain files, release 2.0's layout rebuilt
+from them byte for byte, and a rebuild target for each earlier release
+(R30); the analysis at 8.333 ns and the reviewed plan (R31, design review
+S-1 to S-6); the two-cycle store reads with their two proofs, their
+assertion and two planted faults; every output in every cycle equal to
+release 2.0's (``make ports``); the layout at 8.333 ns with a hold repair
+on the routed extraction (R34); SIGNOFF PASS from a clean clone with the
+faults, the views and every own check (R35); the drive-4 buffer of
+``pclk``'s free registers that gave release 2.0's worst slew, now drive 8.
+
+Open: hold at +0.050 ns, below release 2.0's, on paths whose clock branch
+sign-off extracts with 3.4 times the flow's resistance (R34); the race
+run's three-round line at seed 6, a listed miss at 8.333 ns; the worst
+clock slew of 0.247 ns against the tree's 0.2 ns target; the spare area at
+2.02%; and the Liberty views without power groups, as in every release.
+

@@ -1,6 +1,7 @@
-# Verification of release 2.0 against release 1.3
-# Release 2.0 must keep release 1.3's function, so its write-port words, its
-# RTL and its survivor proofs are checked against release 1.3's. Release
+# Verification of the head against release 1.3
+# Release 2.0 had to keep release 1.3's function, so its write-port words,
+# its RTL and its survivor proofs were checked against release 1.3's, and the
+# words and survivor proofs still run on the head (release 3.0). Release
 # 1.3's sources are the patched copy that its own commit's make writes
 # (make lp-reference-src). The checks write under build/lp_verify.
 
@@ -40,19 +41,19 @@ lp-verify-copies: $(LP_VERIFY_COPY) lp-reference-src
 	$(call need,$(LP_VERIFY_SRC)/design.json $(ECO3_SRC)/design.json)
 
 # Write-port words
-# Both copies run release 2.0's bench, which is release 1.3's, each with its
+# Both copies run the head's bench, which is release 1.3's, each with its
 # own ID, through release 1.2's comparison script. Each run prints a digest
 # of every word that the write port gave, in order, and the digests must
 # match run by run. The script's lines are renamed for these two releases,
-# and its folders keep the names 1.1 (here release 1.3) and 1.2 (here
-# release 2.0). The self-test folds word 100 of release 2.0 with a bit
-# inverted, and the comparison must then fail.
+# and its folders keep the names 1.1 (here release 1.3) and 1.2 (here the
+# head). The self-test folds word 100 of the head with a bit inverted, and
+# the comparison must then fail.
 LP_WORDS := $(LP_VERIFY)/words
 LP_WORDS_COMPARE = $(PYTHON) eco/eco2/compare_words.py --simulate "$(SIMULATE)" \
 	--models "$(CELL_MODELS) $(MACRO_MODELS)" --bench $(LP_VERIFY_SRC)/tb/oconee_dbf_tb.sv \
 	--old $(ECO3_SRC) --old-define "EXPECTED_ID=$(LP_RELEASE_ID)" \
 	--new $(LP_VERIFY_SRC) --new-define "EXPECTED_ID=$(LP_ID)" --jobs 2
-LP_WORDS_RENAME = sed -e 's/release 1\.2/release 2.0/g' -e 's/release 1\.1/release 1.3/g' -e 's/^eco2-words:/lp-words:/'
+LP_WORDS_RENAME = sed -e 's/release 1\.2/release $(RELEASE_VERSION)/g' -e 's/release 1\.1/release 1.3/g' -e 's/^eco2-words:/lp-words:/'
 
 lp-words: lp-verify-copies
 	rm -rf $(LP_WORDS)/compare && mkdir -p $(LP_WORDS)
@@ -66,7 +67,7 @@ lp-words-selftest: lp-verify-copies
 		> $(LP_WORDS)/selftest.log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^eco2-words: FAIL' $(LP_WORDS)/selftest.log \
 		&& ! grep -q "ended '\|no WORDS line" $(LP_WORDS)/selftest.log; then \
-		echo "lp-words selftest: word 100 of release 2.0 folded with bit 0 inverted fails:"; \
+		echo "lp-words selftest: word 100 of release $(RELEASE_VERSION) folded with bit 0 inverted fails:"; \
 		grep 'FAIL' $(LP_WORDS)/selftest.log | $(LP_WORDS_RENAME); \
 	else echo "lp-words selftest: the comparison did not fail on its words alone (exit $$status)"; \
 		$(LP_WORDS_RENAME) $(LP_WORDS)/selftest.log; exit 1; fi

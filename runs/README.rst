@@ -191,6 +191,36 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks pass
      - 67,263 and 133,771 fill
      - 3772.80 x 1077.30
+   * - R33 (release 3.0, global route, 8.333 ns)
+     - 75fdf84
+     - first layout at 8.333 ns, two-cycle store reads
+     - +0.663
+     - 0
+     - +0.099
+     - 1 edge after repair
+     - n/a
+     - 66,221
+     - 3772.80 x 1077.30
+   * - R33 (release 3.0, final, extracted)
+     - 75fdf84
+     - GDS
+     - +0.577 (sign-off +0.372)
+     - 0
+     - +0.067 (sign-off +0.050)
+     - 0 edges
+     - 0 router markers; kit decks pass
+     - 66,225 and 134,267 fill
+     - 3772.80 x 1077.30
+   * - R34 (release 3.0, final, extracted)
+     - 4c9f684
+     - hold repair on the routed extraction, GDS
+     - +0.576 (sign-off +0.365)
+     - 0
+     - +0.075 (sign-off +0.050)
+     - 0 edges
+     - 0 router markers; kit decks pass
+     - 66,856 and 134,248 fill
+     - 3772.80 x 1077.30
 
 Sign-off runs on the RTL:
 
@@ -337,4 +367,17 @@ release bars (R32)        d845c1f  release 2.0 at the head: SIGNOFF PASS, 31
                                    checks, faults 6 of 6 (clean clone)
 CI (R32)                  d845c1f  .ci/run passes in 12 min 32 s on a clean
                                    clone
+whole run (R33)           671d88b+ release 3.0's first layout: 29 of 31, the
+                                   record row and one fault's clean copy
+                                   failing (working tree)
+whole run (R34)           2bf80cd  SIGNOFF PASS, 30 checks, 33.41 mW, 19
+                                   figures recorded (working tree)
+CI (R33)                  2bf80cd  .ci/run passes in 16 min 52 s on a clean
+                                   clone
+make signoff (R35)        489ff92  release 3.0: SIGNOFF PASS, 31 checks,
+                                   faults 8 of 8 in the run, 16 views, every
+                                   own check; 86 min 35 s
+release bars (R35)        489ff92  release 3.0: SIGNOFF PASS, 31 checks,
+                                   faults 8 of 8, record 21 of 21 (clean
+                                   clone)
 ========================= ======== ============================================
