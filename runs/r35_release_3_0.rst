@@ -55,6 +55,10 @@ read, caught by the store wrapper's assertion in the design's runs, and the
 wrapper loading its read data at the first edge, caught by the capture
 proof of ``make prove-store-reads``.
 
+The default draw's six survivors are release 2.0's, line for line, and the
+survivor watch and the survivor proofs answer each of them as in release
+2.0.
+
 The worst paths at sign-off::
 
     0.36517 ns (at least 0), u_pass_v.g_vertical.result_row_q[0]$_DFF_PP0_/Q to u_pass_v.g_vertical.g_save[5].u_load_gate.u_gate.u_cell/GATE
