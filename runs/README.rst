@@ -380,4 +380,6 @@ make signoff (R35)        489ff92  release 3.0: SIGNOFF PASS, 31 checks,
 release bars (R35)        489ff92  release 3.0: SIGNOFF PASS, 31 checks,
                                    faults 8 of 8, record 21 of 21 (clean
                                    clone)
+CI (R35)                  230a1b5  .ci/run passes in 14 min 26 s on a clean
+                                   clone
 ========================= ======== ============================================

@@ -108,8 +108,9 @@ CI
 --
 
 ``.ci/run`` passed on a clean clone of commit 2bf80cd in 16 min 52 s,
-within its 20-minute aim, with the word and port comparisons and the
-store-read proofs added to the landing check.
+beside the sign-off run of R34, and on one of commit 230a1b5, the head
+after the release, in 14 min 26 s, within its 20-minute aim, with the word
+and port comparisons and the store-read proofs added to the landing check.
 
 Not run: the kit's extra DRC rules and the density rules, as in every
 release since 1.0, and a repair of hold on sign-off's own parasitics.
