@@ -2,7 +2,7 @@ R24: release 1.3, make signoff from a clean clone
 =================================================
 
 Release 1.3 is commit 9776b7b. ``make signoff`` ran from start to end on a
-clean clone of it, ``/work/rel13``, whose build folder began empty. The
+clean clone of it, whose build folder began empty. The
 clone sat beside the lock folder, so sign-off's lock check compared it.
 The run was started with a session and process group of its own
 (``setsid``), and nothing stopped it. Later commits add documents and run

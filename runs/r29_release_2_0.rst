@@ -2,7 +2,7 @@ R29: release 2.0, make signoff from a clean clone with all five releases
 ========================================================================
 
 ``make signoff`` ran from start to end on a clean clone of commit 685699c,
-``/work/rel20``, whose build folder began empty. The clone sat beside the
+whose build folder began empty. The clone sat beside the
 lock folder, so sign-off's lock check compared it (3 of 3 items in release
 2.0's run). The run was started with a session and process group of its own
 (``setsid``), and nothing stopped it. It rebuilt the five layouts from the

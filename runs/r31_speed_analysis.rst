@@ -231,12 +231,12 @@ Checks of the scripts
 ``speed/endpoints.py`` was run on four broken copies of ``endpoints.tsv``
 (a slack of ``nan``, a file cut inside a line and one cut at a line end, and
 a line of the timer's own report format), and each ended with exit status 1
-and wrote no summary::
+and wrote no summary (the folder of the copies is left out of the lines)::
 
-    endpoints: /tmp/speed_broken/bad_slack.tsv line 5000 cannot be read: 'nan\tclk\tu_x/Q\tu_y/D'
-    endpoints: /tmp/speed_broken/cut.tsv does not end with the count of its 7005 paths: '2.451574\tclk\tu_pass_h.c'
-    endpoints: /tmp/speed_broken/cut_at_line.tsv does not end with the count of its 8997 paths: '4.073258\tclk\tu_pass_v.g_vertical.operand_q$_DFF_PP0_/Q\tu_pass_v.g_vertical.u_filter.inner_q[54]$_DFFE_PP_/D'
-    endpoints: /tmp/speed_broken/foreign.tsv line 12 cannot be read: 'u_top_store2.rdata_q[41]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)   10.044   10.818   -0.774 (VIOLATED)'
+    endpoints: bad_slack.tsv line 5000 cannot be read: 'nan\tclk\tu_x/Q\tu_y/D'
+    endpoints: cut.tsv does not end with the count of its 7005 paths: '2.451574\tclk\tu_pass_h.c'
+    endpoints: cut_at_line.tsv does not end with the count of its 8997 paths: '4.073258\tclk\tu_pass_v.g_vertical.operand_q$_DFF_PP0_/Q\tu_pass_v.g_vertical.u_filter.inner_q[54]$_DFFE_PP_/D'
+    endpoints: foreign.tsv line 12 cannot be read: 'u_top_store2.rdata_q[41]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)   10.044   10.818   -0.774 (VIOLATED)'
 
 The make target failed on a missing layout, on a ``func.sdc`` with the period
 line twice (``the copy of func.sdc changes 4 lines``) and on a constraint

@@ -3,8 +3,7 @@ R32: make signoff at the head, release 2.0 from plain files
 
 ``make signoff`` ran twice on clean clones beside the lock folder, each with
 an empty build folder, in a session and process group of its own: first on
-commit fe4e71b (``/work/so30``), then, after one fix, on commit d845c1f
-(``/work/so32``). Since R30 it signs off the head design alone, so each run
+commit fe4e71b, then, after one fix, on commit d845c1f. Since R30 it signs off the head design alone, so each run
 built one layout (with release 1.0's, rebuilt from its commit, for the
 interface), ran the whole sign-off run of ``signoff/oconee_dbf_lp.toml``, the
 hand-off views, power at the fast and slow corners and every own check, with

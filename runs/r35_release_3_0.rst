@@ -1,7 +1,7 @@
 R35: release 3.0 signed off from a clean clone
 ================================================
 
-``make signoff`` ran on a clean clone of commit 489ff92 (``/work/so33``),
+``make signoff`` ran on a clean clone of commit 489ff92,
 beside the lock folder, with an empty build folder, in a session and
 process group of its own. It built release 3.0's layout (with release
 1.0's, rebuilt from its commit, for the interface), ran the whole sign-off
