@@ -61,38 +61,6 @@ kit: $(KIT_LEF)
 $(KIT_LEF): $(call stamp,scripts/tech_setup.py)
 	$(PYTHON) scripts/tech_setup.py --out $(KIT) $(MACROS)
 
-# Interface of release 1.0
-# The chip keeps release 1.0's abstract, so the pins after the floorplan and
-# after the scan stitch, and the cells and wires of the port nets, are taken
-# from release 1.0's layout, which make rebuilds from its own commit. Its
-# make runs on every call and changes nothing once the layout is built.
-INTERFACE_SRC := $(RELEASE_ROOT)/1.0/src
-INTERFACE_FLOW := $(INTERFACE_SRC)/build/flow
-INTERFACE := $(BUILD)/interface
-INTERFACE_LEF := $(INTERFACE_SRC)/build/handoff/$(DESIGN).lef
-
-.PHONY: interface-release
-
-interface-release:
-	@$(MAKE) --no-print-directory release-rebuild RELEASE=1.0
-	@$(MAKE) --no-print-directory -C $(INTERFACE_SRC) build/handoff/$(DESIGN).lef > $(RELEASE_ROOT)/1.0/lef.log 2>&1 \
-		|| { tail -20 $(RELEASE_ROOT)/1.0/lef.log; exit 1; }
-
-$(INTERFACE_FLOW)/floorplan/$(DESIGN).def $(INTERFACE_FLOW)/scan_stitch/$(DESIGN).def $(INTERFACE_FLOW)/final/$(DESIGN).def \
-	$(INTERFACE_LEF): interface-release ;
-
-$(INTERFACE)/floorplan_pins.def: $(call stamp,$(INTERFACE_FLOW)/floorplan/$(DESIGN).def flow/frozen_interface.py)
-	@mkdir -p $(@D)
-	$(PYTHON) flow/frozen_interface.py $(INTERFACE_FLOW)/floorplan/$(DESIGN).def --pins $@
-
-$(INTERFACE)/scan_stitch_pins.def: $(call stamp,$(INTERFACE_FLOW)/scan_stitch/$(DESIGN).def flow/frozen_interface.py)
-	@mkdir -p $(@D)
-	$(PYTHON) flow/frozen_interface.py $(INTERFACE_FLOW)/scan_stitch/$(DESIGN).def --pins $@
-
-$(INTERFACE)/ports.tcl: $(call stamp,$(INTERFACE_FLOW)/final/$(DESIGN).def flow/frozen_interface.py)
-	@mkdir -p $(@D)
-	$(PYTHON) flow/frozen_interface.py $(INTERFACE_FLOW)/final/$(DESIGN).def --ports $@
-
 # Synthesis
 SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN).v
 
@@ -117,13 +85,12 @@ $(call stage_db,$(1)): $(call stamp,flow/$(1).tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(LAYOUT) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || (tail -20 $(FLOW)/$(1)/$(1).log; exit 1)
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST) $(INTERFACE)/floorplan_pins.def))
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST) flow/pins_release_3_0.tsv))
 $(eval $(call layout_stage,scan_swap,$(call stage_db,floorplan)))
 $(eval $(call layout_stage,pdn,$(call stage_db,scan_swap)))
 $(eval $(call layout_stage,global_place,$(call stage_db,pdn)))
-$(eval $(call layout_stage,scan_stitch,$(call stage_db,global_place) $(FLOW)/synth/synchronisers.txt \
-	$(INTERFACE)/scan_stitch_pins.def))
-$(eval $(call layout_stage,detail_place,$(call stage_db,scan_stitch) $(INTERFACE)/ports.tcl flow/interface.tcl))
+$(eval $(call layout_stage,scan_stitch,$(call stage_db,global_place) $(FLOW)/synth/synchronisers.txt))
+$(eval $(call layout_stage,detail_place,$(call stage_db,scan_stitch)))
 
 $(FLOW)/detail_place/$(DESIGN).v: $(call stage_db,detail_place) ;
 
@@ -146,10 +113,10 @@ $(SPARES_DB): $(call stamp,flow/eco/spares.tcl flow/eco/common.tcl eco/spares_pl
 	@grep "^spares:" $(FLOW)/eco_spares/eco_spares.log
 
 # Clock tree to routed layout
-$(eval $(call layout_stage,clock_tree,$(SPARES_DB) flow/corners.tcl flow/interface.tcl $(INTERFACE)/ports.tcl))
-$(eval $(call layout_stage,global_route,$(call stage_db,clock_tree) flow/corners.tcl flow/interface.tcl))
-$(eval $(call layout_stage,detail_route,$(call stage_db,global_route) flow/corners.tcl flow/interface.tcl))
-$(eval $(call layout_stage,route_eco,$(call stage_db,detail_route) flow/corners.tcl flow/interface.tcl))
+$(eval $(call layout_stage,clock_tree,$(SPARES_DB) flow/corners.tcl))
+$(eval $(call layout_stage,global_route,$(call stage_db,clock_tree) flow/corners.tcl))
+$(eval $(call layout_stage,detail_route,$(call stage_db,global_route) flow/corners.tcl))
+$(eval $(call layout_stage,route_eco,$(call stage_db,detail_route) flow/corners.tcl))
 $(eval $(call layout_stage,final,$(call stage_db,route_eco) flow/corners.tcl))
 
 .PHONY: clock_tree global_route detail_route route_eco final gds route-picture
@@ -392,12 +359,12 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(SIGNOFF_REPORT) $(call stamp,scripts
 # Clock slew, insertion and skew at every corner and mode, trunk layers,
 # current density from the whole run's currents, outline, TopMetal2, spare
 # clusters, the scan shift through every chain and the four-state run of the
-# routed netlist, release 1.0's interface and abstract, the routed netlist
+# routed netlist, release 3.0's pin order in the layout and abstract, the routed netlist
 # against the RTL and the revision trial. Each runs even when one before
 # fails.
 OWN_CHECK_VARIABLES = EM_CURRENTS=$(SIGNOFF_FULL)/ir SIM_NETLIST=$(FINAL)/$(DESIGN).v
 OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spares-selftest scan-shift scan-shift-selftest \
-	xprop-netlist xprop-netlist-selftest interface-check interface-check-selftest lef-check lef-check-selftest \
+	xprop-netlist xprop-netlist-selftest pin-order-check pin-order-check-selftest \
 	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
 
 # The checks of the RTL: its proofs, its write-port words and its outputs in
@@ -429,65 +396,43 @@ signoff-own-layout:
 signoff-own-rtl:
 	$(call own_loop,$(OWN_RTL_CHECKS))
 
-# Interface against release 1.0: outline, pins and macros after the
-# floorplan and after the scan stitch, and in the final layout the port
-# cells and port wires too. The self-test moves one pin of a copy of the
-# final DEF by 5 nm and one port cell by a site, and each must fail.
-INTERFACE_CHECK = $(PYTHON) flow/frozen_interface.py
+# Pins against release 3.0's: the same pins on the same edges, layers and
+# sizes, in the same order along each edge, after the floorplan, after the
+# scan stitch, in the final layout and in the abstract. The self-test swaps
+# the places of two west pins in a copy of the final DEF, and the check must
+# refuse it.
+PIN_TABLE := flow/pins_release_3_0.tsv
+PIN_ORDER = $(PYTHON) flow/pin_order.py
 
-.PHONY: interface-check interface-check-selftest lef-check lef-check-selftest clock-report
+.PHONY: pin-order-check pin-order-check-selftest clock-report
 
-interface-check: $(call stage_db,final) $(INTERFACE_FLOW)/final/$(DESIGN).def
-	$(INTERFACE_CHECK) $(FLOW)/floorplan/$(DESIGN).def --against $(INTERFACE_FLOW)/floorplan/$(DESIGN).def --parts outline,pins,macros
-	$(INTERFACE_CHECK) $(FLOW)/scan_stitch/$(DESIGN).def --against $(INTERFACE_FLOW)/scan_stitch/$(DESIGN).def --parts outline,pins,macros
-	$(INTERFACE_CHECK) $(FINAL)/$(DESIGN).def --against $(INTERFACE_FLOW)/final/$(DESIGN).def
+pin-order-check: $(call stage_db,final) $(HANDOFF)/$(DESIGN).lef
+	$(PIN_ORDER) $(FLOW)/floorplan/$(DESIGN).def --check $(PIN_TABLE)
+	$(PIN_ORDER) $(FLOW)/scan_stitch/$(DESIGN).def --check $(PIN_TABLE)
+	$(PIN_ORDER) $(FINAL)/$(DESIGN).def --check $(PIN_TABLE)
+	$(PIN_ORDER) $(HANDOFF)/$(DESIGN).lef --check $(PIN_TABLE)
 
-interface-check-selftest: $(call stage_db,final) $(INTERFACE_FLOW)/final/$(DESIGN).def
-	@mkdir -p $(CHECKS)/selftest/interface
-	@perl -pe 'if (/^\s*- apb_psel \+ NET/ .. /;\s*$$/) { s/\+ (PLACED|FIXED) \( (\d+) (\d+) \)/"+ $$1 ( $$2 " . ($$3 + 5) . " )"/e }' \
-		$(FINAL)/$(DESIGN).def > $(CHECKS)/selftest/interface/pin.def
-	@perl -pe 'if (!$$done && /^\s*- \S+ sg13g2_dlygate4sd3_1 .*\+ FIXED \( (\d+) (\d+) \)/) { my $$x = $$1 + 480; s/\+ FIXED \( \d+/+ FIXED ( $$x/; $$done = 1 }' \
-		$(FINAL)/$(DESIGN).def > $(CHECKS)/selftest/interface/cell.def
-	@for fault in pin:pins cell:cells; do kind=$${fault%%:*}; part=$${fault#*:}; \
-		if $(INTERFACE_CHECK) $(CHECKS)/selftest/interface/$$kind.def --against $(INTERFACE_FLOW)/final/$(DESIGN).def \
-			> $(CHECKS)/selftest/interface/$$kind.log 2>&1; then \
-			echo "interface-check selftest: the copy with a moved $$kind passed"; exit 1; fi; \
-		grep -q "FAIL $$part:" $(CHECKS)/selftest/interface/$$kind.log \
-			|| { echo "interface-check selftest: the moved $$kind failed without a $$part fault"; exit 1; }; \
-		echo "interface-check selftest: the copy with a moved $$kind fails: $$(grep -m 1 "FAIL $$part:" $(CHECKS)/selftest/interface/$$kind.log)"; \
-		rm -f $(CHECKS)/selftest/interface/$$kind.def; done
+pin-order-check-selftest: $(call stage_db,final)
+	@mkdir -p $(CHECKS)/selftest/pin_order
+	@perl -0pe 'my %at; while (/^\s*- (apb_psel|apb_penable) \+ NET.*?\+ FIXED \( (\d+ \d+) \)/msg) { $$at{$$1} = $$2 } \
+		die "no apb_psel or apb_penable\n" unless keys %at == 2; \
+		s/(^\s*- (apb_psel|apb_penable) \+ NET.*?\+ FIXED \( )\d+ \d+/$$1 . $$at{$$2 eq "apb_psel" ? "apb_penable" : "apb_psel"}/msge' \
+		$(FINAL)/$(DESIGN).def > $(CHECKS)/selftest/pin_order/swapped.def
+	@if $(PIN_ORDER) $(CHECKS)/selftest/pin_order/swapped.def --check $(PIN_TABLE) > $(CHECKS)/selftest/pin_order/swapped.log 2>&1; then \
+		echo "pin-order-check selftest: the copy with apb_psel and apb_penable swapped passed"; exit 1; fi
+	@grep -q "FAIL west edge: place" $(CHECKS)/selftest/pin_order/swapped.log \
+		|| { echo "pin-order-check selftest: the swapped copy failed without an order fault"; cat $(CHECKS)/selftest/pin_order/swapped.log; exit 1; }
+	@echo "pin-order-check selftest: the copy with apb_psel and apb_penable swapped fails: $$(grep -m 1 'FAIL west edge' $(CHECKS)/selftest/pin_order/swapped.log)"
+	@rm -f $(CHECKS)/selftest/pin_order/swapped.def
 
-# The abstract must equal release 1.0's byte for byte. The self-test moves
-# one pin rectangle of a copy by 5 nm, and the check must refuse the copy.
-LEF_REFERENCE ?= $(INTERFACE_LEF)
-LEF_CANDIDATE ?= $(HANDOFF)/$(DESIGN).lef
-
-lef-check: $(LEF_REFERENCE) $(LEF_CANDIDATE)
-	$(call need,$(LEF_REFERENCE) $(LEF_CANDIDATE))
-	@if cmp -s $(LEF_REFERENCE) $(LEF_CANDIDATE); then echo "lef-check: the abstract of release $(RELEASE_VERSION) equals release 1.0's"; \
-	else diff $(LEF_REFERENCE) $(LEF_CANDIDATE) | head -20; echo "lef-check: FAIL, the abstracts differ"; exit 1; fi
-
-lef-check-selftest: $(LEF_REFERENCE) $(LEF_CANDIDATE)
-	@mkdir -p $(CHECKS)/selftest/lef
-	@perl -0pe 's/(PIN apb_psel\b.*?RECT\s+)(-?[0-9.]+)/$$1 . sprintf("%.3f", $$2 + 0.005)/se or die "no apb_psel rectangle\n"' \
-		$(LEF_CANDIDATE) > $(CHECKS)/selftest/lef/broken.lef
-	@$(MAKE) --no-print-directory lef-check LEF_CANDIDATE=$(CHECKS)/selftest/lef/broken.lef \
-		> $(CHECKS)/selftest/lef/broken_lef.log 2>&1; status=$$?; \
-		if test $$status -ne 0 && grep -q "lef-check: FAIL" $(CHECKS)/selftest/lef/broken_lef.log; then \
-			echo "lef-check selftest: the copy with apb_psel moved by 5 nm fails: $$(grep -m 1 '^[<>]' $(CHECKS)/selftest/lef/broken_lef.log)"; \
-		else echo "lef-check selftest: the broken copy passed"; exit 1; fi
-
-# Clock network figures of this release and, beside them, of release 1.0
-clock-report: $(call stage_db,final) $(INTERFACE_FLOW)/final/$(DESIGN).def $(call stamp,scripts/report_clock_tree.tcl)
+# Clock network figures of the final layout
+clock-report: $(call stage_db,final) $(call stamp,scripts/report_clock_tree.tcl)
 	@mkdir -p $(CHECKS)/clock_tree
-	for release in 1.0:$(INTERFACE_FLOW)/final $(RELEASE_VERSION):$(FINAL); do final=$${release#*:}; \
-		CLOCK_DB=$$final/$(DESIGN).odb CLOCK_SPEF=$$final/$(DESIGN).spef \
-		CLOCK_REPORT=$(CHECKS)/clock_tree/release_$${release%%:*}.txt $(LAYOUT) scripts/report_clock_tree.tcl \
-			> $(CHECKS)/clock_tree/release_$${release%%:*}.log 2>&1 \
-			|| { tail -5 $(CHECKS)/clock_tree/release_$${release%%:*}.log; exit 1; }; done
-	@awk 'FNR == 1 {next} NR == FNR {first[$$1] = $$2; next} {printf "%-24s %10s %10s\n", $$1, \
-		($$1 in first) ? first[$$1] : 0, $$2}' $(CHECKS)/clock_tree/release_1.0.txt \
-		$(CHECKS)/clock_tree/release_$(RELEASE_VERSION).txt | sed '1i figure                     release 1.0 release $(RELEASE_VERSION)'
+	CLOCK_DB=$(FINAL)/$(DESIGN).odb CLOCK_SPEF=$(FINAL)/$(DESIGN).spef \
+		CLOCK_REPORT=$(CHECKS)/clock_tree/release_$(RELEASE_VERSION).txt $(LAYOUT) scripts/report_clock_tree.tcl \
+		> $(CHECKS)/clock_tree/release_$(RELEASE_VERSION).log 2>&1 \
+		|| { tail -5 $(CHECKS)/clock_tree/release_$(RELEASE_VERSION).log; exit 1; }
+	@cat $(CHECKS)/clock_tree/release_$(RELEASE_VERSION).txt
 
 # Hand-off between the passes
 # The bound of the specification (at most 5 cycles from a block's last row
@@ -585,11 +530,12 @@ ci-flow: $(call stage_db,detail_place)
 own-sim: xprop-rtl xprop-selftest check-late-metadata check-late-metadata-selftest lp-words lp-words-selftest \
 	words words-selftest ports prove-store-reads
 
-# Release 1.0's routed DEF, rebuilt from its commit for the interface, must
-# keep its digest, and the digest check must refuse a wrong one.
+# Release 1.0's routed DEF, rebuilt from its commit, must keep its digest,
+# and the digest check must refuse a wrong one.
 .PHONY: release-check
 
-release-check: interface-release
+release-check:
+	@$(MAKE) --no-print-directory release-rebuild RELEASE=1.0
 	$(MAKE) --no-print-directory release-digest-selftest RELEASE=1.0
 
 include eco/reference.mk

@@ -15,14 +15,6 @@ foreach port $held_inputs {
         -buffer_name ${port}_input_buffer -net_name ${port}_buffered
 }
 
-# A later release keeps the port cells of the one it follows, in place and
-# unchanged, with Metal1 under their released wires kept free for them.
-if {[info exists frozen_port_file]} {
-    source [file join [file dirname [info script]] interface.tcl]
-    set frozen [freeze_port_cells]
-    set blocked [block_port_wires]
-    puts "detail_place: [llength $frozen] port cells frozen, $blocked placement blockages under port wires"
-}
 # Cells that no repair may change or remove
 if {[info exists kept_cells]} {
     set kept 0

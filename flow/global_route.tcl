@@ -98,7 +98,7 @@ while {[llength $frontier]} {
             set output [[$inst findITerm [expr {$family eq "sg13g2_buf" ? "X" : "Y"}]] getNet]
             if {$output eq "NULL"} continue
             lappend next $output
-            # A frozen port cell keeps its size, and the cells behind it are sized.
+            # A cell that may not change keeps its size, and the cells behind it are sized.
             if {[$inst isDoNotTouch]} continue
             set load [net_load $output]
             foreach size {1 2 4 8 16} {
@@ -125,13 +125,6 @@ check_placement
 # Antenna repair
 set diode_cell sg13g2_antennanp
 repair_antennas $diode_cell -ratio_margin 10
-# A later release's port nets get the released wires in the detailed route,
-# which passed with the released diodes alone, so a diode that the repair
-# put on one goes again.
-if {[info exists frozen_port_file]} {
-    source [file join [file dirname [info script]] interface.tcl]
-    puts "global_route: [remove_port_diodes] diodes on port nets removed"
-}
 check_placement
 global_connect
 set antennas [check_antennas -report_file $out/antenna.rpt]

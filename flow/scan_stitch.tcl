@@ -196,23 +196,21 @@ foreach index [lsort -integer [dict keys $chains]] {
 }
 close $order_file
 
-# The scan pins were placed before they had loads. Every other pin is fixed
-# now, and the scan pins are placed again on the west edge by their chains.
-foreach port [[block] getBTerms] {
-    set name [$port getName]
-    set scan [expr {[lindex [split $name \[] 0] in [list $scan_in_ports $scan_out_ports]}]
-    foreach pin [$port getBPins] {
-        $pin setPlacementStatus [expr {$scan ? "UNPLACED" : "FIRM"}]
+# Scan pins in release 3.0's places for this outline, from the floorplan's
+# table
+set places [open $flow_dir/floorplan/pin_places.tsv]
+set placed 0
+while {[gets $places line] >= 0} {
+    lassign [split $line \t] name edge layer x y width height
+    if {[lindex [split $name \[] 0] ni [list $scan_in_ports $scan_out_ports]} continue
+    if {[[block] findBTerm $name] eq "NULL"} {
+        fail "scan pin $name of the table is not in the netlist"
     }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+    incr placed
 }
-clear_io_pin_constraints
-lassign [west_band] west_low west_high
-set_io_pin_constraint -pin_names [get_ports [list ${scan_in_ports}* ${scan_out_ports}*]] \
-    -region left:$west_low-$west_high
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-if {[info exists frozen_scan_pins]} {
-    read_def -incremental $frozen_scan_pins
-}
+close $places
+puts "scan_stitch: $placed scan pins placed"
 
 global_connect
 

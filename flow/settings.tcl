@@ -10,37 +10,41 @@ set sdc_file constraints/func.sdc
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set threads 4
 
-# Interface of release 1.0
-# The abstract must stay release 1.0's byte for byte, so its pins, the cells
-# on its port nets and their wires are taken from release 1.0's layout
-# (flow/frozen_interface.py writes them under build/interface).
-set interface_dir build/interface
+# Pins
+# Release 4.0 keeps release 3.0's edges and pin order on a smaller outline.
+# The table holds release 3.0's pins, in order along each edge.
+set pin_table flow/pins_release_3_0.tsv
 
 # Clock gates only where the RTL places them
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # Floorplan
-set utilization 0.52
+# The die takes the slot's area at 3.5:1, and the core is the die less the
+# margin, in whole sites and rows.
+set die_area_limit 3310609
 set aspect_ratio 3.5
-# Fixed at RTL freeze. The 52% rule at 3.5:1 on the frozen RTL's synthesis
-# gave this core, and later netlists keep it.
-set frozen_core {3772.80 1077.30}
 set site CoreSite
 set core_margin 7.56
 set macro_halo 40.0
 set pin_channel 150.0
-# Four 784.48 um buffers, three gaps of 54 um and the channel make the
-# 3.45 mm that the south row needs. The floorplan stops on a narrower core.
-set min_macro_gap 54.0
-
-set frozen_pins $interface_dir/floorplan_pins.def
+# The south row's four 784.48 um buffers leave 250 um of the core's width,
+# which the write port's pin channel and three gaps share.
+set min_macro_gap 20.0
+# Macros stacked in one place of a row stand two halos and a capture band
+# apart, so that the lower one's read-data registers fit between them.
+set stack_gap 105.84
 
 # Macro rows, west to east
 # A group is a master and a pattern on the wrapper instance, taken in name
-# order, and a channel is a pin channel of pin_channel.
+# order, or a stack of them. A channel is a pin channel of pin_channel, and
+# an open stretch takes what the row leaves over.
+# The three top-neighbour stores stand side by side at the east end, so the
+# north row leaves one open stretch beside the pin channel, where the window
+# unit and pass 1 sit (R38).
 set north_row {
     {RM_IHPSG13_1P_256x16_c2_bm_bist *}
     channel
+    open
     {RM_IHPSG13_1P_1024x64_c2_bm_bist *}
 }
 set south_row {
@@ -74,7 +78,6 @@ set scan_enable_port scan_en
 set scan_in_ports scan_in
 set scan_out_ports scan_out
 set scan_chain_clocks {clk clk clk clk clk clk clk pclk}
-set frozen_scan_pins $interface_dir/scan_stitch_pins.def
 
 # Power grid
 set power_net VDD
@@ -113,7 +116,6 @@ set held_inputs {scan_en test_mode}
 set west_clear_of_capture 1
 
 # Detailed placement
-set frozen_port_file $interface_dir/ports.tcl
 set kept_cells {*u_revision.u_*}
 
 # Global route
@@ -144,17 +146,18 @@ set tree_root_cell sg13g2_buf_8
 # The buffer of pclk's free registers drives six drive-16 buffers, whose
 # inputs a drive-4 cell brought to 0.318 ns of slew in release 2.0.
 set pclk_free_cell sg13g2_buf_8
+# Slew that every tree net is sized to at the slow corner
+set tree_slew_aim 0.2
 
 # Repair on the routed layout
-# Sign-off's max RC is 1.12 times the nominal extraction. A net of release
-# 2.0's first full layout ended at 1.036 ns of slew there (limit 1 ns)
-# after passing the flow's checks, so nets within 30% of a limit on the
-# nominal extraction are repaired once more after the route.
+# The routed layout is extracted as sign-off extracts it, and each corner
+# reads it with sign-off's scaling of the capacitance. A net of release
+# 2.0's first full layout ended at 1.036 ns of slew at sign-off (limit
+# 1 ns) after passing the flow's checks, so nets within 30% of a limit are
+# repaired once more after the route.
 set route_eco_margin 30
-# The hold repair before routing keeps 0.1 ns on the global route's
-# estimate, and release 2.0 and this layout's first route came to +0.058 and
-# +0.050 ns at sign-off, on scan data pins a cell apart. Hold is repaired
-# again here on the extraction, with 0.12 ns, since sign-off read 0.017 ns
-# less than the flow on the same path.
-set route_eco_hold_margin 0.12
+set rc_scale {slow 1.12 fast 0.88}
+# Hold is repaired there too, on the same parasitics as sign-off's. The
+# margin covers the nets that the repair's own cells route again.
+set route_eco_hold_margin 0.08
 set final_from route_eco

@@ -12,7 +12,7 @@ from pathlib import Path
 # Targets of the Oconee-DBF block implementation specification (Floorplan,
 # Targets) and of the Oconee-DBF specification (DFT).
 TARGETS = {
-    "utilization": 0.52,
+    "die_area_um2": 3310609.0,
     "aspect_ratio": 3.5,
     "macro_halo": 40.0,
     "pin_channel": 150.0,
@@ -22,7 +22,7 @@ TARGETS = {
     "north_orient": "R0",
     "south_orient": "MX",
 }
-UTILIZATION_TOLERANCE = 0.005
+UTILIZATION_TOLERANCE = 0.0005
 SCAN_GROWTH_TOLERANCE = 0.05
 MID_HEIGHT_TOLERANCE_UM = 5.0
 MAX_FANOUT = 8
@@ -227,7 +227,9 @@ class Checker:
 
     # Settings against the specification
     def check_settings(self):
-        for name in ("utilization", "aspect_ratio", "pin_channel"):
+        self.expect(abs(self.number("die_area_limit") - TARGETS["die_area_um2"]) < 1e-6,
+                    f"setting die_area_limit is {self.settings['die_area_limit']}, the target is {TARGETS['die_area_um2']:.0f}")
+        for name in ("aspect_ratio", "pin_channel"):
             self.expect(abs(self.number(name) - TARGETS[name]) < 1e-6,
                         f"setting {name} is {self.settings[name]}, the target is {TARGETS[name]}")
         self.expect(self.number("macro_halo") >= TARGETS["macro_halo"] - 1e-6,
@@ -244,8 +246,12 @@ class Checker:
     def check_outline(self):
         x1, y1, x2, y2 = self.core()
         width, height = x2 - x1, y2 - y1
-        self.expect(abs(width / height / TARGETS["aspect_ratio"] - 1) < 0.01,
-                    f"core of {width:.1f} x {height:.1f} um is {width / height:.2f}:1")
+        die_width, die_height = self.design.die[2] - self.design.die[0], self.design.die[3] - self.design.die[1]
+        self.expect(die_width * die_height <= TARGETS["die_area_um2"],
+                    f"die of {die_width:.2f} x {die_height:.2f} um is {die_width * die_height:.0f} um2, "
+                    f"over the slot's {TARGETS['die_area_um2']:.0f}")
+        self.expect(abs(die_width / die_height / TARGETS["aspect_ratio"] - 1) < 0.01,
+                    f"die of {die_width:.1f} x {die_height:.1f} um is {die_width / die_height:.3f}:1")
         rows = self.design.rows
         if self.expect(rows, "the DEF has no rows"):
             site_width, row_height = self.lef.site
@@ -254,8 +260,9 @@ class Checker:
             self.expect(all(abs(a - b) < site_width for a, b in zip(bounds, (x1, y1, x2, y2))),
                         f"rows span {bounds}, the floorplan's core is {(x1, y1, x2, y2)}")
         planned = sum(float(self.figures[key]) for key in ("cell_area_um2", "scan_growth_um2", "macro_area_um2"))
-        self.expect(abs(planned / (width * height) - TARGETS["utilization"]) <= UTILIZATION_TOLERANCE,
-                    f"starting utilization is {100 * planned / (width * height):.1f}%")
+        stated = float(self.figures["utilization_pct"]) / 100
+        self.expect(abs(planned / (width * height) - stated) <= UTILIZATION_TOLERANCE,
+                    f"starting utilization is {100 * planned / (width * height):.2f}%, the floorplan states {100 * stated:.2f}%")
         macro_area = sum(self.master(name)["size"][0] * self.master(name)["size"][1] for name in self.macros())
         self.expect(abs(macro_area - float(self.figures["macro_area_um2"])) < 1.0,
                     f"macros cover {macro_area:.0f} um2, the floorplan counted {self.figures['macro_area_um2']}")
@@ -275,8 +282,8 @@ class Checker:
     def row_members(self, row):
         members = []
         for group in tcl_words(self.settings[f"{row}_row"]):
-            if group == "channel":
-                members.append("channel")
+            if group in ("channel", "open"):
+                members.append(group)
                 continue
             master, pattern = tcl_words(group)
             found = sorted(name for name in self.macros() if self.design.components[name]["master"] == master
@@ -290,22 +297,28 @@ class Checker:
         site_width = self.lef.site[0]
         channel = self.number("pin_channel")
         rows = {row: self.row_members(row) for row in ("north", "south")}
-        placed = [name for members in rows.values() for name in members if name != "channel"]
+        placed = [name for members in rows.values() for name in members if name not in ("channel", "open")]
         self.expect(sorted(placed) == self.macros(), "the rows do not hold every macro exactly once")
         for row, members in rows.items():
             orient = DEF_ORIENT[TARGETS[f"{row}_orient"]]
-            needed = sum(self.master(name)["size"][0] for name in members if name != "channel")
+            needed = sum(self.master(name)["size"][0] for name in members if name not in ("channel", "open"))
             needed += channel * members.count("channel")
             needed += self.number("min_macro_gap") * sum(1 for a, b in zip(members, members[1:])
-                                                         if "channel" not in (a, b))
+                                                         if not {"channel", "open"} & {a, b})
             self.expect(x2 - x1 >= needed - 1e-6, f"{row} row needs {needed:.1f} um, the core is {x2 - x1:.1f} um")
             left = x1
             for index, name in enumerate(members):
+                if name == "open":
+                    continue
                 if name == "channel":
-                    following = members[index + 1] if index + 1 < len(members) else None
+                    following = next((member for member in members[index + 1:] if member != "open"), None)
                     right = self.box(following)[0] if following else x2
-                    self.expect(abs(right - left - channel) <= site_width,
-                                f"{row} pin channel is {right - left:.2f} um wide")
+                    if "open" in members[index + 1:index + 2]:
+                        self.expect(right - left >= channel - site_width,
+                                    f"{row} pin channel and open stretch are {right - left:.2f} um wide")
+                    else:
+                        self.expect(abs(right - left - channel) <= site_width,
+                                    f"{row} pin channel is {right - left:.2f} um wide")
                     continue
                 box = self.box(name)
                 component = self.design.components[name]
@@ -318,7 +331,7 @@ class Checker:
                     self.expect(abs(box[0] - x1) < 0.01, f"{name} is not flush with the core's west edge")
                 if index == len(members) - 1:
                     self.expect(0 <= x2 - box[2] <= site_width, f"{name} is not flush with the core's east edge")
-                if index and members[index - 1] != "channel":
+                if index and members[index - 1] not in ("channel", "open"):
                     self.expect(box[0] - left >= self.number("min_macro_gap") - 1e-6,
                                 f"{name} is {box[0] - left:.1f} um from its west neighbour")
                 self.expect(box[0] >= left - 1e-6, f"{name} is out of the row's west to east order")
@@ -414,7 +427,8 @@ class Checker:
         for row, members in rows.items():
             index = members.index("channel")
             left = self.box(members[index - 1])[2] if index else x1
-            right = self.box(members[index + 1])[0] if index + 1 < len(members) else x2
+            following = next((member for member in members[index + 1:] if member != "open"), None)
+            right = self.box(following)[0] if following else x2
             spans[row] = (left, right)
         layers = self.signal_layers()
         for name, pin in self.design.pins.items():
@@ -665,6 +679,9 @@ def broken_copies(text, args, lef):
     escaped = re.escape(second.replace("[", "\\[").replace("]", "\\]"))
     copies["chain"] = (re.sub(rf" \( {escaped} SCD \)", "", text, count=1), {})
     copies["utilization"] = (text, {"figures": {**figures, "cell_area_um2": str(float(figures["cell_area_um2"]) * 0.8)}})
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    wider = die.group(0).replace(f" {die.group(3)} ", f" {int(int(die.group(3)) * 1.01)} ")
+    copies["die area"] = (text.replace(die.group(0), wider, 1), {})
     copies["chain clock"] = (text, {"settings_text": {**settings, "scan_chain_clocks": "pclk " * 7 + "clk"}})
     last, _ = chains[0][-1]
     copies["chain end"] = (text, {"synchronisers": [last]})
