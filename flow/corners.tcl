@@ -347,3 +347,90 @@ proc repair_limits {estimate} {
     read_modes
     estimate_parasitics $estimate
 }
+
+# Extraction as sign-off reads the layout
+# The platform's RC file sets every via to a tenth of the kit LEF's cut
+# resistance, and sign-off's extraction takes each double-width clock wire
+# at its layer's own width (R34: 1,632 ohm at sign-off against 477 in the
+# flow on one gated branch). So the cuts get the LEF's resistance back, and
+# the non-default widths are narrowed for the extraction alone. Sign-off
+# then scales the capacitance of its one extraction for each corner, and so
+# does the flow.
+proc lef_cut_resistances {} {
+    global kit_dir
+    set channel [open $kit_dir/sg13g2_tech.lef]
+    set cuts {}
+    set layer ""
+    set cut 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $channel
+    if {[dict size $cuts] != 7} {
+        fail "the kit LEF gives the resistance of [dict size $cuts] cut layers, not 7"
+    }
+    return $cuts
+}
+
+proc extract_as_signoff {spef} {
+    global rc_scale corners
+    set tech [ord::get_db_tech]
+    set kept {}
+    dict for {layer ohms} [lef_cut_resistances] {
+        set cut [$tech findLayer $layer]
+        dict set kept $layer [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    set widths {}
+    foreach rule [$tech getNonDefaultRules] {
+        foreach layer_rule [$rule getLayerRules] {
+            lappend widths $layer_rule [$layer_rule getWidth]
+            $layer_rule setWidth [[$layer_rule getLayer] getWidth]
+        }
+    }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    foreach {layer_rule width} $widths {
+        $layer_rule setWidth $width
+    }
+    dict for {layer ohms} $kept {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    write_spef $spef
+    foreach corner $corners {
+        set scaled [file rootname $spef]_$corner.spef
+        set in [open $spef]
+        set out [open $scaled w]
+        set header 1
+        while {[gets $in line] >= 0} {
+            if {$header && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * [dict get $rc_scale $corner]}] $unit"
+                set header 0
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {$header} {
+            fail "$spef has no C_UNIT line"
+        }
+    }
+    read_corner_spefs $spef
+}
+
+proc read_corner_spefs {spef} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+}

@@ -30,9 +30,7 @@ foreach {mode file} $modes {
 }
 
 # Extraction and timing
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+extract_as_signoff $out/$design.spef
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/setup.rpt
@@ -44,13 +42,13 @@ report_clock_skew -digits 3 > $out/clock_skew.rpt
 
 # Limits on every net, those behind the constant scan controls included
 lift_case_analysis
-read_spef $out/$design.spef
+read_corner_spefs $out/$design.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
 set channel [open $out/limits.rpt]
 set limit_faults [llength [lsort -unique [regexp -all -inline -line {^\S+(?=\s.*\(VIOLATED\)$)} [read $channel]]]]
 close $channel
 read_modes
-read_spef $out/$design.spef
+read_corner_spefs $out/$design.spef
 
 # Clock figures and figures file
 lassign [clock_network] tree_insts trunk_nets leaf_nets
