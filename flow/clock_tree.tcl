@@ -384,12 +384,6 @@ if {[llength $pclk_gates]} {
     puts "clock_tree: [llength $pclk_gates] clock gates of pclk on [$pclk_trunk getName]"
 }
 
-# A later release keeps the clock ports' cells of the one it follows.
-if {[info exists frozen_port_file]} {
-    source [file join [file dirname [info script]] interface.tcl]
-    puts "clock_tree: port cells of [freeze_port_cells] frozen"
-}
-
 # Legalisation, trunk held in place
 set joined [join_fences]
 puts "clock_tree: $joined tree cells joined the fences they stand in"
@@ -425,6 +419,38 @@ proc apply_trunk_rule {} {
     return [list $tree_insts $trunk_nets $leaf_nets]
 }
 apply_trunk_rule
+
+# Drivers sized for the slew aim. The tree builder sizes its cells for
+# single-width wire, and the trunk rule's double width adds capacitance
+# (release 3.0's worst clock slew, 0.247 ns, was on a root net of 1.5 mm
+# behind a drive-8 buffer). Any tree buffer whose loads see more than the
+# aim at the slow corner takes the next drive, in up to three rounds.
+proc size_tree_drivers {aim} {
+    set sized 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach inst [lindex [clock_network] 0] {
+            if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] || $drive >= 16} continue
+            set worst 0.0
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst > $aim} {
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$drive * 2}]]
+                incr changed
+            }
+        }
+        incr sized $changed
+        if {!$changed} break
+    }
+    return $sized
+}
+puts "clock_tree: [size_tree_drivers $tree_slew_aim] tree buffers sized up for the slew aim of $tree_slew_aim ns"
+join_fences
+detailed_placement
 
 # Mean arrival below a tree net
 proc sinks_below {net} {

@@ -18,5 +18,9 @@ read_def $flow_dir/$stage/$design.def
 foreach control {Instances/StdCells Instances/Physical Nets Tracks Rows} {
     gui::set_display_controls $control visible false
 }
-save_image -width 1400 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
     $flow_dir/$stage/${design}_congestion.png

@@ -20,7 +20,11 @@ if {[info exists ::env(PICTURE_AREA)]} {
 }
 
 # Straps hidden, since they would cover the placement
-save_image -width 1400 {*}$window \
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$window \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/Metal1 false} \

@@ -41,6 +41,24 @@ report_checks -path_delay max -path_group pclk -group_path_count 3 -format full_
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
 
+# Transition at the macros' data and address pins, whose nets run along
+# the band
+set macro_slew 0.0
+set macro_slew_pin none
+foreach inst [macro_instances] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {![regexp {/A_(DOUT|DIN|ADDR|BM)} [get_full_name $pin]]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $macro_slew} {
+            set macro_slew $slew
+            set macro_slew_pin [get_full_name $pin]
+        }
+    }
+}
+set channel [open $out/limits.rpt]
+set limit_nets [llength [lsort -unique [regexp -all -inline -line {^\S+(?=\s.*\(VIOLATED\)$)} [read $channel]]]]
+close $channel
+
 set cell_area 0.0
 set cells 0
 set scan_flops 0
@@ -85,6 +103,8 @@ tee -quiet -variable text {report_worst_slack -min -digits 3}
 regexp {(-?[0-9.]+)} $text -> hold
 puts $figures "hold_wns_ideal_ns $hold"
 puts $figures "groute_overflow_edges $overflow"
+puts $figures [format "macro_pin_slew_max_ns %.3f %s" $macro_slew $macro_slew_pin]
+puts $figures "limit_violations $limit_nets"
 puts $figures "cells $cells"
 puts $figures "scan_flops $scan_flops"
 puts $figures "clock_gates $clock_gates"
