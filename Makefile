@@ -19,8 +19,8 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS)
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 
 # The current release and its sign-off configuration
-RELEASE_VERSION := 3.0
-RELEASE_ID := 32'h0DBF_0300
+RELEASE_VERSION := 4.0
+RELEASE_ID := 32'h0DBF_0400
 SIGNOFF_CONFIG := signoff/$(DESIGN)_speed.toml
 
 .DEFAULT_GOAL := all

@@ -73,7 +73,7 @@
     ],
     "defines": {
       "CASE_FOLDER": "\"build/bench/tests/cases\"",
-      "EXPECTED_ID": "32'h0DBF_0300"
+      "EXPECTED_ID": "32'h0DBF_0400"
     }
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,7 @@ module dbf_apb
 
   // Family and release of ID. Its low byte, the revision, comes from cells
   // that a metal edit can change.
-  localparam logic [23:0] ID_BASE  = 24'h0DBF_03;
+  localparam logic [23:0] ID_BASE  = 24'h0DBF_04;
   localparam logic [7:0]  REVISION = 8'h00;
 
   localparam int SETTLE_CYCLES = 4;
