@@ -401,13 +401,13 @@ OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spare
 	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
 
 # The checks of the RTL: its proofs, its write-port words and its outputs in
-# every cycle against release 2.0's (tests/words.mk), its words against
-# release 1.3's (lp/verify.mk), the listed misses
-# of the bench, the four-state runs, the survivor proofs and the watches
-# (lp/watch.mk). Release 2.0's register-by-register equivalence with release
-# 1.3 (lp-equivalence-rtl) is no check of release 3.0, whose store wrappers
-# load their read data an edge later and whose window unit holds no copy of
-# it.
+# every cycle against release 3.0's (tests/words.mk), its words against
+# release 1.3's (lp/verify.mk), the listed misses of the bench, the
+# four-state runs, the survivor proofs and the watches (lp/watch.mk).
+# Release 2.0's register-by-register equivalence with release 1.3
+# (lp-equivalence-rtl) is no check of the head, which keeps release 3.0's
+# RTL: its store wrappers load their read data an edge later and its window
+# unit holds no copy of it.
 OWN_RTL_CHECKS := prove-handoff prove-store-reads words words-selftest ports ports-selftest bench-misses lp-words lp-words-selftest \
 	xprop-rtl xprop-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
 
@@ -536,19 +536,19 @@ prove-store-reads: formal/store_reads.sby formal/store_reads_props.sv formal/sto
 	test $$status -eq 0 || { tail -5 $(STORE_READS_PROOF)/store_reads.log; exit 1; }
 
 # Full sign-off
-# The checks of the RTL read only the sources and release 1.3's copy, so they
-# start beside the layout, with their simulations on CPUs of their own, and
-# their log is shown at the end. Each step after the layout runs even when
-# an earlier one fails, and the target fails if any of them did. A run that
-# ended without its report gets no views, since the hand-off would start the
-# run a second time.
+# The checks of the RTL read only the sources and the copies of releases 1.3
+# and 3.0, so they start beside the layout, with their simulations on CPUs of
+# their own, and their log is shown at the end. Each step after the layout
+# runs even when an earlier one fails, and the target fails if any of them
+# did. A run that ended without its report gets no views, since the hand-off
+# would start the run a second time.
 SIGNOFF_RTL_LOG := $(BUILD)/signoff_rtl_checks.log
 
 .PHONY: signoff
 
 signoff:
 	@$(MAKE) kit bench-src lp-reference-src words-reference \
-		|| { echo "make signoff: FAILED, the bench or the copies of releases 1.3 and 2.0 could not be made"; exit 1; }
+		|| { echo "make signoff: FAILED, the bench or the copies of releases 1.3 and $(WORDS_REFERENCE) could not be made"; exit 1; }
 	@rm -f $(SIGNOFF_RTL_LOG) $(SIGNOFF_RTL_LOG).status; \
 	echo "make signoff: the checks of the RTL start beside the layout, log $(SIGNOFF_RTL_LOG)"; \
 	( $(MAKE) --no-print-directory signoff-own-rtl SIMULATE_RUN_CPUS=8-14 \

@@ -6,8 +6,8 @@
 # match run by run. The script's lines keep the names 1.1 (here the previous
 # release) and 1.2 (here the head). The self-test folds word 100 of the
 # head's run with a bit inverted, and the comparison must then fail.
-WORDS_REFERENCE := 2.0
-WORDS_REFERENCE_ID := 32'h0DBF_0200
+WORDS_REFERENCE := 3.0
+WORDS_REFERENCE_ID := 32'h0DBF_0300
 WORDS_REFERENCE_TREE := $(RELEASE_ROOT)/$(WORDS_REFERENCE)/src
 WORDS_REFERENCE_BENCH := $(WORDS_REFERENCE_TREE)/build/bench
 WORDS := $(BUILD)/words
