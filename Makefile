@@ -21,7 +21,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 # The current release and its sign-off configuration
 RELEASE_VERSION := 4.0
 RELEASE_ID := 32'h0DBF_0400
-SIGNOFF_CONFIG := signoff/$(DESIGN)_speed.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_area.toml
 
 .DEFAULT_GOAL := all
 
@@ -283,7 +283,7 @@ $(SIGNOFF_REPORT): $(FINAL)/$(DESIGN).def $(GDS) $(SYNTH_NETLIST) $(BENCH_DESIGN
 # Power, drop and grid currents at the fast and slow corners, for the record
 power-corners: $(GDS) $(SYNTH_NETLIST) $(BENCH_DESIGN)
 	@status=0; for corner in fast slow; do \
-		signoff run signoff/$(DESIGN)_speed_power_$$corner.toml --only power,ir -j 8 \
+		signoff run signoff/$(DESIGN)_area_power_$$corner.toml --only power,ir -j 8 \
 			--out $(SIGNOFF_OUT)/power_$$corner || status=1; \
 	done; exit $$status
 

@@ -24,7 +24,7 @@ revision-trial: $(FINAL)/$(DESIGN).def $(GDS) $(call stamp,flow/eco/trial.tcl fl
 			--gds $(KIT_REF)/sg13g2_sram/gds/$(macro).gds) > $(TRIAL)/merge_gds.log 2>&1 \
 		|| (tail -20 $(TRIAL)/merge_gds.log; exit 1)
 	$(MAKE) --no-print-directory mask-xor MASK_BEFORE=$(GDS) MASK_AFTER=$(TRIAL)/$(DESIGN).gds MASK_OUT=$(TRIAL)/masks.rpt
-	signoff run signoff/$(DESIGN)_speed_trial.toml --only frozen -j 8 --out $(SIGNOFF_OUT)/trial
+	signoff run signoff/$(DESIGN)_area_trial.toml --only frozen -j 8 --out $(SIGNOFF_OUT)/trial
 
 # The mask comparison's own self-test, on the routed GDS
 revision-trial-selftest:

@@ -1,9 +1,9 @@
-include = "signoff/oconee_dbf_speed.limits.toml"
+include = "signoff/oconee_dbf_area.limits.toml"
 design = "design.json"
 
-# Release 3.0: release 2.0's function and clock gating at 120 MHz (clk at
-# 8.333 ns), as a new full-mask layout from synthesis up on release 1.0's
-# outline, pins and grid.
+# Release 4.0: release 3.0's function at 120 MHz (clk at 8.333 ns), as a new
+# full-mask layout from synthesis up on an outline 20% smaller than release
+# 3.0's, with the pins on the same edges and in the same order.
 # The bench is release 1.0's with every release's test patch, built by make
 # under build/bench.
 [files]
@@ -136,7 +136,7 @@ extra_rules = false
 [[extra_bench]]
 top = "oconee_dbf_tb"
 files = ["build/bench/tb/oconee_dbf_tb.sv"]
-defines = { CASE_FOLDER = '"build/bench/tests/cases"', EXPECTED_ID = "32'h0DBF_0300" }
+defines = { CASE_FOLDER = '"build/bench/tests/cases"', EXPECTED_ID = "32'h0DBF_0400" }
 plusargs = [
   "+case=chroma_dbk_off +seed=21 +gap_pct=10 +fbw=random +fbw_pct=70",
   "+case=chroma_dr_off +seed=22 +gap_pct=5 +fbw=long +fbw_low=600 +fbw_high=300",
@@ -152,7 +152,7 @@ top = "late_metadata_tb"
 files = ["tests/survivors/late_metadata_tb.sv"]
 plusargs = [""]
 
-# Release 1.1's and release 1.3's logic broken in release 2.0's RTL, as in
+# Release 1.1's and release 1.3's logic broken in the head's RTL, as in
 # release 1.3's configuration. The chroma bits are set only in the
 # runs of the extra bench; the ID write and the error flag are in the
 # design's twelve runs.
@@ -211,11 +211,11 @@ patch = "lp/planted/store_read_one_edge.patch"
 command = "make prove-store-reads"
 says = "capture ended 'FAIL', it must end PASS"
 
-# Release 3.0's targets: release 2.0's power bar on the workload at 120 MHz,
-# and release 1.3's and 2.0's throughput
+# Release 4.0's targets: release 3.0's signed-off power on the workload at
+# 120 MHz and its throughput
 [[goal]]
 figure = "power_mw"
-max = 46.3
+max = 33.41
 
 [[goal]]
 figure = "bench_mb_cycles"

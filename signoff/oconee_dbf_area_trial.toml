@@ -1,11 +1,11 @@
-include = "signoff/oconee_dbf_speed.limits.toml"
-name = "oconee_dbf_speed-revision_trial"
+include = "signoff/oconee_dbf_area.limits.toml"
+name = "oconee_dbf_area-revision_trial"
 design = "design.json"
 
-# Metal-only trial on a scratch copy of release 3.0's layout, never a
+# Metal-only trial on a scratch copy of release 4.0's layout, never a
 # release: revision bit 0 flips as its two tie cells swap their nets.
 # make revision-trial runs the frozen check alone on it:
-# signoff run signoff/oconee_dbf_speed_trial.toml --only frozen
+# signoff run signoff/oconee_dbf_area_trial.toml --only frozen
 [files]
 synth = "build/flow/synth/oconee_dbf.v"
 def = "build/trial/oconee_dbf.def"
@@ -13,7 +13,7 @@ def = "build/trial/oconee_dbf.def"
 [frozen]
 start = "build/flow/final/oconee_dbf.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "a revision bit is changed in metal and via layers alone, so every cell and fill cell stays as in release 3.0"
+reason = "a revision bit is changed in metal and via layers alone, so every cell and fill cell stays as in release 4.0"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
