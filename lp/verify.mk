@@ -1,7 +1,7 @@
 # Verification of the head against release 1.3
 # Release 2.0 had to keep release 1.3's function, so its write-port words,
 # its RTL and its survivor proofs were checked against release 1.3's, and the
-# words and survivor proofs still run on the head (release 3.0). Release
+# words and survivor proofs still run on the head (release 4.0). Release
 # 1.3's sources are the patched copy that its own commit's make writes
 # (make lp-reference-src). The checks write under build/lp_verify.
 
