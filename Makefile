@@ -297,9 +297,9 @@ HANDOFF_WORK := $(HANDOFF)/work
 SIGNOFF_PARASITICS := $(SIGNOFF_FULL)/parasitics
 SDC_REFERENCE := slow_1p08V_125C
 
-# View corner, RC corner and sign-off corner
+# View corner, RC corner, sign-off corner and VDD in V
 # Sign-off scales one nominal extraction by 1.12 for max RC and 0.88 for min RC.
-HANDOFF_CORNERS := slow:rcmax:slow_1p08V_125C fast:rcmin:fast_1p32V_m40C typ:rctyp:typ_1p20V_25C
+HANDOFF_CORNERS := slow:rcmax:slow_1p08V_125C:1.08 fast:rcmin:fast_1p32V_m40C:1.32 typ:rctyp:typ_1p20V_25C:1.20
 corner_field = $(word $(2),$(subst :, ,$(1)))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_power.v \
@@ -338,9 +338,13 @@ $(HANDOFF_WORK)/$(DESIGN)_view.sdc: $(FINAL)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# SPEF and Liberty of one corner ($(1) view, $(2) RC, $(3) sign-off corner)
+# SPEF and Liberty of one corner ($(1) view, $(2) RC, $(3) sign-off corner,
+# $(4) VDD)
 # Each Liberty is written in a session of its own, from the functional
-# constraints less their driving cells.
+# constraints less their driving cells. The router's writer gives the view
+# its voltage map and pg_pin groups but leaves the signal pins without
+# related pins, so scripts/liberty_supplies.py adds those to the written
+# model and holds the rest to the corner's VDD.
 define handoff_corner
 $(HANDOFF)/$(DESIGN)_$(2).spef: $(SIGNOFF_REPORT)
 	$$(call need,$(SIGNOFF_PARASITICS)/$(3).spef)
@@ -348,14 +352,16 @@ $(HANDOFF)/$(DESIGN)_$(2).spef: $(SIGNOFF_REPORT)
 	cp $(SIGNOFF_PARASITICS)/$(3).spef $$@
 
 $(HANDOFF)/$(DESIGN)_$(1).lib: $(call stage_db,final) $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF_WORK)/$(DESIGN)_view.sdc \
-		$(call stamp,flow/timing_view.tcl flow/corners.tcl)
+		$(call stamp,flow/timing_view.tcl flow/corners.tcl scripts/liberty_supplies.py)
+	rm -f $$@
 	VIEW_CORNER=$(1) VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_view.sdc \
-		VIEW_LIB=$$@ $(LAYOUT) flow/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(1).log 2>&1 \
-		|| (tail -20 $(HANDOFF_WORK)/timing_view_$(1).log; rm -f $$@; exit 1)
+		VIEW_LIB=$(HANDOFF_WORK)/$(DESIGN)_$(1)_model.lib $(LAYOUT) flow/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(1).log 2>&1 \
+		|| (tail -20 $(HANDOFF_WORK)/timing_view_$(1).log; rm -f $(HANDOFF_WORK)/$(DESIGN)_$(1)_model.lib; exit 1)
 	@grep "^timing view" $(HANDOFF_WORK)/timing_view_$(1).log
+	$(PYTHON) scripts/liberty_supplies.py --voltage $(4) $(HANDOFF_WORK)/$(DESIGN)_$(1)_model.lib $$@
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3),$(call corner_field,$(corner),4))))
 
 $(HANDOFF)/$(DESIGN).lef: $(call stage_db,final) $(call stamp,flow/abstract.tcl)
 	@mkdir -p $(HANDOFF_WORK)
