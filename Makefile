@@ -363,6 +363,67 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3),$(call corner_field,$(corner),4))))
 
+# Liberty read-back
+# Each view is read in sta and in the router's timing session and linked in
+# a wrapper netlist, its supplies are read from the file, and its pins, arcs
+# and messages must be those of the model that the router wrote. Neither
+# timer shows related pins or voltages, hence the file read. The router's
+# session warns, on the model as on the view, that the three tied-off
+# fbw_addr bits have no timing group and that the wrapper is linked without
+# LEF, and the check lists both messages.
+STA ?= sta -no_init -no_splash -exit
+LIBERTY_CHECK = $(PYTHON) scripts/liberty_check.py --timer sta="$(STA)" --timer router="$(LAYOUT)"
+LIBERTY_CHECKS := $(CHECKS)/liberty
+liberty_model = $(HANDOFF_WORK)/$(DESIGN)_$(1)_model.lib
+liberty_view = $(HANDOFF)/$(DESIGN)_$(1).lib
+LIBERTY_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(call liberty_view,$(call corner_field,$(corner),1)) \
+	$(call liberty_model,$(call corner_field,$(corner),1)))
+
+.PHONY: liberty-check liberty-check-selftest
+
+liberty-check:
+	$(call need,$(LIBERTY_VIEWS))
+	@status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_CHECK) --name $(call corner_field,$(corner),1) \
+		--voltage $(call corner_field,$(corner),4) --model $(call liberty_model,$(call corner_field,$(corner),1)) \
+		--work $(LIBERTY_CHECKS)/$(call corner_field,$(corner),1) $(call liberty_view,$(call corner_field,$(corner),1)) \
+		|| status=1;) \
+	exit $$status
+
+# Broken copies of the slow view, each of which must fail with its fault
+LIBERTY_SELFTEST := $(CHECKS)/selftest/liberty
+LIBERTY_SELFTEST_CORNER := $(call corner_field,$(firstword $(HANDOFF_CORNERS)),1)
+LIBERTY_SELFTEST_VDD := $(call corner_field,$(firstword $(HANDOFF_CORNERS)),4)
+
+liberty-check-selftest:
+	$(call need,$(LIBERTY_VIEWS))
+	@rm -rf $(LIBERTY_SELFTEST)
+	@mkdir -p $(LIBERTY_SELFTEST)
+	@view=$(call liberty_view,$(LIBERTY_SELFTEST_CORNER)); \
+	perl -0pe 's/(pin\("fbw_valid"\) \{\n)\s*related_power_pin : "VDD";\n/$$1/ or die "no fbw_valid\n"' \
+		$$view > $(LIBERTY_SELFTEST)/related.lib && \
+	perl -0pe 's/(pg_pin\("VSS"\) \{\n\s*pg_type : )primary_ground/$${1}primary_power/ or die "no pg_pin VSS\n"' \
+		$$view > $(LIBERTY_SELFTEST)/type.lib && \
+	perl -0pe 's/(voltage_map\("VDD", )[0-9.]+/$${1}1.20/ or die "no voltage_map VDD\n"' \
+		$$view > $(LIBERTY_SELFTEST)/voltage.lib && \
+	perl -0pe 's/(pin\("apb_penable"\) \{.*?)\n      timing\(\) \{\n.*?\n      \}\n/$$1\n/s or die "no apb_penable timing group\n"' \
+		$$view > $(LIBERTY_SELFTEST)/arc.lib
+	@status=0; \
+	for fault in "related:fbw_valid without related_power_pin:related pins are not" \
+		"type:pg_pin VSS of type primary_power:pg_type primary_power" \
+		"voltage:VDD mapped to 1.20 V:voltage_map VDD is 1.2 V" \
+		"arc:the first timing group of apb_penable left out:arc sets"; do \
+		copy=$${fault%%:*}; rest=$${fault#*:}; broken=$${rest%%:*}; expected=$${rest#*:}; \
+		if $(LIBERTY_CHECK) --name selftest --voltage $(LIBERTY_SELFTEST_VDD) \
+			--model $(call liberty_model,$(LIBERTY_SELFTEST_CORNER)) --work $(LIBERTY_SELFTEST)/$$copy \
+			$(LIBERTY_SELFTEST)/$$copy.lib > $(LIBERTY_SELFTEST)/$$copy.log 2>&1; then \
+			echo "liberty-check selftest: the copy with $$broken passed"; status=1; \
+		elif grep -q "FAIL.*$$expected" $(LIBERTY_SELFTEST)/$$copy.log; then \
+			echo "liberty-check selftest: the copy with $$broken fails: $$(grep -m 1 "FAIL.*$$expected" $(LIBERTY_SELFTEST)/$$copy.log)"; \
+		else echo "liberty-check selftest: the copy with $$broken failed without '$$expected'"; \
+			tail -5 $(LIBERTY_SELFTEST)/$$copy.log; status=1; fi; \
+	done; exit $$status
+
 $(HANDOFF)/$(DESIGN).lef: $(call stage_db,final) $(call stamp,flow/abstract.tcl)
 	@mkdir -p $(HANDOFF_WORK)
 	ABSTRACT_LEF=$@ $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
