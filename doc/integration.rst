@@ -688,6 +688,16 @@ at the ports. Only the minimum-period values of ``clk`` and ``pclk`` include
 the 0.28 ns setup uncertainty. Path exceptions written with ``-to`` do not
 enter the models, which concerns only the crossings inside the block.
 
+Each view has the abstract's supply pins as ``pg_pin`` groups, ``VDD`` of
+type ``primary_power`` and ``VSS`` of type ``primary_ground``, with
+``voltage_map`` entries at the corner's voltage in the table below and 0 V
+for ``VSS``. Every signal pin names ``VDD`` and ``VSS`` as its
+``related_power_pin`` and ``related_ground_pin``. The router's model writer
+gives the voltage map and the ``pg_pin`` groups, and the hand-off adds the
+related pins. ``make liberty-check`` reads each view back in OpenSTA and in
+the router's timing session, and its pins and arcs must equal those of the
+model as written (R36).
+
 ========= =============== =============== ================================= ==========
 corner    cells           SRAMs           libraries                         SPEF
 ========= =============== =============== ================================= ==========
@@ -738,3 +748,7 @@ What was not run
 - TM2.bR against the chip's TopMetal2.
 - A comparison of the Liberty views with flat timing beyond the four port
   arcs of R10.
+- A read of the Liberty views in a power-aware tool. OpenSTA and the
+  router's timing session read the ``pg_pin`` types but show neither the
+  related pins nor the voltages, so ``make liberty-check`` takes those from
+  the file.

@@ -382,4 +382,8 @@ release bars (R35)        489ff92  release 3.0: SIGNOFF PASS, 31 checks,
                                    clone)
 CI (R35)                  230a1b5  .ci/run passes in 14 min 26 s on a clean
                                    clone
+Liberty supplies (R36)    8d07cac  release 3.0's views at 3 corners: 301 of
+                                   301 pins with both related pins,
+                                   ``make liberty-check`` passes, self-test
+                                   4 of 4 copies fail
 ========================= ======== ============================================
