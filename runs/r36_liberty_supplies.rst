@@ -29,11 +29,10 @@ supply powers a port. OpenSTA lists ``VDD power`` and ``VSS ground`` in
 related pins or voltages. We read edited copies in both. A
 ``related_power_pin`` that names no ``pg_pin`` passed both without a word.
 A ``pg_pin`` whose ``voltage_name`` has no ``voltage_map`` entry passed
-OpenSTA, and the router's session warned::
-
-    [WARNING STA-9725] ... cell oconee_dbf: voltage_map has no VDQ, so the pin has the nominal voltage.
-
-Both stop on an unknown ``pg_type`` (STA-1291).
+OpenSTA, and the router's session warned that the pin takes the nominal
+voltage. OpenSTA stops on an unknown ``pg_type`` (error 1291), and so does
+the router's session. The log excerpts (section Hand-off Liberty views)
+quote the router's lines.
 
 Fix
 ---
@@ -88,14 +87,15 @@ own. It printed at every corner, for example at slow::
     558 arc sets with 1114 arcs (558 sets in the written model); no message
     liberty_check slow router: power VDD, ground VSS, 301 signal pins, 301 pins linked,
     558 arc sets with 1114 arcs (558 sets in the written model); messages as on the
-    written model: [WARNING STA-9716] ... pin fbw_addr[2] of oconee_dbf has no timing
-    group ... The same holds in 2 more place(s). | [WARNING LPN-0068] No LEF has been read. ...
+    written model: ...
     liberty_check slow: PASS
 
-The router's two warnings come on the model too. ``fbw_addr[0]`` to
-``fbw_addr[2]`` are tied low and have no arc (as in R10), and the wrapper
-is linked without LEF. A message that the model does not give, or one about
-supplies, fails the check. OpenSTA gives no message on either file.
+The router's line lists two warnings, which it gives on the model too, and
+the log excerpts quote them. One says that ``fbw_addr[0]`` to
+``fbw_addr[2]`` have no timing group, because they are tied low (as in R10).
+The other says that the wrapper was linked without LEF. A message that the
+model does not give, or one about supplies, fails the check. OpenSTA gives
+no message on either file.
 
 The self-test edits four copies of the slow view, and each failed with its
 own fault:
