@@ -44,8 +44,7 @@ adds ``related_power_pin : "VDD"`` and ``related_ground_pin : "VSS"`` to every
 ``pin`` group, buses' member pins included. It keeps the writer's voltage map
 and ``pg_pin`` groups when they match the corner's VDD (a fourth field of
 ``HANDOFF_CORNERS``) and fails on any other value. It adds them where the
-writer left them out. Every
-corner printed, for example::
+writer left them out. Every corner printed, for example::
 
     liberty_supplies: build/handoff/oconee_dbf_slow.lib: voltage_map VDD 1.08 V kept,
     voltage_map VSS 0 V kept, pg_pin VDD kept, pg_pin VSS kept, 602 related pins added on 301 pins
