@@ -264,9 +264,9 @@ HANDOFF_WORK := $(HANDOFF)/work
 SIGNOFF_PARASITICS := $(SIGNOFF_FULL)/parasitics
 SDC_REFERENCE := slow_1p08V_125C
 
-# View corner, RC corner and sign-off corner
+# View corner, RC corner, sign-off corner and VDD in V
 # Sign-off scales one nominal extraction by 1.12 for max RC and 0.88 for min RC.
-HANDOFF_CORNERS := slow:rcmax:slow_1p08V_125C fast:rcmin:fast_1p32V_m40C typ:rctyp:typ_1p20V_25C
+HANDOFF_CORNERS := slow:rcmax:slow_1p08V_125C:1.08 fast:rcmin:fast_1p32V_m40C:1.32 typ:rctyp:typ_1p20V_25C:1.20
 corner_field = $(word $(2),$(subst :, ,$(1)))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_power.v \
@@ -305,9 +305,13 @@ $(HANDOFF_WORK)/$(DESIGN)_view.sdc: $(FINAL)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# SPEF and Liberty of one corner ($(1) view, $(2) RC, $(3) sign-off corner)
+# SPEF and Liberty of one corner ($(1) view, $(2) RC, $(3) sign-off corner,
+# $(4) VDD)
 # Each Liberty is written in a session of its own, from the functional
-# constraints less their driving cells.
+# constraints less their driving cells. The router's writer gives the view
+# its voltage map and pg_pin groups but leaves the signal pins without
+# related pins, so scripts/liberty_supplies.py adds those to the written
+# model and holds the rest to the corner's VDD.
 define handoff_corner
 $(HANDOFF)/$(DESIGN)_$(2).spef: $(SIGNOFF_REPORT)
 	$$(call need,$(SIGNOFF_PARASITICS)/$(3).spef)
@@ -315,14 +319,77 @@ $(HANDOFF)/$(DESIGN)_$(2).spef: $(SIGNOFF_REPORT)
 	cp $(SIGNOFF_PARASITICS)/$(3).spef $$@
 
 $(HANDOFF)/$(DESIGN)_$(1).lib: $(call stage_db,final) $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF_WORK)/$(DESIGN)_view.sdc \
-		$(call stamp,flow/timing_view.tcl flow/corners.tcl)
+		$(call stamp,flow/timing_view.tcl flow/corners.tcl scripts/liberty_supplies.py)
+	rm -f $$@
 	VIEW_CORNER=$(1) VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_view.sdc \
-		VIEW_LIB=$$@ $(LAYOUT) flow/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(1).log 2>&1 \
-		|| (tail -20 $(HANDOFF_WORK)/timing_view_$(1).log; rm -f $$@; exit 1)
+		VIEW_LIB=$(HANDOFF_WORK)/$(DESIGN)_$(1)_model.lib $(LAYOUT) flow/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(1).log 2>&1 \
+		|| (tail -20 $(HANDOFF_WORK)/timing_view_$(1).log; rm -f $(HANDOFF_WORK)/$(DESIGN)_$(1)_model.lib; exit 1)
 	@grep "^timing view" $(HANDOFF_WORK)/timing_view_$(1).log
+	$(PYTHON) scripts/liberty_supplies.py --voltage $(4) $(HANDOFF_WORK)/$(DESIGN)_$(1)_model.lib $$@
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3),$(call corner_field,$(corner),4))))
+
+# Liberty read-back
+# Each view is read in sta and in the router's timing session and linked in
+# a wrapper netlist, its supplies are read from the file, and its pins, arcs
+# and messages must be those of the model that the router wrote. Neither
+# timer shows related pins or voltages, hence the file read. The router's
+# session warns, on the model as on the view, that the three tied-off
+# fbw_addr bits have no timing group and that the wrapper is linked without
+# LEF, and the check lists both messages.
+STA ?= sta -no_init -no_splash -exit
+LIBERTY_CHECK = $(PYTHON) scripts/liberty_check.py --timer sta="$(STA)" --timer router="$(LAYOUT)"
+LIBERTY_CHECKS := $(CHECKS)/liberty
+liberty_model = $(HANDOFF_WORK)/$(DESIGN)_$(1)_model.lib
+liberty_view = $(HANDOFF)/$(DESIGN)_$(1).lib
+LIBERTY_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(call liberty_view,$(call corner_field,$(corner),1)) \
+	$(call liberty_model,$(call corner_field,$(corner),1)))
+
+.PHONY: liberty-check liberty-check-selftest
+
+liberty-check:
+	$(call need,$(LIBERTY_VIEWS))
+	@status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_CHECK) --name $(call corner_field,$(corner),1) \
+		--voltage $(call corner_field,$(corner),4) --model $(call liberty_model,$(call corner_field,$(corner),1)) \
+		--work $(LIBERTY_CHECKS)/$(call corner_field,$(corner),1) $(call liberty_view,$(call corner_field,$(corner),1)) \
+		|| status=1;) \
+	exit $$status
+
+# Broken copies of the slow view, each of which must fail with its fault
+LIBERTY_SELFTEST := $(CHECKS)/selftest/liberty
+LIBERTY_SELFTEST_CORNER := $(call corner_field,$(firstword $(HANDOFF_CORNERS)),1)
+LIBERTY_SELFTEST_VDD := $(call corner_field,$(firstword $(HANDOFF_CORNERS)),4)
+
+liberty-check-selftest:
+	$(call need,$(LIBERTY_VIEWS))
+	@rm -rf $(LIBERTY_SELFTEST)
+	@mkdir -p $(LIBERTY_SELFTEST)
+	@view=$(call liberty_view,$(LIBERTY_SELFTEST_CORNER)); \
+	perl -0pe 's/(pin\("fbw_valid"\) \{\n)\s*related_power_pin : "VDD";\n/$$1/ or die "no fbw_valid\n"' \
+		$$view > $(LIBERTY_SELFTEST)/related.lib && \
+	perl -0pe 's/(pg_pin\("VSS"\) \{\n\s*pg_type : )primary_ground/$${1}primary_power/ or die "no pg_pin VSS\n"' \
+		$$view > $(LIBERTY_SELFTEST)/type.lib && \
+	perl -0pe 's/(voltage_map\("VDD", )[0-9.]+/$${1}1.20/ or die "no voltage_map VDD\n"' \
+		$$view > $(LIBERTY_SELFTEST)/voltage.lib && \
+	perl -0pe 's/(pin\("apb_penable"\) \{.*?)\n      timing\(\) \{\n.*?\n      \}\n/$$1\n/s or die "no apb_penable timing group\n"' \
+		$$view > $(LIBERTY_SELFTEST)/arc.lib
+	@status=0; \
+	for fault in "related:fbw_valid without related_power_pin:related pins are not" \
+		"type:pg_pin VSS of type primary_power:pg_type primary_power" \
+		"voltage:VDD mapped to 1.20 V:voltage_map VDD is 1.2 V" \
+		"arc:the first timing group of apb_penable left out:arc sets"; do \
+		copy=$${fault%%:*}; rest=$${fault#*:}; broken=$${rest%%:*}; expected=$${rest#*:}; \
+		if $(LIBERTY_CHECK) --name selftest --voltage $(LIBERTY_SELFTEST_VDD) \
+			--model $(call liberty_model,$(LIBERTY_SELFTEST_CORNER)) --work $(LIBERTY_SELFTEST)/$$copy \
+			$(LIBERTY_SELFTEST)/$$copy.lib > $(LIBERTY_SELFTEST)/$$copy.log 2>&1; then \
+			echo "liberty-check selftest: the copy with $$broken passed"; status=1; \
+		elif grep -q "FAIL.*$$expected" $(LIBERTY_SELFTEST)/$$copy.log; then \
+			echo "liberty-check selftest: the copy with $$broken fails: $$(grep -m 1 "FAIL.*$$expected" $(LIBERTY_SELFTEST)/$$copy.log)"; \
+		else echo "liberty-check selftest: the copy with $$broken failed without '$$expected'"; \
+			tail -5 $(LIBERTY_SELFTEST)/$$copy.log; status=1; fi; \
+	done; exit $$status
 
 $(HANDOFF)/$(DESIGN).lef: $(call stage_db,final) $(call stamp,flow/abstract.tcl)
 	@mkdir -p $(HANDOFF_WORK)
