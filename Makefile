@@ -432,7 +432,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(SIGNOFF_REPORT) $(call stamp,scripts
 OWN_CHECK_VARIABLES = EM_CURRENTS=$(SIGNOFF_FULL)/ir SIM_NETLIST=$(FINAL)/$(DESIGN).v
 OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spares-selftest scan-shift scan-shift-selftest \
 	xprop-netlist xprop-netlist-selftest pin-order-check pin-order-check-selftest \
-	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
+	liberty-check liberty-check-selftest equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
 
 # The checks of the RTL: its proofs, its write-port words and its outputs in
 # every cycle against release 3.0's (tests/words.mk), its words against

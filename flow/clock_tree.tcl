@@ -420,35 +420,9 @@ proc apply_trunk_rule {} {
 }
 apply_trunk_rule
 
-# Drivers sized for the slew aim. The tree builder sizes its cells for
-# single-width wire, and the trunk rule's double width adds capacitance
-# (release 3.0's worst clock slew, 0.247 ns, was on a root net of 1.5 mm
-# behind a drive-8 buffer). Any tree buffer whose loads see more than the
-# aim at the slow corner takes the next drive, in up to three rounds.
-proc size_tree_drivers {aim} {
-    set sized 0
-    for {set round 0} {$round < 3} {incr round} {
-        estimate_parasitics -placement
-        set changed 0
-        foreach inst [lindex [clock_network] 0] {
-            if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] || $drive >= 16} continue
-            set worst 0.0
-            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-            if {$worst > $aim} {
-                $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$drive * 2}]]
-                incr changed
-            }
-        }
-        incr sized $changed
-        if {!$changed} break
-    }
-    return $sized
-}
-puts "clock_tree: [size_tree_drivers $tree_slew_aim] tree buffers sized up for the slew aim of $tree_slew_aim ns"
+# Drivers sized for the slew aim (size_tree_drivers), once the trunk rule
+# is in place
+puts "clock_tree: [size_tree_drivers $tree_slew_aim 1] tree buffers sized up for the slew aim of $tree_slew_aim ns"
 join_fences
 detailed_placement
 

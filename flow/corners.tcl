@@ -348,6 +348,44 @@ proc repair_limits {estimate} {
     estimate_parasitics $estimate
 }
 
+# Drivers sized for the slew aim. The tree builder sizes its cells for
+# single-width wire, and the trunk rule's double width adds capacitance
+# (release 3.0's worst clock slew, 0.247 ns, was on a root net of 1.5 mm
+# behind a drive-8 buffer). Any tree buffer whose loads see more than the
+# aim at the slow corner takes the next drive, in up to three rounds, on
+# the placement's estimate or on the parasitics that the timer holds.
+proc size_tree_drivers {aim estimate} {
+    set sized 0
+    for {set round 0} {$round < 3} {incr round} {
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+        set changed 0
+        foreach inst [lindex [clock_network] 0] {
+            if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] || $drive >= 16} continue
+            set worst 0.0
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst > $aim} {
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$drive * 2}]]
+                $inst setDoNotTouch $kept
+                if {[$inst getPlacementStatus] eq "FIRM"} {
+                    $inst setPlacementStatus PLACED
+                }
+                incr changed
+            }
+        }
+        incr sized $changed
+        if {!$changed} break
+    }
+    return $sized
+}
+
 # Extraction as sign-off reads the layout
 # The platform's RC file sets every via to a tenth of the kit LEF's cut
 # resistance, and sign-off's extraction takes each double-width clock wire
@@ -428,9 +466,15 @@ proc extract_as_signoff {spef} {
     read_corner_spefs $spef
 }
 
+# Each scene reads its corner's copy, the other modes' scenes too, since a
+# file read for a corner reaches only the scene of that name.
 proc read_corner_spefs {spef} {
     global corners
-    foreach corner $corners {
-        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    foreach scene [scene_names] {
+        set corner [lindex [split $scene _] end]
+        if {$corner ni $corners} {
+            fail "scene $scene has no corner among $corners"
+        }
+        read_spef -corner $scene [file rootname $spef]_$corner.spef
     }
 }

@@ -20,10 +20,19 @@ foreach inst [[block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair
+# Tree buffers sized for the slew aim on the extraction, which prices the
+# trunk's vias as sign-off does
+puts "route_eco: [size_tree_drivers $tree_slew_aim 0] tree buffers sized up for the slew aim of $tree_slew_aim ns"
+
+# Repair, with the case analysis lifted as in the repairs before routing,
+# since the test enable's long constant nets are held to the limits too
 global_route -start_incremental
 remove_fillers
+lift_case_analysis
+read_corner_spefs $out/routed.spef
 repair_design -slew_margin $route_eco_margin -cap_margin $route_eco_margin
+read_modes
+read_corner_spefs $out/routed.spef
 
 # Hold
 repair_timing -hold -hold_margin $route_eco_hold_margin
