@@ -429,32 +429,56 @@ Floorplan
 ---------
 
 The outline is 3.5:1, long east to west, between the decoder on the north
-edge and the write port on the south edge. Its area is set so that the
-standard-cell area after scan plus the macro area is 52% of the core. At the
-first synthesis of ``LANES = 4`` that is 0.797 mm2 of cells, 0.125 mm2 of scan
-growth (each flop's scan twin is larger) and 1.193 mm2 of macros, 2.115 mm2
-in all, so the core is 4.07 mm2 (3772.80 x 1077.30 um). The outline is fixed
-at RTL freeze.
+edge and the write port on the south edge. Releases 1.0 to 3.0 sized the
+core so that the cells after scan and the macros filled 52% of it (3772.80 x
+1077.30 um). From release 4.0 the outline is the chip's slot, at most
+3,310,609 um2 at 3.5:1, 20% below release 1.0's die. The flow derives it
+from that area in whole sites and rows:
+
+=============================== =============================================
+item                            size
+=============================== =============================================
+die                             3403.68 x 971.46 um, 3,306,539 um2, 3.504:1
+core                            3388.32 x 956.34 um at (7.68, 7.56), 3.240 mm2
+cells, scan growth, macros      0.794, 0.122 and 1.193 mm2 (first placement)
+the same, of the core           65.1% (release 3.0: 52%)
+=============================== =============================================
 
 ====== ================= ===============================================================
 row    orientation       west to east
 ====== ================= ===============================================================
-north  R0, pins south    ``u_meta_store``, a 150 um channel for ``pix_*`` and ``meta_*``,
-                         ``u_top_store0``, ``u_top_store1``, ``u_top_store2``
+north  R0, pins south    ``u_meta_store`` at x 7.68, a 150 um channel for ``pix_*`` and
+                         ``meta_*``, an open stretch of 608 um, then ``u_top_store0``,
+                         ``u_top_store1`` and ``u_top_store2`` at x 1002.24, 1806.72
+                         and 2611.20, 20 um apart and flush with the east end
 band                     APB and synchronisers, metadata and window units, pass 1,
                          transpose, pass 2, deringing, write port
-south  MX, pins north    ``u_in_buf0``, ``u_in_buf1``, ``u_dbk_buf0``, ``u_dbk_buf1``,
-                         a 150 um channel for ``fbw_*``
+south  MX, pins north    ``u_in_buf0``, ``u_in_buf1``, ``u_dbk_buf0``, ``u_dbk_buf1`` at
+                         x 7.68, 825.60, 1643.52 and 2461.44, 33.44 um apart, then a
+                         150 um channel for ``fbw_*`` (x 3245.92 to 3396.00)
 ====== ================= ===============================================================
 
-The macros line the core edges with halos of 40 um and their pins facing the
-band, so data flows west to east and each unit sits beside the macros it
-uses. The south row needs a core at least 3.45 mm wide (four 784.48 um
-buffers, three gaps of 54 um and the channel), and the flow stops on a
-narrower one. APB, clocks, resets and scan are on the west edge, with ``clk`` at
-mid-height. The north row is 336 um deep and the south row 119 um, which
-leaves a band of about 540 um between the halos. Each wrapper's read-data
+Every macro keeps a 40 um halo, and its pins face the band. The four 784.48 um
+buffers take 3137.92 um of the south row, so the channel and the three gaps
+share the 250.4 um that is left. The flow stops on a core where a row with
+gaps of 20 um and its channel would not fit. The three top-neighbour stores
+stand together at the east end, because two pockets between them would each
+hold pass 1 or pass 2 logic behind a 244 um mouth, which is where the first
+global route overflowed (R38). The open stretch in the north-west holds the
+window unit and most of pass 1, beside the decoder's pins.
+
+The north row is 336 um deep and the south row 119 um, so the band between
+the halos runs from y 166.34 to 587.44 um (421 um, against 540 um in release
+3.0), and in the open stretch up to the core top. Each wrapper's read-data
 flops are fenced in a 22.68 um strip just outside its macro's halo.
+
+Pins keep release 3.0's edges, layers, sizes and order (the interface
+document's pin table). The north pins keep their places (x 250.08 to 388.32
+um), since the channel is where it was. The south pins move 338.40 um west as
+one group, into the channel of the narrower core. The west pins are mapped
+linearly into the stretch between the corner macros' halos (y 166.74 to
+804.72 um), keeping at least two tracks apart, with ``clk`` at mid-height
+(y 485.73 um). APB, clocks, resets and scan stay on the west edge.
 
 Power grid
 ----------
