@@ -484,13 +484,20 @@ Power grid
 ----------
 
 Metal1 rails follow the rows. Metal5 carries horizontal straps, 1.8 um wide,
-with a VDD and VSS pair every 52.92 um (14 rows). The straps run along the
-middle of a row, because a strap over a rail of the other net would cut that
-rail off from its via stacks. The straps cross the macros' Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) and join them. A pair blocks about 12 of
-every 126 Metal5 tracks, which leaves nine in ten for the clock trunk and the
-signals that cross the macros. TopMetal1 carries vertical straps 2.2 um wide
-every 75.6 um, which are the block's supply pins. TopMetal2 belongs to the
+with a VDD and VSS pair every 52.92 um (14 rows, 18 pairs on release 4.0's
+core). The straps run along the middle of a row, because a strap over a rail
+of the other net would cut that rail off. The straps cross the macros'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join them.
+TopMetal1 carries vertical straps 2.2 um wide every 75.6 um, which are the
+block's supply pins. Under each TopMetal1 strap, outside the macros, a 1 um
+Metal4 strap of the same net meets every rail of its net and every Metal5
+strap that it crosses. Until release 3.0 the rails met TopMetal1 through
+stacks of their own, which put a Metal5 pad under each TopMetal1 strap at
+every rail of its net, about 38 um apart along each row, and the
+double-width clock trunk jogged round each pad through two Via4 cuts (R39).
+A Metal5 pair blocks about 12 of every 126 Metal5 tracks, which leaves nine
+in ten for the clock trunk and the signals that cross the macros, and the
+Metal4 straps take about 3% of the Metal4 tracks. TopMetal2 belongs to the
 chip and holds nothing of the block. The limits are a static drop of 2% a
 rail and a DC current density of 80% of the technology LEF's limits at the
 workload's activity.

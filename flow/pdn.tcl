@@ -14,15 +14,19 @@ global_connect
 
 set_voltage_domain -name Core -power $power_net -ground $ground_net
 
-# Core grid. Metal1 rails meet the TopMetal1 straps through via stacks, and
-# the Metal5 straps run over the macros too. TopMetal2 is left to the chip.
+# Core grid. Metal1 rails meet Metal4 straps that run under the TopMetal1
+# straps, and both meet the Metal5 straps, which run over the macros too.
+# TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal4 -width $m4_strap_width -pitch $tm1_strap_pitch \
+    -offset $m4_strap_offset
 add_pdn_stripe -grid core -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch \
     -offset $m5_strap_offset -spacing $m5_strap_spacing
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
     -offset $tm1_strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # The SRAMs' supply pins run upright on Metal4, under the Metal5 straps.

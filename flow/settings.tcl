@@ -96,6 +96,12 @@ set m5_strap_spacing 24.66
 set tm1_strap_width 2.2
 set tm1_strap_pitch 75.6
 set tm1_strap_offset 18.9
+# The rails meet TopMetal1 through Metal4 straps under its straps, not
+# through stacks of their own. A stack at every rail put a Metal5 pad under
+# each TopMetal1 strap, about 38 um apart, and the double-width trunk jogged
+# round each one through two Via4 cuts of 20 ohm (R39).
+set m4_strap_width 1.0
+set m4_strap_offset [expr {$tm1_strap_offset + ($tm1_strap_width - $m4_strap_width) / 2}]
 
 # Placement
 # The gated trees route far more clock wire over the passes than release
@@ -158,6 +164,8 @@ set tree_slew_aim 0.2
 set route_eco_margin 30
 set rc_scale {slow 1.12 fast 0.88}
 # Hold is repaired there too, on the same parasitics as sign-off's. The
-# margin covers the nets that the repair's own cells route again.
-set route_eco_hold_margin 0.08
+# margin covers the nets that the repair's own cells route again, and a
+# second round mends what the first round's routes left.
+set route_eco_hold_margin 0.05
+set route_eco_rounds 2
 set final_from route_eco
