@@ -432,7 +432,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(SIGNOFF_REPORT) $(call stamp,scripts
 OWN_CHECK_VARIABLES = EM_CURRENTS=$(SIGNOFF_FULL)/ir SIM_NETLIST=$(FINAL)/$(DESIGN).v
 OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spares-selftest scan-shift scan-shift-selftest \
 	xprop-netlist xprop-netlist-selftest pin-order-check pin-order-check-selftest \
-	liberty-check liberty-check-selftest equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
+	liberty-check liberty-check-selftest equivalence-routed equivalence-routed-selftest clock-report correlation \
+	revision-trial revision-trial-selftest
 
 # The checks of the RTL: its proofs, its write-port words and its outputs in
 # every cycle against release 3.0's (tests/words.mk), its words against
@@ -491,6 +492,16 @@ pin-order-check-selftest: $(call stage_db,final)
 		|| { echo "pin-order-check selftest: the swapped copy failed without an order fault"; cat $(CHECKS)/selftest/pin_order/swapped.log; exit 1; }
 	@echo "pin-order-check selftest: the copy with apb_psel and apb_penable swapped fails: $$(grep -m 1 'FAIL west edge' $(CHECKS)/selftest/pin_order/swapped.log)"
 	@rm -f $(CHECKS)/selftest/pin_order/swapped.def
+
+# Flow against sign-off: the ten worst setup and hold endpoints of each
+# corner in both, with the flow's timer on sign-off's parasitics beside them
+.PHONY: correlation
+
+correlation: $(call stage_db,final) $(SIGNOFF_REPORT) $(call stamp,scripts/correlation.py scripts/correlation.tcl)
+	@mkdir -p $(CHECKS)/correlation
+	$(PYTHON) scripts/correlation.py --signoff $(SIGNOFF_FULL) --layout "$(LAYOUT)" --work $(CHECKS)/correlation \
+		> $(CHECKS)/correlation/table.txt || { tail -5 $(CHECKS)/correlation/table.txt; exit 1; }
+	@tail -1 $(CHECKS)/correlation/table.txt
 
 # Clock network figures of the final layout
 clock-report: $(call stage_db,final) $(call stamp,scripts/report_clock_tree.tcl)

@@ -356,6 +356,21 @@ if {$gate_buffer_by_tree} {
     puts "clock_tree: $buffered clock gates got a buffer of their own, the tree builder's root buffer serving the others"
 }
 
+# Each gate beside its root buffer. The tree builder puts the root at its
+# tree's centre, and a gate of drive 1 at its registers' median drove it over
+# up to 225 um of trunk wire (0.256 ns of slew, R39). The gate's clock input
+# comes from a feed buffer of drive 16, which takes the distance instead.
+set moved_gates 0
+foreach gate [concat $gates $pclk_gates] {
+    set output [[$gate findITerm GCLK] getNet]
+    set loads [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
+    if {[llength $loads] != 1 || ![is_tree_cell [[lindex $loads 0] getInst]]} continue
+    set box [[[lindex $loads 0] getInst] getBBox]
+    $gate setLocation [expr {[$box xMin] - [[$gate getMaster] getWidth]}] [$box yMin]
+    incr moved_gates
+}
+puts "clock_tree: $moved_gates clock gates moved beside their root buffers"
+
 # Gates of pclk on the net behind its root buffer. That net's other loads
 # go behind a buffer of their own, so that their tree can be balanced
 # against the gates' trees.
