@@ -493,6 +493,20 @@ pin-order-check-selftest: $(call stage_db,final)
 	@echo "pin-order-check selftest: the copy with apb_psel and apb_penable swapped fails: $$(grep -m 1 'FAIL west edge' $(CHECKS)/selftest/pin_order/swapped.log)"
 	@rm -f $(CHECKS)/selftest/pin_order/swapped.def
 
+# Release 3.0's pin table, written again from the abstract of release 3.0
+# rebuilt from its commit, must equal the committed one.
+.PHONY: pin-table-check
+
+pin-table-check:
+	@$(MAKE) --no-print-directory release-rebuild RELEASE=3.0
+	@$(MAKE) --no-print-directory -C $(RELEASE_ROOT)/3.0/src build/handoff/$(DESIGN).lef > $(RELEASE_ROOT)/3.0/lef.log 2>&1 \
+		|| { tail -20 $(RELEASE_ROOT)/3.0/lef.log; exit 1; }
+	@mkdir -p $(CHECKS)/pin_table
+	$(PIN_ORDER) $(RELEASE_ROOT)/3.0/src/build/handoff/$(DESIGN).lef --release 3.0 --out $(CHECKS)/pin_table/pins_release_3_0.tsv
+	@if cmp -s $(PIN_TABLE) $(CHECKS)/pin_table/pins_release_3_0.tsv; then \
+		echo "pin-table-check: $(PIN_TABLE) equals the table of release 3.0's rebuilt abstract"; \
+	else diff $(PIN_TABLE) $(CHECKS)/pin_table/pins_release_3_0.tsv | head; echo "pin-table-check: FAIL, the tables differ"; exit 1; fi
+
 # Flow against sign-off: the ten worst setup and hold endpoints of each
 # corner in both, with the flow's timer on sign-off's parasitics beside them
 .PHONY: correlation

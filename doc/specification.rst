@@ -796,7 +796,8 @@ die area        4,138,261.7 um2
 =============== ===========================
 
 A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit, and keeps this outline.
+named in its commit. Releases 1.0 to 3.0 keep this outline, and release 4.0
+takes the chip's smaller slot (Floorplan).
 
 Release 2.0 reopens the RTL for power alone. Its changes are the clock gates
 that the power analysis of release 1.3 (R25) justifies, with the new ``ID``
@@ -808,6 +809,11 @@ Release 3.0 reopens the RTL for speed alone. Its one change is the two-cycle
 read of the top-neighbour stores (Release 3.0 at 120 MHz below), and every
 output of the block in every cycle stays release 2.0's. The RTL of release
 3.0 is frozen at commit c615224.
+
+Release 4.0 changes the RTL in ``ID`` alone, which reads ``0x0DBF_0400`` (a
+new full-mask release, revision 0). Every output of the block in every cycle
+stays release 3.0's, which ``make ports`` shows over every run of the
+testbench.
 
 Release 3.0 at 120 MHz
 ----------------------
