@@ -48,19 +48,22 @@ foreach lib [[ord::get_db] getLibs] {
 # Outline from the slot's area at the aspect ratio, in whole sites and rows
 set core_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set core_y [expr {$row_height * ceil($core_margin / $row_height)}]
-set die_width [expr {sqrt($die_area_limit * $aspect_ratio)}]
-set die_height [expr {$die_width / $aspect_ratio}]
-set core_width [expr {$site_width * floor(($die_width - 2 * $core_x) / $site_width)}]
+# The height comes from the area, and the width shares the aspect's error
+# equally between the core and the die, whose margins differ in proportion.
+set die_height [expr {sqrt($die_area_limit / $aspect_ratio)}]
 set core_height [expr {$row_height * floor(($die_height - 2 * $core_y) / $row_height)}]
-set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
+set core_width [expr {(2.0 - 2 * $core_x / ($aspect_ratio * $die_height)) / \
+    (1.0 / ($aspect_ratio * $core_height) + 1.0 / ($aspect_ratio * $die_height))}]
+set core_width [expr {$site_width * floor($core_width / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_x}]
 set die_area [expr {$die_width * $die_height}]
 if {$die_area > $die_area_limit} {
     fail [format "die of %.0f um2 is over the slot's %.0f um2" $die_area $die_area_limit]
 }
 set utilization_rule [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: die %.2f x %.2f um, %.0f um2, aspect %.4f" $die_width $die_height $die_area \
-    [expr {$die_width / $die_height}]]
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2, aspect %.4f, core aspect %.4f" $die_width $die_height \
+    $die_area [expr {$die_width / $die_height}] [expr {$core_width / $core_height}]]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2" \
     $cell_area $scan_growth $flops $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, %.3f mm2, cells, scan growth and macros %.1f%% of it" \
