@@ -326,3 +326,259 @@ stage and none of the plan's other unit changes.
        the window unit's held-data registers gone, the design has 189 flops
        fewer than release 2.0 (R33).
      - passes
+
+Release 4.0 floorplan
+---------------------
+
+The plan for release 4.0 (the specification's Floorplan, Power grid and Clock
+tree, its Release 3.0 sections for what stays, and run R38) was reviewed by
+working six cases through it. The layout that the plan produced is the fifth
+round of R39 (routed DEF 031b05f7...), and release 3.0's routed layout (DEF
+5fd15cfa..., R35) is the comparison. The figures come from small scripts on
+those two DEFs and the kit's LEF files, from the project's outline, spare and
+current-density checks run on the fifth round's DEF, and from the timing
+reports and IR logs of the whole sign-off run on that layout, which had not
+finished when this section was written. No layout or sign-off run was made for
+the review, and the status column leaves open what only a later run can show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - case
+     - figure
+     - release 3.0
+     - release 4.0
+   * - south row
+     - core width, and the width that the row needs with 20 um gaps and its
+       150 um channel
+     - 3772.80 and 3347.92 um
+     - 3388.32 and 3347.92 um
+   * -
+     - gap between buffers
+     - 161.60 um
+     - 33.44 um
+   * -
+     - channel rows east of the last buffer's halo, and the cells in them
+     - 109.92 x 162.54 um, 1,003 um2 (6%)
+     - 109.92 x 162.54 um, 12,078 um2 (68%), 8,979 um2 of it ``u_fbw``
+   * -
+     - the 98 south pins, at 0.96 um
+     - x 3636.00 to 3729.12 um
+     - x 3297.60 to 3390.72 um
+   * - band
+     - rows outside the macros, halos and capture and APB fences, and the
+       cells in them
+     - 2,298,278 um2, 43.1% full
+     - 1,543,236 um2, 65.0% full
+   * -
+     - cell area in bins of 75.6 x 37.8 um: median, 99th percentile, fullest
+     - 53.8%, 71.2%, 78.9%
+     - 63.6%, 81.7%, 101% (the bin at the south pins)
+   * -
+     - open north-west stretch (x 394.48 to 962.24 um, y above 587.44 um)
+     - none
+     - 63.8% full, with 94.8% of the window unit and 30.9% of pass 1
+   * - Metal5 and trunk
+     - Metal5 tracks in every 126 (52.92 um) that a run past 37.8 um can use
+     - 72
+     - 114
+   * -
+     - Metal4 jogs under 3 um between two Via4 cuts on the trunk-rule nets,
+       and those 1.5 to 2.5 um from a TopMetal1 strap's centre
+     - 453 and 137, on 991 nets
+     - 323 and 31, on 975 nets
+   * -
+     - Via4 cuts on the trunk-rule nets, and their wire on Metal4 and Metal5
+       at double width
+     - 4,250, 93.6%
+     - 3,688, 93.7%
+   * -
+     - signal Metal5 over the three stores (801 tracks, 72 under straps)
+     - not measured
+     - 4.0 mm on 7 tracks
+   * - grid
+     - TopMetal1 straps a net, and each one's share of 31.3 mA at the fast
+       corner
+     - 50, 0.63 mA
+     - 45, 0.70 mA (2.6% of 80% of the limit)
+   * -
+     - worst Metal1 segment, typical corner, of 80% of the kit's limit
+     - 14.5% (R35)
+     - 21.2%, worst cut 8.6% (Via1)
+   * -
+     - static drop, typical corner, ``VDD`` and ``VSS``
+     - 0.050% (R35)
+     - 0.13% and 0.22%
+   * - hold
+     - sign-off, fast, typical and slow corners, both modes
+     - +0.050, +0.181, +0.384 ns
+     - +0.097, +0.183, +0.332 ns
+   * -
+     - the flow's final stage, fast corner
+     - +0.075 ns
+     - +0.078 ns
+   * - requirements
+     - signal pins with release 3.0's edges, order, layers and sizes
+     - 301
+     - 301
+   * -
+     - farthest logic cell from a whole spare cluster (at most 150 um)
+     - 135.3 um
+     - 129.5 um
+   * -
+     - revision cells, TopMetal2 shapes
+     - 16, none
+     - 16, none
+   * -
+     - die and core ratio (3.5:1 within 1%), starting utilization (52%)
+     - 3.468 and 3.502, 51.8%
+     - 3.504 and 3.543, 65.1%
+
+The south row fits with 40.4 um to spare, and the channel opens into the band
+over its whole 110 um, which has 229 Metal2 tracks for the 98 pin wires. The
+write port's registers now sit in the channel itself, which routes without a
+marker. The band's rows are half again as full as release 3.0's, and the
+global route of the fifth round ends without overflow, its tightest area at x 1555 to
+1584 um, y 533 to 562 um (91%), under ``u_top_store0``'s capture fence.
+
+The macros' obstructions close Metal1 and Metal3 over their whole area,
+Metal2 nearly so, and Metal4 in columns and in a band at y 39.1 to 45.2 um
+across the width, so no track of Metal1 to Metal4 crosses a macro. Metal5 has
+no obstruction. A double-width trunk wire needs 0.2 + 0.24 + 0.1 = 0.54 um to
+the centre of a wire beside it, so it takes its own track and one on each
+side. In the band the straps take 96 of 1,002 Metal5 tracks, and the fifth
+round puts 72.7 mm of trunk and 746.5 mm of signal wire there, 24% of the
+band's Metal5 track length, so the trunk is not short of tracks once the
+rails' stacks are gone (A-3). A trunk pin that reaches Metal5 climbs from
+Metal1 through four single cuts, 80 ohm at sign-off's 20 ohm a cut, because
+the trunk rule names no via. A two-pin trunk net therefore carries 160 ohm of
+cuts before any jog (``clk_spine``: 25 cuts, 500 ohm, against 876 ohm of
+wire). A rule with two-cut vias would halve that, though no limit asks for it
+today.
+
+All of the block's current now passes the TopVia1 arrays where Metal5 crosses
+TopMetal1, 810 arrays of two cuts a net. At 31.3 mA (release 3.0's 41.31 mW at
+1.32 V, R35) that is 0.019 mA a cut on average against the 1.12 mA that 80% of
+the kit's limit allows. The worst segments of the project's check on
+sign-off's typical currents lie in the open stretch near x 900 um (Metal1)
+and under the channel's ``VSS`` Metal4 strap (Via1 8.6%, Metal4 10.4%). The
+fast corner's currents of release 4.0 have not been computed. With release
+3.0's ratio of fast to typical (16.1% to 14.5%) the Metal1 figure would be
+about 23.5%.
+
+The flow times ``func`` and ``shift`` at the slow and fast corners, four of
+the six scenes that sign-off times, and leaves the typical corner out. Typical
+does not bind, since sign-off's worst hold is +0.097 ns at the fast corner
+against +0.183 ns at typical, in both modes, at the same endpoint that the
+route ECO's hold repair ended on (``u_apb.committed_q[108]``, a scan data pin
+of chain 7). The flow's own extraction now errs on the safe side by 0.019 ns
+there, where release 3.0's flow read 0.025 ns more than sign-off. The hold
+repair of the route ECO still runs on the extraction taken before its limit
+repair, so the nets that the limit repair buffered (10 in the fifth round) are
+timed with loads that no resistor joins to their drivers, until the final
+stage extracts them again. The margin at sign-off is above release 2.0's
++0.058 ns, which the specification's Release 3.0 section asks for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 28 18 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - A-1
+     - high
+     - The plan keeps the specification's starting utilization of 52% as a
+       target and takes the core from the chip's slot. The project's outline
+       check on the fifth round's layout reports "FAIL starting utilization
+       65.1% (916063 um2 of cells with scan, 1192688 um2 of macros) against
+       52% within 0.5 points". At 52% those cells and macros would need a core
+       of 4.06 mm2, 25% more than the 3.24 mm2 that the slot leaves, so no
+       floorplan in the slot meets both. No miss is listed, so make signoff
+       fails on this check.
+     - List the miss in ``signoff/pending`` with its figure (65.1%) and its
+       cause, the slot's area in the locked limits, and show it in the
+       README's table of targets. The target stays as it is, and the choice
+       between the slot and 52% is the lead's.
+     - ``make check-outline`` on release 4.0's layout, failing on this line
+       alone, with the pending entry beside it
+     - open
+   * - A-2
+     - medium
+     - The flow takes the die at 3.5:1 (3403.68 x 971.46 um, 3.504:1) and
+       insets the core by 7.68 and 7.56 um. Nearly equal margins on both
+       axes raise the core's ratio, and the outline check reports "FAIL core
+       3388.32 x 956.34 um, 3.543:1 against 3.5:1 within 1%". Release 3.0
+       passed with its core at 3.502:1 and its die at 3.468:1.
+     - Derive the width so that core and die both lie within 1%, for example
+       a core of 3375.84 x 956.34 um (3.530:1) in a die of 3391.20 x
+       971.46 um (3.491:1, 3,294,425 um2). The south row then keeps gaps of
+       29.31 um and the open stretch 595.60 um. If the outline means the die
+       alone, the specification should say so, and the check should judge the
+       die with that reason written beside it.
+     - ``make check-outline`` on the next floorplan, both ratio lines passing
+     - open
+   * - A-3
+     - medium
+     - The plan's grid gives every rail a stack of its own under each
+       TopMetal1 strap and counts only the Metal5 straps against the trunk
+       (12 of every 126 tracks). Each stack leaves a Metal5 pad of 1.93 x
+       0.62 um (4,439 on ``VDD`` in release 3.0's layout). The rails lie on
+       Metal5 tracks, since 7.56 and 3.78 um are multiples of 0.42 um, and a
+       0.2 um wire needs 0.31 + 0.24 + 0.1 = 0.65 um to a pad's centre, so a
+       pad closes its rail's track and both neighbours. With pads every
+       37.8 um along every row, a longer Metal5 run keeps 72 of every 126
+       tracks. In release 3.0's layout 137 of the trunk's 453 short Metal4
+       jogs sit beside a pad. A jog costs two Via4 cuts of 20 ohm (the kit
+       LEF's RESISTANCE, which sign-off takes), as much as 78 um of Metal5 at
+       single width (0.515 ohm/um), and ``clk_spine`` had 15 jogs, 600 ohm
+       against 996 ohm of wire.
+     - R39's grid (commit f81ff60): the rails meet 1 um Metal4 straps under
+       the TopMetal1 straps, so Metal5 holds nothing between its own straps.
+       Note that each Metal4 strap closes 4 Metal4 tracks (0.84 um either
+       side of its centre), 5.1% of the Metal4 tracks outside the macros,
+       where the specification's Power grid now says about 3%.
+     - a count of the short jogs on the trunk-rule nets of the routed DEF.
+       R39's fifth round has 31 beside a strap (323 in all, a Via4 count of
+       3,688 against 4,250), and ``clk_spine`` 6 jogs, 240 ohm against 876
+       ohm of wire.
+     - passes
+   * - A-4
+     - medium
+     - The plan changes the outline, the pins' places and the grid, but the
+       Oconee-DBF integration notes have no release 4.0 section, and their
+       Outline and pins, Supplies and Current and drop sections give release
+       1.0's layout. A chip team would look for the south pins at x 3636.00
+       to 3729.12 um (now 3297.60 to 3390.72), the west pins at y 207.90 to
+       850.50 (now 166.74 to 804.72), ``clk`` at y 546.42 (now 485.52) and 50
+       TopMetal1 straps a net up to y 1085.1 (now 45, up to 964.12), with 100
+       straps to feed and TopMetal2 straps running 3788 um side by side (now
+       90 and 3404 um). The grid gains Metal4, a strap is 9.1 ohm from end to
+       end instead of 10.3, and the block's drop, which the chip shares the
+       2% limit with, rose from 0.050% to 0.13% on ``VDD`` and 0.22% on
+       ``VSS``.
+     - A release 4.0 section in the integration notes with the outline, pin
+       and strap tables, the grid's layers, the drop and current figures and
+       the chip's share of the drop limit, each taken from release 4.0's
+       hand-off abstract and its sign-off run
+     - a comparison of the section's tables with release 4.0's hand-off
+       abstract (pin spans, strap count and extent) before the release
+     - open
+   * - A-5
+     - low
+     - The specification (Floorplan) says that the open stretch in the
+       north-west holds the window unit and most of pass 1, and R38's choice
+       rests on that. In R39's fifth round the stretch holds 94.8% of the
+       window unit's cell area but only 30.9% of pass 1's, and 16.4% of the
+       transpose. The rest of pass 1, about 155,000 um2, lies in the band
+       under ``u_top_store0`` (its cells' 10th to 90th percentile x from 660
+       to 1471 um), next to the route's tightest area.
+     - State the measured shares in the specification, and where the rest of
+       pass 1 lies.
+     - the cell area by unit inside the stretch, measured on each new layout's
+       DEF
+     - open
