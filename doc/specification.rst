@@ -432,35 +432,37 @@ The outline is 3.5:1, long east to west, between the decoder on the north
 edge and the write port on the south edge. Releases 1.0 to 3.0 sized the
 core so that the cells after scan and the macros filled 52% of it (3772.80 x
 1077.30 um). From release 4.0 the outline is the chip's slot, at most
-3,310,609 um2 at 3.5:1, 20% below release 1.0's die. The flow derives it
-from that area in whole sites and rows:
+3,310,609 um2 at 3.5:1, 20% below release 1.0's die. The flow derives the
+height from that area in whole rows, and the width in whole sites so that
+the die's and the core's aspect miss 3.5:1 by the same share (0.56%), since
+the margins are not in proportion:
 
 =============================== =============================================
 item                            size
 =============================== =============================================
-die                             3403.68 x 971.46 um, 3,306,539 um2, 3.504:1
-core                            3388.32 x 956.34 um at (7.68, 7.56), 3.240 mm2
+die                             3381.12 x 971.46 um, 3,284,623 um2, 3.481:1
+core                            3365.76 x 956.34 um at (7.68, 7.56), 3.219 mm2, 3.519:1
 cells, scan growth, macros      0.794, 0.122 and 1.193 mm2 (first placement)
-the same, of the core           65.1% (release 3.0: 52%)
+the same, of the core           65.5% (release 3.0: 52%)
 =============================== =============================================
 
 ====== ================= ===============================================================
 row    orientation       west to east
 ====== ================= ===============================================================
 north  R0, pins south    ``u_meta_store`` at x 7.68, a 150 um channel for ``pix_*`` and
-                         ``meta_*``, an open stretch of 608 um, then ``u_top_store0``,
-                         ``u_top_store1`` and ``u_top_store2`` at x 1002.24, 1806.72
-                         and 2611.20, 20 um apart and flush with the east end
+                         ``meta_*``, an open stretch of 585 um, then ``u_top_store0``,
+                         ``u_top_store1`` and ``u_top_store2`` at x 979.68, 1784.16
+                         and 2588.64, 20 um apart and flush with the east end
 band                     APB and synchronisers, metadata and window units, pass 1,
                          transpose, pass 2, deringing, write port
 south  MX, pins north    ``u_in_buf0``, ``u_in_buf1``, ``u_dbk_buf0``, ``u_dbk_buf1`` at
-                         x 7.68, 825.60, 1643.52 and 2461.44, 33.44 um apart, then a
-                         150 um channel for ``fbw_*`` (x 3245.92 to 3396.00)
+                         x 7.68, 817.92, 1628.16 and 2438.88, 25.76 um apart, then a
+                         150 um channel for ``fbw_*`` (x 3223.36 to 3373.44)
 ====== ================= ===============================================================
 
 Every macro keeps a 40 um halo, and its pins face the band. The four 784.48 um
 buffers take 3137.92 um of the south row, so the channel and the three gaps
-share the 250.4 um that is left. The flow stops on a core where a row with
+share the 227.8 um that is left. The flow stops on a core where a row with
 gaps of 20 um and its channel would not fit. The three top-neighbour stores
 stand together at the east end, because two pockets between them would each
 hold pass 1 or pass 2 logic behind a 244 um mouth, which is where the first
@@ -474,11 +476,12 @@ flops are fenced in a 22.68 um strip just outside its macro's halo.
 
 Pins keep release 3.0's edges, layers, sizes and order (the interface
 document's pin table). The north pins keep their places (x 250.08 to 388.32
-um), since the channel is where it was. The south pins move 338.40 um west as
-one group, into the channel of the narrower core. The west pins are mapped
+um), since the channel is where it was. The south pins move 360.96 um west as
+one group, into the channel of the narrower core (x 3275.04 to 3368.16 um). The west pins are mapped
 linearly into the stretch between the corner macros' halos (y 166.74 to
 804.72 um), keeping at least two tracks apart, with ``clk`` at mid-height
-(y 485.73 um). APB, clocks, resets and scan stay on the west edge.
+(y 485.52 um, the track nearest the core's middle). APB, clocks, resets and
+scan stay on the west edge.
 
 Power grid
 ----------

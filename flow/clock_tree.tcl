@@ -333,7 +333,10 @@ if {![info exists tree_root_cell]} {
 }
 set leaf_cell sg13g2_buf_4
 set cluster_size 8
-set cluster_diameter 60
+# Release 4.0's first trees gave 2,079 leaf buffers of drive 4 for 8,078
+# sinks, none with more than six, since clusters of 60 um held no more. A
+# leaf buffer runs every cycle its tree does, so clusters may span 100 um.
+set cluster_diameter 100
 set tree_skew 0.15
 set roots [lmap net [concat $taps $gate_roots $pclk_gate_roots [list $pclk_net]] { $net getName }]
 clock_tree_synthesis -clk_nets $roots -buf_list $tree_cells -root_buf $tree_root_cell \
@@ -582,6 +585,10 @@ set hold_margin 0.1
 repair_limits -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# The setup repair works on the flow's timer, which reads release 4.0's
+# paths 0.1 to 0.26 ns slower than sign-off on the same parasitics (R40), so
+# cells with slack to spare give it back for power, keeping 0.3 ns.
+repair_timing -recover_power 100 -setup_margin 0.3
 join_fences
 detailed_placement
 check_placement
