@@ -110,6 +110,15 @@ repair_design
 detailed_placement
 repair_timing -setup
 detailed_placement
+
+# The scan and test controls' trees are held to the fanout limit again,
+# since the setup repair can take buffers out of a net that the case
+# analysis holds constant (a scan enable net of fanout 10 in release 4.0's
+# first layouts)
+unset_case_analysis [get_ports $held_inputs]
+repair_design
+set_case_analysis 0 [get_ports $held_inputs]
+detailed_placement
 check_placement
 
 global_connect
