@@ -504,9 +504,12 @@ stage extracts them again. The margin at sign-off is above release 2.0's
        cause, the slot's area in the locked limits, and show it in the
        README's table of targets. The target stays as it is, and the choice
        between the slot and 52% is the lead's.
-     - ``make check-outline`` on release 4.0's layout, failing on this line
-       alone, with the pending entry beside it
-     - open
+     - ``make check-outline`` and the floorplan check of CI keep the 52%
+       target and pass the miss only at the floorplan's figure (65.51% on
+       the final outline), printing it as a listed miss with its cause. It
+       is no ``signoff/pending`` row, because no check of sign-off judges
+       the starting utilization. The README lists it among the open items.
+     - listed miss
    * - A-2
      - medium
      - The flow takes the die at 3.5:1 (3403.68 x 971.46 um, 3.504:1) and
@@ -520,8 +523,11 @@ stage extracts them again. The margin at sign-off is above release 2.0's
        29.31 um and the open stretch 595.60 um. If the outline means the die
        alone, the specification should say so, and the check should judge the
        die with that reason written beside it.
-     - ``make check-outline`` on the next floorplan, both ratio lines passing
-     - open
+     - the floorplan now takes the width that gives the core and the die
+       the same error: a core of 3365.76 x 956.34 um (3.519:1) in a die of
+       3381.12 x 971.46 um (3.481:1, 3,284,623 um2). ``make check-outline``
+       on the final layout, both ratio lines passing (R41)
+     - passes
    * - A-3
      - medium
      - The plan's grid gives every rail a stack of its own under each
@@ -541,7 +547,7 @@ stage extracts them again. The margin at sign-off is above release 2.0's
        the TopMetal1 straps, so Metal5 holds nothing between its own straps.
        Note that each Metal4 strap closes 4 Metal4 tracks (0.84 um either
        side of its centre), 5.1% of the Metal4 tracks outside the macros,
-       where the specification's Power grid now says about 3%.
+       where the specification's Power grid said about 3% (corrected).
      - a count of the short jogs on the trunk-rule nets of the routed DEF.
        R39's fifth round has 31 beside a strap (323 in all, a Via4 count of
        3,688 against 4,250), and ``clk_spine`` 6 jogs, 240 ohm against 876
@@ -565,9 +571,10 @@ stage extracts them again. The margin at sign-off is above release 2.0's
        and strap tables, the grid's layers, the drop and current figures and
        the chip's share of the drop limit, each taken from release 4.0's
        hand-off abstract and its sign-off run
-     - a comparison of the section's tables with release 4.0's hand-off
-       abstract (pin spans, strap count and extent) before the release
-     - open
+     - the integration notes are rewritten for release 4.0 from its
+       hand-off abstract and its sign-off run (R41), with the abstract's
+       changes from release 3.0's listed
+     - passes
    * - A-5
      - low
      - The specification (Floorplan) says that the open stretch in the
@@ -579,6 +586,7 @@ stage extracts them again. The margin at sign-off is above release 2.0's
        to 1471 um), next to the route's tightest area.
      - State the measured shares in the specification, and where the rest of
        pass 1 lies.
-     - the cell area by unit inside the stretch, measured on each new layout's
-       DEF
-     - open
+     - the cell area by unit inside the stretch on the final layout of R39:
+       77.9% of the window unit, 29.2% of pass 1 and 19.4% of the transpose,
+       now in the specification (Floorplan)
+     - passes

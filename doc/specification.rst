@@ -466,8 +466,10 @@ share the 227.8 um that is left. The flow stops on a core where a row with
 gaps of 20 um and its channel would not fit. The three top-neighbour stores
 stand together at the east end, because two pockets between them would each
 hold pass 1 or pass 2 logic behind a 244 um mouth, which is where the first
-global route overflowed (R38). The open stretch in the north-west holds the
-window unit and most of pass 1, beside the decoder's pins.
+global route overflowed (R38). The open stretch in the north-west, beside
+the decoder's pins, holds most of the window unit (78% of its cell area in
+the final layout of R39), 29% of pass 1 and 19% of the transpose. The rest
+of pass 1 lies in the band under ``u_top_store0``.
 
 The north row is 336 um deep and the south row 119 um, so the band between
 the halos runs from y 166.34 to 587.44 um (421 um, against 540 um in release
@@ -499,8 +501,8 @@ stacks of their own, which put a Metal5 pad under each TopMetal1 strap at
 every rail of its net, about 38 um apart along each row, and the
 double-width clock trunk jogged round each pad through two Via4 cuts (R39).
 A Metal5 pair blocks about 12 of every 126 Metal5 tracks, which leaves nine
-in ten for the clock trunk and the signals that cross the macros, and the
-Metal4 straps take about 3% of the Metal4 tracks. TopMetal2 belongs to the
+in ten for the clock trunk and the signals that cross the macros. Each
+Metal4 strap closes four Metal4 tracks, 5.1% of those outside the macros. TopMetal2 belongs to the
 chip and holds nothing of the block. The limits are a static drop of 2% a
 rail and a DC current density of 80% of the technology LEF's limits at the
 workload's activity.
