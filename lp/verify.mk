@@ -147,6 +147,14 @@ endef
 # of its draws: revision bits, the slot term of the load gates and the
 # window unit's queue. Every mutant task must pass and every broken task
 # fail, and a task that errs or times out fails.
+#
+# sby runs pdr on its anytime schedule, which gives each output 200 ms of
+# wall time, drops the output when that runs out and comes back to it later
+# with twice as much. Where an output was dropped thus depended on the
+# machine's load, and with it the whole search and its time. Every pdr
+# engine of these proofs therefore gets an hour for each output (-H 3600000,
+# in the proof files and the patch), more than any task's limit, so that no
+# output is dropped and the search is the same on every run.
 LP_PROOFS := $(LP_VERIFY)/proofs
 
 # Release 1.2's and release 1.3's proof sets
