@@ -151,10 +151,14 @@ endef
 # sby runs pdr on its anytime schedule, which gives each output 200 ms of
 # wall time, drops the output when that runs out and comes back to it later
 # with twice as much. Where an output was dropped thus depended on the
-# machine's load, and with it the whole search and its time. Every pdr
-# engine of these proofs therefore gets an hour for each output (-H 3600000,
+# machine's load, and with it the whole search and its time. The pdr
+# engines of these proofs therefore get an hour for each output (-H 3600000,
 # in the proof files and the patch), more than any task's limit, so that no
-# output is dropped and the search is the same on every run.
+# output is dropped and the search is the same on every run. The broken task
+# pass_v landing_broken keeps the schedule: its counterexample lies 107
+# steps deep behind an output that holds, and pdr reaches it in about a
+# minute only by dropping that output. Its verdict does not depend on the
+# schedule, only its time.
 LP_PROOFS := $(LP_VERIFY)/proofs
 
 # Release 1.2's and release 1.3's proof sets
