@@ -409,7 +409,7 @@ OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spare
 # load their read data an edge later and whose window unit holds no copy of
 # it.
 OWN_RTL_CHECKS := prove-handoff prove-store-reads words words-selftest ports ports-selftest bench-misses lp-words lp-words-selftest \
-	xprop-rtl xprop-selftest lp-prove-survivors lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
+	xprop-rtl xprop-selftest lp-prove-survivors lp-prove-survivors-selftest lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
 
 .PHONY: signoff-own signoff-own-layout signoff-own-rtl
 

@@ -35,7 +35,7 @@ LP_VERIFY_RTL = $(addprefix $(LP_VERIFY_SRC)/,$(shell test -f $(LP_VERIFY_SRC)/d
 	'import json; print(" ".join(json.load(open("$(LP_VERIFY_SRC)/design.json"))["files"]))'))
 
 .PHONY: lp-verify-copies lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
-	lp-prove-survivors lp-mutant-draws
+	lp-prove-survivors lp-prove-survivors-selftest lp-mutant-draws
 
 lp-verify-copies: $(LP_VERIFY_COPY) lp-reference-src
 	$(call need,$(LP_VERIFY_SRC)/design.json $(ECO3_SRC)/design.json)
@@ -146,7 +146,7 @@ endef
 # applies with no fuzz. Release 2.0's own tasks (lp/formal) answer survivors
 # of its draws: revision bits, the slot term of the load gates and the
 # window unit's queue. Every mutant task must pass and every broken task
-# fail, and a task that errs or times out fails.
+# fail.
 #
 # sby runs pdr on its anytime schedule, which gives each output 200 ms of
 # wall time, drops the output when that runs out and comes back to it later
@@ -164,52 +164,62 @@ LP_PROOFS := $(LP_VERIFY)/proofs
 # Release 1.2's and release 1.3's proof sets
 ECO2_PROOF_BREAKS := dering_group_free dering_read_while_done dering_window_at_start seq_picture_other_entry \
 	window_busy_after_reset pass_busy_after_reset sram_read_odd_only pass_h_store_mx0
-ECO2_PROOF_TASKS := survivors:pending:PASS survivors:last_set:FAIL \
-	units:dering:PASS units:dering_group_broken:FAIL units:dering_drained_broken:FAIL \
-	units:dering_visible_broken:FAIL units:seq:PASS units:seq_broken:FAIL units:window:PASS \
-	units:window_broken:FAIL units:pass_v:PASS units:pass_v_broken:FAIL \
-	sram:buffer:PASS sram:metadata:PASS sram:buffer_broken:FAIL \
-	apb:status_inverted:PASS apb:status_inverted_broken:FAIL apb:request_loose:PASS \
-	apb:request_loose_test:FAIL apb:status_loose:FAIL \
-	schedule:pass_v_carry:PASS schedule:pass_h_store:PASS schedule:pass_h_store_mutant:PASS \
-	schedule:dering_length:PASS schedule:window_reads:PASS schedule:window_reads_early_carry:FAIL \
-	schedule:window_reads_early_store:FAIL
+ECO2_PROOF_TASKS := survivors:pending:PASS:790 survivors:last_set:FAIL:60 \
+	units:dering:PASS:60 units:dering_group_broken:FAIL:60 units:dering_drained_broken:FAIL:60 \
+	units:dering_visible_broken:FAIL:60 units:seq:PASS:60 units:seq_broken:FAIL:60 units:window:PASS:60 \
+	units:window_broken:FAIL:60 units:pass_v:PASS:60 units:pass_v_broken:FAIL:60 \
+	sram:buffer:PASS:60 sram:metadata:PASS:60 sram:buffer_broken:FAIL:60 \
+	apb:status_inverted:PASS:330 apb:status_inverted_broken:FAIL:60 apb:request_loose:PASS:1800 \
+	apb:request_loose_test:FAIL:230 apb:status_loose:FAIL:420 \
+	schedule:pass_v_carry:PASS:60 schedule:pass_h_store:PASS:60 schedule:pass_h_store_mutant:PASS:60 \
+	schedule:dering_length:PASS:150 schedule:window_reads:PASS:80 schedule:window_reads_early_carry:FAIL:60 \
+	schedule:window_reads_early_store:FAIL:60
 ECO2_PROOF_APB := apb_status_toggle_inverted apb_status_core_set_inverted apb_request_stage2_loose \
 	apb_status_reset_loose
 ECO2_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
 	RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 ECO3_PROOF_COPIES := survivor_meta_read_up_left:dbf_meta survivor_meta_no_up_read:dbf_meta \
 	survivor_pass_v_landing:dbf_edge_pass survivor_pass_v_landing_broken:dbf_edge_pass
-ECO3_PROOF_TASKS := meta:read_up_left:PASS meta:no_up_read:FAIL pass_v:landing:PASS pass_v:landing_broken:FAIL
+ECO3_PROOF_TASKS := meta:read_up_left:PASS:470 meta:no_up_read:FAIL:160 pass_v:landing:PASS:220 \
+	pass_v:landing_broken:FAIL:570
 LP_PROOF_PATCH = $(firstword $(wildcard lp/formal/faults/$(notdir $(1))) $(1))
 LP_PROOF_FILES := $(addprefix lp/formal/,revision.sby revision_env.sv slot.sby load_gate_props.sv window.sby \
 	window_queue_props.sv gate_cell.sv) eco/eco2/formal/cells.sv eco/eco2/formal/dering_props.sv formal/handoff_top.sv
 LP_PROOF_COPIES := survivor_revision_first_inverted:dbf_revision_cell survivor_revision_second_inverted:dbf_revision_cell \
 	survivor_revision_second_stuck:dbf_revision_cell
 LP_PROOF_BREAKS := slot_transpose_start_only slot_dering_start_only window_queue_reset_one
-LP_PROOF_TASKS := revision:first_inverted:PASS revision:first_inverted_one:FAIL revision:second_inverted:PASS \
-	revision:second_inverted_one:FAIL revision:second_stuck:PASS revision:second_stuck_one:FAIL \
-	slot:stage:PASS slot:stage_broken:FAIL slot:dering:PASS slot:dering_broken:FAIL \
-	window:queue:PASS window:queue_broken:FAIL
+LP_PROOF_TASKS := revision:first_inverted:PASS:60 revision:first_inverted_one:FAIL:60 \
+	revision:second_inverted:PASS:60 revision:second_inverted_one:FAIL:60 revision:second_stuck:PASS:60 \
+	revision:second_stuck_one:FAIL:60 slot:stage:PASS:1800 slot:stage_broken:FAIL:60 slot:dering:PASS:70 \
+	slot:dering_broken:FAIL:60 window:queue:PASS:60 window:queue_broken:FAIL:60
 
-# Each task of $(2), FILE:TASK:VERDICT, in the folder $(1). On release 2.0's
-# RTL the metadata task meta_read_up_left took 3,492 s of the hour that
-# release 1.3's proofs allow, so a task here gets three hours; one that runs
-# out of time still fails.
+# Each task of $(2), FILE:TASK:VERDICT:LIMIT, in the folder $(1), with its
+# limit in seconds of wall time, or LP_PROOF_LIMIT where that is given. A
+# limit is three times the slowest time measured for its task, on a free CPU
+# and on one shared with a busy loop, rounded up to 10 s, at least 60 s and
+# at most 1,800 s. A task that does not end as it must fails the target with
+# its name, and so does one that reaches its limit (TIMEOUT), ends UNKNOWN or
+# ERROR, or leaves no status. Each task's verdict, the one it must give, its
+# time and its limit go to times.tsv in the folder.
 define lp_prove_tasks
 	status=0; \
 	for entry in $(2); do \
-		file=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; wanted=$${rest#*:}; \
-		folder=$(abspath $(1))/$${file}_$$task; \
-		(cd $(1) && TMPDIR=/tmp timeout 10800 sby -f $$file.sby $$task) > $(1)/$${file}_$$task.log 2>&1; \
-		code=$$?; \
+		file=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; rest=$${rest#*:}; \
+		wanted=$${rest%%:*}; limit=$(or $(LP_PROOF_LIMIT),$${rest#*:}); \
+		folder=$(abspath $(1))/$${file}_$$task; start=$$(date +%s); \
+		(cd $(1) && TMPDIR=/tmp timeout --kill-after=60 $$limit sby -f $$file.sby $$task) > $(1)/$${file}_$$task.log 2>&1; \
+		code=$$?; seconds=$$(($$(date +%s) - start)); \
 		verdict=$$(cut -d ' ' -f 1 $$folder/status 2>/dev/null); \
-		seconds=$$(grep -o 'Elapsed clock time \[H:MM:SS (secs)\]: [0-9:]* ([0-9]*)' $(1)/$${file}_$$task.log \
-			| sed 's/.*(\([0-9]*\))/\1/'); \
-		if [ $$code -eq 0 ] && [ "$$verdict" = "$$wanted" ]; then \
-			echo "survivor proofs: $$file $$task ended $$verdict as it must, $${seconds:-?} s"; \
+		if [ $$code -eq 124 ] || [ $$code -eq 137 ]; then verdict=TIMEOUT; \
+		elif [ $$code -ne 0 ] && [ "$$verdict" = "$$wanted" ]; then verdict=ERROR; fi; \
+		printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$file $$task $$wanted "$${verdict:-none}" $$seconds $$limit >> $(1)/times.tsv; \
+		if [ "$$verdict" = "$$wanted" ]; then \
+			echo "survivor proofs: $$file $$task ended $$verdict as it must, $$seconds s of its $$limit s"; \
+		elif [ "$$verdict" = TIMEOUT ]; then \
+			echo "survivor proofs: FAIL, $$file $$task reached its limit of $$limit s (TIMEOUT), it must end $$wanted"; status=1; \
 		else \
-			echo "survivor proofs: $$file $$task ended '$$verdict' (exit $$code), it must end $$wanted"; status=1; \
+			echo "survivor proofs: FAIL, $$file $$task ended $${verdict:-with no status} (exit $$code) after $$seconds s, it must end $$wanted"; \
+			status=1; \
 		fi; \
 	done; \
 	exit $$status
@@ -226,32 +236,60 @@ define lp_changed_copy
 
 endef
 
+# The proof folders in $(1), every set with its copies of the RTL, the proof
+# files and the changed copies. The reader takes a module inside celldefine
+# for a black box, so the copies of the kit's models lose those lines.
+define lp_proof_folders
+	@rm -rf $(1) && mkdir -p $(1)/eco2/faults $(1)/eco3/faults $(1)/lp/faults
+	@for set in eco2 eco3 lp; do cp -rL $(LP_VERIFY_SRC)/rtl $(1)/$$set/ || exit 1; done
+	@cp $(LP_PROOF_FILES) $(1)/lp/
+	@cp formal/survivor_seq.sv eco/eco2/formal/* lp/formal/gate_cell.sv $(1)/eco2/
+	@sed -e 's|^\.\./rtl/|rtl/|' -e 's|\.\./build/survivor_proofs/faults/|faults/|' formal/survivors.sby \
+		> $(1)/eco2/survivors.sby
+	@cp eco/eco3/formal/* lp/formal/gate_cell.sv $(1)/eco3/
+	@patch -s -p1 --fuzz=0 -d $(1) < lp/formal/proofs.patch
+	@$(foreach fault,seq_pending_reset seq_last_set_reset,$(call lp_changed_copy,$(1)/eco2,tests/faults/$(fault).patch,dbf_seq))
+	@$(foreach fault,$(ECO2_PROOF_BREAKS),$(call lp_changed_copy,$(1)/eco2,eco/eco2/faults/$(fault).patch))
+	@$(foreach fault,$(ECO2_PROOF_APB),$(call lp_changed_copy,$(1)/eco2,eco/eco2/faults/$(fault).patch,dbf_apb))
+	@$(foreach copy,$(ECO3_PROOF_COPIES),$(call lp_changed_copy,$(1)/eco3,eco/eco3/faults/$(firstword $(subst :, ,$(copy))).patch,$(lastword $(subst :, ,$(copy)))))
+	@$(foreach copy,$(LP_PROOF_COPIES),$(call lp_changed_copy,$(1)/lp,lp/formal/faults/$(firstword $(subst :, ,$(copy))).patch,$(lastword $(subst :, ,$(copy)))))
+	@$(foreach fault,$(LP_PROOF_BREAKS),$(call lp_changed_copy,$(1)/lp,lp/formal/faults/$(fault).patch))
+	@for model in $(ECO2_SRAM_MODELS); do sed '/celldefine/d' $$model > $(1)/eco2/$$(basename $$model) || exit 1; done
+
+endef
+
 lp-prove-survivors: lp-verify-copies lp/formal/proofs.patch $(LP_PROOF_FILES) \
 		$(wildcard lp/formal/faults/*)
-	@rm -rf $(LP_PROOFS) && mkdir -p $(LP_PROOFS)/eco2/faults $(LP_PROOFS)/eco3/faults $(LP_PROOFS)/lp/faults
+	$(call lp_proof_folders,$(LP_PROOFS))
 	@echo $$(date +%s) > $(LP_PROOFS)/start
-	@for set in eco2 eco3 lp; do cp -rL $(LP_VERIFY_SRC)/rtl $(LP_PROOFS)/$$set/ || exit 1; done
-	@cp $(LP_PROOF_FILES) $(LP_PROOFS)/lp/
-	@cp formal/survivor_seq.sv eco/eco2/formal/* lp/formal/gate_cell.sv $(LP_PROOFS)/eco2/
-	@sed -e 's|^\.\./rtl/|rtl/|' -e 's|\.\./build/survivor_proofs/faults/|faults/|' formal/survivors.sby \
-		> $(LP_PROOFS)/eco2/survivors.sby
-	@cp eco/eco3/formal/* lp/formal/gate_cell.sv $(LP_PROOFS)/eco3/
-	@patch -s -p1 --fuzz=0 -d $(LP_PROOFS) < lp/formal/proofs.patch
-	@$(foreach fault,seq_pending_reset seq_last_set_reset,$(call lp_changed_copy,$(LP_PROOFS)/eco2,tests/faults/$(fault).patch,dbf_seq))
-	@$(foreach fault,$(ECO2_PROOF_BREAKS),$(call lp_changed_copy,$(LP_PROOFS)/eco2,eco/eco2/faults/$(fault).patch))
-	@$(foreach fault,$(ECO2_PROOF_APB),$(call lp_changed_copy,$(LP_PROOFS)/eco2,eco/eco2/faults/$(fault).patch,dbf_apb))
-	@$(foreach copy,$(ECO3_PROOF_COPIES),$(call lp_changed_copy,$(LP_PROOFS)/eco3,eco/eco3/faults/$(firstword $(subst :, ,$(copy))).patch,$(lastword $(subst :, ,$(copy)))))
-	@$(foreach copy,$(LP_PROOF_COPIES),$(call lp_changed_copy,$(LP_PROOFS)/lp,lp/formal/faults/$(firstword $(subst :, ,$(copy))).patch,$(lastword $(subst :, ,$(copy)))))
-	@$(foreach fault,$(LP_PROOF_BREAKS),$(call lp_changed_copy,$(LP_PROOFS)/lp,lp/formal/faults/$(fault).patch))
-# The reader takes a module inside celldefine for a black box, so the copies
-# of the kit's models lose those lines.
-	@for model in $(ECO2_SRAM_MODELS); do sed '/celldefine/d' $$model > $(LP_PROOFS)/eco2/$$(basename $$model) || exit 1; done
 	@status=0; \
 	($(call lp_prove_tasks,$(LP_PROOFS)/eco2,$(ECO2_PROOF_TASKS))) || status=1; \
 	($(call lp_prove_tasks,$(LP_PROOFS)/eco3,$(ECO3_PROOF_TASKS))) || status=1; \
 	($(call lp_prove_tasks,$(LP_PROOFS)/lp,$(LP_PROOF_TASKS))) || status=1; \
 	echo "survivor proofs: every task together took $$(($$(date +%s) - $$(cat $(LP_PROOFS)/start))) s"; \
+	if [ $$status -ne 0 ]; then cat $(LP_PROOFS)/*/times.tsv | awk -F '\t' '$$3 != $$4 {n++} END {print "survivor proofs: FAIL, " n + 0 " of " NR " tasks did not end as they must"}'; fi; \
 	exit $$status
+
+# Self-test of the limits and verdicts: the metadata task read_up_left with
+# a limit of 5 s, far below its time, and pass 1's task landing with the
+# state assertions left out, so that its induction cannot close. Each must
+# fail the run by name, the first as out of time and the second as
+# undecided.
+LP_PROOF_SELFTEST := $(LP_VERIFY)/proofs_selftest
+LP_PROOF_SELFTEST_SAYS := "meta read_up_left reached its limit of 5 s (TIMEOUT)" "pass_v landing ended UNKNOWN"
+
+lp-prove-survivors-selftest: lp-verify-copies lp/formal/proofs.patch $(LP_PROOF_FILES) \
+		$(wildcard lp/formal/faults/*)
+	$(call lp_proof_folders,$(LP_PROOF_SELFTEST))
+	@sed -i 's/^landing: read_slang /&-D OUTPUTS_ONLY /' $(LP_PROOF_SELFTEST)/eco3/pass_v.sby
+	@($(call lp_prove_tasks,$(LP_PROOF_SELFTEST)/eco3,meta:read_up_left:PASS:5 pass_v:landing:PASS:600)) \
+		> $(LP_PROOF_SELFTEST)/selftest.log 2>&1; status=$$?; \
+	for says in $(LP_PROOF_SELFTEST_SAYS); do \
+		grep -q -F "survivor proofs: FAIL, $$says" $(LP_PROOF_SELFTEST)/selftest.log || status=0; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "lp-prove-survivors selftest: a task out of time and an undecided task each fail the run:"; \
+		cat $(LP_PROOF_SELFTEST)/selftest.log; \
+	else echo "lp-prove-survivors selftest: the run did not fail as it must"; cat $(LP_PROOF_SELFTEST)/selftest.log; exit 1; fi
 
 # Sign-off's mutant draws with other seeds, each in its own folder, as
 # release 1.3's review draws ran
