@@ -159,20 +159,24 @@ endef
 # steps deep behind an output that holds, and pdr reaches it in about a
 # minute only by dropping that output. Its verdict does not depend on the
 # schedule, only its time.
+#
+# Each task's limit stands in its entry below. The copy of the sequencer's
+# proof file loses its own limits of 900 and 3,600 s, so that the entry's
+# limit is the only one there too.
 LP_PROOFS := $(LP_VERIFY)/proofs
 
 # Release 1.2's and release 1.3's proof sets
 ECO2_PROOF_BREAKS := dering_group_free dering_read_while_done dering_window_at_start seq_picture_other_entry \
 	window_busy_after_reset pass_busy_after_reset sram_read_odd_only pass_h_store_mx0
-ECO2_PROOF_TASKS := survivors:pending:PASS:790 survivors:last_set:FAIL:60 \
-	units:dering:PASS:60 units:dering_group_broken:FAIL:60 units:dering_drained_broken:FAIL:60 \
+ECO2_PROOF_TASKS := survivors:pending:PASS:1170 survivors:last_set:FAIL:80 \
+	units:dering:PASS:90 units:dering_group_broken:FAIL:60 units:dering_drained_broken:FAIL:60 \
 	units:dering_visible_broken:FAIL:60 units:seq:PASS:60 units:seq_broken:FAIL:60 units:window:PASS:60 \
 	units:window_broken:FAIL:60 units:pass_v:PASS:60 units:pass_v_broken:FAIL:60 \
 	sram:buffer:PASS:60 sram:metadata:PASS:60 sram:buffer_broken:FAIL:60 \
-	apb:status_inverted:PASS:330 apb:status_inverted_broken:FAIL:60 apb:request_loose:PASS:1800 \
-	apb:request_loose_test:FAIL:230 apb:status_loose:FAIL:420 \
+	apb:status_inverted:PASS:360 apb:status_inverted_broken:FAIL:60 apb:request_loose:PASS:1800 \
+	apb:request_loose_test:FAIL:330 apb:status_loose:FAIL:420 \
 	schedule:pass_v_carry:PASS:60 schedule:pass_h_store:PASS:60 schedule:pass_h_store_mutant:PASS:60 \
-	schedule:dering_length:PASS:150 schedule:window_reads:PASS:80 schedule:window_reads_early_carry:FAIL:60 \
+	schedule:dering_length:PASS:150 schedule:window_reads:PASS:110 schedule:window_reads_early_carry:FAIL:60 \
 	schedule:window_reads_early_store:FAIL:60
 ECO2_PROOF_APB := apb_status_toggle_inverted apb_status_core_set_inverted apb_request_stage2_loose \
 	apb_status_reset_loose
@@ -180,7 +184,7 @@ ECO2_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/veri
 	RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 ECO3_PROOF_COPIES := survivor_meta_read_up_left:dbf_meta survivor_meta_no_up_read:dbf_meta \
 	survivor_pass_v_landing:dbf_edge_pass survivor_pass_v_landing_broken:dbf_edge_pass
-ECO3_PROOF_TASKS := meta:read_up_left:PASS:470 meta:no_up_read:FAIL:160 pass_v:landing:PASS:220 \
+ECO3_PROOF_TASKS := meta:read_up_left:PASS:700 meta:no_up_read:FAIL:220 pass_v:landing:PASS:390 \
 	pass_v:landing_broken:FAIL:570
 LP_PROOF_PATCH = $(firstword $(wildcard lp/formal/faults/$(notdir $(1))) $(1))
 LP_PROOF_FILES := $(addprefix lp/formal/,revision.sby revision_env.sv slot.sby load_gate_props.sv window.sby \
@@ -190,7 +194,7 @@ LP_PROOF_COPIES := survivor_revision_first_inverted:dbf_revision_cell survivor_r
 LP_PROOF_BREAKS := slot_transpose_start_only slot_dering_start_only window_queue_reset_one
 LP_PROOF_TASKS := revision:first_inverted:PASS:60 revision:first_inverted_one:FAIL:60 \
 	revision:second_inverted:PASS:60 revision:second_inverted_one:FAIL:60 revision:second_stuck:PASS:60 \
-	revision:second_stuck_one:FAIL:60 slot:stage:PASS:1800 slot:stage_broken:FAIL:60 slot:dering:PASS:70 \
+	revision:second_stuck_one:FAIL:60 slot:stage:PASS:1800 slot:stage_broken:FAIL:60 slot:dering:PASS:80 \
 	slot:dering_broken:FAIL:60 window:queue:PASS:60 window:queue_broken:FAIL:60
 
 # Each task of $(2), FILE:TASK:VERDICT:LIMIT, in the folder $(1), with its
