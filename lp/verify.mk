@@ -156,8 +156,8 @@ endef
 # in the proof files and the patch), more than any task's limit, so that no
 # output is dropped and the search is the same on every run. The broken task
 # pass_v landing_broken keeps the schedule: its counterexample lies 107
-# steps deep behind an output that holds, and pdr reaches it in about a
-# minute only by dropping that output. Its verdict does not depend on the
+# steps deep behind an output that pdr does not settle, and pdr reaches it
+# in about a minute only by dropping that output. Its verdict does not depend on the
 # schedule, only its time.
 #
 # Each task's limit stands in its entry below. The copy of the sequencer's
