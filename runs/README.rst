@@ -382,4 +382,7 @@ release bars (R35)        489ff92  release 3.0: SIGNOFF PASS, 31 checks,
                                    clone)
 CI (R35)                  230a1b5  .ci/run passes in 14 min 26 s on a clean
                                    clone
+survivor proofs (R36)     ba0c820  every task as it must, 1,229 s, each
+                                   within its limit; the limits' self-test
+                                   fails as it must (working tree)
 ========================= ======== ============================================
