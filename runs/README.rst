@@ -386,4 +386,7 @@ Liberty supplies (R36)    8d07cac  release 3.0's views at 3 corners: 301 of
                                    301 pins with both related pins,
                                    ``make liberty-check`` passes, self-test
                                    4 of 4 copies fail
+survivor proofs (R37)     ba0c820  every task as it must, 1,229 s, each
+                                   within its limit; the limits' self-test
+                                   fails as it must (working tree)
 ========================= ======== ============================================
