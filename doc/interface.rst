@@ -108,7 +108,7 @@ address register     access fields                                           res
 0x024   ``STATUS``   r/w1c  0 ``BUSY``, 1 ``DROPPED`` (write 1 to clear),    0
                             2 ``CORE_SET``, 3 ``IDLE``, 4 ``ERR`` (write
                             1 to clear; from release 1.3)
-0x028   ``ID``       r      31:8 0x0DBF_03, 7:0 revision (release 3.0;       0x0DBF_0300
+0x028   ``ID``       r      31:8 0x0DBF_04, 7:0 revision (release 4.0;       0x0DBF_0400
                             earlier releases in the release table)
 ======= ============ ====== ================================================ =============
 
@@ -329,4 +329,7 @@ release ``ID``       change
 3.0     0x0DBF_0300  ``clk`` at 120 MHz, with the top-neighbour store reads over
                      two cycles, in a new layout on 1.0's outline, pins and
                      abstract; every output in every cycle is that of 2.0
+4.0     0x0DBF_0400  a new layout on an outline 20% smaller, with 3.0's edges
+                     and pin order and a new abstract; every output in every
+                     cycle is that of 3.0
 ======= ============ ==========================================================

@@ -43,27 +43,43 @@ Rounds
    (commit d5ab136). The worst clock slew was at the input of
    ``clkbuf_0_u_pass_v__00135_``, a root buffer 225 um from its clock gate,
    which has drive 1.
-5. Each clock gate now stands beside its root buffer (commit after d5ab136),
-   and its clock input takes the distance from a feed buffer of drive 16.
+5. Each clock gate now stands beside its root buffer (commit f08efd3), and its clock input takes the distance
+   from a feed buffer of drive 16. The whole sign-off run of this layout
+   passed every check but one goal: 33.918 mW on the workload against
+   release 3.0's 33.41 (the clean rebuild of release 3.0 gives 33.41 too).
+   The design review also found the core at 3.543:1 (design review A-2),
+   and CI's floorplan check a scan enable net of fanout 10.
+6. The final round. The core's width shares the aspect error between core
+   and die (3365.76 um, 3.519:1, in a die of 3381.12 um, 3.481:1), the
+   scan and test controls' trees are held to the fanout limit after the
+   setup repair, leaf clusters may span 100 um (2,079 leaf buffers had held
+   at most six sinks each, and drew 4.2 mW), and cells with setup to spare
+   give it back for power after the tree's repairs, keeping 0.3 ns (commit
+   0fa6bf4 and 3375383). A trial of the power recovery alone on the fifth
+   round saved 0.075 mW. Sign-off's power on the workload is 32.889 mW.
 
 Figures
 -------
 
-============================== ========= ========= ========= ========= =========
-figure (flow, final)           round 1   round 2   round 3   round 4   round 5
-============================== ========= ========= ========= ========= =========
-setup, slow                    +0.291    +0.377    +0.478    +0.083    +0.617
-hold, fast (func)              +0.106    +0.096    +0.109    +0.106    +0.078
-hold, fast (shift)             +0.072    +0.023    +0.109    +0.106    +0.078
-limit faults                   5         0         0         0         0
-``clk`` insertion, slow        2.596     2.592     2.661     2.488     2.327
-``clk`` skew, slow             0.290     0.357     0.359     0.323     0.275
-worst clock slew, slow         0.290     0.316     0.330     0.256     0.191
-overflow at global route       2         2         2         0         0
-route ECO cells (rounds)       2,744 (1) 2,924 (1) 2,061 (1) 1,404 (2) 801 (1)
-router markers                 0         0         0         0         0
-============================== ========= ========= ========= ========= =========
+============================== ========= ========= ========= ========= ========= =========
+figure (flow, final)           round 1   round 2   round 3   round 4   round 5   round 6
+============================== ========= ========= ========= ========= ========= =========
+setup, slow                    +0.291    +0.377    +0.478    +0.083    +0.617    +0.498
+hold, fast (func)              +0.106    +0.096    +0.109    +0.106    +0.078    +0.064
+hold, fast (shift)             +0.072    +0.023    +0.109    +0.106    +0.078    +0.064
+limit faults                   5         0         0         0         0         0
+``clk`` insertion, slow        2.596     2.592     2.661     2.488     2.327     2.456
+``clk`` skew, slow             0.290     0.357     0.359     0.323     0.275     0.385
+worst clock slew, slow         0.290     0.316     0.330     0.256     0.191     0.201
+overflow at global route       2         2         2         0         0         0
+route ECO cells (rounds)       2,744 (1) 2,924 (1) 2,061 (1) 1,404 (2) 801 (1)   1,023 (1)
+router markers                 0         0         0         0         0         0
+sign-off power (mW)            n/a       n/a       34.162    n/a       33.918    32.889
+============================== ========= ========= ========= ========= ========= =========
 
 Round 2's shift-mode figure is the one without parasitics, so it does not
-compare. The flow's setup is the more pessimistic (R40's correlation), and
-the fifth round's layout is the one that the whole sign-off run judges.
+compare. The flow's setup is the more pessimistic (R40's correlation).
+Sign-off's power of round 4's grid without the gates' move (34.022 mW) and
+of round 5 with the scan-control fix alone (33.948 mW) came from power-only
+runs on trial copies. The larger leaf clusters raise the skew from 0.275 to
+0.385 ns, inside the 0.6 ns limit. The sixth round is the layout of R41.
