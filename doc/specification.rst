@@ -533,6 +533,17 @@ median of its registers and drives the tree builder's root buffer of its
 own subtree (drive 8), and the gates whose trees end latest move one level
 up the trunk. The limits above hold on every gated clock.
 
+Release 4.0 builds the trees to the 0.2 ns slew at the slow corner as
+sign-off extracts them. After the trunk rule, every tree buffer whose loads
+see more than 0.2 ns takes the next drive, on the placement's estimate and
+again in the route ECO on the extraction. Each gate stands beside its root
+buffer, since a gate of drive 1 at its registers' median drove the root
+over up to 225 um of trunk (0.256 ns). Leaf clusters may span 100 um, which
+takes the leaf buffers, which run every cycle their tree does, from 2,079
+to 1,443. The final
+layout has 2.482 ns of insertion, 0.386 ns of skew and 0.188 ns of worst
+clock slew at the slow corner in the project's check (R41).
+
 Clocks and resets
 -----------------
 
