@@ -221,6 +221,46 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks pass
      - 66,856 and 134,248 fill
      - 3772.80 x 1077.30
+   * - R38 (release 4.0, candidate A, global route)
+     - 548f0f3
+     - release 3.0's netlist, stores spread over the north row
+     - +0.789
+     - 0
+     - +0.100
+     - 75 edges (62 after repair)
+     - n/a
+     - 66,246
+     - 3388.32 x 956.34
+   * - R38 (release 4.0, candidate C, global route)
+     - 548f0f3
+     - release 3.0's netlist, stores at the east end
+     - +0.808
+     - 0
+     - +0.100
+     - 1 edge (1 after repair)
+     - n/a
+     - n/a
+     - 3388.32 x 956.34
+   * - R39 (release 4.0, round 3, final)
+     - c93ced2
+     - GDS, extraction as sign-off reads it
+     - +0.478 (sign-off +0.687)
+     - 0
+     - +0.109 (sign-off +0.124)
+     - 2 edges
+     - 0 router markers
+     - 68,905 and 76,642 fill
+     - 3388.32 x 956.34
+   * - R39 (release 4.0, round 6, final)
+     - 3375383
+     - GDS, Metal4 straps, final layout
+     - +0.498 (sign-off +0.616)
+     - 0
+     - +0.064 (sign-off +0.088)
+     - 0 edges
+     - 0 router markers; kit decks pass (R41)
+     - 67,111 placed
+     - 3365.76 x 956.34
 
 Sign-off runs on the RTL:
 
@@ -389,4 +429,16 @@ Liberty supplies (R36)    8d07cac  release 3.0's views at 3 corners: 301 of
 survivor proofs (R37)     ba0c820  every task as it must, 1,229 s, each
                                    within its limit; the limits' self-test
                                    fails as it must (working tree)
+floorplans (R38)          548f0f3  three candidates on release 4.0's outline;
+                                   C (stores at the east end) taken, 1 edge
+                                   of overflow against 75
+quick runs (R39)          c93ced2  slack, electrical and clock checks of the
+                                   layout rounds (working tree)
+correlation (R40)         09181f3  sign-off's ten worst endpoints a corner
+                                   against the flow: every difference over 20
+                                   ps is the flow's more pessimistic timer
+whole run (R41)           3375383  release 4.0: SIGNOFF PASS, 30 checks, 32.889
+                                   mW, 19 figures recorded (working tree)
+rebuild (R41)             3375383  release 3.0 from 489ff92: routed DEF
+                                   5fd15cfa..., 33.41 mW, pin table equal
 ========================= ======== ============================================
