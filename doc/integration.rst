@@ -16,268 +16,10 @@ the same figures at the release commit in run R14, where the release bars
 passed too. Each figure below names its run, and a figure from one of
 the project's scripts also names the script.
 
-Release 1.1
------------
-
-Release 1.1 adds the chroma disables ``CTRL.C_DBK_OFF`` and
-``CTRL.C_DR_OFF`` (Oconee-DBF interface, Registers), and ``ID`` reads
-0x0DBF_0101. It was made as a functional ECO on the routed database of
-release 1.0 (run R15): 557 cells were added and 34 removed around the cells
-of 1.0, none of which moved, and the clock trees, the pins and the outline
-are those of 1.0. In the tree of its commit, ``make eco-handoff`` writes
-its views to ``build/handoff_eco1``, the same set as below. For the chip:
-
-- The LEF abstract is byte for byte that of release 1.0, so the chip's
-  floorplan, pin access and power connection stand as they are.
-- Both SDC files are byte for byte those of release 1.0, so the port budgets
-  and the chip's constraints stand as they are.
-- The Liberty views keep every pin and every arc of release 1.0, with values
-  from the ECO's extraction. The GDS, both netlists and the SPEF files
-  change, and the chip takes them all from the same release.
-- The scan chains keep their ports and order, with the ten new flops
-  stitched in: chain 3 has 1,178 flops, chain 4 1,177 and chain 7 362
-  (8,591 in all). The test program must take ``scan_chains.tsv`` of 1.1.
-- Power on the workload is 58.80 mW at the typical corner, against 58.71
-  mW (R15), and the drop and current density are unchanged within 0.2%.
-- Software tells the releases apart by ``ID``. With ``CTRL.C_DBK_OFF`` and
-  ``CTRL.C_DR_OFF`` at 0, their reset value, release 1.1 writes the same
-  words as release 1.0.
-
-Release 1.2
------------
-
-Release 1.2 prepares the block for fixes in metal alone. It adds eight
-revision cells behind the low byte of ``ID``, which now reads 0x0DBF_0102,
-and 120 clusters of spare cells. Nothing else of the function changes:
-every run of the testbench writes the same words in the same order as
-release 1.1. It was made as an ECO on the routed database of release 1.1
-(runs R17 and R18), and no cell of 1.1 moved. In the tree of its commit,
-``make eco2-handoff`` writes its views to ``build/handoff_eco2``. For the chip:
-
-- The LEF abstract is byte for byte that of release 1.0 (and 1.1).
-- The SDC files now write the port budgets against the reference pins that
-  sign-off chose, registers near the mean clock arrival, in place of those
-  of the flow's session. For ``clk`` that moves the reference from
-  ``u_in_buf1.u_macro/A_CLK`` (2.117 ns, mean of early and late at the
-  slow corner) to the register that sign-off took (2.188 ns in R17), 0.071
-  ns later, so a run of the hand-off SDC alone now times the ports as
-  sign-off did. ``pclk`` moves by 2 ps. The budgets themselves are
-  unchanged.
-- The Liberty views keep every pin and arc. The GDS, both netlists and the
-  SPEF files change. ``scan_chains.tsv`` is release 1.1's, since no flop
-  joined a chain.
-- ``spares.rpt`` is a new view: every spare cell with its cluster, kind,
-  place and the tie net of each input.
-
-Revision cells
-~~~~~~~~~~~~~~
-
-Bit ``n`` of ``ID[7:0]`` comes from ``u_apb.g_revision[n].u_revision``, a
-tie-high cell ``u_high`` and a tie-low cell ``u_low`` of the kit, both kept
-in the layout, with the bit's wire on the one that gives its value (``u_low``
-for every bit but bit 1 in release 1.2). All sixteen cells lie in the APB
-unit at the west end, in x 32 to 66 um and y 434 to 514 um, and the two
-cells of a bit stand within 25 um of each other. To change a bit, cut the
-wire from the used cell's output and join the other cell's output to the
-same net, in metal and via layers only. A trial on a copy of the database
-moved bit 0 so, with the router, on Metal1 to Metal5 and Via1 to Via4, and
-sign-off's frozen check found every cell and fill cell unchanged (R20). A
-fix made with the spares should change the revision in the same masks, so
-that software can tell the two chips apart.
-
-Spare cells
-~~~~~~~~~~~
-
-The 120 clusters are spread over the logic, more where it is denser, so
-that every logic cell has a whole cluster within 150 um (131 um at worst,
-R18). They take 2.2% of the standard-cell area. Each cluster holds two
-2-input NANDs, two 2-input NORs, two inverters, an AOI21, an OAI21, a 2:1
-mux, an XOR2, a buffer and a scan flop (``sg13g2_sdfrbpq_1``), with four
-tie-low cells that tie every input. Outputs are open. The flop's clock,
-reset and scan pins are tied low, so it adds no load to the clock trees and
-is held at 0, and it is in no scan chain. Cells are named
-``spare_<cluster>_<kind>_<n>``, and tie nets ``spare_<cluster>_tie_<n>``.
-
-A metal-only fix takes the cluster nearest the logic it changes, from
-``spares.rpt``. For each gate it uses, it cuts the inputs from the tie net
-and joins them to the logic's nets, and joins the output to the loads whose
-old driver it cuts. A flop needs its clock joined to the nearest leaf net of
-its clock, its reset to the domain's reset net, and its scan enable left
-tied low, or the fix must also restitch a chain and update
-``scan_chains.tsv``. Gates that stay unused keep their ties. The fix is then
-checked as a release: sign-off's frozen check with ``base_layers`` against
-release 1.2, and the whole run on the patched layout.
-
-Figures of release 1.2 against 1.1, from the whole sign-off run (R17):
-setup +0.335 ns at the slow corner and hold +0.108 ns at the fast corner, as
-in 1.1, and 58.81 mW on the workload at the typical corner (58.80 mW in
-1.1). The spare flops hold still, so the spares draw leakage only.
-
-Release 1.3
------------
-
-Release 1.3 answers a write to ``ID`` with ``apb_pslverr`` and adds
-``STATUS.ERR`` (bit 4), which records any error response until software
-writes 1 to it. ``ID`` reads 0x0DBF_0103. The Oconee-DBF interface gives
-the register rules. Every word at the write port, and every other register
-field and response, is release 1.2's. It was made on the routed database of
-release 1.2 by connection changes alone (run R22): eleven spare cells of
-cluster 002, beside the APB unit at the west edge, took the new logic, and
-revision bit 0 reads 1 from the tie-high cell that bit 1 uses. No cell was added, removed,
-moved or resized, and the base layers are those of 1.2. In the tree of its
-commit, ``make eco3-handoff`` writes its views to ``build/handoff_eco3``.
-For the chip:
-
-- Seven masks change: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4
-  (a single via and a 0.48 um stub on the last two). Every layer up to and
-  including ``Cont``, and Metal5 and above, is release 1.2's
-  (``make eco3-mask-xor``).
-- The LEF abstract is byte for byte that of release 1.0.
-- ``ERR``'s register is ``spare_002_flop_0``. It sits on the ``pclk`` leaf
-  net ``clknet_leaf_15_pclk`` and on the APB reset, and joins scan chain 7
-  before ``u_apb.c_dbk_off_q``: chain 7 now holds 363 flops and the block
-  8,592, as ``scan_chains.tsv`` lists. Scan in and out keep their ports.
-- The netlists, SPEF, Liberty views and GDS change. The Liberty views keep
-  every pin and arc (301 pins, 558 arcs). The SDC files keep their budgets;
-  for ``pclk`` they now stand against ``u_apb.cr_base_q[26]``, the register
-  that sign-off took at the clock's mean arrival once the spare flop had
-  joined the tree (0.743 ns, as in 1.2), in place of
-  ``u_apb.committed_q[6]``. The ``clk`` reference is 1.2's.
-- ``spares.rpt`` marks each spare used or free. Cluster 002 has 11 cells in
-  use, and the other 119 clusters are complete. Every logic cell still has
-  a complete free cluster within 150 um (148.1 um at worst, near the APB
-  unit, where 002 was the nearest).
-
-Revision bit 0's own cells stay in place: its tie-low drives a net with no
-load, and its tie-high has no net. A later fix that changes a revision bit
-should likewise join a tie cell that is already in use (bit 1's tie-high,
-or the tie-low of any other bit) rather than one with no net, since
-sign-off's frozen check counts a cell with every signal pin open as absent,
-and joining it as a cell added.
-
-A later metal fix in the APB unit finds only cluster 002's buffer free,
-and cluster 001 as the next whole cluster. It should keep to the same masks
-where it can.
-
-Release 2.0
------------
-
-Release 2.0 is release 1.3's function at lower power, as a new full-mask
-layout. ``ID`` reads 0x0DBF_0200 (a new full-mask release, revision 0).
-Every word at the write port and its order, and every register field and
-response, is release 1.3's. 95 fine-grain clock gates stop the clock of
-each row, block and configuration register while it holds, and the units'
-five gates stay. The layout was made again from synthesis (runs R26 and
-R27). At the head, ``make handoff`` writes its views to ``build/handoff``.
-For the chip:
-
-- What stays: the outline, the pins and their order, the power grid and
-  its pins, the port cells and their wires, and so the LEF abstract, which
-  is byte for byte release 1.0's (``make lef-check``). The SDC files keep
-  every budget and stand against sign-off's reference pins, as from
-  release 1.2.
-- Power on the workload at the typical corner is 30.72 mW, against 57.86
-  mW for release 1.3 (R27). The clock network draws 9.12 mW of it and the
-  registers 11.25 mW. The figures at the fast and slow corners, and the
-  current density at the fast corner, are in the table below.
-- The Liberty views carry timing alone, as in every release: no internal
-  or leakage power groups. The chip takes the block's power from this
-  section.
-- Everything drawn changes: all masks, the netlists, the SPEF and the
-  Liberty values. The Liberty views keep every pin and arc.
-- Scan keeps its ports and eight chains, stitched anew and balanced: chains
-  0 to 6 hold 1,175 or 1,176 flops each and chain 7 (``pclk``) 363, 8,592
-  in all. The test program must take ``scan_chains.tsv`` of release 2.0.
-  Every flop behind a new gate is scanned, and the gates pass the clock
-  while ``scan_en`` or ``test_mode`` is high.
-- The clock trees of ``clk`` end later and spread more: the latency at the
-  slow corner is 2.52 ns against 2.19 ns (sign-off's figure), within the
-  specification's 2.7 ns, and the skew 0.24 ns. The chip balances to the
-  clock pins as before.
-- Spares and revision cells are part of the layout from placement: 113
-  complete clusters of release 1.2's kind, 2.01% of the standard-cell
-  area, with a cluster within 150 um of every logic cell (135.4 um at
-  worst). ``spares.rpt`` lists them, none used.
-
-================================= ============== ============== ==============
-figure (workload run)             fast           typical        slow
-================================= ============== ============== ==============
-power                             38.00 mW       30.72 mW       25.11 mW
-static drop, VDD                  0.05%          0.05%          0.05%
-worst current density, of 80% of  14.0% (Metal1) 12.4% (Metal1) n/a
-the LEF limit
-================================= ============== ============== ==============
-
-The typical column is the whole sign-off run of R27, and the fast and slow
-columns its runs of power and drop alone at those corners (``make
-power-corners``), on the same layout. The current density is the
-project's own check (``make check-em``) on each run's currents.
-
-Revision cells of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each bit of ``ID[7:0]`` has a tie-high and a tie-low cell, and both drive
-the bit's logic, which gives 1 when the tie-high drives its first input and
-the tie-low its second, and 0 the other way round. Every bit reads 0. To
-flip a bit, swap the two cells' output wires, in metal and via layers
-alone: no tie cell is ever left without a load, so sign-off's frozen check
-counts no cell added or removed. A trial on a copy of the routed database
-flipped bit 0 so and changed Metal1 to Metal3 and Via1 to Via2 only, with
-every cell, fill cell and base layer kept (R28).
-
-Release 3.0
------------
-
-Release 3.0 is release 2.0's function at 120 MHz (``clk`` at 8.333 ns), as
-a new full-mask layout. ``ID`` reads 0x0DBF_0300 (revision 0). Every output
-of the block in every ``clk`` and ``pclk`` cycle is release 2.0's in all
-twelve runs of the testbench (``make ports``, R33), so the chip sees the
-same words, the same ready and valid cycles and the same register
-responses. The three top-neighbour stores read over two cycles inside the
-block, under a multicycle path of the block's own constraints that no port
-path crosses. For the chip:
-
-- What changes: ``clk`` runs at up to 120 MHz, and every timing view, SDC
-  and netlist is release 3.0's. The COMMIT bounds of the interface document
-  are counted in cycles and so hold as before, with their nanosecond values
-  at 120 MHz there. The resets' 80 ns minimum is 9.6 ``clk`` cycles.
-- What stays: the outline, the pins and their order, the power grid and its
-  pins, the port cells and their wires, and so the LEF abstract, byte for
-  byte release 1.0's (``make lef-check``). The port budgets stay (3.8 ns in
-  on ``pix_*`` and ``meta_*``, 4.7 ns out on ``fbw_*``, 10 ns on APB), as do
-  ``pclk`` at 50 MHz, scan shift at 25 MHz and the 100 clock gates.
-- Power on the workload at 120 MHz and the typical corner is 33.41 mW
-  (30.72 mW for release 2.0 at 106 MHz). The table below gives the other
-  corners.
-- The ``clk`` tree's mean latency at the slow corner is 2.34 ns (sign-off's
-  figure, 2.52 ns in release 2.0) and its skew 0.24 ns.
-- Scan keeps its ports and eight chains, stitched anew: chains 0 to 6 hold
-  1,148 or 1,149 flops each and chain 7 (``pclk``) 363, 8,403 in all. The
-  test program must take release 3.0's ``scan_chains.tsv``.
-- Spares and revision cells as in release 2.0: 112 complete clusters, 2.02%
-  of the standard-cell area, with a cluster within 150 um of every logic
-  cell (135.3 um at worst). ``spares.rpt`` lists them, none used.
-- Hold at the fast corner is +0.050 ns inside the block, on scan data pins
-  of the deringing stage (R34). The chip's own hold at the block's ports
-  is judged on the timing views as before.
-
-================================= ============== ============== ==============
-figure (workload run, 120 MHz)    fast           typical        slow
-================================= ============== ============== ==============
-power                             41.31 mW       33.41 mW       27.34 mW
-static drop                       0.05%          0.05%          0.05%
-worst current density, of 80% of  16.1% (Metal1) 14.5% (Metal1) n/a
-the LEF limit
-================================= ============== ============== ==============
-
-The typical column is the whole sign-off run of R35, and the fast and slow
-columns its runs of power and drop alone at those corners (``make
-power-corners``), on the same layout. The current density is the project's
-own check (``make check-em``) on each run's currents.
-
-The rest of these notes give the figures of release 1.0, and they hold for
-releases 1.1 to 1.3, and for releases 2.0 and 3.0 where their sections
-above do not say otherwise.
+Releases 1.1 to 3.0 keep release 1.0's outline, pins and abstract. What
+each of them changed for the chip, with its revision and spare cells, is
+under For the chip in the section of that release in the Oconee-DBF release
+history.
 
 Hand-off views
 --------------

@@ -6,6 +6,8 @@ LEF abstract. Release 1.0 is the first full layout, releases 1.1 to 1.3 are
 ECOs on the routed database of the release before, release 2.0 is a new
 full-mask layout of release 1.3's function with fine-grain clock gating, and
 release 3.0 is a new full-mask layout of release 2.0's function at 120 MHz.
+Each release's section ends with what it changed for the chip, which the
+integration notes described until release 4.0 took a smaller outline.
 Releases 1.0 to 1.3 are signed off at their targets and pass their release
 bars (R14, R16, R21, R24). ``make signoff`` from a clean clone of commit
 685699c rebuilt all five layouts byte for byte and gave SIGNOFF PASS on
@@ -104,7 +106,7 @@ corner and mode, trunk layers, current density, outline and utilization,
 TopMetal2, the scan shift through all eight chains, the four-state
 simulation after reset, the checks of pass 2's store writes and clock gate,
 and the bench with metadata behind the pixels. ``make handoff`` writes the
-views that the integration notes describe.
+views, whose figures are under For the chip below.
 
 Open, and listed where it belongs:
 
@@ -131,6 +133,130 @@ Open, and listed where it belongs:
   stay so; release 1.2's use sign-off's pins (R17).
 - The design is one flat level, so no flat-timing script across a hierarchy
   is needed.
+
+For the chip
+~~~~~~~~~~~~
+
+Release 1.0's layout was signed off in R12 and rebuilt with the same
+figures at the release commit in R14. Releases 1.1 to 3.0 keep its
+outline, pins, grid and abstract, and their sections below give what each
+of them changed for the chip. ``make handoff`` writes the views to
+``build/handoff``.
+
+The die is 3788.16 x 1092.42 um, and the core is inset 7.68 um from the
+west and east edges and 7.56 um from the south and north edges. The views
+describe the block in R0 with the decoder side to the north.
+
+====== ======= ===== ======================================== ===================== ==========
+side   layer   pins  ports                                    span (um)             pitch (um)
+====== ======= ===== ======================================== ===================== ==========
+north  Metal2  100   ``pix_*``, ``meta_*``                    x 250.08 to 388.32    0.96
+south  Metal2  98    ``fbw_*``                                x 3636.00 to 3729.12  0.96
+west   Metal3  103   ``clk``, ``pclk``, ``rst_n``,            y 207.90 to 850.50    0.84 or more
+                     ``presetn``, ``apb_*``, ``scan_*``,
+                     ``test_mode``
+====== ======= ===== ======================================== ===================== ==========
+
+Spans are pin centres from the block's south-west corner (R12 layout).
+``clk`` sits at y 546.42 um and ``pclk`` at y 352.38 um.
+
+The grid had Metal1 rails, Metal5 straps 1.8 um wide with a pair every
+52.92 um, and TopMetal1 straps 2.2 um wide, which are the supply pins. The
+rails met TopMetal1 through via stacks of their own.
+
+====== ====== ========== ===================== ========== ==================
+net    straps width (um) first centre, x (um)  pitch (um) extent, y (um)
+====== ====== ========== ===================== ========== ==================
+VSS    50     2.2        26.58                 75.60      7.3 to 1085.1
+VDD    50     2.2        64.38                 75.60      7.3 to 1085.1
+====== ====== ========== ===================== ========== ==================
+
+The last ``VDD`` strap is centred at x 3768.78 um. The 100 straps cover
+5.7% of the outline, against the 25% minimum of the kit's TM1.c.
+
+At full load the block drew 48.9 mA from ``VDD`` at the typical corner
+(58.7 mW), 54.7 mA at the fast corner (72.2 mW) and 43.9 mA at the slow
+corner (47.4 mW), with the workload run's activity (R12). Leakage was
+0.016 mW at 25 C.
+
+================================ ==========
+power at full load (R12)         mW
+================================ ==========
+clock network                    16.7
+registers                        31.2
+combinational logic              4.6
+SRAM macros                      6.2
+total                            58.7
+================================ ==========
+
+Sign-off's static drop, with the TopMetal1 straps as ideal supplies, was
+0.081% on ``VDD`` (0.971 mV) and 0.068% on ``VSS`` (0.816 mV) at the
+typical corner, and 0.083% on ``VDD`` (1.09 mV) at the fast corner (R12).
+A strap of 1,078 um is 10.3 ohm end to end at TopMetal1's 0.021 ohm a
+square, so with its 1 mA spread evenly it drops 5.0 mV at the far end when
+fed at one end only, 1.3 mV in the middle when fed at both ends, and about
+0.04 mV when crossed by TopMetal2 every 200 um. The current-density check
+(``scripts/check_em.py``) found the worst segment on Metal1, at 19.4% of
+the limit on ``VDD`` and 17.6% on ``VSS`` at the typical corner and 21.9%
+on ``VDD`` at the fast corner.
+
+``clk`` ran at 9.433 ns (106 MHz). The clock pins were loaded and driven
+as follows, from sign-off's extraction of each corner (R12 layout,
+``scripts/report_clock_latency.tcl``):
+
+====== ======== ========================= ===============================
+pin    y (um)   load (fF),                transition (ns),
+                slow / typical / fast     slow / typical / fast
+====== ======== ========================= ===============================
+clk    546.42   32.6 / 32.2 / 32.1        0.074 / 0.047 / 0.031
+pclk   352.38   71.3 / 66.8 / 62.5        0.135 / 0.083 / 0.051
+====== ======== ========================= ===============================
+
+The first clock buffer, an ``sg13g2_buf_16``, stood about 140 um in for
+``clk`` and 190 um for ``pclk``. The latency from each clock pin to the
+register and SRAM clock pins, without derates and with the block's derates
+(early 0.95, late 1.092 on cells and 1.05 on nets), was:
+
+======== ====== ========= ========= ========= ======= ========= ========= ===========
+corner   clock  mean      earliest  latest    skew    derated   derated   port regs
+                (ns)      (ns)      (ns)      (ns)    earliest  latest    off mean
+                                                      (ns)      (ns)      (ns)
+======== ====== ========= ========= ========= ======= ========= ========= ===========
+slow     clk    2.182     2.029     2.228     0.199   1.928     2.417     0.059
+slow     pclk   0.742     0.709     0.749     0.041   0.673     0.813     0.013
+typical  clk    1.434     1.330     1.491     0.161   1.264     1.611     0.031
+typical  pclk   0.468     0.444     0.475     0.031   0.422     0.515     0.009
+fast     clk    1.005     0.910     1.068     0.158   0.865     1.151     0.028
+fast     pclk   0.314     0.296     0.323     0.026   0.282     0.349     0.008
+======== ====== ========= ========= ========= ======= ========= ========= ===========
+
+The mean is sign-off's (R12), and the earliest ``clk`` sink at the slow
+corner was the clock pin of ``u_in_buf0``. The hand-off SDC of releases
+1.0 and 1.1 writes the port delays against the SRAM clock pin
+``u_in_buf1.u_macro/A_CLK``, 0.076 ns earlier at the slow corner than the
+register that sign-off chose (R10). The layout left 1.331 ns of setup at
+the slow corner on the write port's outputs (``fbw_addr[6]``) and 0.194 ns
+of hold at the fast corner on ``apb_prdata[30]`` (R12).
+
+The scan pins and chain lengths were:
+
+====== ====== ==================== ===================== =========
+chain  clock  ``scan_in``, y (um)  ``scan_out``, y (um)  flops
+====== ====== ==================== ===================== =========
+0      clk    207.90               284.34                1,174
+1      clk    321.30               369.18                1,175
+2      clk    374.22               430.50                1,175
+3      clk    455.70               481.74                1,174
+4      clk    533.82               539.70                1,175
+5      clk    606.06               623.70                1,175
+6      clk    695.10               850.50                1,175
+7      pclk   238.98               779.94                358
+total                                                    8,581
+====== ====== ==================== ===================== =========
+
+A full load took 1,175 shift cycles, 47 us at 25 MHz. The GDS held 133,476
+filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells) and
+no metal fill. The resets' 80 ns minimum was 9 ``clk`` cycles.
 
 Release 1.1
 -----------
@@ -254,6 +380,29 @@ Open, and listed where it belongs:
   run all take the new set. The bench accepts either set, and the new
   ``chroma_race`` run starts from an idle core, where it races both ways.
 
+For the chip
+~~~~~~~~~~~~
+
+In the tree of commit 9ff8d99, ``make eco-handoff`` writes the views to
+``build/handoff_eco1``, the same set as release 1.0's.
+
+- The LEF abstract is byte for byte release 1.0's, so the chip's
+  floorplan, pin access and power connection stand as they are.
+- Both SDC files are byte for byte release 1.0's, so the port budgets and
+  the chip's constraints stand as they are.
+- The Liberty views keep every pin and arc of release 1.0, with values from
+  the ECO's extraction. The GDS, both netlists and the SPEF files change,
+  and the chip takes them all from the same release.
+- The scan chains keep their ports and order, with the ten new flops
+  stitched in: chain 3 has 1,178 flops, chain 4 1,177 and chain 7 362
+  (8,591 in all). A full load takes 1,178 shift cycles. The test program
+  must take release 1.1's ``scan_chains.tsv``.
+- Power on the workload is 58.80 mW at the typical corner, against 58.71
+  mW, and the drop and current density are unchanged within 0.2% (R15).
+- Software tells the releases apart by ``ID`` (0x0DBF_0101). With
+  ``CTRL.C_DBK_OFF`` and ``CTRL.C_DR_OFF`` at 0, their reset value, release
+  1.1 writes the same words as release 1.0.
+
 Release 1.2
 -----------
 
@@ -367,6 +516,70 @@ Open, and listed where it belongs:
   release 1.2's own configuration that stands; release 1.3's bench, watch
   and proofs answer all seven, and seed 4's draw there reaches 26 of 30
   (R23). The proofs are not in CI.
+
+For the chip
+~~~~~~~~~~~~
+
+Every run of the testbench writes the same words in the same order as
+release 1.1. In the tree of commit 3f555a9, ``make eco2-handoff`` writes
+the views to ``build/handoff_eco2``.
+
+- The LEF abstract is byte for byte release 1.0's (and 1.1's).
+- The SDC files write the port budgets against the reference pins that
+  sign-off chose, registers near the mean clock arrival, in place of those
+  of the flow's session. For ``clk`` the reference moves from
+  ``u_in_buf1.u_macro/A_CLK`` (2.117 ns, mean of early and late at the slow
+  corner) to sign-off's register (2.188 ns in R17), 0.071 ns later, so a
+  run of the hand-off SDC alone now times the ports as sign-off did.
+  ``pclk`` moves by 2 ps. The budgets themselves are unchanged.
+- The Liberty views keep every pin and arc. The GDS, both netlists and the
+  SPEF files change. ``scan_chains.tsv`` is release 1.1's, since no flop
+  joined a chain.
+- ``spares.rpt`` is a new view: every spare cell with its cluster, kind,
+  place and the tie net of each input.
+- Setup is +0.335 ns at the slow corner and hold +0.108 ns at the fast
+  corner, as in 1.1, and power on the workload is 58.81 mW at the typical
+  corner (58.80 mW in 1.1), in the whole sign-off run of R17. The spare
+  flops hold still, so the spares draw leakage only.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Bit ``n`` of ``ID[7:0]`` comes from ``u_apb.g_revision[n].u_revision``, a
+tie-high cell ``u_high`` and a tie-low cell ``u_low`` of the kit, both kept
+in the layout, with the bit's wire on the one that gives its value
+(``u_low`` for every bit but bit 1). All sixteen cells lie in the APB unit
+at the west end, in x 32 to 66 um and y 434 to 514 um, and the two cells of
+a bit stand within 25 um of each other. To change a bit, the wire from the
+used cell's output is cut and the other cell's output joined to the same
+net, in metal and via layers only. A trial on a copy of the database moved
+bit 0 so, with the router, on Metal1 to Metal5 and Via1 to Via4, and
+sign-off's frozen check found every cell and fill cell unchanged (R20). A
+fix made with the spares should change the revision in the same masks, so
+that software can tell the two chips apart.
+
+Spare cells
+~~~~~~~~~~~
+
+The 120 clusters are spread over the logic, more where it is denser, so
+that every logic cell has a whole cluster within 150 um (131 um at worst,
+R18). They take 2.2% of the standard-cell area. Each cluster holds two
+2-input NANDs, two 2-input NORs, two inverters, an AOI21, an OAI21, a 2:1
+mux, an XOR2, a buffer and a scan flop (``sg13g2_sdfrbpq_1``), with four
+tie-low cells that tie every input. Outputs are open. The flop's clock,
+reset and scan pins are tied low, so it adds no load to the clock trees and
+is held at 0, and it is in no scan chain. Cells are named
+``spare_<cluster>_<kind>_<n>``, and tie nets ``spare_<cluster>_tie_<n>``.
+
+A metal-only fix takes the cluster nearest the logic it changes, from
+``spares.rpt``. For each gate it uses, it cuts the inputs from the tie net
+and joins them to the logic's nets, and joins the output to the loads whose
+old driver it cuts. A flop needs its clock joined to the nearest leaf net of
+its clock, its reset to the domain's reset net, and its scan enable left
+tied low, or the fix must also restitch a chain and update
+``scan_chains.tsv``. Gates that stay unused keep their ties. The fix is then
+checked as a release: sign-off's frozen check with ``base_layers`` against
+release 1.2, and the whole run on the patched layout.
 
 Release 1.3
 -----------
@@ -497,6 +710,44 @@ Open, and listed where it belongs:
 - Release 1.3's layout is built beside releases 1.0 to 1.2, whose routed
   DEF files are its start and its references.
 
+For the chip
+~~~~~~~~~~~~
+
+Every word at the write port, and every other register field and
+response, is release 1.2's. Eleven spare cells of cluster 002, beside the
+APB unit at the west edge, took the new logic, and revision bit 0 reads 1
+from the tie-high cell that bit 1 uses. In the tree of commit 9776b7b,
+``make eco3-handoff`` writes the views to ``build/handoff_eco3``.
+
+- Seven masks change: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4
+  (a single via and a 0.48 um stub on the last two). Every layer up to and
+  including ``Cont``, and Metal5 and above, is release 1.2's
+  (``make eco3-mask-xor``).
+- The LEF abstract is byte for byte release 1.0's.
+- ``ERR``'s register is ``spare_002_flop_0``. It sits on the ``pclk`` leaf
+  net ``clknet_leaf_15_pclk`` and on the APB reset, and joins scan chain 7
+  before ``u_apb.c_dbk_off_q``, so chain 7 holds 363 flops and the block
+  8,592, as ``scan_chains.tsv`` lists. Scan in and out keep their ports.
+- The netlists, SPEF, Liberty views and GDS change. The Liberty views keep
+  every pin and arc (301 pins, 558 arcs). The SDC files keep their budgets.
+  For ``pclk`` they stand against ``u_apb.cr_base_q[26]``, the register
+  that sign-off took at the clock's mean arrival once the spare flop had
+  joined the tree (0.743 ns, as in 1.2), in place of
+  ``u_apb.committed_q[6]``. The ``clk`` reference is 1.2's.
+- ``spares.rpt`` marks each spare used or free. Cluster 002 has 11 cells in
+  use, and the other 119 clusters are complete. Every logic cell still has
+  a complete free cluster within 150 um (148.1 um at worst, near the APB
+  unit, where 002 was the nearest).
+
+Revision bit 0's own cells stay in place: its tie-low drives a net with no
+load, and its tie-high has no net. A later fix that changes a revision bit
+should likewise join a tie cell that is already in use (bit 1's tie-high,
+or the tie-low of any other bit) rather than one with no net, since
+sign-off's frozen check counts a cell with every signal pin open as absent,
+and joining it as a cell added. A later metal fix in the APB unit finds
+only cluster 002's buffer free, and cluster 001 as the next whole cluster.
+It should keep to the same masks where it can.
+
 Release 2.0
 -----------
 
@@ -559,8 +810,8 @@ release bars                        SIGNOFF PASS         SIGNOFF PASS, 31     SI
                                                          checks (clean clone)
 =================================== ==================== ==================== ================ ==========
 
-Power at the fast and slow corners and the current density are in the
-integration notes (Release 2.0).
+Power at the fast and slow corners and the current density are under For
+the chip below.
 
 Pictures
 ~~~~~~~~
@@ -636,6 +887,69 @@ Open, and listed where it belongs:
   minutes that it aims at (25 min 3 s in R27; 23 min 58 s in R29, beside the
   clean-clone run).
 
+For the chip
+~~~~~~~~~~~~
+
+Every word at the write port and its order, and every register field and
+response, is release 1.3's. 95 fine-grain clock gates stop the clock of
+each row, block and configuration register while it holds, and the units'
+five gates stay. At the head of its tree, ``make handoff`` writes the views
+to ``build/handoff``.
+
+- What stays: the outline, the pins and their order, the power grid and
+  its pins, the port cells and their wires, and so the LEF abstract, which
+  is byte for byte release 1.0's (``make lef-check``). The SDC files keep
+  every budget and stand against sign-off's reference pins, as from
+  release 1.2.
+- Power on the workload at the typical corner is 30.72 mW, against 57.86
+  mW for release 1.3 (R27). The clock network draws 9.12 mW of it and the
+  registers 11.25 mW. The table below gives the fast and slow corners and
+  the current density.
+- The Liberty views carry timing alone, as in every release: no internal
+  or leakage power groups. The chip takes the block's power from this
+  section.
+- Everything drawn changes: all masks, the netlists, the SPEF and the
+  Liberty values. The Liberty views keep every pin and arc.
+- Scan keeps its ports and eight chains, stitched anew and balanced: chains
+  0 to 6 hold 1,175 or 1,176 flops each and chain 7 (``pclk``) 363, 8,592
+  in all. The test program must take release 2.0's ``scan_chains.tsv``.
+  Every flop behind a new gate is scanned, and the gates pass the clock
+  while ``scan_en`` or ``test_mode`` is high.
+- The ``clk`` trees end later and spread more: the latency at the slow
+  corner is 2.52 ns against 2.19 ns (sign-off's figure), within the
+  specification's 2.7 ns, and the skew 0.24 ns. The chip balances to the
+  clock pins as before.
+- Spares and revision cells are part of the layout from placement: 113
+  complete clusters of release 1.2's kind, 2.01% of the standard-cell
+  area, with a cluster within 150 um of every logic cell (135.4 um at
+  worst). ``spares.rpt`` lists them, none used.
+
+================================= ============== ============== ==============
+figure (workload run)             fast           typical        slow
+================================= ============== ============== ==============
+power                             38.00 mW       30.72 mW       25.11 mW
+static drop, VDD                  0.05%          0.05%          0.05%
+worst current density, of 80% of  14.0% (Metal1) 12.4% (Metal1) n/a
+the LEF limit
+================================= ============== ============== ==============
+
+The typical column is the whole sign-off run of R27, and the fast and slow
+columns its runs of power and drop alone at those corners (``make
+power-corners``), on the same layout. The current density is the
+project's own check (``make check-em``) on each run's currents.
+
+Revision cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit of ``ID[7:0]`` has a tie-high and a tie-low cell, and both drive
+the bit's logic, which gives 1 when the tie-high drives its first input and
+the tie-low its second, and 0 the other way round. Every bit reads 0. To
+flip a bit, the two cells' output wires are swapped, in metal and via
+layers alone. No tie cell is ever left without a load, so sign-off's frozen
+check counts no cell added or removed. A trial on a copy of the routed
+database flipped bit 0 so and changed Metal1 to Metal3 and Via1 to Via2
+only, with every cell, fill cell and base layer kept (R28).
+
 Release 3.0
 -----------
 
@@ -683,7 +997,7 @@ coverage, lines / branches          90% / 90%            99.4% / 99.2%        99
 DRC, LVS (kit decks)                no marker            0, passed            0, passed        R35
 =================================== ==================== ==================== ================ ==========
 
-The integration notes (Release 3.0) give power and current at each corner.
+Power and current at each corner are under For the chip below.
 
 What is closed and what is open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -704,3 +1018,50 @@ run's three-round line at seed 6, a listed miss at 8.333 ns; the worst
 clock slew of 0.247 ns against the tree's 0.2 ns target; the spare area at
 2.02%; and the Liberty views without power groups, as in every release.
 
+For the chip
+~~~~~~~~~~~~
+
+Every output of the block in every ``clk`` and ``pclk`` cycle is release
+2.0's in all twelve runs of the testbench (``make ports``, R33), so the
+chip sees the same words, the same ready and valid cycles and the same
+register responses. The three top-neighbour stores read over two cycles
+inside the block, under a multicycle path of the block's own constraints
+that no port path crosses.
+
+- What changes: ``clk`` runs at up to 120 MHz, and every timing view, SDC
+  and netlist is release 3.0's. The COMMIT bounds of the interface document
+  are counted in cycles and so hold as before, with their nanosecond values
+  at 120 MHz there. The resets' 80 ns minimum is 9.6 ``clk`` cycles.
+- What stays: the outline, the pins and their order, the power grid and its
+  pins, the port cells and their wires, and so the LEF abstract, byte for
+  byte release 1.0's (``make lef-check``). The port budgets stay (3.8 ns in
+  on ``pix_*`` and ``meta_*``, 4.7 ns out on ``fbw_*``, 10 ns on APB), as do
+  ``pclk`` at 50 MHz, scan shift at 25 MHz and the 100 clock gates.
+- Power on the workload at 120 MHz and the typical corner is 33.41 mW
+  (30.72 mW for release 2.0 at 106 MHz). The table below gives the other
+  corners.
+- The ``clk`` tree's mean latency at the slow corner is 2.34 ns (sign-off's
+  figure, 2.52 ns in release 2.0) and its skew 0.24 ns.
+- Scan keeps its ports and eight chains, stitched anew: chains 0 to 6 hold
+  1,148 or 1,149 flops each and chain 7 (``pclk``) 363, 8,403 in all. The
+  test program must take release 3.0's ``scan_chains.tsv``.
+- Spares and revision cells as in release 2.0: 112 complete clusters, 2.02%
+  of the standard-cell area, with a cluster within 150 um of every logic
+  cell (135.3 um at worst). ``spares.rpt`` lists them, none used.
+- Hold at the fast corner is +0.050 ns inside the block, on scan data pins
+  of the deringing stage (R34). The chip's own hold at the block's ports
+  is judged on the timing views as before.
+
+================================= ============== ============== ==============
+figure (workload run, 120 MHz)    fast           typical        slow
+================================= ============== ============== ==============
+power                             41.31 mW       33.41 mW       27.34 mW
+static drop                       0.05%          0.05%          0.05%
+worst current density, of 80% of  16.1% (Metal1) 14.5% (Metal1) n/a
+the LEF limit
+================================= ============== ============== ==============
+
+The typical column is the whole sign-off run of R35, and the fast and slow
+columns its runs of power and drop alone at those corners (``make
+power-corners``), on the same layout. The current density is the project's
+own check (``make check-em``) on each run's currents.
