@@ -10,16 +10,21 @@ in on TopMetal2, balances its clocks to the block's clock pins, meets the port
 budgets and fills the area. The function and the behaviour at the ports are in
 the Oconee-DBF specification and the Oconee-DBF interface.
 
-The layout is that of release 1.0. ``make signoff`` built it from a clean
-checkout and signed it off in run R12 (SIGNOFF PASS), and rebuilt it with
-the same figures at the release commit in run R14, where the release bars
-passed too. Each figure below names its run, and a figure from one of
+These notes describe release 4.0 (``ID`` 0x0DBF_0400). It is release 3.0's
+function at 120 MHz, made again from synthesis as a new full-mask layout for
+the chip's smaller slot, with the pins on release 3.0's edges and in its
+order. Its RTL differs from release 3.0's in ``ID`` alone (Oconee-DBF
+specification, RTL freeze). The layout is the final round of R39. The whole
+sign-off run R41 judged it in the working tree (SIGNOFF PASS on
+``oconee_dbf_area``, 30 checks), and the hand-off views below were written
+from that run. ``make signoff`` from a clean clone of the release commit is
+R42 (FIGURE-R42). Each figure below names its run, and a figure from one of
 the project's scripts also names the script.
 
-Releases 1.1 to 3.0 keep release 1.0's outline, pins and abstract. What
-each of them changed for the chip, with its revision and spare cells, is
-under For the chip in the section of that release in the Oconee-DBF release
-history.
+Releases 1.0 to 3.0 share one outline, one set of pins and one abstract,
+which release 4.0 replaces. What each of them gave the chip, with the
+revision and spare cells of the metal-fix releases, is under For the chip in
+that release's section of the Oconee-DBF release history.
 
 Hand-off views
 --------------
@@ -48,43 +53,66 @@ file                       contents
 ``trunk.rpt``              share of clock-trunk wire on Metal4 and Metal5 at
                            double width
 ``current_density.rpt``    grid DC current density against the technology
-                           LEF's limits
+                           LEF's limits, on the typical run's currents
 ``scan_chains.tsv``        scan chain order: chain, clock, position and flop
+``spares.rpt``             every spare cell with its cluster, kind, place and
+                           the tie net of each input
 ``MANIFEST.txt``           sizes and digests of these files, the commit, and
                            the sign-off run and verdict behind them
 ========================== ==================================================
 
+The chip takes every view from one manifest. A chip that places the block as
+a macro reads the LEF and, at each corner, the Liberty view of that corner.
+A chip that times the block flat reads ``oconee_dbf.v`` with the SPEF of the
+corner and keeps the block's derates from the SDC. The chip's LVS and GDS
+merge take ``oconee_dbf_power.v`` and ``oconee_dbf.gds``. The figures below
+are from the views of R41, whose manifest names commit 94d732c with one
+document changed in the working tree. The release's own views are those of
+R42 (FIGURE-R42).
+
 Outline and pins
 ----------------
 
-The outline is 3788.16 x 1092.42 um (4,138,261.7 um2) and has been fixed since
-RTL freeze. The block's rows and macros lie in the core, which is inset
-7.68 um from the west and east edges and 7.56 um from the south and north
-edges (core 3772.80 x 1077.30 um). The views describe the block in R0 with the
-decoder side to the north, which is the only orientation that sign-off judged.
-The abstract declares no symmetry.
+The die is 3381.12 x 971.46 um (3,284,623 um2, 3.481:1), within the chip's
+slot of 3,310,609 um2 at 3.5:1. The core is 3365.76 x 956.34 um (3.519:1),
+inset 7.68 um from the west and east edges and 7.56 um from the south and
+north edges (R41). The Oconee-DBF specification (Floorplan) derives both.
+The views describe the block in R0 with the decoder side to the north, which
+is the only orientation that sign-off judged. The abstract declares no
+symmetry.
 
-====== ======= ===== ======================================== ===================== ==========
-side   layer   pins  ports                                    span (um)             pitch (um)
-====== ======= ===== ======================================== ===================== ==========
-north  Metal2  100   ``pix_*``, ``meta_*``                    x 250.08 to 388.32    0.96
-south  Metal2  98    ``fbw_*``                                x 3636.00 to 3729.12  0.96
-west   Metal3  103   ``clk``, ``pclk``, ``rst_n``,            y 207.90 to 850.50    0.84 or more
-                     ``presetn``, ``apb_*``, ``scan_*``,
-                     ``test_mode``
-====== ======= ===== ======================================== ===================== ==========
+The 301 signal pins keep release 3.0's edges, layers, sizes and order. Their
+centres, measured from the block's origin at its south-west corner, are
+(R41 abstract):
 
-Spans are pin centres measured from the block's origin at its south-west
-corner (R12 layout). A Metal2 pin is 0.20 um wide and reaches 0.72 um into the
-block. A Metal3 pin is 0.20 um high and reaches 0.72 um in (``clk`` 0.80 um).
-Every pin touches the outline. ``clk`` sits at mid-height of the west edge, at
-y 546.42 um. The block's tracks on Metal1 to Metal5 lie on multiples of
-0.48 um in x and 0.42 um in y, the kit's pitches, so an origin on such
-multiples keeps the pins on the chip's tracks.
+================ ====== ======= ===== ============================================
+interface        edge   layer   pins  centres (um)
+================ ====== ======= ===== ============================================
+metadata in      north  Metal2  34    x 250.08 to 336.48 (``meta_*``)
+pixels in        north  Metal2  66    x 310.56 to 388.32 (``pix_*``)
+write port       south  Metal2  98    x 3275.04 to 3368.16 (``fbw_*``)
+APB              west   Metal3  81    y 204.54 to 363.72 (``apb_*``)
+APB clock        west   Metal3  1     y 302.82 (``pclk``)
+resets           west   Metal3  2     y 370.86 (``presetn``), 372.54 (``rst_n``)
+test controls    west   Metal3  2     y 371.70 (``scan_en``), 373.38 (``test_mode``)
+scan             west   Metal3  16    y 166.74 to 804.72 (chains under Scan and test)
+core clock       west   Metal3  1     y 485.52 (``clk``)
+================ ====== ======= ===== ============================================
 
-Inside the block, signals use Metal1 to Metal5, and the grid uses Metal1,
-Metal5 and TopMetal1. Sign-off found no net above Metal5 and no supply above
-TopMetal1 (R12).
+As in release 3.0, the metadata and pixel pins interleave between x 310.56 and
+336.48 um, and on the west edge ``pclk`` and four scan pins lie among the APB
+pins. Pins on the north and south edges stand on a 0.96 um pitch, and on
+the west edge at least 0.84 um apart. ``clk`` sits on the track nearest the middle
+of the core. A Metal2 pin is 0.20 um wide and reaches 0.72 um into the block.
+A Metal3 pin is 0.20 um high and reaches 0.72 um in (``clk`` 0.80 um). Every
+pin touches the outline. The abstract gives each pin's rectangle, and
+``flow/pins_release_3_0.tsv`` gives release 3.0's, in the same order.
+
+The block's tracks on Metal1 to Metal5 lie on multiples of 0.48 um in x and
+0.42 um in y, the kit's pitches, so an origin on such multiples keeps the
+pins on the chip's tracks. Inside the block, signals use Metal1 to Metal5 and
+the grid uses Metal1, Metal4, Metal5 and TopMetal1. Sign-off found no net
+above Metal5 and no supply above TopMetal1 (R41).
 
 Keep-out
 ~~~~~~~~
@@ -93,7 +121,7 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip
 therefore routes nothing across the block below TopMetal2, and it reaches each
 pin from outside the outline on the pin's layer: Metal2 from the north and
 south, Metal3 from the west. TopMetal2 over the whole outline belongs to the
-chip, and the block holds no TopMetal2 shape (R12, ``scripts/check_tm2.py``).
+chip, and the block holds no TopMetal2 shape (R41, ``scripts/check_tm2.py``).
 The chip's cells may abut the outline, since the block's cells stay inside its
 core.
 
@@ -102,22 +130,31 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal. The
 SRAMs' array supply is tied to ``VDD`` inside, and there is no second domain,
-power switch or level shifter. Metal1 rails follow the rows, Metal5 carries
-horizontal straps 1.8 um wide with a ``VDD`` and ``VSS`` pair every 52.92 um,
-and TopMetal1 carries vertical straps 2.2 um wide (Oconee-DBF specification,
-Power grid). The TopMetal1 straps are the block's supply pins in the LEF and
-the DEF.
+power switch or level shifter. Metal1 rails follow the rows. Under each
+TopMetal1 strap, outside the macros, a 1 um Metal4 strap of the same net
+meets every rail of its net and every Metal5 strap that it crosses. Metal5
+carries horizontal straps 1.8 um wide, a ``VDD`` and ``VSS`` pair every
+52.92 um, which also join the macros' supply pins. TopMetal1 carries vertical
+straps 2.2 um wide, which are the block's supply pins in the LEF and the DEF
+(Oconee-DBF specification, Power grid).
 
-====== ====== ========== ===================== ========== ==================
-net    straps width (um) first centre, x (um)  pitch (um) extent, y (um)
-====== ====== ========== ===================== ========== ==================
-VSS    50     2.2        26.58                 75.60      7.3 to 1085.1
-VDD    50     2.2        64.38                 75.60      7.3 to 1085.1
-====== ====== ========== ===================== ========== ==================
+====== ====== ========== ===================== ===================== ========== ==================
+net    straps width (um) first centre, x (um)  last centre, x (um)   pitch (um) extent, y (um)
+====== ====== ========== ===================== ===================== ========== ==================
+VSS    45     2.2        26.58                 3352.98               75.60      7.34 to 964.12
+VDD    44     2.2        64.38                 3315.18               75.60      7.34 to 964.12
+====== ====== ========== ===================== ===================== ========== ==================
 
 So the straps alternate ``VSS`` and ``VDD`` every 37.8 um, with 35.6 um of
-space between neighbours, and the last ``VDD`` strap is centred at x
-3768.78 um (R12 layout).
+space between neighbours, and a ``VSS`` strap is the last at the east end
+(R41 abstract).
+
+Each Liberty view has the supply pins as ``pg_pin`` groups, ``VDD`` of type
+``primary_power`` and ``VSS`` of type ``primary_ground``, with
+``voltage_map`` entries of 1.08 V (slow), 1.20 V (typical) or 1.32 V (fast)
+for ``VDD`` and 0 V for ``VSS``. Every one of the 301 signal pins names
+``VDD`` as its ``related_power_pin`` and ``VSS`` as its
+``related_ground_pin`` (R41 views).
 
 TopMetal2 grid
 ~~~~~~~~~~~~~~
@@ -125,166 +162,171 @@ TopMetal2 grid
 The chip's TopMetal2 straps run east to west across the block and land on the
 TopMetal1 straps of the same net through TopVia2 at each crossing. A 2.2 um
 strap takes one column of TopVia2, because a 0.9 um cut needs 0.5 um of
-TopMetal1 round it (rules TV2.a and TV2.c). Each of the 100 straps must be
-crossed by a TopMetal2 strap of its net, since that is how sign-off fed the
-grid (see the drop below). A strap that the chip leaves unfed is reached only
-through Metal5 from its neighbours.
+TopMetal1 round it (rules TV2.a and TV2.c). Each of the 89 straps must be
+crossed by a TopMetal2 strap of its net, since sign-off fed the grid at every
+strap (see the drop below). A strap that the chip leaves unfed is reached
+only through Metal5 and Metal4 from its neighbours.
 
 The chip's TopMetal2 must keep rule TM2.bR of the kit's layout rules (section
 5.25). The rule table of the kit's KLayout deck gives its text as "Min. space
 of TopMetal2 lines if, at least one line is wider than 5.0µm and the parallel
 run is more than 50.0 µm (Not checked within IND regions)" and its value as
 5 um. The plain TopMetal2 spacing (TM2.b) is 2.00 um. Straps across the block
-run 3788 um side by side, so a ``VDD`` and a ``VSS`` strap must be at least
+run 3381 um side by side, so a ``VDD`` and a ``VSS`` strap must be at least
 5 um apart wherever either is wider than 5 um, and so must any other TopMetal2
 line that runs beside them. The technology LEF carries the rule in TopMetal2's
 spacing table. In the kit's KLayout deck it is one of the recommended rules,
 which a run with those turned off does not check. The block adds nothing to
-this check, as it has no TopMetal2.
+this check, as it has no TopMetal2 (R41, ``scripts/check_tm2.py``).
 
-Current and drop
-~~~~~~~~~~~~~~~~
+Power, current and drop
+~~~~~~~~~~~~~~~~~~~~~~~
 
-At full load the block draws 48.9 mA from ``VDD`` at the typical corner
-(1.20 V, 25 C), which is the 58.7 mW that sign-off measured with the activity
-of the workload run (R12). That is about 1 mA for each ``VDD`` strap. The
-worst-current condition is the fast corner (1.32 V, -40 C), where the same
-activity draws 54.7 mA (72.2 mW, run R12), 1.1 mA a strap. The slow corner
-(1.08 V, 125 C) draws 43.9 mA (47.4 mW).
+Power is measured on the workload run of the testbench at 120 MHz, the
+activity at full load.
+
+================================= ================ ================ ================
+figure (workload run, 120 MHz)    fast             typical          slow
+================================= ================ ================ ================
+power                             FIGURE-R42       32.89 mW (R41)   FIGURE-R42
+current from ``VDD``              FIGURE-R42       27.4 mA (R41)    FIGURE-R42
+static drop, ``VDD``              FIGURE-R42       0.269%, 3.23 mV  FIGURE-R42
+                                                   (R41)
+static drop, ``VSS``              FIGURE-R42       0.146%, 1.76 mV  FIGURE-R42
+                                                   (R41)
+worst current density, of 80% of  FIGURE-R42       24.0%, ``VDD``   n/a
+the LEF limit                                      Metal1 (R41)
+================================= ================ ================ ================
+
+The corners are 1.32 V and -40 C (fast), 1.20 V and 25 C (typical) and
+1.08 V and 125 C (slow). The typical column is the whole sign-off run of R41.
+The fast and slow columns are runs of power and drop alone at those corners,
+on the same layout (``make power-corners``, R42). The current is the power
+over the corner's supply voltage, and the current density is the project's
+own check (``scripts/check_em.py``) on each run's currents. The typical power
+splits as follows
+(R41), against 33.41 mW for release 3.0 on the same workload (R35):
 
 ================================ ==========
-power at full load (R12)         mW
+power at full load, typical      mW
 ================================ ==========
-clock network                    16.7
-registers                        31.2
-combinational logic              4.6
-SRAM macros                      6.2
-total                            58.7
+clock network                    8.78
+registers                        12.24
+combinational logic              5.13
+SRAM macros                      6.74
+total                            32.89
 ================================ ==========
 
-Leakage is 0.016 mW of this at 25 C. The power rests on the typical libraries,
-the SRAMs' typical Liberty power and activity from a simulation without cell
-delays, which leaves out glitch power. It is therefore an estimate.
+Of the total, 24.63 mW is internal power, 8.24 mW switching and 0.017 mW
+leakage. The power rests on the Liberty power of each corner, the SRAMs'
+included, and on activity from a simulation without cell delays, which leaves
+out glitch power. It is therefore an estimate. The Liberty views carry timing
+alone, with no power groups, so the chip takes the block's power from this
+table.
 
-Sign-off's static drop is 0.081% on ``VDD`` (0.971 mV) and 0.068% on ``VSS``
-(0.816 mV) at the typical corner, and 0.083% on ``VDD`` (1.09 mV) at the fast
-corner (R12). That analysis takes all 50 TopMetal1 straps of each net as
-ideal supplies over their whole length, which is sign-off's default for a
-block, so it covers only the block's Metal1 rails, Metal5 straps and via
-stacks. The chip's drop to the straps and along them adds to it, and the
-specification's limit of 2% a rail is shared between the two levels.
+Sign-off's worst ``VDD`` drop lies at ``clkbuf_leaf_1_clk_tap_7_0``, at x
+3279.34, y 71.33 um by the write port's channel, and its worst ``VSS`` drop
+at x 3312.44, y 121.26 um (R41). Release 3.0's drop was 0.05% a rail (R35).
+The analysis takes every TopMetal1 strap as an ideal supply over its whole
+length, which is sign-off's default for a block, so it covers only the
+block's rails, Metal4 and Metal5 straps and vias. The chip's drop to the
+straps and along them adds to it, and the specification's limit of 2% a rail
+is shared between the two levels.
 
-As an example of the drop along a strap, TopMetal1 has 0.021 ohm a square in
-the technology LEF, so one strap is 10.3 ohm from end to end. With 1 mA
-spread evenly, a strap fed at one end only drops 5.0 mV (0.42%) at the far
-end, one fed at both ends drops 1.3 mV (0.10%) in the middle, and one crossed
-by TopMetal2 every 200 um drops about 0.04 mV. The logic band draws more than
-the macro rows, so these are estimates.
+As an estimate of the drop along a strap, TopMetal1 has 0.021 ohm a square in
+the technology LEF, so a 956.78 um strap is 9.1 ohm from end to end. At the
+typical corner each ``VDD`` strap carries about 0.62 mA (27.4 mA over 44
+straps). Spread evenly, that drops 2.8 mV (0.24%) at the far end of a strap
+fed at one end only, and 0.7 mV (0.06%) in the middle of one fed at both
+ends. The logic band draws more than the macro rows, so the worst strap
+carries more.
 
-The project's current-density check (``scripts/check_em.py``, R12) found the
-worst grid segment on Metal1, at 19.4% of the limit on ``VDD`` and 17.6% on
-``VSS`` at the typical corner, and 21.9% on ``VDD`` at the fast corner, where
-the limit is 80% of the technology LEF's. In that analysis the TopMetal1
-straps carry almost no current because of the ideal feed. Fed by the
-chip, a strap carries at most its 1.1 mA share, which is 0.5 mA/um against the
+In the current-density check the worst ``VSS`` segment is on Metal1 at 19.7%,
+and the Metal4 straps reach 9.7% on ``VDD`` (R41). The TopMetal1 straps carry
+almost no current there because of the ideal feed. Fed by the chip, a strap
+carries about its 0.62 mA share at the typical corner, 0.28 mA/um against the
 12 mA/um that 80% of the LEF's TopMetal1 limit allows.
 
 Clocks
 ------
 
-``clk`` enters at mid-height of the west edge and drives a balanced tree
-across the whole block. ``pclk`` enters lower on the west edge and drives a
-small tree at the west end. The two clocks are asynchronous, and the chip
-needs no phase or frequency relation between them. Their periods must not be
-shorter than those signed off: 9.433 ns (106 MHz) for ``clk`` and 20 ns
-(50 MHz) for ``pclk`` in functional mode, and 40 ns (25 MHz) for both in scan
-shift.
+``clk`` enters at mid-height of the west edge, where a buffer by the pin
+drives one double-width Metal5 run to the middle of the band and a balanced
+spine runs east and west from there. ``pclk`` enters lower on the west edge
+and drives a small tree at the west end (Oconee-DBF specification, Clock
+tree). The two clocks are asynchronous, and the chip needs no phase or
+frequency relation between them. Their periods must not be shorter than those
+signed off: 8.333 ns (120 MHz) for ``clk`` and 20 ns (50 MHz) for ``pclk``
+in functional mode, and 40 ns (25 MHz) for both in scan shift.
 
-====== ======= ======== ========================= ===============================
-pin    layer   y (um)   load (fF),                transition (ns),
-                        slow / typical / fast     slow / typical / fast
-====== ======= ======== ========================= ===============================
-clk    Metal3  546.42   32.6 / 32.2 / 32.1        0.074 / 0.047 / 0.031
-pclk   Metal3  352.38   71.3 / 66.8 / 62.5        0.135 / 0.083 / 0.051
-====== ======= ======== ========================= ===============================
+The Liberty views give the clock pins 33.8, 33.3 and 33.1 fF for ``clk`` and
+51.1, 47.2 and 43.4 fF for ``pclk`` at the slow, typical and fast corners
+(R41 views). The constraints drive each clock pin from an ``sg13g2_buf_4``,
+like the other inputs. The chip should keep the transition at these pins at
+or below 0.5 ns, the specification's clock-slew limit.
 
-The load is the net from the pin to the block's first clock buffer, an
-``sg13g2_buf_16`` about 140 um in for ``clk`` and 190 um in for ``pclk``, wire
-and pin together. The constraints drive each clock pin from an
-``sg13g2_buf_4``, like the other inputs, and the transitions follow from that.
-Both columns come from sign-off's extraction of each corner (R12 layout,
-``scripts/report_clock_latency.tcl``), and the transition is the rising
-edge's. The chip should keep the transition at these pins at or below 0.5 ns,
-the specification's clock-slew limit. Latency grows with the transition, and
-the Liberty views give it as a function of the transition.
+The table gives the rising-edge latency from each clock pin to the register
+and SRAM clock pins. The mean is sign-off's, taken midway between the early
+and late arrival at each register and averaged over the registers, and the
+port budgets count from it (R41). The latest arrival and the skew are the
+project's clock check (``scripts/check_clock.tcl``), which takes the late
+arrival with the block's derates on the flow's extraction of the final
+layout (R41). The last column is the furthest that a port register's clock
+lies from the mean (sign-off, R41).
 
-The table below gives the rising-edge latency from each clock pin to the
-register and SRAM clock pins, timed with sign-off's extraction of each corner
-(R12 layout, ``scripts/report_clock_latency.tcl``). The earliest, latest and
-skew columns are without derates, and the derated columns carry the block's
-derates (early 0.95, late 1.092 on cells and 1.05 on nets). The mean arrival
-is sign-off's (R12). It is taken midway between the early and late arrival at
-each register and averaged over the registers, and the port budgets count from
-it. The last column is the furthest that a port register's clock lies from
-that mean (R12).
+======== ====== ========== =============== ========== ===============
+corner   clock  mean (ns)  latest, derated skew (ns)  port registers
+                           (ns)                       off mean (ns)
+======== ====== ========== =============== ========== ===============
+slow     clk    2.227      2.482           0.386      0.152
+slow     pclk   1.035      1.123           0.044      0.023
+typical  clk    1.443      1.610           0.255      0.090
+typical  pclk   0.645      0.712           0.029      0.017
+fast     clk    1.001      1.093           0.171      0.058
+fast     pclk   0.427      0.476           0.021      0.015
+======== ====== ========== =============== ========== ===============
 
-======== ====== ========= ========= ========= ======= ========= ========= ===========
-corner   clock  mean      earliest  latest    skew    derated   derated   port regs
-                (ns)      (ns)      (ns)      (ns)    earliest  latest    off mean
-                                                      (ns)      (ns)      (ns)
-======== ====== ========= ========= ========= ======= ========= ========= ===========
-slow     clk    2.182     2.029     2.228     0.199   1.928     2.417     0.059
-slow     pclk   0.742     0.709     0.749     0.041   0.673     0.813     0.013
-typical  clk    1.434     1.330     1.491     0.161   1.264     1.611     0.031
-typical  pclk   0.468     0.444     0.475     0.031   0.422     0.515     0.009
-fast     clk    1.005     0.910     1.068     0.158   0.865     1.151     0.028
-fast     pclk   0.314     0.296     0.323     0.026   0.282     0.349     0.008
-======== ====== ========= ========= ========= ======= ========= ========= ===========
-
-Functional and shift mode give the same figures at all three corners, in
-sign-off and in both of the project's clock scripts, because the mode changes
-only the enables of the clock gates and not the tree. One table therefore
-serves both modes. The earliest ``clk`` sink at the slow corner is the clock
-pin of the SRAM ``u_in_buf0``.
+Functional and shift mode give the same figures at every corner, because the
+mode changes only the enables of the clock gates and not the tree. The
+latest ``clk`` sink at every corner is in the deringing stage
+(``u_dering.cur_first``), and the earliest is in the window unit's queue.
+The clock check finds the worst clock transition inside the block at
+0.188 ns at the slow corner (R41), and sign-off's clock skew figure is
+0.391 ns (R41), within the specification's 0.6 ns. Release 3.0's tree had a
+mean of 2.34 ns and a derated latest arrival of 2.424 ns at the slow corner
+(R35).
 
 For clock balancing, take the mean as the block's insertion delay at its
 ``clk`` and ``pclk`` pins. The chip's registers that talk to the block then
 see their clock edge when the block's registers see theirs, which is what the
 port budgets assume. For example, at the slow corner the chip delivers ``clk``
-to the block's pin 2.182 ns ahead of the edge at the decoder's registers.
-
-The project's clock check (``scripts/check_clock.tcl``, R12) takes the latest
-derated arrival with the flow's nominal extraction. It gives 2.215 ns and a
-skew of 0.175 ns for ``clk`` at the slow corner, within the specification's
-2.7 ns and 0.6 ns, and a worst clock transition of 0.178 ns inside the block.
+to the block's pin 2.227 ns ahead of the edge at the decoder's registers. The
+chip's tree must also allow for the block's spread round that mean, up to the
+derated latest arrival of 2.482 ns at the slow corner.
 
 The Liberty views carry the latency as the clock-tree-path arcs of ``clk`` and
-``pclk``, as a function of the transition at the pin. They are timed with the
-corner's SPEF and scaled by the block's derates, the late factor of 1.092 on
-the maximum and the early factor of 0.95 on the minimum, so they follow the
-derated columns of the table rather than the nominal ones. Balance to the
-mean, and time the chip with the views' arcs or flat from the netlist and the
-corner's SPEF.
+``pclk``, as a function of the transition at the pin, scaled by the block's
+derates (late 1.092 on the maximum, early 0.95 on the minimum). For ``clk``
+at the slow corner and a sharp edge they give 1.843 ns and 2.574 ns (R41
+views). Balance to the mean, and time the chip with the views' arcs or flat
+from the netlist and the corner's SPEF.
 
 Ports and budgets
 -----------------
 
 Each port belongs to one clock, as listed below. Every crossing between
 ``clk`` and ``pclk`` lies inside the block and goes through a two-stage
-synchroniser or into a register that a synchronised handshake enables (168
-crossings, R12). The chip declares the two clocks asynchronous. The block was
+synchroniser or into a register that a synchronised handshake enables (170
+crossings, R41). The chip declares the two clocks asynchronous. The block was
 timed with each input driven by an ``sg13g2_buf_4`` and each output loaded
 with 10 fF, and the hand-off SDC files keep both.
 
 A budget is the time that the chip uses outside the block, before an input pin
 or after an output pin, counted from the mean clock arrival at the block's
 registers (Oconee-DBF interface, Ports). The hand-off SDC writes each port
-delay against one clock pin close to that mean. In releases 1.0 and 1.1 it is
-the pin that the flow chose when it wrote the file, for ``clk`` the SRAM clock
-pin ``u_in_buf1.u_macro/A_CLK``, 0.076 ns earlier at the slow corner than the
-register that sign-off chose, so a run of their hand-off SDC alone is that
-much easier on input setup and harder on output setup than sign-off was
-(R10). From release 1.2 it is sign-off's own choice (R17). The
+delay against the register clock pin that sign-off took at that mean:
+``u_pass_h.g_horizontal.g_context[1].row_q[11]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_apb.height_half_q[7]$_DFFE_PP0P_/CLK`` for ``pclk`` (R41). The
 minimum is 0 ns on every budgeted port, so the chip holds an input until at
 least the mean arrival, and an output does not change before it.
 
@@ -311,9 +353,9 @@ resets          clk    ``rst_n``                                    asynchronous
 resets          pclk   ``presetn``                                  asynchronous asynchronous
 =============== ====== ============================================ ============ ==============
 
-The signed-off layout leaves 1.331 ns of setup at the slow corner on the write
-port's outputs (``fbw_addr[6]``) and 0.194 ns of hold at the fast corner on
-``apb_prdata[30]``, as sign-off timed them (R12).
+The signed-off layout leaves 0.921 ns of setup at the slow corner on the
+write port's outputs (``fbw_addr[30]``) and 0.215 ns of hold at the fast
+corner on ``apb_prdata[15]``, as sign-off timed them (R41).
 
 Resets
 ------
@@ -326,8 +368,8 @@ either clock (Oconee-DBF specification, Clocks and resets).
 =========== ======= ============================ ===================================
 reset       domain  minimum length               after the release
 =========== ======= ============================ ===================================
-``rst_n``   clk     80 ns (9 ``clk`` cycles)     ``pix_ready`` and ``meta_ready``
-                                                 rise at most 3 ``clk`` cycles after
+``rst_n``   clk     80 ns (9.6 ``clk`` cycles    ``pix_ready`` and ``meta_ready``
+                    at 120 MHz)                  rise at most 3 ``clk`` cycles after
                                                  ``rst_n`` rises
 ``presetn`` pclk    80 ns (4 ``pclk`` cycles)    ``apb_pready`` stays low for 2
                                                  ``pclk`` cycles after ``presetn``
@@ -351,27 +393,29 @@ The block has full scan in eight chains, seven on ``clk`` and one on ``pclk``,
 so no chain changes clock and none needs a lock-up latch. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, and its pins are on the west edge.
 
-====== ====== ==================== ===================== ========= =========
-chain  clock  ``scan_in``, y (um)  ``scan_out``, y (um)  flops 1.0 flops 1.1
-====== ====== ==================== ===================== ========= =========
-0      clk    207.90               284.34                1,174     1,174
-1      clk    321.30               369.18                1,175     1,175
-2      clk    374.22               430.50                1,175     1,175
-3      clk    455.70               481.74                1,174     1,178
-4      clk    533.82               539.70                1,175     1,177
-5      clk    606.06               623.70                1,175     1,175
-6      clk    695.10               850.50                1,175     1,175
-7      pclk   238.98               779.94                358       362
-total                                                    8,581     8,591
-====== ====== ==================== ===================== ========= =========
+====== ====== ==================== ===================== =========
+chain  clock  ``scan_in``, y (um)  ``scan_out``, y (um)  flops
+====== ====== ==================== ===================== =========
+0      clk    166.74               238.98                1,148
+1      clk    273.42               318.78                1,149
+2      clk    323.82               376.32                1,148
+3      clk    400.26               424.62                1,149
+4      clk    473.76               479.22                1,148
+5      clk    548.10               567.00                1,149
+6      clk    641.76               804.72                1,149
+7      pclk   196.14               730.80                363
+total                                                    8,403
+====== ====== ==================== ===================== =========
 
-The project's scan shift simulation passed through all eight chains on the
-final netlist (R12, and R15 for release 1.1). The chain order is the
-hand-off view ``scan_chains.tsv`` of each release.
+The pin places are R41's abstract and the chain lengths its
+``scan_chains.tsv``, which gives the order of every chain. The test program
+must take release 4.0's ``scan_chains.tsv``. The project's scan shift
+simulation through all eight chains on the routed netlist is part of R42
+(FIGURE-R42).
 
 Shift runs at 25 MHz (40 ns) on both ``clk`` and ``pclk``, with ``scan_en``
-and ``test_mode`` high and both resets high. A full load takes 1,175 shift
-cycles in release 1.0 and 1,178 in release 1.1, 47 us at that rate. The clock gates' test enable is ``scan_en |
+and ``test_mode`` high and both resets high. A full load takes 1,149 shift
+cycles, 46 us at that rate. The clock gates' test enable is ``scan_en |
 test_mode``, so all gated clocks run in test mode. In functional use the chip
 must hold ``scan_en`` and ``test_mode`` at 0. The functional constraints and
 views take both as constants.
@@ -393,52 +437,89 @@ all ones  ``A_BM``
 1         ``A_DLY``
 ========= ==================================================================
 
-No BIST controller and no memory test pin reaches the block's boundary, so the
-chip's memory test cannot reach the arrays. Scan covers the wrappers' flops
-round each macro, the read-data capture flops included, but not the arrays.
+Each tied pin has a tie cell of its own beside it (R39). No BIST controller
+and no memory test pin reaches the block's boundary, so the chip's memory test
+cannot reach the arrays. Scan covers the wrappers' flops round each macro, the
+read-data capture flops included, but not the arrays.
+
+Revision and spare cells
+------------------------
+
+Bit ``n`` of ``ID[7:0]`` has a tie-high cell ``u_high`` and a tie-low cell
+``u_low`` in ``u_apb.g_revision[n].u_revision``, and both drive the bit's
+logic, which gives 1 when the tie-high drives its first input and the
+tie-low its second, and 0 the other way round. Every bit reads 0. The
+sixteen cells lie in the APB unit at the west end, with their origins in x
+9.6 to 38.9 um and y 294.8 to 536.8 um (R41 layout). A metal-only fix flips
+a bit by swapping the two cells' output wires in metal and via layers alone,
+as in release 2.0, where a trial did so on Metal1 to Metal3 and Via1 to Via2
+(R28). The trial on release 4.0's layout is part of R42 (FIGURE-R42).
+
+The layout holds 113 complete spare clusters of 16 cells, 2.03% of the
+standard-cell area, and every logic cell has a whole cluster within 150 um
+(127.5 um at worst, at a cell of ``u_top_store2``'s wrapper). None is used
+(R41,
+``scripts/check_spares.py``). ``spares.rpt`` lists every spare cell, and the
+Oconee-DBF release history (Release 1.2, Spare cells) describes the clusters
+and how a metal fix uses them.
 
 Fill and density
 ----------------
 
 The block is delivered unfilled. Its GDS holds the routed block with the kit's
-standard-cell and SRAM layouts merged in, the 133,476 filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells, R12), the pin shapes
-with their labels and the placement boundary. It holds no metal fill on any
-layer (no shape on a filler datatype), no Activ or GatPoly fill, no TopMetal2,
-no seal ring and no passivation opening.
+standard-cell and SRAM layouts merged in, the 76,799 filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells, R41 layout), the pin
+shapes with their labels and the placement boundary. It holds no metal fill on
+any layer, no Activ or GatPoly fill, no TopMetal2, no seal ring and no
+passivation opening.
 
-The kit's density rules (M1.j and M1.k to M5.j and M5.k, TM1.c and TM1.d,
-AFil.g, AFil.g1 and GFil.g) were not run on the block in any run. The chip's
-fill must therefore cover the block's area. The abstract obstructs Metal1 to
-TopMetal1 over the whole outline, so a fill step that respects the abstract
-leaves the block empty, and the fill has to be made on the merged GDS. For
-example, the block's TopMetal1 is only its 100 straps, which cover 5.7% of the
-outline (R12 layout) against the 25% minimum of TM1.c.
+The kit's density rules were not run on release 4.0's GDS, so no density
+figure of the block is given here. The chip's fill must therefore cover the
+block's area, to these limits of the kit's density deck:
+
+=========================== =============================================
+rules                       limit
+=========================== =============================================
+M1.j to M5.j, M1.k to M5.k  Metal1 to Metal5, 35% to 60% over the whole
+                            area
+M1Fil.h to M5Fil.h,         Metal1 to Metal5 with their fill, 25% to 75%
+M1Fil.k to M5Fil.k          in every 800 x 800 um window
+TM1.c, TM1.d                TopMetal1, 25% to 70% over the whole area
+TM2.c, TM2.d                TopMetal2, 25% to 70% over the whole area
+AFil.g, AFil.g1             Activ, 35% to 55% over the whole area
+AFil.g2, AFil.g3            Activ, 25% to 65% in every 800 x 800 um window
+GFil.g                      GatPoly, at least 15% over the whole area
+=========================== =============================================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so a fill
+step that respects the abstract leaves the block empty, and the fill has to be
+made on the merged GDS. For example, the block's TopMetal1 is only its 89
+straps, which cover 5.7% of the outline (R41 abstract) against the 25%
+minimum of TM1.c, and its TopMetal2 is empty.
 
 Timing views and models
 -----------------------
 
 Each Liberty view is a timing model of the routed block at one corner, written
-from the routed functional constraints without their driving cells and timed
-with the SPEF of the same corner. Its timing checks at the ports carry the
-block's derates (late cell delays 1.092, which is 5% OCV and 4% aging, late
-nets 1.05, early cells and nets 0.95). The clock-to-output and clock-tree arcs
-are scaled by the late factor of 1.092 or the early factor of 0.95 after the
-model is written, which leaves the late ones a few ps pessimistic on their
-wire share. The arcs carry no clock uncertainty, so the chip applies its own
-at the ports. Only the minimum-period values of ``clk`` and ``pclk`` include
-the 0.28 ns setup uncertainty. Path exceptions written with ``-to`` do not
-enter the models, which concerns only the crossings inside the block.
+by the router's timer from the routed functional constraints without their
+driving cells, and timed with the SPEF of the same corner. Its timing checks
+at the ports carry the block's derates (late cell delays 1.092, which is 5%
+OCV and 4% aging, late nets 1.05, early cells and nets 0.95). The
+clock-to-output and clock-tree arcs are scaled by the late factor of 1.092 or
+the early factor of 0.95 after the model is written, which leaves the late
+ones a few ps pessimistic on their wire share. The arcs carry no clock
+uncertainty, so the chip applies its own at the ports. Only the
+minimum-period values of ``clk`` and ``pclk`` include the 0.28 ns setup
+uncertainty. Path exceptions written with ``-to`` do not enter the models,
+which concerns only the crossings inside the block. Every view has the 301
+signal pins and 558 timing arcs (R41 views).
 
-Each view has the abstract's supply pins as ``pg_pin`` groups, ``VDD`` of
-type ``primary_power`` and ``VSS`` of type ``primary_ground``, with
-``voltage_map`` entries at the corner's voltage in the table below and 0 V
-for ``VSS``. Every signal pin names ``VDD`` and ``VSS`` as its
-``related_power_pin`` and ``related_ground_pin``. The router's model writer
-gives the voltage map and the ``pg_pin`` groups, and the hand-off adds the
-related pins. ``make liberty-check`` reads each view back in OpenSTA and in
-the router's timing session, and its pins and arcs must equal those of the
-model as written (R36).
+On sign-off's own parasitics, the router's timer reads each stage of this
+layout's worst paths 5 to 8% slower than sign-off's timer, which costs those
+endpoints 0.05 to 0.16 ns of setup and 0.01 to 0.03 ns of hold against
+sign-off (R40). The views are written by that timer, so their late arcs lean
+to the safe side of sign-off, while their early arcs may be as much too long.
+The chip should allow for that in its hold margin at the block's ports.
 
 ========= =============== =============== ================================= ==========
 corner    cells           SRAMs           libraries                         SPEF
@@ -453,44 +534,83 @@ Liberty views at all three corners, so no timing figure rests on a
 typical-only SRAM model. At the fast corner the kit characterises the SRAMs
 at -55 C and the cells at -40 C.
 
-The SPEF files are the extractions that sign-off timed in R12, for flat timing
+The SPEF files are the extractions that sign-off timed in R41, for flat timing
 with ``oconee_dbf.v``. The kit's extraction rules are nominal only, so
 sign-off takes maximum and minimum RC as the nominal capacitance times 1.12
 and 0.88, and it times the slow corner with ``rcmax``, the typical with
-``rctyp`` and the fast with ``rcmin``.
+``rctyp`` and the fast with ``rcmin``. Sign-off's extractor takes the
+double-width clock trunks at their layer's single width, so the SPEF files
+give those wires twice their drawn resistance and less than their drawn
+capacitance (R40). Timing with them is pessimistic on the trunks.
+
+Sign-off's slack inside the block, in both modes (R41):
+
+========= ============== ==============
+corner    setup (ns)     hold (ns)
+========= ============== ==============
+slow      +0.616         +0.338
+typical   +1.919         +0.200
+fast      +2.473         +0.088
+========= ============== ==============
 
 The two SDC files are the block's constraints as signed off, written from the
 routed design. They hold the clocks, an uncertainty of 0.28 ns for setup and
 0.05 ns for hold, the derates, the case analysis on ``scan_en`` and
-``test_mode``, the port budgets against their reference register pin, the
-drivers and loads, the crossing bounds, and transition limits of 1.0 ns on
-data and 0.5 ns on clock paths. The driving cells are named without their
-library, so they bind at any corner. The files serve to time the block alone
-or flat in the chip, where the chip's constraints take the place of the port
-budgets. A chip that times the block flat keeps at least these derates, since
-the aging share is part of the grade.
+``test_mode``, the port budgets against their reference register pins, the
+drivers and loads, the two-cycle reads of the top-neighbour stores, the
+crossing bounds, and transition limits of 1.0 ns on data and 0.5 ns on clock
+paths. The driving cells are named without their library, so they bind at any
+corner. The files serve to time the block alone or flat in the chip, where the
+chip's constraints take the place of the port budgets. A chip that times the
+block flat keeps at least these derates, since the aging share is part of the
+grade.
 
 The power, the current, the IR drop and the current density rest on the
-Liberty power of each corner, the SRAMs' included, and on activity from a
-simulation without cell delays, so they are estimates. DRC and LVS took the
-SRAMs as the kit's black boxes, so nothing inside them was checked (R12).
+Liberty power of each corner and on activity from a simulation without cell
+delays, so they are estimates. LVS took each SRAM as the kit's layout,
+checked against its own GDS and at its edge (R41).
+
+Changes from release 3.0
+------------------------
+
+The LEF abstract changes in these ways, and in no other:
+
+- The outline is 3381.12 x 971.46 um, against 3788.16 x 1092.42 um. The
+  obstructions on Metal1 to TopMetal1 cover the new outline.
+- North edge: the 100 pins keep their places (x 250.08 to 388.32 um).
+- South edge: the 98 pins move 360.96 um west as one group, from x 3636.00
+  to 3729.12 um to x 3275.04 to 3368.16 um.
+- West edge: the 103 pins are mapped into y 166.74 to 804.72 um, against
+  207.90 to 850.50 um, linearly on each side of ``clk``, which moves from
+  y 546.42 to 485.52 um. Each west pin moves 41.16 to 60.90 um south.
+- Every signal pin keeps its name, direction, layer, size and place in the
+  order of its edge (``flow/pin_order.py --check`` against release 3.0's
+  table passes on R41's abstract). Its antenna figures are those of the new
+  layout.
+- Supply pins: ``VDD`` has 44 TopMetal1 rectangles and ``VSS`` 45, against
+  50 each in release 3.0. They keep release 3.0's width and x places, the
+  straps east of the new outline are gone, and each runs from y 7.34 to
+  964.12 um.
 
 What was not run
 ----------------
 
-- The kit's density rules on the block, and any metal fill.
-- The kit's extra DRC rules in the whole run and the release bars, which
-  leave them out for a block of over 10,000 cells. A separate DRC run with
-  them is recorded in R14.
+- The kit's density rules on release 4.0's GDS, and any metal fill.
+- The kit's extra DRC rules in the whole run (``[decks] extra_rules =
+  false``). Sign-off ran 590 rules of the kit's deck with no marker (R41).
+- Power, drop and current density at the fast and slow corners in R41. They
+  come from R42 (FIGURE-R42).
+- The project's scan shift simulation, the four-state simulation of the
+  routed netlist, the Liberty read-back (``make liberty-check``), the
+  revision trial and the report of the clock pins' transitions in R41's
+  working tree. They are part of R42 (FIGURE-R42).
 - The IR drop with the chip's feed points, and any dynamic drop.
 - Power at a fast corner at high temperature, which the kit does not
   characterise.
 - Timing of scan capture (``test_mode`` high, ``scan_en`` low), ATPG and any
   memory test.
 - TM2.bR against the chip's TopMetal2.
-- A comparison of the Liberty views with flat timing beyond the four port
-  arcs of R10.
+- A comparison of the Liberty views with flat timing of release 4.0.
 - A read of the Liberty views in a power-aware tool. OpenSTA and the
   router's timing session read the ``pg_pin`` types but show neither the
-  related pins nor the voltages, so ``make liberty-check`` takes those from
-  the file.
+  related pins nor the voltages.
