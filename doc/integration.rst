@@ -204,8 +204,8 @@ The fast and slow columns are runs of power and drop alone at those corners,
 on the same layout (``make power-corners``, R42). The current is the power
 over the corner's supply voltage, and the current density is the project's
 own check (``scripts/check_em.py``) on each run's currents. The typical power
-splits as follows
-(R41), against 33.41 mW for release 3.0 on the same workload (R35):
+splits as follows (R41), against 33.41 mW for release 3.0 on the same
+workload (R35):
 
 ================================ ==========
 power at full load, typical      mW
@@ -300,9 +300,10 @@ For clock balancing, take the mean as the block's insertion delay at its
 ``clk`` and ``pclk`` pins. The chip's registers that talk to the block then
 see their clock edge when the block's registers see theirs, which is what the
 port budgets assume. For example, at the slow corner the chip delivers ``clk``
-to the block's pin 2.227 ns ahead of the edge at the decoder's registers. The
-chip's tree must also allow for the block's spread round that mean, up to the
-derated latest arrival of 2.482 ns at the slow corner.
+to the block's pin 2.227 ns ahead of the edge at the decoder's registers, and
+1.001 ns ahead at the fast corner. The block's port registers lie within
+0.152 ns of the mean, and both the block's port timing and the Liberty views
+include that spread, so the chip adds no margin of its own for it.
 
 The Liberty views carry the latency as the clock-tree-path arcs of ``clk`` and
 ``pclk``, as a function of the transition at the pin, scaled by the block's
