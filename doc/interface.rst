@@ -147,7 +147,8 @@ revision cells, one a bit, and not from logic. Each holds a tie-high and a
 tie-low cell, and the bit's wire joins one of them, so a later metal-only
 fix can change the revision together with the fix. In release 1.3, made
 so, bit 0 reads the tie-high cell of bit 1. The Oconee-DBF integration
-notes give their places and the layers of such an edit.
+notes give release 4.0's revision cells and the layers of such an edit,
+and the Oconee-DBF release history those of earlier releases.
 
 ``BUSY`` is high from a COMMIT until the core has taken the set and the
 handshake has ended. ``CORE_SET`` is high while the core holds a set it could
