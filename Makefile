@@ -467,8 +467,8 @@ signoff-own-rtl:
 # Pins against release 3.0's: the same pins on the same edges, layers and
 # sizes, in the same order along each edge, after the floorplan, after the
 # scan stitch, in the final layout and in the abstract. The self-test swaps
-# the places of two west pins in a copy of the final DEF, and the check must
-# refuse it.
+# the places of two west pins in the check's copy of the final DEF, and the
+# check must refuse it.
 PIN_TABLE := flow/pins_release_3_0.tsv
 PIN_ORDER = $(PYTHON) flow/pin_order.py
 
@@ -482,16 +482,12 @@ pin-order-check: $(call stage_db,final) $(HANDOFF)/$(DESIGN).lef
 
 pin-order-check-selftest: $(call stage_db,final)
 	@mkdir -p $(CHECKS)/selftest/pin_order
-	@perl -0pe 'my %at; while (/^\s*- (apb_psel|apb_penable) \+ NET.*?\+ FIXED \( (\d+ \d+) \)/msg) { $$at{$$1} = $$2 } \
-		die "no apb_psel or apb_penable\n" unless keys %at == 2; \
-		s/(^\s*- (apb_psel|apb_penable) \+ NET.*?\+ FIXED \( )\d+ \d+/$$1 . $$at{$$2 eq "apb_psel" ? "apb_penable" : "apb_psel"}/msge' \
-		$(FINAL)/$(DESIGN).def > $(CHECKS)/selftest/pin_order/swapped.def
-	@if $(PIN_ORDER) $(CHECKS)/selftest/pin_order/swapped.def --check $(PIN_TABLE) > $(CHECKS)/selftest/pin_order/swapped.log 2>&1; then \
+	@if $(PIN_ORDER) $(FINAL)/$(DESIGN).def --check $(PIN_TABLE) --swap apb_psel,apb_penable \
+		> $(CHECKS)/selftest/pin_order/swapped.log 2>&1; then \
 		echo "pin-order-check selftest: the copy with apb_psel and apb_penable swapped passed"; exit 1; fi
 	@grep -q "FAIL west edge: place" $(CHECKS)/selftest/pin_order/swapped.log \
 		|| { echo "pin-order-check selftest: the swapped copy failed without an order fault"; cat $(CHECKS)/selftest/pin_order/swapped.log; exit 1; }
 	@echo "pin-order-check selftest: the copy with apb_psel and apb_penable swapped fails: $$(grep -m 1 'FAIL west edge' $(CHECKS)/selftest/pin_order/swapped.log)"
-	@rm -f $(CHECKS)/selftest/pin_order/swapped.def
 
 # Release 3.0's pin table, written again from the abstract of release 3.0
 # rebuilt from its commit, must equal the committed one.

@@ -127,11 +127,21 @@ def main():
     parser.add_argument("--release", help="the release whose abstract is read")
     parser.add_argument("--out", help="the table to write")
     parser.add_argument("--check", metavar="TABLE", help="hold the source to this table")
+    parser.add_argument("--swap", metavar="PIN,PIN", help="swap two pins' places first, for the self-test")
     args = parser.parse_args()
 
     if args.check:
         text = open(args.source).read()
         width, height, pins = (read_def_pins(text) if args.source.endswith(".def") else read_pins(text))
+        if args.swap:
+            first, second = args.swap.split(",")
+            found = {pin[1]: index for index, pin in enumerate(pins) if pin[1] in (first, second)}
+            if len(found) != 2:
+                sys.exit(f"pin_order: the source lacks {first} or {second}")
+            one, other = pins[found[first]], pins[found[second]]
+            pins[found[first]] = (other[0], one[1], one[2], *other[3:])
+            pins[found[second]] = (one[0], other[1], other[2], *one[3:])
+            print(f"pin-order: {first} and {second} swapped in a copy of {args.source}")
         table = read_table(args.check)
         old_die = re.search(r"^# die ([\d.]+) ([\d.]+)", open(args.check).read(), re.M)
         faults, shifts = check(table, pins)
