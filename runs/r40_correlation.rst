@@ -125,3 +125,9 @@ report lists them (5 a path group). The rest, 23 of 60, are endpoints that
 sign-off's report leaves out because another of the same group is worse,
 for example ``u_pass_v.g_vertical.g_save[9].row_q[40]`` at +0.106 ns of hold
 at the fast corner in the flow. The ``shift`` mode is not in the table.
+
+The script stops with an error where it cannot read a report: on a copy of
+the run's reports with the slow corner's ``hold.rpt`` cut after 20,000
+bytes it ended with exit status 1 and "correlation: a path of
+.../hold.rpt has no arrival or slack". It also stops where the flow times no
+path to a listed endpoint or a session fails.
