@@ -17,8 +17,9 @@ order. Its RTL differs from release 3.0's in ``ID`` alone (Oconee-DBF
 specification, RTL freeze). The layout is the final round of R39. The whole
 sign-off run R41 judged it in the working tree (SIGNOFF PASS on
 ``oconee_dbf_area``, 30 checks), and the hand-off views below were written
-from that run. ``make signoff`` from a clean clone of the release commit is
-R42 (FIGURE-R42). Each figure below names its run, and a figure from one of
+from that run. ``make signoff`` from a clean clone of the release commit
+(R42) gave the same routed DEF, SIGNOFF PASS and every own check but one
+self-test, which was stopped and then fixed. Each figure below names its run, and a figure from one of
 the project's scripts also names the script.
 
 Releases 1.0 to 3.0 share one outline, one set of pins and one abstract,
@@ -67,8 +68,8 @@ A chip that times the block flat reads ``oconee_dbf.v`` with the SPEF of the
 corner and keeps the block's derates from the SDC. The chip's LVS and GDS
 merge take ``oconee_dbf_power.v`` and ``oconee_dbf.gds``. The figures below
 are from the views of R41, whose manifest names commit 94d732c with one
-document changed in the working tree. The release's own views are those of
-R42 (FIGURE-R42).
+document changed in the working tree. The clean clone's views (R42) come
+from the same routed DEF, and its manifest names a clean tree.
 
 Outline and pins
 ----------------
@@ -188,14 +189,14 @@ activity at full load.
 ================================= ================ ================ ================
 figure (workload run, 120 MHz)    fast             typical          slow
 ================================= ================ ================ ================
-power                             FIGURE-R42       32.89 mW (R41)   FIGURE-R42
-current from ``VDD``              FIGURE-R42       27.4 mA (R41)    FIGURE-R42
-static drop, ``VDD``              FIGURE-R42       0.269%, 3.23 mV  FIGURE-R42
-                                                   (R41)
-static drop, ``VSS``              FIGURE-R42       0.146%, 1.76 mV  FIGURE-R42
-                                                   (R41)
-worst current density, of 80% of  FIGURE-R42       24.0%, ``VDD``   n/a
-the LEF limit                                      Metal1 (R41)
+power                             40.68 mW (R42)   32.89 mW (R41)   26.93 mW (R42)
+current from ``VDD``              30.8 mA (R42)    27.4 mA (R41)    24.9 mA (R42)
+static drop, ``VDD``              0.274%, 3.62 mV  0.269%, 3.23 mV  0.265%, 2.86 mV
+                                  (R42)            (R41)            (R42)
+static drop, ``VSS``              0.150%, 1.98 mV  0.146%, 1.76 mV  0.144%, 1.55 mV
+                                  (R42)            (R41)            (R42)
+worst current density, of 80% of  26.3%, ``VDD``   24.0%, ``VDD``   n/a
+the LEF limit                     Metal1 (R42)     Metal1 (R41)
 ================================= ================ ================ ================
 
 The corners are 1.32 V and -40 C (fast), 1.20 V and 25 C (typical) and
@@ -411,8 +412,8 @@ total                                                    8,403
 The pin places are R41's abstract and the chain lengths its
 ``scan_chains.tsv``, which gives the order of every chain. The test program
 must take release 4.0's ``scan_chains.tsv``. The project's scan shift
-simulation through all eight chains on the routed netlist is part of R42
-(FIGURE-R42).
+simulation through all eight chains on the routed netlist passes (R42:
+chains of 1,148 to 1,149 flops on ``clk`` and 363 on ``pclk``).
 
 Shift runs at 25 MHz (40 ns) on both ``clk`` and ``pclk``, with ``scan_en``
 and ``test_mode`` high and both resets high. A full load takes 1,149 shift
@@ -454,7 +455,8 @@ sixteen cells lie in the APB unit at the west end, with their origins in x
 9.6 to 38.9 um and y 294.8 to 536.8 um (R41 layout). A metal-only fix flips
 a bit by swapping the two cells' output wires in metal and via layers alone,
 as in release 2.0, where a trial did so on Metal1 to Metal3 and Via1 to Via2
-(R28). The trial on release 4.0's layout is part of R42 (FIGURE-R42).
+(R28). The trial on release 4.0's layout flipped bit 0 from 0 to 1 on two
+cells with no router marker (R42).
 
 The layout holds 113 complete spare clusters of 16 cells, 2.03% of the
 standard-cell area, and every logic cell has a whole cluster within 150 um
@@ -599,12 +601,7 @@ What was not run
 - The kit's density rules on release 4.0's GDS, and any metal fill.
 - The kit's extra DRC rules in the whole run (``[decks] extra_rules =
   false``). Sign-off ran 590 rules of the kit's deck with no marker (R41).
-- Power, drop and current density at the fast and slow corners in R41. They
-  come from R42 (FIGURE-R42).
-- The project's scan shift simulation, the four-state simulation of the
-  routed netlist, the Liberty read-back (``make liberty-check``), the
-  revision trial and the report of the clock pins' transitions in R41's
-  working tree. They are part of R42 (FIGURE-R42).
+- A report of the clock pins' transitions at the chip's boundary.
 - The IR drop with the chip's feed points, and any dynamic drop.
 - Power at a fast corner at high temperature, which the kit does not
   characterise.
