@@ -12,7 +12,8 @@ nothing else.
 
 The block is one flat level on IHP SG13G2 with eight SRAM macros, closed at
 106 MHz at the slow corner (1.08 V, 125 C) with the Grade 2 aging derate.
-Release 3.0 closes the same block at 120 MHz (Release 3.0 at 120 MHz).
+Release 3.0 closes the same block at 120 MHz (Release 3.0 at 120 MHz), and
+release 4.0 makes it again in the chip's smaller slot (Floorplan).
 Port and register tables are in the interface document (Oconee-DBF interface).
 
 Pictures and data formats
