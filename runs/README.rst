@@ -445,7 +445,7 @@ make signoff (R42)        94d732c  release 4.0: SIGNOFF PASS, 31 checks,
                                    faults 8 of 8 in the run, 16 views, every
                                    own check but the pin-order self-test
                                    (stopped, fixed after); 77 min 44 s
-release bars (R42)        640fab0  release 4.0: SIGNOFF PASS, 31 checks,
+release bars (R42)        3c1b1cd  release 4.0: SIGNOFF PASS, 31 checks,
                                    faults 8 of 8, record 21 of 21 (working
                                    tree, same routed DEF)
 CI (R42)                  640fab0  .ci/run passes in 16 min 24 s on a clean
