@@ -33,6 +33,7 @@ include tools/sim.mk
 include tests/bench.mk
 include tests/survivors/survivors.mk
 include flow/checks.mk
+include flow/decks.mk
 include releases/rebuild.mk
 
 .PHONY: all layout ci kit synth floorplan scan_swap pdn global_place scan_stitch detail_place place picture \
@@ -393,12 +394,13 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(SIGNOFF_REPORT) $(call stamp,scripts
 # current density from the whole run's currents, outline, TopMetal2, spare
 # clusters, the scan shift through every chain and the four-state run of the
 # routed netlist, release 1.0's interface and abstract, the routed netlist
-# against the RTL and the revision trial. Each runs even when one before
-# fails.
+# against the RTL, the revision trial, and the kit's extra and density rules
+# on the GDS (flow/decks.mk). Each runs even when one before fails.
 OWN_CHECK_VARIABLES = EM_CURRENTS=$(SIGNOFF_FULL)/ir SIM_NETLIST=$(FINAL)/$(DESIGN).v
 OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spares-selftest scan-shift scan-shift-selftest \
 	xprop-netlist xprop-netlist-selftest interface-check interface-check-selftest lef-check lef-check-selftest \
-	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest
+	equivalence-routed equivalence-routed-selftest clock-report revision-trial revision-trial-selftest \
+	decks decks-selftest
 
 # The checks of the RTL: its proofs, its write-port words and its outputs in
 # every cycle against release 2.0's (tests/words.mk), its words against
