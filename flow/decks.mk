@@ -15,7 +15,7 @@ KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 DECKS := $(CHECKS)/decks
 DECKS_KNOWN := flow/decks_known.tsv
 DECKS_THREADS := 4
-DECKS_TIMEOUT := 3h
+DECKS_TIMEOUT := 5h
 DECK_CLOCK = perl -MPOSIX -pe 'BEGIN { $$| = 1 } $$_ = strftime("%H:%M:%S ", localtime) . $$_'
 DECK_SUMMARY = $(PYTHON) scripts/drc_by_rule.py --known $(DECKS_KNOWN)
 
@@ -29,19 +29,20 @@ DECKS_DENSITY_OPTIONS := --density_only
 # The runner exits 1 on markers and on most of its own faults alike, so the
 # exit status, the time and the logs are kept for the summary to judge. It
 # takes its klayout from PATH. With --mp=1 the decks run one after another,
-# each on $(DECKS_THREADS) threads.
+# each on $(DECKS_THREADS) threads. Every line of the output gets the time
+# at which it came.
 #
-# Every line of the output gets the time at which it came, since the extra
-# deck prints each rule's count as the rule ends and logs no time of its
-# own. KLayout holds back a deck's printed lines until it exits, so a line
-# given to its Ruby through RUBYOPT flushes each one as it is printed.
+# The extra deck derives most of its layers before its first rule and logs
+# no times, so flow/deck_timer.rb, given to KLayout's Ruby through RUBYOPT,
+# writes the seconds spent on each deck line for the summary's table of the
+# slowest lines and rules.
 define deck_run
-	$(call need,$(LAYOUT_GDS) $(KIT_DRC)/run_drc.py)
+	$(call need,$(LAYOUT_GDS) $(KIT_DRC)/run_drc.py flow/deck_timer.rb)
 	rm -rf $(DECKS)/$(1) && mkdir -p $(DECKS)/$(1)
-	@echo '$$stdout.sync = true' > $(DECKS)/$(1)/stdout_sync.rb
 	@echo "decks: the kit's $(1) rules on $(LAYOUT_GDS), log $(DECKS)/$(1)/run.log"
 	@start=$$(date +%s); \
-	{ RUBYOPT=-r$(abspath $(DECKS)/$(1)/stdout_sync.rb) timeout --kill-after=60 $(DECKS_TIMEOUT) $(KLAYOUT_PYTHON) $(KIT_DRC)/run_drc.py --path=$(abspath $(LAYOUT_GDS)) \
+	{ RUBYOPT=-r$(abspath flow/deck_timer.rb) DECK_TIMES=$(abspath $(DECKS)/$(1)/deck_times) \
+		timeout --kill-after=60 $(DECKS_TIMEOUT) $(KLAYOUT_PYTHON) $(KIT_DRC)/run_drc.py --path=$(abspath $(LAYOUT_GDS)) \
 		--topcell=$(DESIGN) --run_dir=$(abspath $(DECKS)/$(1)) --mp=1 --density_thr=$(DECKS_THREADS) $(2) 2>&1; \
 		echo $$? > $(DECKS)/$(1)/status; } | $(DECK_CLOCK) > $(DECKS)/$(1)/run.log; \
 	echo $$(( $$(date +%s) - start )) > $(DECKS)/$(1)/seconds; \

@@ -15,7 +15,7 @@ RUN_DECKS = {"extra": "sg13g2_maximal", "density": "density"}
 TIMED_OUT = {124, 137}
 
 SLOWEST = 10
-DERIVATIONS = "(layer derivations)"
+DERIVED = "(outside any check)"
 
 # A listed density figure must stay within this many percentage points of
 # the measured one, so that the list tells the chip the figure of this layout.
@@ -26,8 +26,9 @@ RUNNER_DONE = re.compile(r"Total DRC Run time: ([0-9.]+) seconds")
 RUNNER_FAULTS = re.compile(r"generated an exception|Traceback|did not generate any result database|"
                            r"Failed to parse|No valid DRC JSON|Layout has multiple topcells|No topcell found")
 EXECUTED = re.compile(r"Executing rule (\S+)")
-PRINTED = re.compile(r"^(\d\d):(\d\d):(\d\d) Rule (\S+): (\d+) error\(s\)")
-STAMPED = re.compile(r"^(\d\d):(\d\d):(\d\d) ")
+PRINTED = re.compile(r"^\S+ Rule (\S+): (\d+) error\(s\)$")
+RULE_BLOCK = re.compile(r"^\s*->\s*do\b")
+RULE_OUTPUT = re.compile(r"""\.output\(\s*["']([^"']+)["']""")
 LAYER_DENSITY = re.compile(r": (\S+)\s+Density % =\s*([0-9.]+)%\s*(.*)$")
 DETAIL = re.compile(r"^(ratio_percent|limit_percent)\s*:\s*([-0-9.]+)(?:\s*\((min|max)\))?")
 
@@ -173,10 +174,7 @@ def read_run(name, folder):
     if not rules:
         raise RunFault("the databases declare no rule")
 
-    printed = printed_counts(output)
-    for rule, (count, _) in printed.items():
-        if rule == DERIVATIONS:
-            continue
+    for rule, count in printed_counts(output).items():
         if rule not in rules:
             raise RunFault(f"the deck printed rule {rule}, which no database declares")
         if len(rules[rule]) != count:
@@ -186,32 +184,57 @@ def read_run(name, folder):
     if (markers > 0) != (status == 1):
         raise RunFault(f"the runner exited {status} with {markers} markers in its databases")
     return {"status": status, "seconds": seconds, "decks": deck_seconds, "rules": rules, "densities": densities,
-            "rule_seconds": {rule: taken for rule, (_, taken) in printed.items()}}
+            "lines": read_deck_times(folder, len(deck_seconds))}
 
 
 def printed_counts(output):
-    """Each rule's printed count and the seconds since the rule before it.
-
-    The time from the deck's last log line to its first printed rule goes to
-    DERIVATIONS, since the extra deck derives its layers before any rule."""
     counts = {}
-    last = None
     for line in output.splitlines():
-        stamp = STAMPED.match(line)
-        if not stamp:
-            continue
-        now = int(stamp.group(1)) * 3600 + int(stamp.group(2)) * 60 + int(stamp.group(3))
         match = PRINTED.match(line)
         if match:
-            taken = (now - last) % 86400 if last is not None else 0
-            if not counts:
-                counts[DERIVATIONS] = (0, taken)
-                taken = 0
-            rule = match.group(4)
-            count, seconds = counts.get(rule, (0, 0))
-            counts[rule] = (count + int(match.group(5)), seconds + taken)
-        last = now
+            counts[match.group(1)] = counts.get(match.group(1), 0) + int(match.group(2))
     return counts
+
+
+def deck_rules(path):
+    """The rule of each line that belongs to a check, by line number."""
+    rules = {}
+    block = None
+    for number, text in enumerate(Path(path).read_text(errors="replace").splitlines(), 1):
+        if RULE_BLOCK.match(text):
+            block = []
+        output = RULE_OUTPUT.search(text)
+        if block is not None:
+            block.append(number)
+            if output:
+                rules.update((line, output.group(1)) for line in block)
+                block = None
+        elif output:
+            rules[number] = output.group(1)
+    return rules
+
+
+def read_deck_times(folder, decks):
+    """Seconds per deck line from flow/deck_timer.rb, one file per KLayout run."""
+    files = sorted(Path(folder).glob("deck_times.*"))
+    if len(files) != decks:
+        raise RunFault(f"{len(files)} files of deck times for {decks} decks")
+    lines = []
+    texts = {}
+    for times in files:
+        for row in times.read_text().splitlines():
+            fields = row.split("\t")
+            if len(fields) != 3:
+                raise RunFault(f"{times.name}: unreadable line '{row}'")
+            seconds, path, number = float(fields[0]), fields[1], int(fields[2])
+            if path not in texts:
+                source = Path(path)
+                texts[path] = (source.read_text(errors="replace").splitlines() if source.is_file() else [],
+                               deck_rules(path) if source.is_file() else {})
+            text, rules = texts[path]
+            lines.append((seconds, Path(path).name, number, rules.get(number),
+                          text[number - 1].strip() if number <= len(text) else ""))
+    return lines
 
 
 def worst_figure(markers):
@@ -258,6 +281,23 @@ def judge(runs, known):
     return rows, faults
 
 
+def time_table(name, deck_lines):
+    total = sum(entry[0] for entry in deck_lines)
+    if total <= 0:
+        return []
+    by_rule = {}
+    for seconds, _, _, rule, _ in deck_lines:
+        by_rule[rule or DERIVED] = by_rule.get(rule or DERIVED, 0.0) + seconds
+    table = ["", f"{name}: deck time by rule and by line ({total:.0f} s in the decks, "
+                 f"{by_rule.get(DERIVED, 0.0):.0f} s of it on lines outside any rule's check)"]
+    for rule, seconds in sorted(by_rule.items(), key=lambda entry: -entry[1])[:SLOWEST]:
+        table.append(f"  {rule:<32} {seconds:8.0f} s {100.0 * seconds / total:5.1f}%")
+    table.append("  slowest lines:")
+    for seconds, deck, number, rule, text in sorted(deck_lines, key=lambda entry: -entry[0])[:SLOWEST]:
+        table.append(f"  {seconds:8.0f} s {100.0 * seconds / total:5.1f}%  {deck}:{number}  {rule or '-'}  {text[:90]}")
+    return table
+
+
 def deck_label(stem):
     for deck in list(RUN_DECKS.values()) + ["main"]:
         if stem.endswith("_" + deck):
@@ -279,14 +319,7 @@ def write_report(path, runs, rows, faults):
     for name, rule, count, text, verdict in rows:
         lines.append(f"{name:<8} {rule:<24} {count:>8}  {text:<26} {verdict}")
     for name, run in runs.items():
-        slowest = sorted(run["rule_seconds"].items(), key=lambda entry: -entry[1])[:SLOWEST]
-        if slowest and slowest[0][1] > 0:
-            total = sum(run["rule_seconds"].values())
-            lines.append("")
-            lines.append(f"{name}: the slowest rules, from the times at which the deck printed them "
-                         f"({total} s in all)")
-            for rule, taken in slowest:
-                lines.append(f"  {rule:<24} {taken:>6} s  {100.0 * taken / total:5.1f}%")
+        lines += time_table(name, run["lines"])
     for name, run in runs.items():
         if run["densities"]:
             lines.append("")
