@@ -33,6 +33,7 @@ include tools/sim.mk
 include tests/bench.mk
 include tests/survivors/survivors.mk
 include flow/checks.mk
+include flow/decks.mk
 include releases/rebuild.mk
 
 .PHONY: all layout ci kit synth floorplan scan_swap pdn global_place scan_stitch detail_place place picture \
@@ -428,7 +429,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(SIGNOFF_REPORT) $(call stamp,scripts
 # clusters, the scan shift through every chain and the four-state run of the
 # routed netlist, release 3.0's pin order in the layout and abstract, the routed netlist
 # against the RTL and the revision trial. Each runs even when one before
-# fails.
+# fails. The kit's extra and density rules (make decks, flow/decks.mk) are
+# not among them yet: the extra deck took 3 h 5 min on release 3.0's GDS.
 OWN_CHECK_VARIABLES = EM_CURRENTS=$(SIGNOFF_FULL)/ir SIM_NETLIST=$(FINAL)/$(DESIGN).v
 OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spares-selftest scan-shift scan-shift-selftest \
 	xprop-netlist xprop-netlist-selftest pin-order-check pin-order-check-selftest \
