@@ -502,8 +502,8 @@ stage extracts them again. The margin at sign-off is above release 2.0's
        fails on this check.
      - List the miss in ``signoff/pending`` with its figure (65.1%) and its
        cause, the slot's area in the locked limits, and show it in the
-       README's table of targets. The target stays as it is, and the choice
-       between the slot and 52% is the lead's.
+       README's table of targets. The target stays as it is, since the slot
+       and the 52% start cannot both hold.
      - ``make check-outline`` and the floorplan check of CI keep the 52%
        target and pass the miss only at the floorplan's figure (65.51% on
        the final outline), printing it as a listed miss with its cause. It

@@ -100,8 +100,8 @@ proc row_members {row} {
     return $members
 }
 
-# The lead macro of a member, which sets its width; a stack's lowest
-proc lead {member} {
+# The first macro of a member, which sets its width; a stack's lowest
+proc first_macro {member} {
     return [expr {[lindex $member 0] eq "stack" ? [lindex $member 1] : $member}]
 }
 
@@ -122,7 +122,7 @@ proc row_width {members gap} {
             if {$previous ne "channel"} {
                 set width [expr {$width + $gap}]
             }
-            set width [expr {$width + [um [[[lead $member] getMaster] getWidth]]}]
+            set width [expr {$width + [um [[[first_macro $member] getMaster] getWidth]]}]
         }
         set previous $member
     }
@@ -210,7 +210,7 @@ proc place_row {members side orient} {
         if {$previous ne "channel"} {
             set x [expr {$x + $gap}]
         }
-        set width [um [[[lead $member] getMaster] getWidth]]
+        set width [um [[[first_macro $member] getMaster] getWidth]]
         set site_x [expr {$core_x + $site_width * floor(($x - $core_x) / $site_width + 1e-6)}]
         set level 0
         foreach inst [member_insts $member] {
@@ -251,7 +251,7 @@ proc channel_span {members} {
             set previous channel
             continue
         }
-        set box [[lead $member] getBBox]
+        set box [[first_macro $member] getBBox]
         if {$previous eq "channel"} {
             return [list $left [um [$box xMin]]]
         }
