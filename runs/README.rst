@@ -450,4 +450,6 @@ release bars (R42)        3c1b1cd  release 4.0: SIGNOFF PASS, 31 checks,
                                    tree, same routed DEF)
 CI (R42)                  640fab0  .ci/run passes in 16 min 24 s on a clean
                                    clone
+CI (R42)                  91252c5  .ci/run passes in 15 min 44 s on a clean
+                                   clone, with make decks merged
 ========================= ======== ============================================
