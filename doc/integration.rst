@@ -476,9 +476,26 @@ shapes with their labels and the placement boundary. It holds no metal fill on
 any layer, no Activ or GatPoly fill, no TopMetal2, no seal ring and no
 passivation opening.
 
-The kit's density rules were not run on release 4.0's GDS, so no density
-figure of the block is given here. The chip's fill must therefore cover the
-block's area, to these limits of the kit's density deck:
+The kit's density rules ran on release 4.0's GDS (``make decks-density``,
+R43). Without fill the block is under the minimum of every metal layer and of
+Activ, and over no maximum:
+
+=========== =============== =================================================
+layer       block, global   rules with markers (worst 800 um window)
+=========== =============== =================================================
+Activ       32.19%          AFil.g (min 35%)
+GatPoly     19.14%          none (min 15%)
+Metal1      30.32%          M1.j (min 35%); M1Fil.h passes
+Metal2      20.26%          M2.j; M2Fil.h (12.24%, min 25%)
+Metal3      23.66%          M3.j; M3Fil.h (14.60%)
+Metal4      23.76%          M4.j; M4Fil.h (13.51%)
+Metal5      12.92%          M5.j; M5Fil.h (9.99%)
+TopMetal1   5.70%           TM1.c (min 25%)
+TopMetal2   0.00%           TM2.c (min 25%)
+=========== =============== =================================================
+
+So the chip's fill must cover the block's whole area on Activ, Metal1 to
+Metal5, TopMetal1 and TopMetal2, to these limits of the kit's density deck:
 
 =========================== =============================================
 rules                       limit
@@ -598,7 +615,7 @@ The LEF abstract changes in these ways, and in no other:
 What was not run
 ----------------
 
-- The kit's density rules on release 4.0's GDS, and any metal fill.
+- Any metal fill, and the kit's extra DRC rules on release 4.0's GDS.
 - The kit's extra DRC rules in the whole run (``[decks] extra_rules =
   false``). Sign-off ran 590 rules of the kit's deck with no marker (R41).
 - A report of the clock pins' transitions at the chip's boundary.

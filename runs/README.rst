@@ -452,4 +452,6 @@ CI (R42)                  640fab0  .ci/run passes in 16 min 24 s on a clean
                                    clone
 CI (R42)                  91252c5  .ci/run passes in 15 min 44 s on a clean
                                    clone, with make decks merged
+density rules (R43)       c887a20  release 4.0's GDS: 12 of 37 rules under
+                                   their minimum without fill, as listed
 ========================= ======== ============================================
