@@ -454,4 +454,9 @@ CI (R42)                  91252c5  .ci/run passes in 15 min 44 s on a clean
                                    clone, with make decks merged
 density rules (R43)       c887a20  release 4.0's GDS: 12 of 37 rules under
                                    their minimum without fill, as listed
+extra DRC rules (R45)     0853914  release 3.0's GDS: 292 rules, 0 markers,
+                                   3 h 4 min, LU.a and LU.d1 27 min each
+                                   (working tree)
+density rules (R45)       0853914  release 3.0's GDS: 13 of 37 rules under
+                                   their minimum without fill, as listed
 ========================= ======== ============================================
