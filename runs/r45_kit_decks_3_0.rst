@@ -67,8 +67,8 @@ The density rules without fill
 ------------------------------
 
 Every rule with markers is a minimum that the unfilled block misses, and
-each is listed in ``flow/decks_known.tsv`` with its figure. No maximum has a
-marker. The windows are 800 x 800 um with a 400 um step, 18 of them over the
+at 0853914 each is listed in ``flow/decks_known.tsv`` with its figure (the
+head's list holds release 4.0's, R43). No maximum has a marker. The windows are 800 x 800 um with a 400 um step, 18 of them over the
 outline (9 along, 2 across). The area short comes from the markers' own text
 in the database, the whole outline's for a global rule and the worst
 window's for a window rule:
