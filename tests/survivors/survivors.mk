@@ -1,39 +1,53 @@
 # Pass 2 store-write and clock-gate checks
 
 SURVIVORS := $(BUILD)/survivors
-SURVIVOR_BENCH := tb/oconee_dbf_tb.sv tests/survivors/survivor_checks.sv
-
-# Testbench runs, with the plusargs of the bench's own runs in design.json.
-# widths and w48 add pictures 1, 2, 3 and 120 MBs wide to the workload's 120.
-SURVIVOR_RUNS := workload widths w48
-SURVIVOR_ARGS_workload := +case=workload
-SURVIVOR_ARGS_widths := +case=widths +seed=4 +gap_pct=5 +fbw=long +fbw_low=600 +fbw_high=600
-SURVIVOR_ARGS_w48 := +case=w48 +seed=9 +fbw=long
+SURVIVOR_CHECKS := tests/survivors/survivor_checks.sv
+SURVIVOR_RUN_LIST := $(SURVIVORS)/runs.txt
 
 # Run of the design files $(1) into the log $(2), with the plusargs $(3)
+# The monitor is bound into the bench of the current release (tests/bench.mk),
+# built with the release's ID and cases as sign-off's extra bench builds it.
 # A run passes only on exit 0 with the pass lines of the bench and of both
 # checks, so a crash, a time-out or a missing verdict fails.
-survivor_simulate = $(SIMULATE) --top oconee_dbf_tb $(1) $(SURVIVOR_BENCH) $(CELL_MODELS) $(MACRO_MODELS) \
-	$(3) > $(2) 2>&1; status=$$?; \
-	grep '^BENCH \|^STORE \|^GATE \|^FIGURE pass_h\|^store writes\|^pass 2 clock' $(2) | head -30; \
+survivor_simulate = $(SIMULATE) --top oconee_dbf_tb $(1) $(BENCH)/tb/oconee_dbf_tb.sv $(SURVIVOR_CHECKS) \
+	$(CELL_MODELS) $(MACRO_MODELS) "+define+EXPECTED_ID=$(RELEASE_ID)" '+define+CASE_FOLDER="$(BENCH)/tests/cases"' \
+	$(3) +period_ns=$(BENCH_PERIOD) > $(2) 2>&1; status=$$?; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(2) && grep -q '^STORE PASS' $(2) && grep -q '^GATE PASS' $(2) \
 		&& ! grep -q ' FAIL' $(2)
 
-.PHONY: check-survivors check-survivors-selftest
+# Figures of the run in the log $(1)
+survivor_figures = sed -n \
+	-e 's/^store writes of pass 2 checked: \([0-9]*\) in \([0-9]*\) slots.*/\1 store writes in \2 slots,/p' \
+	-e 's/^FIGURE pass_h_gated_pct \(.*\)/pass 2 gated off \1%/p' \
+	-e 's/^FIGURE pass_h_gated_run_pct \(.*\)/(\1% after reset),/p' \
+	-e 's/^pass 2 clock: .*, \([0-9]* to [0-9]*\) ticks a slot$$/\1 ticks a slot/p' $(1) | tr '\n' ' '
 
-check-survivors: $(RTL_FILES) $(SURVIVOR_BENCH)
+# Every run of the bench's design.json, at its clock period
+$(SURVIVOR_RUN_LIST): bench-src
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $@.new
+	@test -s $@.new || { echo "survivors: $(BENCH_DESIGN) lists no run of the bench"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: check-survivors check-survivors-selftest $(SURVIVOR_RUN_LIST)
+
+check-survivors: $(RTL_FILES) $(SURVIVOR_CHECKS) $(SURVIVOR_RUN_LIST)
 	@test -n "$(RTL_FILES)" || (echo "survivors: no RTL files, design.json is missing"; exit 1)
-	@mkdir -p $(SURVIVORS)
-	@status=0; \
-	for run in $(SURVIVOR_RUNS); do \
-		case $$run in $(foreach run,$(SURVIVOR_RUNS),($(run)) args='$(SURVIVOR_ARGS_$(run))';;) esac; \
-		echo "survivors: run $$run ($$args)"; \
-		($(call survivor_simulate,$(RTL_FILES),$(SURVIVORS)/$$run.log,$$args)) || { echo "survivors: run $$run failed, see $(SURVIVORS)/$$run.log"; status=1; }; \
-	done; \
+	@status=0; number=0; start=$$(date +%s); \
+	while IFS= read -r args; do \
+		number=$$((number + 1)); log=$(SURVIVORS)/run$$number.log; \
+		if ($(call survivor_simulate,$(RTL_FILES),$$log,$$args)); then \
+			echo "survivors: run $$number passes: $$($(call survivor_figures,$$log))($$args)"; \
+		else \
+			echo "survivors: run $$number FAILS ($$args), see $$log"; \
+			grep -m 3 'FAIL\|rror' $$log; status=1; \
+		fi; \
+	done < $(SURVIVOR_RUN_LIST); \
+	echo "survivors: $$number runs in $$(($$(date +%s) - start)) s"; \
 	exit $$status
 
 # Each patch in tests/faults reproduces one mutant in a copy of rtl/, and the
-# workload run must then fail with the check's own message.
+# bench's workload run must then fail with the check's own message.
 SURVIVOR_FAULTS := mutant_97_store_enable mutant_11_pass_h_gate
 SURVIVOR_SAYS_mutant_97_store_enable := STORE FAIL: store 1 write at word 10
 SURVIVOR_SAYS_mutant_11_pass_h_gate := GATE FAIL: the clock of pass 2 ticked
@@ -41,18 +55,23 @@ SURVIVOR_SAYS_mutant_11_pass_h_gate := GATE FAIL: the clock of pass 2 ticked
 define survivor_selftest
 	@folder=$(SURVIVORS)/$(1); \
 	rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ || exit 1; \
-	patch -s -p1 -d $$folder < tests/faults/$(1).patch || { echo "survivors selftest: $(1) does not apply"; exit 1; }; \
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$folder < tests/faults/$(1).patch \
+		|| { echo "survivors selftest: tests/faults/$(1).patch does not apply to rtl/"; exit 1; }; \
 	files=$$(echo "$(RTL_FILES)" | sed "s|\brtl/|$$folder/rtl/|g"); \
-	if ($(call survivor_simulate,$$files,$$folder/workload.log,$(SURVIVOR_ARGS_workload))) > /dev/null; then \
+	args=$$(grep -m 1 -x -e '+case=workload' -e '+case=workload .*' $(SURVIVOR_RUN_LIST)) \
+		|| { echo "survivors selftest: $(BENCH_DESIGN) has no workload run"; exit 1; }; \
+	if ($(call survivor_simulate,$$files,$$folder/run1.log,$$args)); then \
 		echo "survivors selftest: the copy with $(1) passed"; exit 1; fi; \
-	grep -q '^$(SURVIVOR_SAYS_$(1))' $$folder/workload.log \
+	grep -q '^$(SURVIVOR_SAYS_$(1))' $$folder/run1.log \
 		|| { echo "survivors selftest: the copy with $(1) did not fail with '$(SURVIVOR_SAYS_$(1))'"; \
-		tail -5 $$folder/workload.log; exit 1; }; \
-	echo "survivors selftest: the copy with $(1) fails: $$(grep -m 1 '^$(SURVIVOR_SAYS_$(1))' $$folder/workload.log)"
+		tail -5 $$folder/run1.log; exit 1; }; \
+	echo "survivors selftest: the copy with $(1) fails ($$(grep -m 1 '^BENCH ' $$folder/run1.log) from the bench itself):"; \
+	echo "  $$(grep -m 1 '^$(SURVIVOR_SAYS_$(1))' $$folder/run1.log)"
 
 endef
 
-check-survivors-selftest: $(RTL_FILES) $(SURVIVOR_BENCH) $(foreach fault,$(SURVIVOR_FAULTS),tests/faults/$(fault).patch)
+check-survivors-selftest: $(RTL_FILES) $(SURVIVOR_CHECKS) $(SURVIVOR_RUN_LIST) \
+		$(foreach fault,$(SURVIVOR_FAULTS),tests/faults/$(fault).patch)
 	@test -n "$(RTL_FILES)" || (echo "survivors: no RTL files, design.json is missing"; exit 1)
 	$(foreach fault,$(SURVIVOR_FAULTS),$(call survivor_selftest,$(fault)))
 
