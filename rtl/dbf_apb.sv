@@ -3,6 +3,10 @@
 // set and raises a request. The core copies that set into its pending set,
 // acknowledges, and makes it pending only once the handshake has ended cleanly.
 // Status returns through synchronisers, and the DROPPED event as a toggle.
+// After a core reset the core holds picture starts until it holds the set
+// again, or until it has seen that nothing was committed since the last APB
+// reset, and BUSY stays high while the APB side holds a set that the core
+// lacks.
 
 module dbf_apb
   import dbf_pkg::*;
@@ -26,6 +30,7 @@ module dbf_apb
   output dbf_cfg_t    set_cfg,
   input  logic        set_take,
   output logic        apb_reset_seen,
+  output logic        set_wait,
   input  logic        picture_dropped,
   input  logic        core_idle
 );
@@ -104,6 +109,7 @@ module dbf_apb
   apb_state_t  apb_state_q;
   logic        request_q;
   logic        committed_valid_q;
+  logic        committed_none_q;
   set_t        committed_q;
   logic        ack_sync;
   logic        busy;
@@ -151,13 +157,19 @@ module dbf_apb
   logic        need_q;
   logic        core_idle_q;
   logic        dropped_toggle_q;
+  logic        committed_none_sync;
+  logic        set_wait_q;
 
   // APB transfer phases
   assign access_phase = apb_psel & apb_penable & apb_pready;
 
   assign apb_pready = presetn;
 
-  assign busy = (apb_state_q != APB_IDLE) | ack_sync;
+  // The last term holds BUSY from a core reset until the core holds the
+  // committed set again. Without a core reset it never adds a cycle: the core
+  // lacks a set only before the first handshake after an APB reset has ended,
+  // and the same clk edge drops the acknowledge and raises has_set_q.
+  assign busy = (apb_state_q != APB_IDLE) | ack_sync | (committed_valid_q & ~core_set_sync);
 
   assign commit_transfer = apb_psel & apb_pwrite & (apb_paddr == ADDR_COMMIT) & apb_pwdata[0];
 
@@ -340,9 +352,11 @@ module dbf_apb
       apb_state_q       <= APB_IDLE;
       request_q         <= 1'b0;
       committed_valid_q <= 1'b0;
+      committed_none_q  <= 1'b1;
     end else begin
       if (commit_accept) begin
         committed_valid_q <= 1'b1;
+        committed_none_q  <= 1'b0;
       end
 
       case (apb_state_q)
@@ -460,6 +474,17 @@ module dbf_apb
 
   assign apb_reset_seen = apb_live_q & ~apb_live_sync;
 
+  // Whether the APB side holds no committed set, for the core's wait after
+  // its reset. This synchroniser keeps sampling through a core reset, so the
+  // answer is there when the core leaves reset, and a core that has nothing
+  // to wait for starts pictures exactly as before.
+  dbf_sync u_sync_committed (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (committed_none_q),
+    .q     (committed_none_sync)
+  );
+
   assign settle_done = (core_state_q == CORE_SETTLE) && (settle_count_q == 2'(SETTLE_CYCLES - 1));
 
   // The copy becomes pending only if the APB side stayed out of reset from
@@ -555,6 +580,21 @@ module dbf_apb
       need_q <= ~has_set_q & (core_state_q == CORE_IDLE) & ~request_sync;
     end
   end
+
+  // Wait after a core reset
+  // A core reset sets the wait. It ends once the core holds a set again, from
+  // the APB side's answer to need_q, or once the APB side is seen to hold
+  // none, and then stays clear until the next core reset. Test mode keeps the
+  // start at once, so a picture there can still be dropped after a core reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_wait_q <= 1'b1;
+    end else if (has_set_q | committed_none_sync) begin
+      set_wait_q <= 1'b0;
+    end
+  end
+
+  assign set_wait = set_wait_q & ~has_set_q & ~committed_none_sync & ~test_mode;
 
   // DROPPED toggle
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,8 @@
 // last slot has left D and the write port is empty. Metadata words that arrive
 // between pictures without a start flag, or that start a picture for which no
 // set exists, are taken in dropped slots that only W and the metadata unit see.
+// After a core reset a picture start waits at the head of the metadata until
+// the APB side has sent its committed set again or has none (set_wait).
 
 module dbf_seq
   import dbf_pkg::*;
@@ -20,6 +22,7 @@ module dbf_seq
   input  dbf_cfg_t    set_cfg,
   output logic        set_take,
   input  logic        apb_reset_seen,
+  input  logic        set_wait,
   output logic        core_idle,
   output logic        picture_dropped,
 
@@ -154,6 +157,8 @@ module dbf_seq
       if (!meta_head_sop) begin
         new_valid = 1'b1;
         new_drop = 1'b1;
+      end else if (set_wait) begin
+        // The start waits for the set after a core reset
       end else if (!set_exists) begin
         new_valid = 1'b1;
         new_drop = 1'b1;

@@ -69,6 +69,7 @@ module oconee_dbf
   dbf_cfg_t    set_cfg;
   logic        set_take;
   logic        apb_reset_seen;
+  logic        set_wait;
   logic        core_idle;
   logic        picture_dropped;
   logic        meta_head_valid;
@@ -216,6 +217,7 @@ module oconee_dbf
     .set_cfg         (set_cfg),
     .set_take        (set_take),
     .apb_reset_seen  (apb_reset_seen),
+    .set_wait        (set_wait),
     .picture_dropped (picture_dropped),
     .core_idle       (core_idle)
   );
@@ -229,6 +231,7 @@ module oconee_dbf
     .set_cfg         (set_cfg),
     .set_take        (set_take),
     .apb_reset_seen  (apb_reset_seen),
+    .set_wait        (set_wait),
     .core_idle       (core_idle),
     .picture_dropped (picture_dropped),
     .meta_head_valid (meta_head_valid),

@@ -86,8 +86,8 @@ load_ff = 10
 # Crossings between clk and pclk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_q", "u_apb.ack_q", "u_apb.core_idle_q", "u_apb.dropped_toggle_q", "u_apb.has_set_q", "u_apb.need_q"]
-reason = "request and acknowledge of the committed set, and the status levels and drop toggle back to pclk, each through a two-stage dbf_sync"
+from = ["u_apb.request_q", "u_apb.ack_q", "u_apb.core_idle_q", "u_apb.dropped_toggle_q", "u_apb.has_set_q", "u_apb.need_q", "u_apb.committed_none_q"]
+reason = "request and acknowledge of the committed set, the status levels and drop toggle back to pclk, and whether a set is committed into clk for the wait after a core reset, each through a two-stage dbf_sync"
 
 [[crossing]]
 scheme = "qualified"
