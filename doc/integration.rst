@@ -258,7 +258,8 @@ and drives a small tree at the west end (Oconee-DBF specification, Clock
 tree). The two clocks are asynchronous, and the chip needs no phase or
 frequency relation between them. Their periods must not be shorter than those
 signed off: 8.333 ns (120 MHz) for ``clk`` and 20 ns (50 MHz) for ``pclk``
-in functional mode, and 40 ns (25 MHz) for both in scan shift.
+in functional mode, and 40 ns (25 MHz) for both in scan shift. Either clock
+may run slower than signed off, or stop outside a reset pulse.
 
 The Liberty views give the clock pins 33.8, 33.3 and 33.1 fF for ``clk`` and
 51.1, 47.2 and 43.4 fF for ``pclk`` at the slow, typical and fast corners
@@ -378,8 +379,10 @@ reset       domain  minimum length               after the release
                                                  rises
 =========== ======= ============================ ===================================
 
-Both clocks must run for the whole reset pulse. Each domain learns of the
-other's reset only through a synchroniser, and the 80 ns minimum covers that
+Each reset is held low for at least 80 ns, 4 ``pclk`` cycles and 9 ``clk``
+cycles, whichever is longest. At the signed-off clocks that is the table's
+80 ns. Both clocks must run for the whole reset pulse. Each domain learns of
+the other's reset only through a synchroniser, and the minimum covers that
 synchroniser plus one cycle at the slower clock. Either reset may be asserted
 alone or both together. A core reset alone drops the picture in flight, and an
 APB reset alone returns the registers to their defaults, after which software

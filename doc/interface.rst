@@ -153,10 +153,18 @@ and the Oconee-DBF release history those of earlier releases.
 ``BUSY`` is high from a COMMIT until the core has taken the set and the
 handshake has ended. ``CORE_SET`` is high while the core holds a set it could
 use for the next picture. ``IDLE`` is high while the core has no picture in
-flight. ``DROPPED`` is set when a picture is dropped because no set had been
-committed since the last APB reset. A drop close to a core reset can be lost
-(see DROPPED across a core reset, under Resets). The status bits pass a
-two-stage synchroniser, so they follow the core a few ``pclk`` cycles late.
+flight. A dropped picture takes no configuration entry and is not in flight,
+so ``IDLE`` stays high while its MBs are taken in. ``DROPPED`` is set when a
+picture is dropped because no set had been committed since the last APB
+reset. A drop close to either reset can be lost (see DROPPED across resets,
+under Resets). The status bits pass a two-stage synchroniser, so they follow
+the core a few ``pclk`` cycles late.
+
+A read returns each register as it stands in the read's setup cycle, so a bit
+set at a ``pclk`` edge is returned by a read whose setup phase starts at that
+edge or later. For example, ``DROPPED`` set at a drop's P3 (DROPPED across
+resets) is returned by a read that ends at P5 and not by one that ends at P4.
+A read that waits out an APB reset returns the reset values (see Resets).
 
 Configuration and pictures
 --------------------------
@@ -218,8 +226,9 @@ the write port. Shadow writes and later COMMITs never touch a copy in use, so
 all words of a picture come from one set. The start edge is seen at the ports
 in two ways:
 
-- ``pix_ready`` is first high for the picture's first MB two ``clk`` edges
-  after the start edge. That holds whether the core was busy or not.
+- ``pix_ready`` is high for the picture's first MB from the first ``clk``
+  edge after the start edge, so the first pixel word can be taken at the
+  second. That holds whether the core was busy or not.
 - When no picture is in flight, the start edge is the first ``clk`` edge after
   the edge that accepted the picture's first metadata word. With a picture in
   flight, the start waits for the slot in progress to end, or for a free entry.
@@ -239,7 +248,7 @@ start edge comes first, and the new set if its start edge comes after. Counted
 from P at 120 MHz and 50 MHz (release 3.0):
 
 ============================================ =========================== ===========
-start edge after P                           first ``pix_ready`` after P set used
+start edge after P                           first pixel word after P    set used
 ============================================ =========================== ===========
 up to 106.7 ns (8 ``clk`` + 2 ``pclk``)      up to 123.3 ns              earlier set
 106.7 to 143.3 ns (10 ``clk`` + 3 ``pclk``)  123.3 to 160.0 ns           either set
@@ -278,8 +287,8 @@ The first transfer to end after an APB reset sees the reset values, so a
 read of ``STATUS`` then returns ``ERR`` clear, and a write to ``ID`` then
 answers with ``apb_pslverr`` and sets ``ERR``.
 
-DROPPED across a core reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+DROPPED across resets
+~~~~~~~~~~~~~~~~~~~~~
 
 ``DROPPED`` lives in the ``pclk`` domain, and a core reset leaves it as it
 is. A drop reaches it through the status synchroniser, which a core reset
@@ -297,9 +306,12 @@ core is not reset before it:
 After a core reset, drops are recorded again from the fifth ``pclk`` rising
 edge after the core leaves reset, which it does at the second ``clk`` edge
 after ``rst_n`` rises. A drop whose P3 comes before that edge is lost.
+After an APB reset, drops are recorded from the seventh ``pclk`` rising edge
+after ``presetn`` rises, and a drop whose P3 comes earlier is lost.
 Edges are counted at the block's registers. Where a ``clk`` edge and a
-``pclk`` edge come within the synchronisers' setup and hold times of each
-other, the count may start one ``pclk`` edge later.
+``pclk`` edge, or the rise of ``presetn`` and a ``pclk`` edge, come within the
+synchronisers' setup and hold times of each other, the count may start one
+``pclk`` edge later.
 
 For example, take a picture dropped at a ``clk`` edge 5 ns before a ``pclk``
 rising edge, so that P3 comes 45 ns after the drop. A core reset whose

@@ -373,7 +373,7 @@ Accesses per slot
 ~~~~~~~~~~~~~~~~~
 
 ============== ================================== ===================================
-memory         accesses                           per slot (125 cycles at 8 lanes)
+memory         accesses                           per slot (124 cycles at 8 lanes)
 ============== ================================== ===================================
 input buffer   W: 48 MB + 24 context writes,      104 on the one being filled,
 (filling)      P: 32 carry writes                 P's carry writes take priority
@@ -385,8 +385,8 @@ store 2        W: 8 reads, D: 8 writes            16, writes take priority
 metadata       1 write, 2 reads                   3
 ============== ================================== ===================================
 
-The slot is the P stage's time plus the sequencer's 2 cycles. The counts are
-the same at 4 lanes, where the slot is 152 cycles.
+The slot is the P stage's time plus one cycle of the sequencer. The counts are
+the same at 4 lanes, where the slot is 151 cycles.
 
 Throughput
 ----------
@@ -395,8 +395,10 @@ A slice of a block is ``LANES`` pixels wide, so a block takes
 ``8 * ceil(8/LANES)`` cycles in each pass. The P stage reads 104 input-buffer
 words a slot through one port, so at 8 lanes its read port and not its lanes
 sets the slot. The P stage takes 123 cycles a slot at 8 lanes and 150 at 4,
-the window unit 104 to 111, and deringing 92 at 8 lanes and 138 at 4, so the
-P stage sets the slot at both lane counts. The sequencer adds 2 cycles a slot.
+the window unit at most 107 at 8 lanes and 99 at 4, and deringing 92 at 8
+lanes and 138 at 4, so the P stage sets the slot at both lane counts. The
+sequencer adds 1 cycle a slot, which makes the slot 124 cycles at 8 lanes and
+151 at 4.
 
 A row takes ``W_mb + 1`` slots, so at 1920 pixels and a slot of ``T`` cycles a
 MB costs ``121 T / 120`` cycles, and the picture-end flush adds one row of
@@ -406,7 +408,7 @@ slots for every picture. The specification's goal,
 (609) and 125.03 at 8 (1,000), as recorded in R01.
 
 A 1920 x 1080 picture is 69 rows of 121 slots, 8,349 slots. At 4 lanes and a
-152-cycle slot that is about 1,270,000 cycles, well under the 2,120,000 cycles
+151-cycle slot that is about 1,261,000 cycles, well under the 2,120,000 cycles
 of a frame at 50 frames/s and 106 MHz (2,400,000 at 120 MHz). The values of
 ``LANES`` are 4 and 8.
 Values of 5 to 7 would give the 4-lane rate with more cells and are rejected
@@ -570,10 +572,10 @@ stayed high for the whole handshake and 4 cycles after it. So an APB reset at
 any point of the handshake leaves either no new set or the whole committed set
 in the core, never a mix.
 
-Each reset must be held low for at least 80 ns (4 ``pclk`` cycles, or 9
-``clk`` cycles). That covers the two-stage synchroniser of the other domain
-plus one cycle of uncertainty, at the slower clock, so that each side sees the
-other's reset. Both may be asserted together.
+Each reset is held low for at least 80 ns, 4 ``pclk`` cycles and 9 ``clk``
+cycles, whichever is longest. That covers the two-stage synchroniser of the
+other domain plus one cycle of uncertainty, at the slower clock, so that each
+side sees the other's reset. Both may be asserted together.
 
 Clock gating
 ------------
@@ -1007,7 +1009,7 @@ What stays
 - The hand-off between the passes stays at most 5 cycles. The passes and
   the transpose keep their stages and schedule, and the proof must pass
   again at 4 and 8 lanes on the new RTL.
-- The slot stays 152 cycles at 4 lanes, and ``bench_mb_cycles`` on the
+- The slot stays 151 cycles at 4 lanes, and ``bench_mb_cycles`` on the
   locked bench's workload must stay at most 152.26, release 1.3's and 2.0's
   figure. With the window unit's third flight stage of the plan, a picture
   one MB wide would have had a slot of 181 to 182 cycles instead of 173 to
