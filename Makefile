@@ -638,3 +638,5 @@ include lp/verify.mk
 include lp/trial.mk
 include speed/analysis.mk
 include tests/words.mk
+
+include tests/core_reset/core_reset.mk
