@@ -440,13 +440,15 @@ OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spare
 # The checks of the RTL: its proofs, its write-port words and its outputs in
 # every cycle against release 3.0's (tests/words.mk), its words against
 # release 1.3's (lp/verify.mk), the listed misses of the bench, the
-# four-state runs, the survivor proofs and the watches (lp/watch.mk).
+# four-state runs, the core resets against the committed set
+# (tests/core_reset), the survivor proofs and the watches (lp/watch.mk).
 # Release 2.0's register-by-register equivalence with release 1.3
 # (lp-equivalence-rtl) is no check of the head, which keeps release 3.0's
 # RTL: its store wrappers load their read data an edge later and its window
 # unit holds no copy of it.
 OWN_RTL_CHECKS := prove-handoff prove-store-reads words words-selftest ports ports-selftest bench-misses lp-words lp-words-selftest \
-	xprop-rtl xprop-selftest lp-prove-survivors lp-prove-survivors-selftest lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
+	xprop-rtl xprop-selftest check-core-reset check-core-reset-selftest lp-prove-survivors lp-prove-survivors-selftest \
+	lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
 
 .PHONY: signoff-own signoff-own-layout signoff-own-rtl
 
@@ -618,7 +620,7 @@ ci-flow: $(call stage_db,detail_place)
 	$(MAKE) equivalence-selftest
 
 own-sim: xprop-rtl xprop-selftest check-late-metadata check-late-metadata-selftest lp-words lp-words-selftest \
-	words words-selftest ports prove-store-reads
+	words words-selftest ports prove-store-reads check-core-reset check-core-reset-selftest
 
 # Release 1.0's routed DEF, rebuilt from its commit, must keep its digest,
 # and the digest check must refuse a wrong one.

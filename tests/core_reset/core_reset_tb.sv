@@ -38,11 +38,11 @@ module core_reset_tb;
   // sop, intra, qp 10
   localparam logic [31:0] FIRST_META = 32'h0000_200A;
 
-  // Sets, and the outcome of a picture that must be dropped
+  // Sets, and NO_SET for a picture that must be dropped
   localparam int SET_A = 0;
   localparam int SET_B = 1;
   localparam int SET_C = 2;
-  localparam int DROPPED = 3;
+  localparam int NO_SET = 3;
   localparam string SET_NAMES [4] = '{"A", "B", "C", "none"};
 
   // Trial groups
@@ -185,7 +185,7 @@ module core_reset_tb;
   int meta_taken;
   int pix_taken;
   realtime meta_taken_at;
-  realtime last_pix_at;
+  realtime first_pix_at;
 
   always @(posedge clk) begin
     if (fbw_valid === 1'b1 && fbw_ready) begin
@@ -197,8 +197,8 @@ module core_reset_tb;
       meta_taken_at = $realtime;
     end
     if (pix_valid && pix_ready === 1'b1) begin
+      if (pix_taken == 0) first_pix_at = $realtime;
       pix_taken++;
-      last_pix_at = $realtime;
     end
   end
 
@@ -207,7 +207,6 @@ module core_reset_tb;
   int failed_trials;
   int failed_in_group [GROUPS];
   string first_failure;
-  string trial_name;
   string trial_faults;
 
   function automatic void fault(string reason);
@@ -380,7 +379,7 @@ module core_reset_tb;
                       TAKE_LIMIT, meta_taken, pix_taken));
     end
     cycles = 0;
-    while (cycles < WRITE_LIMIT && (expected_set == DROPPED || got_address.size() - first_word < WORDS)) begin
+    while (cycles < WRITE_LIMIT && (expected_set == NO_SET || got_address.size() - first_word < WORDS)) begin
       @(posedge clk);
       cycles++;
     end
@@ -413,7 +412,7 @@ module core_reset_tb;
     if (twice > 0) result = {result, $sformatf(", %0d written twice", twice)};
     if (wrong > 0) result = {result, $sformatf(", %0d with wrong data", wrong)};
     picture_result = result;
-    if (expected_set == DROPPED) picture_good = got_address.size() == first_word;
+    if (expected_set == NO_SET) picture_good = got_address.size() == first_word;
     else picture_good = at_set[expected_set] == WORDS && seen.size() == WORDS && twice == 0 && wrong == 0
                         && got_address.size() - first_word == WORDS;
   endfunction
@@ -456,12 +455,16 @@ module core_reset_tb;
   endfunction
 
   // Longest figures over the run
+  // CORE_SET and the decoder's first words count only in the trials where
+  // STATUS is read and the picture offered from the reset on.
   realtime longest_busy;
   realtime longest_core_set;
   realtime longest_meta;
+  realtime longest_pix;
   string longest_busy_trial;
   string longest_core_set_trial;
   string longest_meta_trial;
+  string longest_pix_trial;
 
   function automatic string cycles_text(realtime time_ns);
     return $sformatf("%0.1f ns (%0.1f clk, %0.1f pclk cycles)", time_ns, time_ns / clk_period, time_ns / PCLK_PERIOD);
@@ -610,7 +613,7 @@ module core_reset_tb;
             reset_at(commit_end + step * clk_period / 2.0, 1'b1);
             poll_status();
           end
-          picture_from_reset(DROPPED, value, 1, 0.0);
+          picture_from_reset(NO_SET, value, 1, 0.0);
         join
       end
 
@@ -623,7 +626,7 @@ module core_reset_tb;
             reset_at(fall, 1'b1);
             poll_status();
           end
-          picture_from_reset(DROPPED, value, 1, 0.0);
+          picture_from_reset(NO_SET, value, 1, 0.0);
         join
       end
     endcase
@@ -633,9 +636,10 @@ module core_reset_tb;
 
   function automatic void judge_trial(group_t group, int step, string where);
     string line;
+    bit from_reset;
     judge_reads();
     if (!picture_good) begin
-      if (expected_set == DROPPED) fault($sformatf("the picture must be dropped, it gave %s", picture_result));
+      if (expected_set == NO_SET) fault($sformatf("the picture must be dropped, it gave %s", picture_result));
       else if (got_address.size() == first_word) fault("picture dropped, no word written");
       else fault($sformatf("the picture must be written with set %s, it gave %s", SET_NAMES[expected_set],
                            picture_result));
@@ -643,7 +647,7 @@ module core_reset_tb;
     if (busy_returned)
       fault($sformatf("BUSY read 0 at %0.1f ns and 1 again at %0.1f ns after rst_n rose",
                       busy_low_at - last_rise, busy_high_again_at - last_rise));
-    if (expected_set == DROPPED && core_set_first >= 0.0)
+    if (expected_set == NO_SET && core_set_first >= 0.0)
       fault($sformatf("CORE_SET read 1 at %0.1f ns with no set committed since the APB reset", core_set_first));
 
     line = $sformatf("trial %s %0d (%s): %s", GROUP_NAMES[group], step, where, picture_result);
@@ -651,6 +655,8 @@ module core_reset_tb;
     if (core_set_first >= 0.0) line = {line, $sformatf(", CORE_SET 1 at %0.1f ns", core_set_first)};
     if (meta_taken > 0 && meta_taken_at > last_rise)
       line = {line, $sformatf(", sop taken %0.1f clk after rst_n rose", (meta_taken_at - last_rise) / clk_period)};
+    if (pix_taken > 0 && first_pix_at > last_rise)
+      line = {line, $sformatf(", first pixel word %0.1f clk", (first_pix_at - last_rise) / clk_period)};
     trials++;
     if (trial_faults == "") $display("%s: pass", line);
     else begin
@@ -660,18 +666,22 @@ module core_reset_tb;
       if (first_failure == "") first_failure = $sformatf("trial %s %0d: %s", GROUP_NAMES[group], step, trial_faults);
     end
 
+    from_reset = group == GROUP_IDLE || group == GROUP_IDLE_RESEND;
     if (busy_good > longest_busy) begin
       longest_busy = busy_good;
       longest_busy_trial = $sformatf("%s %0d", GROUP_NAMES[group], step);
     end
-    if (core_set_first > longest_core_set) begin
+    if (from_reset && core_set_first > longest_core_set) begin
       longest_core_set = core_set_first;
       longest_core_set_trial = $sformatf("%s %0d", GROUP_NAMES[group], step);
     end
-    if (meta_taken > 0 && meta_taken_at - last_rise > longest_meta && expected_set != DROPPED
-        && (group == GROUP_IDLE || group == GROUP_IDLE_RESEND)) begin
+    if (from_reset && meta_taken > 0 && meta_taken_at - last_rise > longest_meta) begin
       longest_meta = meta_taken_at - last_rise;
       longest_meta_trial = $sformatf("%s %0d", GROUP_NAMES[group], step);
+    end
+    if (from_reset && pix_taken > 0 && first_pix_at - last_rise > longest_pix) begin
+      longest_pix = first_pix_at - last_rise;
+      longest_pix_trial = $sformatf("%s %0d", GROUP_NAMES[group], step);
     end
   endfunction
 
@@ -699,6 +709,7 @@ module core_reset_tb;
     longest_busy = 0.0;
     longest_core_set = 0.0;
     longest_meta = 0.0;
+    longest_pix = 0.0;
     if (!$value$plusargs("group=%s", only)) only = "";
 
     for (int s = SET_A; s <= SET_C; s++)
@@ -732,6 +743,9 @@ module core_reset_tb;
     if (longest_meta_trial != "")
       $display("longest from rst_n rising until the offered sop word is taken: %s, trial %s",
                cycles_text(longest_meta), longest_meta_trial);
+    if (longest_pix_trial != "")
+      $display("longest from rst_n rising until the first pixel word is taken: %s, trial %s",
+               cycles_text(longest_pix), longest_pix_trial);
     if (trials == 0) $display("CORE RESET FAIL: no trial ran");
     else if (failed_trials == 0) $display("CORE RESET PASS: %0d trials at %0d lanes", trials, dbf_pkg::LANES);
     else $display("CORE RESET FAIL: %0d of %0d trials at %0d lanes, first %s", failed_trials, trials, dbf_pkg::LANES,
