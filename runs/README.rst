@@ -459,4 +459,7 @@ extra DRC rules (R45)     0853914  release 3.0's GDS: 292 rules, 0 markers,
                                    (working tree)
 density rules (R45)       0853914  release 3.0's GDS: 13 of 37 rules under
                                    their minimum without fill, as listed
+survivor checks (R13)     7a31998  pass 2's checks pass in the 12 runs of the
+                                   release's bench, and both planted
+                                   mutants fail; 31 to 41 s and 12 s
 ========================= ======== ============================================
