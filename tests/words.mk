@@ -46,7 +46,10 @@ words-selftest: $(BENCH_DESIGN) words-reference
 # The same runs with a digest of the block's outputs at every clk and pclk
 # edge, bound into both releases' RTL: the ready outputs and the write
 # port's valid in each cycle, its address and data while valid, and the APB
-# outputs (without the data of ID reads). The self-test inverts the head's
+# outputs (without the data of ID reads). After a core reset the BUSY bit of
+# COMMIT and STATUS reads is left out until CORE_SET reads high again, since
+# the head keeps BUSY high there and release 3.0 does not (151 reads in the
+# twelve runs, tests/ports/port_trace.sv). The self-test inverts the head's
 # fbw_valid in the digest of cycle 5000, and the comparison must then fail.
 PORTS := $(BUILD)/ports
 PORTS_COMPARE = $(subst --models "$(CELL_MODELS) $(MACRO_MODELS)",--models "$(CELL_MODELS) $(MACRO_MODELS) $(abspath tests/ports/port_trace.sv)",$(WORDS_COMPARE)) \
