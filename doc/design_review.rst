@@ -182,9 +182,14 @@ bench run, and its formal proof passes at 4 and 8 lanes.
      - After a core reset alone, or after a picture whose entry was freed, a
        picture start had no defined configuration.
      - A picture start with no newer set reuses the last one. After a core
-       reset the core asks again and the APB side sends its last committed
-       set.
-     - ``resets`` run
+       reset the core asks again, the APB side sends its newest committed
+       set and holds ``BUSY`` high until the core holds it, and a picture
+       start waits for it, so the next picture uses it. With no set committed
+       since the last APB reset, the picture is dropped.
+     - ``resets`` runs, and the core reset test (``make check-core-reset``,
+       337 trials at each lane count, R46), which fails 242 and 239 trials
+       on release 4.0's RTL, where ``BUSY`` fell and the picture was dropped
+       before the set came back
      - passes
 
 Release 3.0 plan

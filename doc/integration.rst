@@ -371,9 +371,16 @@ either clock (Oconee-DBF specification, Clocks and resets).
 =========== ======= ============================ ===================================
 reset       domain  minimum length               after the release
 =========== ======= ============================ ===================================
-``rst_n``   clk     80 ns (9.6 ``clk`` cycles    ``pix_ready`` and ``meta_ready``
-                    at 120 MHz)                  rise at most 3 ``clk`` cycles after
-                                                 ``rst_n`` rises
+``rst_n``   clk     80 ns (9.6 ``clk`` cycles    ``meta_ready`` rises at most 3
+                    at 120 MHz)                  ``clk`` cycles after ``rst_n``
+                                                 rises. With a set committed, the
+                                                 core holds it again at most 16
+                                                 ``clk`` and 8 ``pclk`` cycles
+                                                 after ``rst_n`` rises, ``BUSY``
+                                                 is high and a picture start waits
+                                                 until then. ``pix_ready`` rises
+                                                 only for a picture's first MB,
+                                                 from the edge after its start
 ``presetn`` pclk    80 ns (4 ``pclk`` cycles)    ``apb_pready`` stays low for 2
                                                  ``pclk`` cycles after ``presetn``
                                                  rises
@@ -384,8 +391,9 @@ cycles, whichever is longest. At the signed-off clocks that is the table's
 80 ns. Both clocks must run for the whole reset pulse. Each domain learns of
 the other's reset only through a synchroniser, and the minimum covers that
 synchroniser plus one cycle at the slower clock. Either reset may be asserted
-alone or both together. A core reset alone drops the picture in flight, and an
-APB reset alone returns the registers to their defaults, after which software
+alone or both together. A core reset alone drops the picture in flight, and
+the next picture waits for the committed set as the table gives. An APB reset
+alone returns the registers to their defaults, after which software
 commits a set before the next picture or that picture is dropped (Oconee-DBF
 interface, Resets). In test mode the reset synchronisers pass ``rst_n`` and
 ``presetn`` straight through to the flops, so the chip holds both high during

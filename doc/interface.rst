@@ -151,7 +151,9 @@ notes give release 4.0's revision cells and the layers of such an edit,
 and the Oconee-DBF release history those of earlier releases.
 
 ``BUSY`` is high from a COMMIT until the core has taken the set and the
-handshake has ended. ``CORE_SET`` is high while the core holds a set it could
+handshake has ended, and after a core reset while a set is committed that the
+core does not hold (Configuration after a core reset, under Resets).
+``CORE_SET`` is high while the core holds a set it could
 use for the next picture. ``IDLE`` is high while the core has no picture in
 flight. A dropped picture takes no configuration entry and is not in flight,
 so ``IDLE`` stays high while its MBs are taken in. ``DROPPED`` is set when a
@@ -176,10 +178,11 @@ sets are used in order, one per picture start:
 - A picture takes the newest set that the core holds as pending when the
   picture starts, and that set then becomes the last set.
 - A picture that starts with no pending set reuses the last set.
-- A picture that starts with no set at all since the last APB reset (or since
-  a core reset, until the APB side has sent its set again) is taken in and
-  dropped. Nothing of it is written, and ``DROPPED`` is set. The block drops
-  MBs until the next metadata word with ``sop`` set.
+- A picture that starts when no set has been committed since the last APB
+  reset is taken in and dropped. Nothing of it is written, and ``DROPPED`` is
+  set. The block drops MBs until the next metadata word with ``sop`` set.
+- After a core reset the next picture uses the newest set committed since the
+  last APB reset. Its start waits until the core holds that set again.
 
 The core holds at most one pending set. While it holds one, a second COMMIT
 waits in the APB side with ``BUSY`` high, and a third write to ``COMMIT`` gets
@@ -273,7 +276,8 @@ crossed.
 Resets
 ------
 
-Each reset is held low for at least 80 ns. A core reset alone drops the
+Each reset is held low for at least 80 ns, 4 ``pclk`` cycles and 9 ``clk``
+cycles, whichever is longest. A core reset alone drops the
 picture in flight and everything queued in the core. Its ports take no word
 while it lasts, since ``pix_ready``, ``meta_ready`` and ``fbw_valid`` are low.
 In the cycles after the release the reset synchroniser still holds the core,
@@ -286,6 +290,46 @@ started then waits. Otherwise every transfer ends in its first access cycle.
 The first transfer to end after an APB reset sees the reset values, so a
 read of ``STATUS`` then returns ``ERR`` clear, and a write to ``ID`` then
 answers with ``apb_pslverr`` and sets ``ERR``.
+
+Configuration after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the core's pending and last sets. If a set has been
+committed since the last APB reset, the core asks for it when it leaves reset,
+the APB side sends the newest committed set again, and the next picture uses
+it:
+
+- ``BUSY`` stays high until the core holds the set. With a COMMIT in flight
+  when ``rst_n`` falls, it stays high through the reset until the core holds
+  that COMMIT's set. With none in flight it rises 2 to 3 ``pclk`` cycles after
+  ``rst_n`` falls. In both cases it falls 2 to 3 ``pclk`` cycles after the
+  core holds the set, together with the rise of ``CORE_SET``.
+- A COMMIT while ``BUSY`` is high gets ``apb_pslverr`` and changes nothing.
+- ``meta_ready`` rises at most 3 ``clk`` cycles after ``rst_n`` rises, as
+  after any core reset, and takes one metadata word. A word with ``sop`` set
+  then waits at the head with ``meta_ready`` low, and the picture starts at
+  the first ``clk`` edge after the core holds the set. ``pix_ready`` stays
+  low until that start (Races).
+
+The core holds the set at most 16 ``clk`` and 8 ``pclk`` cycles after
+``rst_n`` rises (293.3 ns at 120 and 50 MHz), so ``BUSY`` falls at most 16
+``clk`` and 11 ``pclk`` cycles after it (353.3 ns). The count is the reset
+synchroniser (2 ``clk`` cycles), the core's ask (1 ``clk``), its crossing and
+the request (3 ``pclk``), the request's crossing and the acknowledge (3
+``clk``), its crossing and the fall of the request (3 ``pclk``), that fall's
+crossing (3 ``clk``), the settle count (4 ``clk``) and one edge of phase
+uncertainty at each of the five synchronisers. A COMMIT transfer on the bus
+when the APB side would send the set holds the sending back for that
+transfer. The core reset test (``make check-core-reset``) measured at most 299.8 ns from ``rst_n`` rising until a
+read showed ``CORE_SET`` high, 324.4 ns until ``BUSY`` read low for good, and
+241.5 ns until the first pixel word was taken, with reads every 2 ``pclk``
+cycles (R46).
+
+If no set has been committed since the last APB reset, nothing waits. The
+next picture is dropped as it starts, and ``BUSY`` keeps its value. In test
+mode (``test_mode`` high) a start does not wait either, so a picture that
+starts before the core holds the set again is dropped. The chip holds
+``test_mode`` at 0 in functional use.
 
 DROPPED across resets
 ~~~~~~~~~~~~~~~~~~~~~

@@ -560,8 +560,14 @@ stable under the request and acknowledge.
 A core reset (``rst_n``) alone empties the pipeline, drops the picture in
 flight and clears both configuration entries and the pending and last sets.
 ``pix_ready``, ``meta_ready`` and ``fbw_valid`` stay low while the core is in
-reset. The decoder restarts at a picture start. The APB side sees the core ask
-for a set again and sends its last committed set, so the next picture uses it.
+reset. The decoder restarts at a picture start. The core asks for a set
+again, and if one has been committed since the last APB reset, the APB side
+sends the newest committed set and keeps ``BUSY`` high until the core holds
+it. A picture start waits at the head of the metadata until then
+(``set_wait`` from ``u_apb`` to the sequencer), so the next picture uses that
+set. With none committed, the start does not wait and the picture is
+dropped, and in test mode it does not wait either. The Oconee-DBF interface
+(Resets) gives the times.
 
 An APB reset (``presetn``) alone returns the registers to their defaults and
 aborts a handshake in flight. A picture in flight keeps its entry. The core
