@@ -8,6 +8,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Inputs, each replaceable on the command line
 CLOCK_DB ?= $(FLOW)/final/$(DESIGN).odb
+CLOCK_PARASITICS ?= $(BUILD)/signoff/full/parasitics
 TRUNK_DB ?= $(FLOW)/final/$(DESIGN).odb
 LAYOUT_DEF ?= $(FLOW)/final/$(DESIGN).def
 START_DEF ?= $(FLOW)/floorplan/$(DESIGN).def
@@ -19,6 +20,11 @@ need = @for file in $(1); do test -e $$file || { echo "$@: $$file is missing"; e
 
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast typical
+
+# Sign-off's parasitics of each corner
+CLOCK_SPEF_slow := slow_1p08V_125C.spef
+CLOCK_SPEF_fast := fast_1p32V_m40C.spef
+CLOCK_SPEF_typical := typ_1p20V_25C.spef
 
 .PHONY: check-layout check-layout-selftest check-clock check-clock-selftest check-trunk check-trunk-selftest \
 	check-em check-em-selftest check-outline check-outline-selftest check-tm2 check-tm2-selftest
@@ -33,14 +39,16 @@ check-layout:
 check-layout-selftest:
 	@$(MAKE) --no-print-directory -k -f $(CHECKS_MAKEFILE) $(addsuffix -selftest,$(LAYOUT_CHECKS))
 
-# Clock slew, insertion delay and skew in each mode and corner. A run that
-# prints no verdict has crashed, and counts as failed.
+# Clock slew, insertion delay and skew in each mode and corner, on sign-off's
+# parasitics of the corner. A run that prints no verdict has crashed, and
+# counts as failed.
 check-clock:
-	$(call need,$(CLOCK_DB))
+	$(call need,$(CLOCK_DB) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_PARASITICS)/$(CLOCK_SPEF_$(corner))))
 	@mkdir -p $(CHECKS)/clock
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 		run=$(CHECKS)/clock/$${mode}_$$corner; \
-		CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$$run.rpt CLOCK_SPEF=$(CHECKS)/clock/parasitics.spef \
+		case $$corner in $(foreach corner,$(CLOCK_CORNERS),($(corner)) spef=$(CLOCK_PARASITICS)/$(CLOCK_SPEF_$(corner));;) esac; \
+		CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$$run.rpt CLOCK_SPEF=$$spef \
 			$(LAYOUT) scripts/check_clock.tcl > $$run.log 2>&1 || status=1; \
 		grep "^check_clock" $$run.log || { tail -5 $$run.log; status=1; }; \
 	done; done; exit $$status

@@ -136,7 +136,9 @@ if {[info exists ::env(CLOCK_BREAK)]} {
 }
 
 # Parasitics
-# The extraction is kept as SPEF for the other runs on the same database.
+# A routed layout is timed on sign-off's extraction of the same corner, so the
+# check sees the cut resistances and capacitance scaling that sign-off times.
+# A layout without wires, such as the self-test's broken copy, is estimated.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -146,23 +148,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
     set spef $::env(CLOCK_SPEF)
-    set source [list [file normalize $database] [file mtime $database] [file size $database]]
-    set kept ""
-    if {[file exists $spef.source]} {
-        set kept [string trim [read [set stream [open $spef.source]]]]
-        close $stream
-    }
-    if {![file exists $spef] || $kept ne $source} {
-        file delete $spef.source
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-        write_spef $spef
-        set stream [open $spef.source w]
-        puts $stream $source
-        close $stream
+    if {![file exists $spef]} {
+        error "check_clock: sign-off's parasitics $spef are missing"
     }
     read_spef $spef
-    set parasitics "extracted ($spef)"
+    set parasitics "sign-off's ($spef)"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
