@@ -12,6 +12,7 @@ module meta_env
   input logic        set_valid,
   input dbf_cfg_t    set_cfg,
   input logic        apb_reset_seen,
+  input logic        set_wait,
   input logic        meta_valid,
   input logic [31:0] meta_data,
   input logic        w_done,
@@ -59,6 +60,7 @@ module meta_env
     .set_cfg         (set_cfg),
     .set_take        (),
     .apb_reset_seen  (apb_reset_seen),
+    .set_wait        (set_wait),
     .core_idle       (),
     .picture_dropped (),
     .meta_head_valid (meta_head_valid),
