@@ -35,7 +35,7 @@ LP_VERIFY_RTL = $(addprefix $(LP_VERIFY_SRC)/,$(shell test -f $(LP_VERIFY_SRC)/d
 	'import json; print(" ".join(json.load(open("$(LP_VERIFY_SRC)/design.json"))["files"]))'))
 
 .PHONY: lp-verify-copies lp-words lp-words-selftest lp-equivalence-rtl lp-equivalence-rtl-selftest \
-	lp-prove-survivors lp-prove-survivors-selftest lp-mutant-draws
+	lp-prove-survivors lp-prove-survivors-selftest lp-prove-revision lp-mutant-draws
 
 lp-verify-copies: $(LP_VERIFY_COPY) lp-reference-src
 	$(call need,$(LP_VERIFY_SRC)/design.json $(ECO3_SRC)/design.json)
@@ -145,8 +145,9 @@ endef
 # patch that release 2.0 moved stands in lp/formal/faults, and every patch
 # applies with no fuzz. Release 2.0's own tasks (lp/formal) answer survivors
 # of its draws: revision bits, the slot term of the load gates and the
-# window unit's queue. Every mutant task must pass and every broken task
-# fail.
+# window unit's queue, and two of their tasks hold mutants 9 and 17 of
+# release 4.0's default draw. Every mutant task must pass and every broken
+# task fail.
 #
 # sby runs pdr on its anytime schedule, which gives each output 200 ms of
 # wall time, drops the output when that runs out and comes back to it later
@@ -187,15 +188,17 @@ ECO3_PROOF_COPIES := survivor_meta_read_up_left:dbf_meta survivor_meta_no_up_rea
 ECO3_PROOF_TASKS := meta:read_up_left:PASS:700 meta:no_up_read:FAIL:220 pass_v:landing:PASS:390 \
 	pass_v:landing_broken:FAIL:570
 LP_PROOF_PATCH = $(firstword $(wildcard lp/formal/faults/$(notdir $(1))) $(1))
-LP_PROOF_FILES := $(addprefix lp/formal/,revision.sby revision_env.sv slot.sby load_gate_props.sv window.sby \
-	window_queue_props.sv gate_cell.sv) eco/eco2/formal/cells.sv eco/eco2/formal/dering_props.sv formal/handoff_top.sv
+LP_PROOF_FILES := $(addprefix lp/formal/,revision.sby revision_env.sv apb_set_wait_props.sv slot.sby load_gate_props.sv \
+	window.sby window_queue_props.sv gate_cell.sv) eco/eco2/formal/cells.sv eco/eco2/formal/dering_props.sv formal/handoff_top.sv
 LP_PROOF_COPIES := survivor_revision_first_inverted:dbf_revision_cell survivor_revision_second_inverted:dbf_revision_cell \
-	survivor_revision_second_stuck:dbf_revision_cell
-LP_PROOF_BREAKS := slot_transpose_start_only slot_dering_start_only window_queue_reset_one
+	survivor_revision_second_stuck:dbf_revision_cell survivor_revision_bit4_first:dbf_apb
+LP_PROOF_BREAKS := slot_transpose_start_only slot_dering_start_only window_queue_reset_one survivor_transpose_slot_stuck \
+	transpose_gate_load_stuck revision_bit4_one
 LP_PROOF_TASKS := revision:first_inverted:PASS:60 revision:first_inverted_one:FAIL:60 \
 	revision:second_inverted:PASS:60 revision:second_inverted_one:FAIL:60 revision:second_stuck:PASS:60 \
-	revision:second_stuck_one:FAIL:60 slot:stage:PASS:1800 slot:stage_broken:FAIL:60 slot:dering:PASS:80 \
-	slot:dering_broken:FAIL:60 window:queue:PASS:60 window:queue_broken:FAIL:60
+	revision:second_stuck_one:FAIL:60 revision:apb_first_bit4:PASS:340 revision:apb_first_bit4_one:FAIL:60 \
+	slot:stage:PASS:1800 slot:stage_broken:FAIL:60 slot:stage_mutant:PASS:60 slot:stage_load_stuck:FAIL:60 \
+	slot:dering:PASS:80 slot:dering_broken:FAIL:60 window:queue:PASS:60 window:queue_broken:FAIL:60
 
 # Each task of $(2), FILE:TASK:VERDICT:LIMIT, in the folder $(1), with its
 # limit in seconds of wall time, or LP_PROOF_LIMIT where that is given. A
@@ -258,6 +261,12 @@ define lp_proof_folders
 	@$(foreach copy,$(ECO3_PROOF_COPIES),$(call lp_changed_copy,$(1)/eco3,eco/eco3/faults/$(firstword $(subst :, ,$(copy))).patch,$(lastword $(subst :, ,$(copy)))))
 	@$(foreach copy,$(LP_PROOF_COPIES),$(call lp_changed_copy,$(1)/lp,lp/formal/faults/$(firstword $(subst :, ,$(copy))).patch,$(lastword $(subst :, ,$(copy)))))
 	@$(foreach fault,$(LP_PROOF_BREAKS),$(call lp_changed_copy,$(1)/lp,lp/formal/faults/$(fault).patch))
+	@cp -r $(1)/lp/faults/survivor_revision_bit4_first $(1)/lp/faults/survivor_revision_bit4_first_one \
+		&& patch -s -p1 --fuzz=0 -d $(1)/lp/faults/survivor_revision_bit4_first_one < lp/formal/faults/revision_bit4_one.patch \
+		&& sed -e 's/^module dbf_apb\b/module dbf_apb_changed/' $(1)/lp/faults/survivor_revision_bit4_first_one/rtl/dbf_apb.sv \
+			> $(1)/lp/faults/survivor_revision_bit4_first_one/dbf_apb_changed.sv \
+		&& grep -q '^module dbf_apb_changed\b' $(1)/lp/faults/survivor_revision_bit4_first_one/dbf_apb_changed.sv \
+		|| { echo "survivor proofs: no copy with mutant 17 and revision bit 4 at 1"; exit 1; }
 	@for model in $(ECO2_SRAM_MODELS); do sed '/celldefine/d' $$model > $(1)/eco2/$$(basename $$model) || exit 1; done
 
 endef
@@ -273,6 +282,15 @@ lp-prove-survivors: lp-verify-copies lp/formal/proofs.patch $(LP_PROOF_FILES) \
 	echo "survivor proofs: every task together took $$(($$(date +%s) - $$(cat $(LP_PROOFS)/start))) s"; \
 	if [ $$status -ne 0 ]; then cat $(LP_PROOFS)/*/times.tsv | awk -F '\t' '$$3 != $$4 {n++} END {print "survivor proofs: FAIL, " n + 0 " of " NR " tasks did not end as they must"}'; fi; \
 	exit $$status
+
+# The revision tasks alone, which take about a minute, for the landing check
+LP_REVISION_PROOFS := $(LP_VERIFY)/revision_proofs
+
+lp-prove-revision: lp-verify-copies lp/formal/proofs.patch $(LP_PROOF_FILES) \
+		$(wildcard lp/formal/faults/*)
+	@test -n "$(filter revision:%,$(LP_PROOF_TASKS))" || { echo "survivor proofs: no revision task in the list"; exit 1; }
+	$(call lp_proof_folders,$(LP_REVISION_PROOFS))
+	@($(call lp_prove_tasks,$(LP_REVISION_PROOFS)/lp,$(filter revision:%,$(LP_PROOF_TASKS))))
 
 # Self-test of the limits and verdicts: the metadata task read_up_left with
 # a limit of 5 s, far below its time, and pass 1's task landing with the
