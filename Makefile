@@ -622,7 +622,8 @@ ci-flow: $(call stage_db,detail_place)
 	$(MAKE) equivalence-selftest
 
 own-sim: xprop-rtl xprop-selftest check-survivors check-survivors-selftest check-late-metadata check-late-metadata-selftest \
-	lp-words lp-words-selftest words words-selftest ports prove-store-reads check-core-reset check-core-reset-selftest
+	lp-words lp-words-selftest words words-selftest ports prove-store-reads check-core-reset check-core-reset-selftest \
+	lp-prove-revision
 
 # Release 1.0's routed DEF, rebuilt from its commit, must keep its digest,
 # and the digest check must refuse a wrong one.
