@@ -296,8 +296,8 @@ stage and none of the plan's other unit changes.
        register in cycle k+2, and Clock gating gives ``read_q`` as the load
        of the ``u_top_store*`` gates.
      - The plan now lists these documents among its changes. At 120 MHz the
-       bounds are 106.7 and 143.3 ns from P (first ``pix_ready`` at 123.3
-       and 160.0 ns), and 98.3 to 126.7 ns with a set already pending. The
+       bounds are 106.7 and 143.3 ns from P (first pixel word taken at
+       123.3 and 160.0 ns), and 98.3 to 126.7 ns with a set already pending. The
        example moves to a word accepted 90 ns after P. The stores read in
        cycle k+3 and their gates load on ``read_late_q``.
      - the race run's outcome check at 8.333 ns and the bench's ``ID`` read
