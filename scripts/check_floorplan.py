@@ -27,9 +27,9 @@ UTILIZATION_TOLERANCE = 0.005
 # A target that the release cannot meet stands as a listed miss, with the
 # figure that the floorplan gives and the reason, and passes at that figure
 # alone. Release 4.0 takes the chip's slot of at most 3,310,609 um2, 20%
-# below release 1.0's die, and release 3.0's cells and macros fill 65.5% of
-# its core (a 52% start would need 4.06 mm2).
-LISTED_MISSES = {"utilization": (0.6551, 0.0005, "the chip's slot of release 4.0")}
+# below release 1.0's die, and release 4.0's cells and macros fill 65.45%
+# of its core (a 52% start would need 4.05 mm2).
+LISTED_MISSES = {"utilization": (0.6545, 0.0005, "the chip's slot of release 4.0")}
 SCAN_GROWTH_TOLERANCE = 0.05
 MID_HEIGHT_TOLERANCE_UM = 5.0
 MAX_FANOUT = 8

@@ -15,8 +15,8 @@ UTILIZATION_TOLERANCE = 0.005
 # A target that the release cannot meet stands as a listed miss, with its
 # figure and reason, and passes at that figure alone. Release 4.0 takes the
 # chip's slot of at most 3,310,609 um2, 20% below release 1.0's die, and
-# release 3.0's cells and macros fill 65.5% of its core.
-LISTED_UTILIZATION = (0.6551, 0.0005, "the chip's slot of release 4.0, 20% below release 1.0's die")
+# release 4.0's cells and macros fill 65.45% of its core.
+LISTED_UTILIZATION = (0.6545, 0.0005, "the chip's slot of release 4.0, 20% below release 1.0's die")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
 
 
