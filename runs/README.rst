@@ -462,8 +462,8 @@ density rules (R45)       0853914  release 3.0's GDS: 13 of 37 rules under
 survivor checks (R13)     7a31998  pass 2's checks pass in the 12 runs of the
                                    release's bench, and both planted
                                    mutants fail; 31 to 41 s and 12 s
-survivors (R47)           817b86c  release 4.0's new draw: each of its six
+survivors (R47)           94a17d5  release 4.0's new draw: each of its six
                                    survivors fails an own check or passes a
                                    proof on a copy that holds it exactly;
-                                   47 proof tasks as they must, 1,109 s
+                                   47 proof tasks as they must, 1,129 s
 ========================= ======== ============================================

@@ -18,17 +18,17 @@ mutant      what it changes                  answered by                       r
 =========== ================================ ================================= ==================================
 9           the gate of transpose side 0,    slot proof: ``stage`` proves      ``stage_mutant`` PASS, 3 s;
             column 1 opens on its load       every load of the P stage in a    ``stage_load_stuck`` FAIL at step
-            alone (slot term stuck at 1)     slot, ``stage_mutant`` proves     2, 4 s; ``stage`` PASS, 366 s
+            alone (slot term stuck at 1)     slot, ``stage_mutant`` proves     2, 3 s; ``stage`` PASS, 355 s
                                              that every gate cell then gets
                                              the RTL's enable
 12          pass 2's clock gate never        GATE check of pass 2 and the      "GATE FAIL: the clock of pass 2
             closes                           survivor watch                    ticked at edge 15 with no slot in
                                                                                pass 2"
-17          the first input of revision bit  revision proof: the APB unit with ``apb_first_bit4`` PASS, 40 s;
+17          the first input of revision bit  revision proof: the APB unit with ``apb_first_bit4`` PASS, 47 s;
             4's AND gate inverted, which     the mutant against the RTL        ``apb_first_bit4_one`` FAIL at
             still gives 0 with the bit at 0                                    step 1, 4 s
 19          ``u_seq.d_pending_q`` never      sequencer proof of R13            ``survivors pending`` PASS,
-            reset                                                              124 s; ``last_set`` FAIL, 7 s
+            reset                                                              125 s; ``last_set`` FAIL, 7 s
 100         pass 2 also writes store 1 at    STORE check of pass 2             "STORE FAIL: store 1 write at word
             ``mx`` = 0                                                         1020 in slot (0, 0)"
 106         the gate of pass 2's result      survivor watch                    "LOAD GATE WATCH FAIL: ...
@@ -120,35 +120,35 @@ to 1 in both copies, as a metal edit would, and fails at step 1 on a read of
 
 The task took 50 s on a free CPU and 113 s on one shared with a busy loop,
 with the same search, so its limit is 340 s. The revision tasks alone run as
-``make lp-prove-revision`` (54 s) in the landing check's ``own-sim``.
+``make lp-prove-revision`` (51 s) in the landing check's ``own-sim``.
 
 Runs
 ----
 
-At the merge of main (817b86c), in the working tree on CPUs 10 to 13 beside
-other sessions' jobs:
+At 94a17d5, the last merge of main, in the working tree on CPUs 10 to 13
+beside other sessions' jobs:
 
 =============================== ======================================= =========
 target                          result                                  time
 =============================== ======================================= =========
-check-survivors                 12 runs pass                            35 s
-check-survivors-selftest        both copies fail with their check's     13 s
+check-survivors                 12 runs pass                            27 s
+check-survivors-selftest        both copies fail with their check's     8 s
                                 line, the bench passing on each
-lp-survivor-watch               the race run passes on the unchanged    54 s
+lp-survivor-watch               the race run passes on the unchanged    60 s
                                 copy, and all six copies fail with
                                 their gate's line
-lp-prove-survivors              47 tasks, every one as it must          1,109 s
-lp-prove-survivors-selftest     the task out of time and the undecided  20 s
+lp-prove-survivors              47 tasks, every one as it must          1,129 s
+lp-prove-survivors-selftest     the task out of time and the undecided  14 s
                                 task each fail the run
-lp-prove-revision               8 tasks, every one as it must           54 s
-lp-prove-revision,              fails: both APB tasks reach their limit 13 s
+lp-prove-revision               8 tasks, every one as it must           51 s
+lp-prove-revision,              fails: both APB tasks reach their limit 12 s
 ``LP_PROOF_LIMIT=2``            of 2 s
 =============================== ======================================= =========
 
 Before the change ``lp-prove-survivors`` ran 43 tasks in 1,242 s at
-16353b3, with ``slot stage`` at 419 s. The four new proof tasks add about a minute to ``make
-signoff``'s checks of the RTL, and ``lp-prove-revision`` about a minute to
-the landing check.
+16353b3, with ``slot stage`` at 419 s. The four new proof tasks add about a
+minute to ``make signoff``'s checks of the RTL, and ``lp-prove-revision``
+about a minute to the landing check.
 
 Not run
 -------
