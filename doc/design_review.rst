@@ -510,8 +510,9 @@ stage extracts them again. The margin at sign-off is above release 2.0's
        README's table of targets. The target stays as it is, since the slot
        and the 52% start cannot both hold.
      - ``make check-outline`` and the floorplan check of CI keep the 52%
-       target and pass the miss only at the floorplan's figure (65.51% on
-       the final outline), printing it as a listed miss with its cause. It
+       target and pass the miss only at the floorplan's figure (65.45% on
+       the final outline with the core reset repair, R48), printing it as a
+       listed miss with its cause. It
        is no ``signoff/pending`` row, because no check of sign-off judges
        the starting utilization. The README lists it among the open items.
      - listed miss

@@ -543,9 +543,9 @@ again in the route ECO on the extraction. Each gate stands beside its root
 buffer, since a gate of drive 1 at its registers' median drove the root
 over up to 225 um of trunk (0.256 ns). Leaf clusters may span 100 um, which
 takes the leaf buffers, which run every cycle their tree does, from 2,079
-to 1,443. The final
-layout has 2.482 ns of insertion, 0.386 ns of skew and 0.188 ns of worst
-clock slew at the slow corner in the project's check (R41).
+to 1,443. The final layout has 2.494 ns of insertion, 0.285 ns of skew and
+0.241 ns of worst clock slew at the slow corner in the project's check, on
+sign-off's parasitics (R48).
 
 Clocks and resets
 -----------------
@@ -835,8 +835,10 @@ read of the top-neighbour stores (Release 3.0 at 120 MHz below), and every
 output of the block in every cycle stays release 2.0's. The RTL of release
 3.0 is frozen at commit c615224.
 
-Release 4.0 changes the RTL in ``ID`` alone, which reads ``0x0DBF_0400`` (a
-new full-mask release, revision 0). Every output of the block in every cycle
+Release 4.0 changes the RTL in ``ID``, which reads ``0x0DBF_0400`` (a new
+full-mask release, revision 0), and in what follows a core reset: the next
+picture waits for the committed set, and ``BUSY`` stays high until the core
+holds it (Clocks and resets). Every other output of the block in every cycle
 stays release 3.0's, which ``make ports`` shows over every run of the
 testbench.
 

@@ -261,6 +261,16 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks pass (R41)
      - 67,111 placed
      - 3365.76 x 956.34
+   * - R48 (release 4.0, core reset repair)
+     - eab02f9
+     - GDS, release 4.0's flow on the repaired RTL
+     - +0.024 (sign-off +0.365)
+     - 0
+     - +0.097 (sign-off +0.111)
+     - 0 edges
+     - 0 router markers; kit decks pass
+     - 67,435 placed
+     - 3365.76 x 956.34
 
 Sign-off runs on the RTL:
 
@@ -462,8 +472,14 @@ density rules (R45)       0853914  release 3.0's GDS: 13 of 37 rules under
 survivor checks (R13)     7a31998  pass 2's checks pass in the 12 runs of the
                                    release's bench, and both planted
                                    mutants fail; 31 to 41 s and 12 s
+core reset test (R46)     53965e2  337 trials a lane count pass on the
+                                   repaired RTL; 94d732c's RTL fails 242 and
+                                   239 of them at 4 and 8 lanes
 survivors (R47)           94a17d5  release 4.0's new draw: each of its six
                                    survivors fails an own check or passes a
                                    proof on a copy that holds it exactly;
                                    47 proof tasks as they must, 1,129 s
+whole run (R48)           e16b6e0  release 4.0 repaired: SIGNOFF PASS, 30
+                                   checks, 32.958 mW, 19 figures recorded
+                                   (working tree)
 ========================= ======== ============================================
