@@ -387,6 +387,8 @@ release ``ID``       change
                      two cycles, in a new layout on 1.0's outline, pins and
                      abstract; every output in every cycle is that of 2.0
 4.0     0x0DBF_0400  a new layout on an outline 20% smaller, with 3.0's edges
-                     and pin order and a new abstract; every output in every
-                     cycle is that of 3.0
+                     and pin order and a new abstract; after a core reset the
+                     next picture waits for the committed set with ``BUSY``
+                     high (Configuration after a core reset); every other
+                     output in every cycle is that of 3.0
 ======= ============ ==========================================================
