@@ -31,8 +31,9 @@ check-core-reset: $(RTL_FILES) $(CORE_RESET_BENCH)
 	done; \
 	exit $$status
 
-# Release 4.0's RTL, put back in a copy of rtl/ by the patch, must fail at
-# both lane counts with the bench's own verdict.
+# The RTL of release 4.0's first layout (94d732c), put back in a copy of
+# rtl/ by the patch, must fail at both lane counts with the bench's own
+# verdict.
 check-core-reset-selftest: $(RTL_FILES) $(CORE_RESET_BENCH) $(CORE_RESET_FAULT)
 	@test -n "$(RTL_FILES)" || (echo "core reset: no RTL files, design.json is missing"; exit 1)
 	@test -s $(CORE_RESET_FAULT) || { echo "core reset selftest: $(CORE_RESET_FAULT) is empty"; exit 1; }
@@ -43,9 +44,9 @@ check-core-reset-selftest: $(RTL_FILES) $(CORE_RESET_BENCH) $(CORE_RESET_FAULT)
 	files=$$(echo "$(RTL_FILES)" | sed "s|\brtl/|$$folder/rtl/|g"); \
 	for lanes in $(CORE_RESET_LANES); do \
 		if ($(call core_reset_simulate,$$files,$$lanes,$$folder/lanes$$lanes.log)) > /dev/null; then \
-			echo "core reset selftest: release 4.0's RTL passed at $$lanes lanes"; exit 1; fi; \
+			echo "core reset selftest: 94d732c's RTL passed at $$lanes lanes"; exit 1; fi; \
 		grep -q '^CORE RESET FAIL: ' $$folder/lanes$$lanes.log \
-			|| { echo "core reset selftest: release 4.0's RTL did not reach the bench's verdict at $$lanes lanes"; \
+			|| { echo "core reset selftest: 94d732c's RTL did not reach the bench's verdict at $$lanes lanes"; \
 			tail -5 $$folder/lanes$$lanes.log; exit 1; }; \
-		echo "core reset selftest: release 4.0's RTL fails at $$lanes lanes: $$(grep -m 1 '^CORE RESET FAIL: ' $$folder/lanes$$lanes.log)"; \
+		echo "core reset selftest: 94d732c's RTL fails at $$lanes lanes: $$(grep -m 1 '^CORE RESET FAIL: ' $$folder/lanes$$lanes.log)"; \
 	done

@@ -10,7 +10,8 @@ module core_reset_tb;
   localparam realtime SETUP_RESET_LENGTH = 100.0;
 
   // The first reset of the resend trials falls in the middle of the
-  // handshake, where release 4.0 lost the picture at both lane counts.
+  // handshake, where the first RTL of release 4.0 lost the picture at both lane
+  // counts.
   localparam int RESEND_FIRST_HALF_CYCLES = 12;
 
   localparam int WORDS = 48;
