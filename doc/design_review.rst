@@ -188,8 +188,8 @@ bench run, and its formal proof passes at 4 and 8 lanes.
        since the last APB reset, the picture is dropped.
      - ``resets`` runs, and the core reset test (``make check-core-reset``,
        337 trials at each lane count, R46), which fails 242 and 239 trials
-       on release 4.0's RTL, where ``BUSY`` fell and the picture was dropped
-       before the set came back
+       on the RTL of release 4.0's first layout (94d732c), where ``BUSY``
+       fell and the picture was dropped before the set came back
      - passes
 
 Release 3.0 plan
