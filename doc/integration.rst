@@ -489,19 +489,19 @@ any layer, no Activ or GatPoly fill, no TopMetal2, no seal ring and no
 passivation opening.
 
 The kit's density rules ran on release 4.0's GDS (``make decks-density``,
-R43). Without fill the block is under the minimum of every metal layer and of
+R48). Without fill the block is under the minimum of every metal layer and of
 Activ, and over no maximum:
 
 =========== =============== =================================================
 layer       block, global   rules with markers (worst 800 um window)
 =========== =============== =================================================
-Activ       32.19%          AFil.g (min 35%)
-GatPoly     19.14%          none (min 15%)
-Metal1      30.32%          M1.j (min 35%); M1Fil.h passes
-Metal2      20.26%          M2.j; M2Fil.h (12.24%, min 25%)
-Metal3      23.66%          M3.j; M3Fil.h (14.60%)
-Metal4      23.76%          M4.j; M4Fil.h (13.51%)
-Metal5      12.92%          M5.j; M5Fil.h (9.99%)
+Activ       32.18%          AFil.g (min 35%)
+GatPoly     19.15%          none (min 15%)
+Metal1      30.33%          M1.j (min 35%); M1Fil.h passes
+Metal2      20.31%          M2.j; M2Fil.h (12.17%, min 25%)
+Metal3      23.86%          M3.j; M3Fil.h (14.84%)
+Metal4      24.01%          M4.j; M4Fil.h (13.31%)
+Metal5      12.88%          M5.j; M5Fil.h (10.08%)
 TopMetal1   5.70%           TM1.c (min 25%)
 TopMetal2   0.00%           TM2.c (min 25%)
 =========== =============== =================================================
