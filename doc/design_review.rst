@@ -531,7 +531,7 @@ stage extracts them again. The margin at sign-off is above release 2.0's
        die with that reason written beside it.
      - the floorplan now takes the width that gives the core and the die
        the same error: a core of 3365.76 x 956.34 um (3.519:1) in a die of
-       3381.12 x 971.46 um (3.481:1, 3,284,623 um2). ``make check-outline``
+       3381.12 x 971.46 um (3.480:1, 3,284,623 um2). ``make check-outline``
        on the final layout, both ratio lines passing (R41)
      - passes
    * - A-3

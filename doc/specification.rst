@@ -443,7 +443,7 @@ the margins are not in proportion:
 =============================== =============================================
 item                            size
 =============================== =============================================
-die                             3381.12 x 971.46 um, 3,284,623 um2, 3.481:1
+die                             3381.12 x 971.46 um, 3,284,623 um2, 3.480:1
 core                            3365.76 x 956.34 um at (7.68, 7.56), 3.219 mm2, 3.519:1
 cells, scan growth, macros      0.794, 0.122 and 1.193 mm2 (first placement)
 the same, of the core           65.5% (release 3.0: 52%)

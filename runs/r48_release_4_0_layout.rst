@@ -68,5 +68,10 @@ optimistic; on setup the flow's timer reads up to 0.31 ns and its extraction
 up to 0.13 ns worse than sign-off, against 39 ps for extraction in R40), the
 revision trial, and every self-test.
 
+The kit's density rules ran on the repaired GDS (``make decks-density``,
+1,349 s): 62 markers on 12 rules, every one a minimum without fill, and the
+summary against ``flow/decks_known.tsv`` passed. The integration notes give
+the table. The kit's extra DRC rules did not run on it.
+
 Not run in the working tree: the release bars and the checks of the RTL in
 one run, which ``make signoff`` runs on the clean clone (R49).
