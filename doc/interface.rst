@@ -277,9 +277,9 @@ Resets
 ------
 
 Each reset is held low for at least 80 ns, 4 ``pclk`` cycles and 9 ``clk``
-cycles, whichever is longest. A core reset alone drops the
-picture in flight and everything queued in the core. Its ports take no word
-while it lasts, since ``pix_ready``, ``meta_ready`` and ``fbw_valid`` are low.
+cycles, whichever is longest. A core reset alone drops the picture in flight
+and everything queued in the core. Its ports take no word while it lasts,
+since ``pix_ready``, ``meta_ready`` and ``fbw_valid`` are low.
 In the cycles after the release the reset synchroniser still holds the core,
 and a word offered then waits until the ready output rises, at most 3 ``clk``
 cycles after ``rst_n``. An APB reset alone returns the registers to their
