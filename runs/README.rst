@@ -482,4 +482,14 @@ survivors (R47)           94a17d5  release 4.0's new draw: each of its six
 whole run (R48)           e16b6e0  release 4.0 repaired: SIGNOFF PASS, 30
                                    checks, 32.958 mW, 19 figures recorded
                                    (working tree)
+make signoff (R49)        1e4db2f  release 4.0 repaired: SIGNOFF PASS, 31
+                                   checks, faults 8 of 8 in the run, 16
+                                   views, every own check; 77 min 14 s
+release bars (R49)        1e4db2f  release 4.0 repaired: SIGNOFF PASS, 31
+                                   checks, faults 8 of 8, record 21 of 21
+                                   (clean clone)
+CI (R49)                  1e4db2f  .ci/run passes in 19 min 27 s on a clean
+                                   clone
+CI (R49)                  82b3ac5  .ci/run passes in 19 min 13 s on a clean
+                                   clone
 ========================= ======== ============================================
