@@ -148,12 +148,10 @@ head's RTL, in ``make lp-prove-survivors`` with limits of 1,170 s and 80 s.
 That target is one of the checks of the RTL in ``make signoff`` and is not
 in CI. The three other tasks no longer run.
 
-At 7a31998 ``pending`` fails in 5 s and ``last_set`` fails as it must in
-6 s. The sequencer's input ``set_wait``, added with the core-reset change, is
-left open in ``formal/survivor_seq.sv``, so each copy gets a free value of
-its own and their outputs differ. With ``set_wait`` as one free input
-shared by both copies, ``pending`` passed in 134 s in a copy of the proof
-folder. Until the harness connects it, ``make lp-prove-survivors`` fails.
+The sequencer's input ``set_wait``, added with the core reset repair, is
+one free input of both copies in ``formal/survivor_seq.sv``, as the other
+inputs are. ``pending`` passes and ``last_set`` fails as it must in the
+clean-clone run of R49 (all 47 tasks of the target as they must, 1,314 s).
 
 Counts
 ------
