@@ -492,4 +492,6 @@ CI (R49)                  1e4db2f  .ci/run passes in 19 min 27 s on a clean
                                    clone
 CI (R49)                  82b3ac5  .ci/run passes in 19 min 13 s on a clean
                                    clone
+CI (R49)                  a67b501  .ci/run passes in 16 min 31 s on a clean
+                                   clone
 ========================= ======== ============================================

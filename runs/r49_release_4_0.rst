@@ -43,7 +43,8 @@ the survivor proofs (47 tasks as they must, 1,314 s) with their self-test,
 the survivor watch and the gate watch with its mutants.
 
 CI (``.ci/run`` with an empty home) passed on clean clones of 1e4db2f (19
-min 27 s) and of 82b3ac5 (19 min 13 s), both beside this run, whose changes
-after 1e4db2f touch documents and the core reset test's messages alone.
+min 27 s) and of 82b3ac5 (19 min 13 s), both beside this run, and of a67b501
+(16 min 31 s, alone). The changes after 1e4db2f touch documents and the core
+reset test's messages alone.
 
 Not run: the kit's extra DRC rules, which are no step of ``make signoff``.
