@@ -339,13 +339,14 @@ module dbf_apb
   end
 
   // Request towards the core
-  // A resend waits while a COMMIT transfer is on the bus, so the set cannot
-  // change under a request that the decode above did not see.
+  // A resend waits only for a COMMIT that will be taken, which becomes the
+  // request itself, so a taken COMMIT never changes the set under a request.
+  // A COMMIT refused while BUSY is high does not hold the resend back.
   assign resend_start = (apb_state_q == APB_IDLE)
                       & ~ack_sync
                       & need_sync
                       & committed_valid_q
-                      & ~commit_transfer;
+                      & ~(commit_transfer & ~busy);
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
