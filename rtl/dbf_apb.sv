@@ -341,7 +341,6 @@ module dbf_apb
   // Request towards the core
   // A resend waits only for a COMMIT that will be taken, which becomes the
   // request itself, so a taken COMMIT never changes the set under a request.
-  // A COMMIT refused while BUSY is high does not hold the resend back.
   assign resend_start = (apb_state_q == APB_IDLE)
                       & ~ack_sync
                       & need_sync
