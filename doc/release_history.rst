@@ -1075,7 +1075,7 @@ Release 4.0 is commit 1e4db2f (runs R38 to R49). It is release 3.0's
 function, clock and grade as a new full-mask layout in the chip's slot of at
 most 3,310,609 um2 at 3.5:1: a die of 3381.12 x 971.46 um, 20.6% below
 release 1.0's, with every interface on its edge in release 3.0's pin order
-(``ID`` 0x0DBF_0400, no other RTL change). Three floorplans were judged at
+(``ID`` 0x0DBF_0400, and the set kept after a core reset, as below). Three floorplans were judged at
 placement and global route, and the one with the three top-neighbour stores
 together at the east end took the global route from 75 overflow edges to 1
 (R38). The flow's extraction now reads the layout as sign-off does (R40).
