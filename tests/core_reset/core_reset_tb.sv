@@ -56,17 +56,34 @@ module core_reset_tb;
     GROUP_PENDING,
     GROUP_WAITING,
     GROUP_BOTH_COMMIT,
-    GROUP_BOTH_IDLE
+    GROUP_BOTH_IDLE,
+    GROUP_RETRY_IDLE,
+    GROUP_RETRY_COMMIT,
+    GROUP_RETRY_RELEASE,
+    GROUP_RETRY_RESEND,
+    GROUP_RETRY_BOTH
   } group_t;
 
   // The commit group sweeps rst_n from 0 to 13 clk cycles after the end of
   // the COMMIT write in half cycles, and the settle group goes on to 20
   // cycles, past the point where the set becomes pending.
-  localparam int GROUPS = 9;
+  localparam int GROUPS = 14;
   localparam string GROUP_NAMES [GROUPS] = '{"commit", "settle", "commit-resend", "idle", "idle-resend", "pending",
-                                             "waiting", "both-commit", "both-idle"};
-  localparam int GROUP_TRIALS [GROUPS] = '{27, 14, 96, 16, 96, 16, 41, 27, 4};
+                                             "waiting", "both-commit", "both-idle", "retry-idle", "retry-commit",
+                                             "retry-release", "retry-resend", "retry-both"};
+  localparam int GROUP_TRIALS [GROUPS] = '{27, 14, 96, 16, 96, 16, 41, 27, 4, 20, 32, 36, 32, 8};
   localparam int SETTLE_FIRST_HALF_CYCLES = 27;
+
+  // The retry-commit group sweeps rst_n over the first 8 clk cycles after
+  // P in half cycles, with the COMMIT in flight. The retry-release group
+  // goes on from 8 to 25 cycles in whole ones, through the fall of the
+  // request and past the end of the handshake, which comes at most 10 clk
+  // and 6 pclk cycles after P.
+  localparam int RETRY_RELEASE_FIRST_CYCLES = 8;
+
+  // Software writes COMMIT back to back until one is taken after the last
+  // core reset, at most this many times (8 us).
+  localparam int RETRY_LIMIT = 200;
 
   logic        clk;
   logic        rst_n;
@@ -466,6 +483,10 @@ module core_reset_tb;
   string longest_core_set_trial;
   string longest_meta_trial;
   string longest_pix_trial;
+  realtime longest_retry;
+  realtime longest_retry_pix;
+  string longest_retry_trial;
+  string longest_retry_pix_trial;
 
   function automatic string cycles_text(realtime time_ns);
     return $sformatf("%0.1f ns (%0.1f clk, %0.1f pclk cycles)", time_ns, time_ns / clk_period, time_ns / PCLK_PERIOD);
@@ -527,6 +548,123 @@ module core_reset_tb;
     join
   endtask
 
+  // COMMIT retries
+  // A retry is taken in the first transfer whose setup phase starts once
+  // BUSY is low. The one in progress when BUSY falls can still be refused,
+  // so the taken retry may end 3 pclk cycles after the BUSY bound.
+  bit resets_done;
+  bit next_sent;
+  int retries_refused;
+  int retries_early;
+  realtime retry_taken_at;
+  realtime retry_first_pix;
+  string retry_text;
+
+  function automatic realtime set_bound();
+    return 16 * clk_period + 8 * PCLK_PERIOD;
+  endfunction
+
+  function automatic realtime retry_bound();
+    return 16 * clk_period + 14 * PCLK_PERIOD;
+  endfunction
+
+  // The picture starts at the clk edge after the core holds the set, and
+  // its first pixel word is taken two edges later.
+  function automatic realtime first_pix_bound();
+    return set_bound() + 3 * clk_period;
+  endfunction
+
+  task automatic commit_retries();
+    logic [31:0] rdata;
+    bit error;
+    realtime ended;
+    for (int i = 0; i < RETRY_LIMIT; i++) begin
+      apb_transfer(1'b1, COMMIT, 32'd1, rdata, error, ended);
+      if (error) retries_refused++;
+      else if (resets_done) begin
+        retry_taken_at = ended;
+        break;
+      end
+      else retries_early++;
+    end
+  endtask
+
+  // Core reset, or two, with COMMIT retries from the first fall or the
+  // first release. The decoder offers a picture from the last fall, which
+  // must be written with the set that the core holds: held_set, or the
+  // shadows' set where a retry was taken before the last rise. A retry
+  // taken later commits the shadows for the next picture.
+  task automatic retry_resets(realtime fall, bit apb_too, realtime second_after, bit from_fall, realtime start_after,
+                              int held_set, int shadow_set, logic [7:0] value);
+    int resets = second_after > 0.0 ? 2 : 1;
+    int next_set;
+    realtime first_pix;
+    realtime ended;
+
+    resets_done = 1'b0;
+    next_sent = 1'b0;
+    retries_refused = 0;
+    retries_early = 0;
+    retry_taken_at = -1.0;
+    fork
+      begin
+        reset_at(fall, apb_too);
+        if (resets == 2) reset_at(last_rise + second_after, 1'b0);
+        resets_done = 1'b1;
+      end
+      begin
+        wait (falls == 1);
+        if (from_fall) #start_after;
+        else wait (rst_n === 1'b1);
+        commit_retries();
+      end
+      picture_from_reset(held_set, value, resets, 0.0);
+    join
+
+    // First picture
+    if (!apb_too && retries_early > 0) expected_set = shadow_set;
+    judge_picture();
+    first_pix = pix_taken > 0 ? first_pix_at - last_rise : -1.0;
+    retry_first_pix = first_pix;
+    retry_text = $sformatf("first picture %s", picture_result);
+    if (first_pix >= 0.0) retry_text = {retry_text, $sformatf(", first pixel word %0.1f clk", first_pix / clk_period)};
+    if (retry_taken_at >= 0.0)
+      retry_text = {retry_text, $sformatf(", retry taken at %0.1f ns", retry_taken_at - last_rise)};
+    retry_text = {retry_text, $sformatf(", %0d refused", retries_refused)};
+    if (retries_early > 0) retry_text = {retry_text, $sformatf(", %0d taken before rst_n last rose", retries_early)};
+    if (!picture_good) begin
+      if (expected_set == NO_SET) fault($sformatf("the first picture must be dropped, it gave %s", picture_result));
+      else if (got_address.size() == first_word) fault("first picture dropped, no word written");
+      else fault($sformatf("the first picture must be written with set %s, it gave %s", SET_NAMES[expected_set],
+                           picture_result));
+    end
+
+    // Retry and first pixel word against the bounds
+    if (retry_taken_at < 0.0)
+      fault($sformatf("no COMMIT taken after rst_n rose in %0d writes, %0d refused", RETRY_LIMIT, retries_refused));
+    else if (retry_taken_at - last_rise > retry_bound())
+      fault($sformatf("the first COMMIT taken after rst_n rose ended at %0.1f ns, over %0.1f ns",
+                      retry_taken_at - last_rise, retry_bound()));
+    if (first_pix > first_pix_bound())
+      fault($sformatf("first pixel word taken at %0.1f ns after rst_n rose, over %0.1f ns", first_pix,
+                      first_pix_bound()));
+    if (!apb_too && retry_taken_at >= 0.0 && pix_taken > 0 && first_pix_at > retry_taken_at)
+      fault($sformatf("a COMMIT was taken at %0.1f ns, before the first picture's first pixel word at %0.1f ns",
+                      retry_taken_at - last_rise, first_pix));
+    if (apb_too && (retries_refused > 0 || retries_early > 0))
+      fault($sformatf("with nothing committed since the APB reset %0d COMMIT writes were refused and %0d ended in it",
+                      retries_refused, retries_early));
+
+    // Next picture, once BUSY reads 0
+    // Where the shadows hold the set that the core holds, a next picture
+    // could not tell the sets apart, so only BUSY is waited for.
+    if (apb_too) return;
+    next_set = retry_taken_at >= 0.0 || retries_early > 0 ? shadow_set : held_set;
+    next_sent = shadow_set != held_set;
+    if (next_sent) picture_after_busy(next_set, value + 8'd101);
+    else wait_not_busy(ended);
+  endtask
+
   // One trial
   task automatic run_trial(group_t group, int step, int trial);
     realtime ended;
@@ -534,6 +672,8 @@ module core_reset_tb;
     realtime fall;
     string where;
     int half_cycles;
+    int start;
+    int shadow_set;
     logic [7:0] value = 8'(37 * trial + 16);
 
     set_up(trial);
@@ -630,6 +770,57 @@ module core_reset_tb;
           picture_from_reset(NO_SET, value, 1, 0.0);
         join
       end
+
+      GROUP_RETRY_IDLE: begin
+        start = step % 5;
+        shadow_set = step % 10 >= 5 ? SET_B : SET_A;
+        if (shadow_set == SET_B) program_set(SET_B);
+        @(posedge pclk);
+        fall = $realtime + 1.3 * step;
+        where = $sformatf("rst_n falls %0.1f ns after a pclk edge, retries %s, shadows %s", 1.3 * step,
+                          start < 4 ? $sformatf("from %0d ns after the fall", 20 * start) : "from the release",
+                          SET_NAMES[shadow_set]);
+        retry_resets(fall, 1'b0, 0.0, start < 4, 20.0 * start, SET_A, shadow_set, value);
+      end
+
+      GROUP_RETRY_COMMIT, GROUP_RETRY_RELEASE: begin
+        half_cycles = group == GROUP_RETRY_COMMIT ? step / 2 : 2 * (step / 2 + RETRY_RELEASE_FIRST_CYCLES);
+        where = $sformatf("rst_n falls %0.1f clk after P, retries from the %s", half_cycles / 2.0,
+                          step % 2 == 0 ? "fall" : "release");
+        program_set(SET_B);
+        apb_write(COMMIT, 32'd1, commit_end);
+        retry_resets(commit_end + half_cycles * clk_period / 2.0, 1'b0, 0.0, step % 2 == 0, 0.0, SET_B, SET_B,
+                     value);
+      end
+
+      // Second fall from 0.5 to 34 clk cycles after the first rise, across
+      // the whole resend
+      GROUP_RETRY_RESEND: begin
+        half_cycles = 9 * (step / 2) / 2 + 1;
+        shadow_set = step % 4 >= 2 ? SET_B : SET_A;
+        where = $sformatf("second rst_n falls %0.1f clk after the first rises, retries from the first %s, shadows %s",
+                          half_cycles / 2.0, step % 2 == 0 ? "fall" : "release", SET_NAMES[shadow_set]);
+        if (shadow_set == SET_B) program_set(SET_B);
+        @(posedge pclk);
+        fall = $realtime + 1.3 * step;
+        retry_resets(fall, 1'b0, half_cycles * clk_period / 2.0, step % 2 == 0, 0.0, SET_A, shadow_set, value);
+      end
+
+      GROUP_RETRY_BOTH: begin
+        program_set(SET_B);
+        if (step < 4) begin
+          @(posedge pclk);
+          fall = $realtime + 5.3 * (step / 2) + 2.1;
+          where = $sformatf("rst_n and presetn fall %0.1f ns after a pclk edge", 5.3 * (step / 2) + 2.1);
+        end
+        else begin
+          apb_write(COMMIT, 32'd1, commit_end);
+          fall = commit_end + (3 * (step / 2) - 4) * clk_period;
+          where = $sformatf("rst_n and presetn fall %0d clk after P", 3 * (step / 2) - 4);
+        end
+        where = {where, $sformatf(", retries from the %s", step % 2 == 0 ? "fall" : "release")};
+        retry_resets(fall, 1'b1, 0.0, step % 2 == 0, 0.0, NO_SET, NO_SET, value);
+      end
     endcase
 
     judge_trial(group, step, where);
@@ -638,11 +829,13 @@ module core_reset_tb;
   function automatic void judge_trial(group_t group, int step, string where);
     string line;
     bit from_reset;
+    bit retry = group >= GROUP_RETRY_IDLE;
+    string name = retry ? "the next picture" : "the picture";
     judge_reads();
-    if (!picture_good) begin
-      if (expected_set == NO_SET) fault($sformatf("the picture must be dropped, it gave %s", picture_result));
-      else if (got_address.size() == first_word) fault("picture dropped, no word written");
-      else fault($sformatf("the picture must be written with set %s, it gave %s", SET_NAMES[expected_set],
+    if (!picture_good && (!retry || next_sent)) begin
+      if (expected_set == NO_SET) fault($sformatf("%s must be dropped, it gave %s", name, picture_result));
+      else if (got_address.size() == first_word) fault($sformatf("%s dropped, no word written", name));
+      else fault($sformatf("%s must be written with set %s, it gave %s", name, SET_NAMES[expected_set],
                            picture_result));
     end
     if (busy_returned)
@@ -651,13 +844,20 @@ module core_reset_tb;
     if (expected_set == NO_SET && core_set_first >= 0.0)
       fault($sformatf("CORE_SET read 1 at %0.1f ns with no set committed since the APB reset", core_set_first));
 
-    line = $sformatf("trial %s %0d (%s): %s", GROUP_NAMES[group], step, where, picture_result);
-    if (busy_good >= 0.0) line = {line, $sformatf(", BUSY 0 for good at %0.1f ns", busy_good)};
-    if (core_set_first >= 0.0) line = {line, $sformatf(", CORE_SET 1 at %0.1f ns", core_set_first)};
-    if (meta_taken > 0 && meta_taken_at > last_rise)
-      line = {line, $sformatf(", sop taken %0.1f clk after rst_n rose", (meta_taken_at - last_rise) / clk_period)};
-    if (pix_taken > 0 && first_pix_at > last_rise)
-      line = {line, $sformatf(", first pixel word %0.1f clk", (first_pix_at - last_rise) / clk_period)};
+    line = $sformatf("trial %s %0d (%s): ", GROUP_NAMES[group], step, where);
+    if (retry) begin
+      line = {line, retry_text};
+      if (next_sent) line = {line, $sformatf(", next picture %s", picture_result)};
+    end
+    else begin
+      line = {line, picture_result};
+      if (busy_good >= 0.0) line = {line, $sformatf(", BUSY 0 for good at %0.1f ns", busy_good)};
+      if (core_set_first >= 0.0) line = {line, $sformatf(", CORE_SET 1 at %0.1f ns", core_set_first)};
+      if (meta_taken > 0 && meta_taken_at > last_rise)
+        line = {line, $sformatf(", sop taken %0.1f clk after rst_n rose", (meta_taken_at - last_rise) / clk_period)};
+      if (pix_taken > 0 && first_pix_at > last_rise)
+        line = {line, $sformatf(", first pixel word %0.1f clk", (first_pix_at - last_rise) / clk_period)};
+    end
     trials++;
     if (trial_faults == "") $display("%s: pass", line);
     else begin
@@ -668,6 +868,17 @@ module core_reset_tb;
     end
 
     from_reset = group == GROUP_IDLE || group == GROUP_IDLE_RESEND;
+    if (retry) begin
+      if (retry_taken_at - last_rise > longest_retry) begin
+        longest_retry = retry_taken_at - last_rise;
+        longest_retry_trial = $sformatf("%s %0d", GROUP_NAMES[group], step);
+      end
+      if (retry_first_pix > longest_retry_pix) begin
+        longest_retry_pix = retry_first_pix;
+        longest_retry_pix_trial = $sformatf("%s %0d", GROUP_NAMES[group], step);
+      end
+      return;
+    end
     if (busy_good > longest_busy) begin
       longest_busy = busy_good;
       longest_busy_trial = $sformatf("%s %0d", GROUP_NAMES[group], step);
@@ -711,6 +922,8 @@ module core_reset_tb;
     longest_core_set = 0.0;
     longest_meta = 0.0;
     longest_pix = 0.0;
+    longest_retry = 0.0;
+    longest_retry_pix = 0.0;
     if (!$value$plusargs("group=%s", only)) only = "";
 
     for (int s = SET_A; s <= SET_C; s++)
@@ -747,6 +960,12 @@ module core_reset_tb;
     if (longest_pix_trial != "")
       $display("longest from rst_n rising until the first pixel word is taken: %s, trial %s",
                cycles_text(longest_pix), longest_pix_trial);
+    if (longest_retry_trial != "")
+      $display("longest from rst_n rising until a COMMIT retry is taken: %s, trial %s", cycles_text(longest_retry),
+               longest_retry_trial);
+    if (longest_retry_pix_trial != "")
+      $display("longest from rst_n rising until the first pixel word is taken under COMMIT retries: %s, trial %s",
+               cycles_text(longest_retry_pix), longest_retry_pix_trial);
     if (trials == 0) $display("CORE RESET FAIL: no trial ran");
     else if (failed_trials == 0) $display("CORE RESET PASS: %0d trials at %0d lanes", trials, dbf_pkg::LANES);
     else $display("CORE RESET FAIL: %0d of %0d trials at %0d lanes, first %s", failed_trials, trials, dbf_pkg::LANES,
