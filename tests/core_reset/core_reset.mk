@@ -4,6 +4,7 @@ CORE_RESET := $(BUILD)/core_reset
 CORE_RESET_BENCH := tests/core_reset/core_reset_tb.sv
 CORE_RESET_LANES := 4 8
 CORE_RESET_FAULT := tests/faults/release_4_0_core_reset.patch
+CORE_RESET_RETRY_FAULT := tests/faults/release_4_0_commit_retry.patch
 
 # Run of the design files $(1) at $(2) lanes into the log $(3)
 # The lane count is set in a copy of the package beside the log. A run
@@ -33,10 +34,12 @@ check-core-reset: $(RTL_FILES) $(CORE_RESET_BENCH)
 
 # The RTL of release 4.0's first layout (94d732c), put back in a copy of
 # rtl/ by the patch, must fail at both lane counts with the bench's own
-# verdict.
-check-core-reset-selftest: $(RTL_FILES) $(CORE_RESET_BENCH) $(CORE_RESET_FAULT)
+# verdict. So must the RTL of 1e4db2f, whose resend waited out refused
+# COMMIT writes, and at least one of its failures must be in a retry group.
+check-core-reset-selftest: $(RTL_FILES) $(CORE_RESET_BENCH) $(CORE_RESET_FAULT) $(CORE_RESET_RETRY_FAULT)
 	@test -n "$(RTL_FILES)" || (echo "core reset: no RTL files, design.json is missing"; exit 1)
 	@test -s $(CORE_RESET_FAULT) || { echo "core reset selftest: $(CORE_RESET_FAULT) is empty"; exit 1; }
+	@test -s $(CORE_RESET_RETRY_FAULT) || { echo "core reset selftest: $(CORE_RESET_RETRY_FAULT) is empty"; exit 1; }
 	@folder=$(CORE_RESET)/release_4_0; \
 	rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ || exit 1; \
 	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$folder < $(CORE_RESET_FAULT) \
@@ -49,4 +52,22 @@ check-core-reset-selftest: $(RTL_FILES) $(CORE_RESET_BENCH) $(CORE_RESET_FAULT)
 			|| { echo "core reset selftest: 94d732c's RTL did not reach the bench's verdict at $$lanes lanes"; \
 			tail -5 $$folder/lanes$$lanes.log; exit 1; }; \
 		echo "core reset selftest: 94d732c's RTL fails at $$lanes lanes: $$(grep -m 1 '^CORE RESET FAIL: ' $$folder/lanes$$lanes.log)"; \
+	done
+	@folder=$(CORE_RESET)/commit_retry; \
+	rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ || exit 1; \
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$folder < $(CORE_RESET_RETRY_FAULT) \
+		|| { echo "core reset selftest: $(CORE_RESET_RETRY_FAULT) does not apply"; exit 1; }; \
+	files=$$(echo "$(RTL_FILES)" | sed "s|\brtl/|$$folder/rtl/|g"); \
+	for lanes in $(CORE_RESET_LANES); do \
+		log=$$folder/lanes$$lanes.log; \
+		if ($(call core_reset_simulate,$$files,$$lanes,$$folder/lanes$$lanes.log)) > /dev/null; then \
+			echo "core reset selftest: 1e4db2f's RTL passed at $$lanes lanes"; exit 1; fi; \
+		grep -q '^CORE RESET FAIL: ' $$log \
+			|| { echo "core reset selftest: 1e4db2f's RTL did not reach the bench's verdict at $$lanes lanes"; \
+			tail -5 $$log; exit 1; }; \
+		grep -Eq '^trial retry-[a-z]+ [0-9]+ \(.*: FAIL ' $$log \
+			|| { echo "core reset selftest: 1e4db2f's RTL failed in no retry group at $$lanes lanes"; exit 1; }; \
+		echo "core reset selftest: 1e4db2f's RTL fails at $$lanes lanes: $$(grep -m 1 '^CORE RESET FAIL: ' $$log)"; \
+		echo "core reset selftest: $$(grep '^group retry-' $$log | sed 's/^group //; s/ trials failed.*//' | paste -sd ',' | sed 's/,/, /g')"; \
+		echo "core reset selftest: $$(grep -E -m 1 '^trial retry-[a-z]+ [0-9]+ \(.*: FAIL ' $$log)"; \
 	done
