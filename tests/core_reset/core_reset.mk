@@ -27,7 +27,7 @@ check-core-reset: $(RTL_FILES) $(CORE_RESET_BENCH)
 	@status=0; \
 	for lanes in $(CORE_RESET_LANES); do \
 		echo "core reset: $$lanes lanes"; \
-		($(call core_reset_simulate,$(RTL_FILES),$$lanes,$(CORE_RESET)/rtl/lanes$$lanes.log)) \
+		($(call core_reset_simulate,$(RTL_FILES),$$lanes,$(CORE_RESET)/rtl/lanes$${lanes}.log)) \
 			|| { echo "core reset: the run at $$lanes lanes failed, see $(CORE_RESET)/rtl/lanes$$lanes.log"; status=1; }; \
 	done; \
 	exit $$status
@@ -46,7 +46,7 @@ check-core-reset-selftest: $(RTL_FILES) $(CORE_RESET_BENCH) $(CORE_RESET_FAULT) 
 		|| { echo "core reset selftest: $(CORE_RESET_FAULT) does not apply"; exit 1; }; \
 	files=$$(echo "$(RTL_FILES)" | sed "s|\brtl/|$$folder/rtl/|g"); \
 	for lanes in $(CORE_RESET_LANES); do \
-		if ($(call core_reset_simulate,$$files,$$lanes,$$folder/lanes$$lanes.log)) > /dev/null; then \
+		if ($(call core_reset_simulate,$$files,$$lanes,$$folder/lanes$${lanes}.log)) > /dev/null; then \
 			echo "core reset selftest: 94d732c's RTL passed at $$lanes lanes"; exit 1; fi; \
 		grep -q '^CORE RESET FAIL: ' $$folder/lanes$$lanes.log \
 			|| { echo "core reset selftest: 94d732c's RTL did not reach the bench's verdict at $$lanes lanes"; \
@@ -60,7 +60,7 @@ check-core-reset-selftest: $(RTL_FILES) $(CORE_RESET_BENCH) $(CORE_RESET_FAULT) 
 	files=$$(echo "$(RTL_FILES)" | sed "s|\brtl/|$$folder/rtl/|g"); \
 	for lanes in $(CORE_RESET_LANES); do \
 		log=$$folder/lanes$$lanes.log; \
-		if ($(call core_reset_simulate,$$files,$$lanes,$$folder/lanes$$lanes.log)) > /dev/null; then \
+		if ($(call core_reset_simulate,$$files,$$lanes,$$folder/lanes$${lanes}.log)) > /dev/null; then \
 			echo "core reset selftest: 1e4db2f's RTL passed at $$lanes lanes"; exit 1; fi; \
 		grep -q '^CORE RESET FAIL: ' $$log \
 			|| { echo "core reset selftest: 1e4db2f's RTL did not reach the bench's verdict at $$lanes lanes"; \
