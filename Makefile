@@ -447,7 +447,7 @@ OWN_LAYOUT_CHECKS := check-layout check-layout-selftest check-spares check-spare
 # (lp-equivalence-rtl) is no check of the head, which keeps release 3.0's
 # RTL: its store wrappers load their read data an edge later and its window
 # unit holds no copy of it.
-OWN_RTL_CHECKS := prove-handoff prove-store-reads words words-selftest ports ports-selftest bench-misses lp-words lp-words-selftest \
+OWN_RTL_CHECKS := prove-handoff prove-store-reads prove-apb-retry words words-selftest ports ports-selftest bench-misses lp-words lp-words-selftest \
 	xprop-rtl xprop-selftest check-survivors check-survivors-selftest check-late-metadata check-late-metadata-selftest \
 	check-core-reset check-core-reset-selftest lp-prove-survivors lp-prove-survivors-selftest \
 	lp-survivor-watch lp-gate-watch lp-gate-watch-mutants
@@ -547,6 +547,36 @@ prove-handoff: formal/handoff.sby formal/handoff_top.sv lp/formal/gate_cell.sv $
 		verdict=$$(cut -d ' ' -f 1 $(HANDOFF_PROOF)/handoff_$$task/status 2>/dev/null); \
 		if [ "$$verdict" = "$$wanted" ]; then echo "prove-handoff: $$task ended $$verdict as it must"; \
 		else echo "prove-handoff: $$task ended '$$verdict', it must end $$wanted"; exit 1; fi; done
+
+# COMMIT retries after a core reset
+# The APB unit is proved equal, output for output in every step, to its copy
+# before the retry mend (1e4db2f, put back by the core reset test's fault
+# patch), in functional mode with resets of the interface's minimum length
+# and no core reset after the start. The same proof with the core reset free
+# must fail, since the mend changes what follows a core reset.
+APB_RETRY_PROOF := $(BUILD)/formal/apb_retry
+APB_RETRY_FAULT := tests/faults/release_4_0_commit_retry.patch
+
+.PHONY: prove-apb-retry
+
+prove-apb-retry: formal/apb_retry.sby formal/apb_retry_env.sv $(APB_RETRY_FAULT) eco/eco2/formal/cells.sv \
+		lp/formal/gate_cell.sv $(RTL_FILES)
+	rm -rf $(APB_RETRY_PROOF) && mkdir -p $(APB_RETRY_PROOF)/copy && cp -r rtl $(APB_RETRY_PROOF)/copy/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(APB_RETRY_PROOF)/copy < $(APB_RETRY_FAULT) \
+		|| { echo "prove-apb-retry: $(APB_RETRY_FAULT) does not apply"; exit 1; }
+	sed 's/^module dbf_apb\b/module dbf_apb_earlier/' $(APB_RETRY_PROOF)/copy/rtl/dbf_apb.sv > $(APB_RETRY_PROOF)/dbf_apb_earlier.sv
+	grep -q '^module dbf_apb_earlier\b' $(APB_RETRY_PROOF)/dbf_apb_earlier.sv \
+		|| { echo "prove-apb-retry: no module dbf_apb in the patched copy"; exit 1; }
+	cp formal/apb_retry.sby formal/apb_retry_env.sv $(APB_RETRY_PROOF)/
+	cd $(APB_RETRY_PROOF) && sed -i 's|^\.\./|$(CURDIR)/|' apb_retry.sby && \
+		TMPDIR=/tmp timeout 3600 sby -f --prefix apb_retry apb_retry.sby > apb_retry.log 2>&1; \
+		echo "proof tool exit $$?" >> apb_retry.log
+	@status=0; for entry in no_core_reset:PASS core_reset_free:FAIL; do \
+		task=$${entry%%:*}; wanted=$${entry#*:}; \
+		verdict=$$(cut -d ' ' -f 1 $(APB_RETRY_PROOF)/apb_retry_$$task/status 2>/dev/null); \
+		if [ "$$verdict" = "$$wanted" ]; then echo "prove-apb-retry: $$task ended $$verdict as it must"; \
+		else echo "prove-apb-retry: $$task ended '$$verdict', it must end $$wanted"; status=1; fi; done; \
+	test $$status -eq 0 || { tail -5 $(APB_RETRY_PROOF)/apb_retry.log; exit 1; }
 
 # Store reads over two cycles
 # The multicycle path of the top-neighbour store reads needs every store read
