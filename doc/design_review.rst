@@ -183,13 +183,17 @@ bench run, and its formal proof passes at 4 and 8 lanes.
        picture start had no defined configuration.
      - A picture start with no newer set reuses the last one. After a core
        reset the core asks again, the APB side sends its newest committed
-       set and holds ``BUSY`` high until the core holds it, and a picture
-       start waits for it, so the next picture uses it. With no set committed
-       since the last APB reset, the picture is dropped.
+       set, whatever the bus carries, and holds ``BUSY`` high until the core
+       holds it, and a picture start waits for it, so the next picture uses
+       it. With no set committed since the last APB reset, the picture is
+       dropped.
      - ``resets`` runs, and the core reset test (``make check-core-reset``,
-       337 trials at each lane count, R46), which fails 242 and 239 trials
-       on the RTL of release 4.0's first layout (94d732c), where ``BUSY``
-       fell and the picture was dropped before the set came back
+       465 trials at each lane count, R46, R50), which fails 362 and 359
+       trials on the RTL of release 4.0's first layout (94d732c), where
+       ``BUSY`` fell and the picture was dropped before the set came back,
+       and 86 and 85 on that of 1e4db2f, where COMMIT writes back to back
+       held the set back. Without a core reset the APB unit is proved equal
+       to 1e4db2f's in every output (``make prove-apb-retry``, R50)
      - passes
 
 Release 3.0 plan

@@ -318,12 +318,15 @@ synchroniser (2 ``clk`` cycles), the core's ask (1 ``clk``), its crossing and
 the request (3 ``pclk``), the request's crossing and the acknowledge (3
 ``clk``), its crossing and the fall of the request (3 ``pclk``), that fall's
 crossing (3 ``clk``), the settle count (4 ``clk``) and one edge of phase
-uncertainty at each of the five synchronisers. A COMMIT transfer on the bus
-when the APB side would send the set holds the sending back for that
-transfer. The core reset test (``make check-core-reset``) measured at most 299.8 ns from ``rst_n`` rising until a
-read showed ``CORE_SET`` high, 324.4 ns until ``BUSY`` read low for good, and
-241.5 ns until the first pixel word was taken, with reads every 2 ``pclk``
-cycles (R46).
+uncertainty at each of the five synchronisers. The bound holds whatever the
+bus carries, since a COMMIT refused while ``BUSY`` is high does not hold the
+sending back. The core reset test (``make check-core-reset``) measured at
+most 299.8 ns from ``rst_n`` rising until a read showed ``CORE_SET`` high,
+324.4 ns until ``BUSY`` read low for good, and 241.5 ns until the first pixel
+word was taken, with reads every 2 ``pclk`` cycles (R46). With COMMIT written
+back to back from within the reset or from its release, the first write
+taken after the release ended at most 323.3 ns after ``rst_n`` rose, and the
+first pixel word was taken at most 241.5 ns after it (R50).
 
 If no set has been committed since the last APB reset, nothing waits. The
 next picture is dropped as it starts, and ``BUSY`` keeps its value. In test

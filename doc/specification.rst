@@ -562,8 +562,8 @@ flight and clears both configuration entries and the pending and last sets.
 ``pix_ready``, ``meta_ready`` and ``fbw_valid`` stay low while the core is in
 reset. The decoder restarts at a picture start. The core asks for a set
 again, and if one has been committed since the last APB reset, the APB side
-sends the newest committed set and keeps ``BUSY`` high until the core holds
-it. A picture start waits at the head of the metadata until then
+sends the newest committed set, whatever the bus carries, and keeps ``BUSY``
+high until the core holds it. A picture start waits at the head of the metadata until then
 (``set_wait`` from ``u_apb`` to the sequencer), so the next picture uses that
 set. With none committed, the start does not wait and the picture is
 dropped, and in test mode it does not wait either. The Oconee-DBF interface
