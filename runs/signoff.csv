@@ -21,21 +21,21 @@ oconee_dbf_area,bench_lanes,4
 oconee_dbf_area,bench_mb_cycles,152.26
 oconee_dbf_area,bench_steady_from_ns,156233
 oconee_dbf_area,bench_steady_to_ns,308504
-oconee_dbf_area,cell_area_um2,1.07556e+06
+oconee_dbf_area,cell_area_um2,1.09291e+06
 oconee_dbf_area,core_area_um2,3.21881e+06
 oconee_dbf_area,die_area_um2,3.28462e+06
 oconee_dbf_area,excepted_endpoints,4536
 oconee_dbf_area,exceptions,10
-oconee_dbf_area,hold_slack_ns,0.110918
+oconee_dbf_area,hold_slack_ns,0.1101
 oconee_dbf_area,max_delays_ns,48.333
 oconee_dbf_area,mb_lane_cycles,609.04
 oconee_dbf_area,multicycles,3
 oconee_dbf_area,period_ns,8.333
-oconee_dbf_area,power_mw,32.9581
-oconee_dbf_area,setup_slack_ns,0.364581
-oconee_dbf_area,synth_cells,50533
+oconee_dbf_area,power_mw,33.1058
+oconee_dbf_area,setup_slack_ns,0.500211
+oconee_dbf_area,synth_cells,50535
 oconee_dbf_area,timed_endpoints,37765
-oconee_dbf_area,wire_length_um,4.19759e+06
+oconee_dbf_area,wire_length_um,4.25867e+06
 oconee_dbf_eco1,bench_lanes,4
 oconee_dbf_eco1,bench_mb_cycles,152.26
 oconee_dbf_eco1,bench_steady_from_ns,176232
