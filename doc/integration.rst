@@ -14,11 +14,11 @@ These notes describe release 4.0 (``ID`` 0x0DBF_0400). It is release 3.0's
 function at 120 MHz, made again from synthesis as a new full-mask layout for
 the chip's smaller slot, with the pins on release 3.0's edges and in its
 order. Its RTL differs from release 3.0's in ``ID`` and in the way the core
-takes the committed set back after a core reset (R46), and without a core
-reset every output is release 3.0's. The layout uses the floorplan and flow
-of R39's final round (routed DEF ``c1b9caa1...``). The whole sign-off run
-R48 judged it in the working tree (SIGNOFF PASS on ``oconee_dbf_area``, 30
-checks), and the hand-off views below were written from that run. Each
+takes the committed set back after a core reset (R46, R50), and without a
+core reset every output is release 3.0's. The layout uses the floorplan and
+flow of R39's final round (routed DEF ``ef33770e...``). The whole sign-off
+run R50 judged it in the working tree (SIGNOFF PASS on ``oconee_dbf_area``,
+31 checks), and the hand-off views below were written from that run. Each
 figure below names its run, and a figure from one of the project's scripts
 also names the script.
 
@@ -67,8 +67,9 @@ a macro reads the LEF and, at each corner, the Liberty view of that corner.
 A chip that times the block flat reads ``oconee_dbf.v`` with the SPEF of the
 corner and keeps the block's derates from the SDC. The chip's LVS and GDS
 merge take ``oconee_dbf_power.v`` and ``oconee_dbf.gds``. The figures below
-are from the views of R48, whose manifest names commit e16b6e0 and a clean
-tree.
+are from the views of R50, whose manifest names commit ada838b with one
+document, the README, changed in the working tree. The clean clone's views
+(R51) come from the same routed DEF, and its manifest names a clean tree.
 
 Outline and pins
 ----------------
@@ -76,14 +77,14 @@ Outline and pins
 The die is 3381.12 x 971.46 um (3,284,623 um2, 3.480:1), within the chip's
 slot of 3,310,609 um2 at 3.5:1. The core is 3365.76 x 956.34 um (3.519:1),
 inset 7.68 um from the west and east edges and 7.56 um from the south and
-north edges (R48). The Oconee-DBF specification (Floorplan) derives both.
+north edges (R50). The Oconee-DBF specification (Floorplan) derives both.
 The views describe the block in R0 with the decoder side to the north, which
 is the only orientation that sign-off judged. The abstract declares no
 symmetry.
 
 The 301 signal pins keep release 3.0's edges, layers, sizes and order. Their
 centres, measured from the block's origin at its south-west corner, are
-(R48 abstract):
+(R50 abstract):
 
 ================ ====== ======= ===== ============================================
 interface        edge   layer   pins  centres (um)
@@ -112,7 +113,7 @@ The block's tracks on Metal1 to Metal5 lie on multiples of 0.48 um in x and
 0.42 um in y, the kit's pitches, so an origin on such multiples keeps the
 pins on the chip's tracks. Inside the block, signals use Metal1 to Metal5 and
 the grid uses Metal1, Metal4, Metal5 and TopMetal1. Sign-off found no net
-above Metal5 and no supply above TopMetal1 (R48).
+above Metal5 and no supply above TopMetal1 (R50).
 
 Keep-out
 ~~~~~~~~
@@ -121,7 +122,7 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip
 therefore routes nothing across the block below TopMetal2, and it reaches each
 pin from outside the outline on the pin's layer: Metal2 from the north and
 south, Metal3 from the west. TopMetal2 over the whole outline belongs to the
-chip, and the block holds no TopMetal2 shape (R48, ``scripts/check_tm2.py``).
+chip, and the block holds no TopMetal2 shape (R50, ``scripts/check_tm2.py``).
 The chip's cells may abut the outline, since the block's cells stay inside its
 core.
 
@@ -147,14 +148,14 @@ VDD    44     2.2        64.38                 3315.18               75.60      
 
 So the straps alternate ``VSS`` and ``VDD`` every 37.8 um, with 35.6 um of
 space between neighbours, and a ``VSS`` strap is the last at the east end
-(R48 abstract).
+(R50 abstract).
 
 Each Liberty view has the supply pins as ``pg_pin`` groups, ``VDD`` of type
 ``primary_power`` and ``VSS`` of type ``primary_ground``, with
 ``voltage_map`` entries of 1.08 V (slow), 1.20 V (typical) or 1.32 V (fast)
 for ``VDD`` and 0 V for ``VSS``. Every one of the 301 signal pins names
 ``VDD`` as its ``related_power_pin`` and ``VSS`` as its
-``related_ground_pin`` (R48 views).
+``related_ground_pin`` (R50 views).
 
 TopMetal2 grid
 ~~~~~~~~~~~~~~
@@ -177,7 +178,7 @@ run 3381 um side by side, so a ``VDD`` and a ``VSS`` strap must be at least
 line that runs beside them. The technology LEF carries the rule in TopMetal2's
 spacing table. In the kit's KLayout deck it is one of the recommended rules,
 which a run with those turned off does not check. The block adds nothing to
-this check, as it has no TopMetal2 (R48, ``scripts/check_tm2.py``).
+this check, as it has no TopMetal2 (R50, ``scripts/check_tm2.py``).
 
 Power, current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,43 +189,44 @@ activity at full load.
 ================================= ================ ================ ================
 figure (workload run, 120 MHz)    fast             typical          slow
 ================================= ================ ================ ================
-power                             40.76 mW         32.96 mW         26.97 mW
-current from ``VDD``              30.9 mA          27.5 mA          25.0 mA
-static drop, ``VDD``              0.268%, 3.54 mV  0.265%, 3.18 mV  0.262%, 2.83 mV
-static drop, ``VSS``              0.119%, 1.57 mV  0.117%, 1.40 mV  0.115%, 1.25 mV
-worst current density, of 80% of  20.5%, ``VDD``   18.7%, ``VDD``   17.4%, ``VDD``
+power                             40.95 mW         33.11 mW         27.09 mW
+current from ``VDD``              31.0 mA          27.6 mA          25.1 mA
+static drop, ``VDD``              0.269%, 3.55 mV  0.265%, 3.17 mV  0.261%, 2.82 mV
+static drop, ``VSS``              0.119%, 1.57 mV  0.118%, 1.41 mV  0.116%, 1.26 mV
+worst current density, of 80% of  20.8%, ``VDD``   19.1%, ``VDD``   17.5%, ``VDD``
 the LEF limit                     Metal1           Metal1           Metal1
 ================================= ================ ================ ================
 
 The corners are 1.32 V and -40 C (fast), 1.20 V and 25 C (typical) and
-1.08 V and 125 C (slow). Every figure in the table is from R48. The typical
-column is its whole sign-off run, and the fast and slow columns are its runs
-of power and drop alone at those corners, on the same layout (``make
-power-corners``). The current is the power over the corner's supply voltage,
-and the current density is the project's own check (``scripts/check_em.py``)
-on each run's currents. The typical power splits as follows (R48), against
-33.41 mW for release 3.0 on the same workload (R35):
+1.08 V and 125 C (slow). The typical column is the whole sign-off run of
+R50. The fast and slow columns are runs of power and drop alone at those
+corners (``make power-corners``, R51), on a clean clone whose routed DEF is
+R50's byte for byte. The current is the power over the corner's supply
+voltage, and the current density is the project's own check
+(``scripts/check_em.py``) on each run's currents. The typical power splits
+as follows (R50), against 33.41 mW for release 3.0 on the same workload
+(R35):
 
 ================================ ==========
 power at full load, typical      mW
 ================================ ==========
-clock network                    8.85
-registers                        12.24
-combinational logic              5.13
+clock network                    9.02
+registers                        12.27
+combinational logic              5.08
 SRAM macros                      6.74
-total                            32.96
+total                            33.11
 ================================ ==========
 
-Of the total, 24.78 mW is internal power, 8.16 mW switching and 0.017 mW
+Of the total, 24.88 mW is internal power, 8.21 mW switching and 0.017 mW
 leakage. The power rests on the Liberty power of each corner, the SRAMs'
 included, and on activity from a simulation without cell delays, which leaves
 out glitch power. It is therefore an estimate. The Liberty views carry timing
 alone, with no power groups, so the chip takes the block's power from this
 table.
 
-Sign-off's worst ``VDD`` drop lies at ``rebuffer12825``, at x 3269.39, y 87.27
+Sign-off's worst ``VDD`` drop lies at ``rebuffer1594``, at x 3273.09, y 109.79
 um by the write port's channel, and its worst ``VSS`` drop at
-``clkbuf_leaf_15_clk_tap_7_0``, at x 3363.72, y 144.02 um (R48). Release 3.0's
+``u_fbw.fbw_data[55]$_DFFE_PP_``, at x 3364.74, y 38.10 um (R50). Release 3.0's
 drop was 0.05% a rail (R35). The analysis takes every TopMetal1 strap as an
 ideal supply over its whole length, which is sign-off's default for a block,
 so it covers only the block's rails, Metal4 and Metal5 straps and vias. The
@@ -233,17 +235,17 @@ limit of 2% a rail is shared between the two levels.
 
 As an estimate of the drop along a strap, TopMetal1 has 0.021 ohm a square in
 the technology LEF, so a 956.78 um strap is 9.1 ohm from end to end. At the
-typical corner each ``VDD`` strap carries about 0.62 mA (27.5 mA over 44
-straps). Spread evenly, that drops 2.8 mV (0.24%) at the far end of a strap
+typical corner each ``VDD`` strap carries about 0.63 mA (27.6 mA over 44
+straps). Spread evenly, that drops 2.9 mV (0.24%) at the far end of a strap
 fed at one end only, and 0.7 mV (0.06%) in the middle of one fed at both
 ends. The logic band draws more than the macro rows, so the worst strap
 carries more.
 
 In the current-density check on the typical currents the worst ``VSS`` segment
-is on Metal1 at 17.9%, and the Metal4 straps reach 8.6% on ``VDD`` (R48). The
+is on Metal1 at 17.4%, and the Metal4 straps reach 7.5% on ``VDD`` (R50). The
 TopMetal1 straps carry almost no current there because of the ideal feed. Fed
-by the chip, a strap carries about its 0.62 mA share at the typical corner,
-0.28 mA/um against the 12 mA/um that 80% of the LEF's TopMetal1 limit allows.
+by the chip, a strap carries about its 0.63 mA share at the typical corner,
+0.29 mA/um against the 12 mA/um that 80% of the LEF's TopMetal1 limit allows.
 
 Clocks
 ------
@@ -258,59 +260,61 @@ signed off: 8.333 ns (120 MHz) for ``clk`` and 20 ns (50 MHz) for ``pclk``
 in functional mode, and 40 ns (25 MHz) for both in scan shift. Either clock
 may run slower than signed off, or stop outside a reset pulse.
 
-The Liberty views give the clock pins 34.0, 33.4 and 33.2 fF for ``clk`` and
-65.8, 60.3 and 55.0 fF for ``pclk`` at the slow, typical and fast corners
-(R48 views). The constraints drive each clock pin from an ``sg13g2_buf_4``,
+The Liberty views give the clock pins 37.4, 36.5 and 35.9 fF for ``clk`` and
+54.6, 50.3 and 46.2 fF for ``pclk`` at the slow, typical and fast corners
+(R50 views). The constraints drive each clock pin from an ``sg13g2_buf_4``,
 like the other inputs. The chip should keep the transition at these pins at
 or below 0.5 ns, the specification's clock-slew limit.
 
 The table gives the rising-edge latency from each clock pin to the register
 and SRAM clock pins. The mean is sign-off's, taken midway between the early
 and late arrival at each register and averaged over the registers, and the
-port budgets count from it (R48). The latest arrival and the skew are the
+port budgets count from it (R50). The latest arrival and the skew are the
 project's clock check (``scripts/check_clock.tcl``), which takes the late
 arrival with the block's derates on sign-off's parasitics of each corner
-(``build/signoff/full/parasitics``, R48). The last column is the furthest
-that a port register's clock lies from the mean (sign-off, R48).
+(``build/signoff/full/parasitics``, R50). The last column is the furthest
+that a port register's clock lies from the mean (sign-off, R50).
 
 ======== ====== ========== =============== ========== ===============
 corner   clock  mean (ns)  latest, derated skew (ns)  port registers
                            (ns)                       off mean (ns)
 ======== ====== ========== =============== ========== ===============
-slow     clk    2.201      2.494           0.285      0.107
-slow     pclk   1.041      1.139           0.038      0.019
-typical  clk    1.431      1.628           0.194      0.074
-typical  pclk   0.653      0.721           0.035      0.017
-fast     clk    0.995      1.137           0.134      0.053
-fast     pclk   0.435      0.486           0.031      0.014
+slow     clk    2.376      2.696           0.261      0.088
+slow     pclk   0.877      0.990           0.091      0.043
+typical  clk    1.536      1.749           0.179      0.073
+typical  pclk   0.546      0.621           0.063      0.030
+fast     clk    1.063      1.230           0.145      0.054
+fast     pclk   0.362      0.411           0.043      0.020
 ======== ====== ========== =============== ========== ===============
 
 Functional and shift mode give the same figures at every corner, because the
 mode changes only the enables of the clock gates and not the tree. The
-latest ``clk`` sink is a read-data register of the top-neighbour store
-``u_top_store0`` at the slow corner and a register of the horizontal pass
-(``u_pass_h.p_st_wdata``) at the typical and fast corners. The earliest is
-the clock pin of the input window SRAM ``u_in_buf0`` at every corner. The
-clock check finds the worst clock transition inside the block at 0.241 ns at
-the slow corner (R48), and sign-off's clock skew figure is 0.240 ns (R48),
-within the specification's 0.6 ns. Release 3.0's tree had a mean of 2.34 ns
-and a derated latest arrival of 2.424 ns at the slow corner (R35). That
-arrival rests on the clock check's own extraction, which gives this layout's
-latest arrival 0.141 ns earlier than sign-off's parasitics do (R46).
+latest ``clk`` sink is a register of the horizontal pass
+(``u_pass_h.p_st_wdata``) at the slow corner and a configuration register of
+the sequencer (``cfg_q`` in ``u_seq.g_entry``) at the typical and fast corners.
+The earliest is a register of the vertical pass
+(``u_pass_v.g_vertical.g_save``) at the slow corner and the sequencer's
+``u_seq.w_slot_q`` at the typical and fast corners. The clock check finds the
+worst clock transition inside the block at 0.366 ns at the slow corner
+(R50), and sign-off's clock skew figure is 0.247 ns (R50), within the
+specification's 0.6 ns. Release 3.0's tree had a mean of 2.34 ns and a
+derated latest arrival of 2.424 ns at the slow corner (R35). That arrival
+rests on the clock check's own extraction, which gives this layout's latest
+arrival 0.131 ns earlier than sign-off's parasitics do (R50).
 
 For clock balancing, take the mean as the block's insertion delay at its
 ``clk`` and ``pclk`` pins. The chip's registers that talk to the block then
 see their clock edge when the block's registers see theirs, which is what the
 port budgets assume. For example, at the slow corner the chip delivers ``clk``
-to the block's pin 2.201 ns ahead of the edge at the decoder's registers, and
-0.995 ns ahead at the fast corner. The block's port registers lie within
-0.107 ns of the mean, and both the block's port timing and the Liberty views
+to the block's pin 2.376 ns ahead of the edge at the decoder's registers, and
+1.063 ns ahead at the fast corner. The block's port registers lie within
+0.088 ns of the mean, and both the block's port timing and the Liberty views
 include that spread, so the chip adds no margin of its own for it.
 
 The Liberty views carry the latency as the clock-tree-path arcs of ``clk`` and
 ``pclk``, as a function of the transition at the pin, scaled by the block's
 derates (late 1.092 on the maximum, early 0.95 on the minimum). For ``clk``
-at the slow corner and a sharp edge they give 1.822 ns and 2.415 ns (R48
+at the slow corner and a sharp edge they give 2.004 ns and 2.611 ns (R50
 views). Balance to the mean, and time the chip with the views' arcs or flat
 from the netlist and the corner's SPEF.
 
@@ -320,7 +324,7 @@ Ports and budgets
 Each port belongs to one clock, as listed below. Every crossing between
 ``clk`` and ``pclk`` lies inside the block and goes through a two-stage
 synchroniser or into a register that a synchronised handshake enables (171
-crossings, R48). The chip declares the two clocks asynchronous. The block was
+crossings, R50). The chip declares the two clocks asynchronous. The block was
 timed with each input driven by an ``sg13g2_buf_4`` and each output loaded
 with 10 fF, and the hand-off SDC files keep both.
 
@@ -328,8 +332,8 @@ A budget is the time that the chip uses outside the block, before an input pin
 or after an output pin, counted from the mean clock arrival at the block's
 registers (Oconee-DBF interface, Ports). The hand-off SDC writes each port
 delay against the register clock pin that sign-off took at that mean:
-``u_pass_h.g_horizontal.g_result[2].column_q[4][0]$_DFFE_PP_/CLK`` for
-``clk`` and ``u_apb.committed_q[121]$_DFFE_PP_/CLK`` for ``pclk`` (R48). The
+``u_top_store2.rdata_q[9]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_apb.y_stride_q[9]$_DFFE_PP1P_/CLK`` for ``pclk`` (R50). The
 minimum is 0 ns on every budgeted port, so the chip holds an input until at
 least the mean arrival, and an output does not change before it.
 
@@ -356,11 +360,11 @@ resets          clk    ``rst_n``                                    asynchronous
 resets          pclk   ``presetn``                                  asynchronous asynchronous
 =============== ====== ============================================ ============ ==============
 
-As sign-off timed the ports, the signed-off layout leaves 0.594 ns of setup
-at the slow corner on the write port's outputs (``fbw_addr[30]``) and
-0.494 ns on its input ``fbw_ready``. The least hold at a port is 0.111 ns at
+As sign-off timed the ports, the signed-off layout leaves 0.748 ns of setup
+at the slow corner on the write port's outputs (``fbw_addr[18]``) and
+1.164 ns on its input ``fbw_ready``. The least hold at a port is 0.136 ns at
 the fast corner, from ``scan_in[7]`` in both modes, and on the outputs it is
-0.224 ns on ``apb_prdata[4]`` (R48).
+0.203 ns on ``apb_prdata[15]`` (R50).
 
 Resets
 ------
@@ -422,10 +426,10 @@ chain  clock  ``scan_in``, y (um)  ``scan_out``, y (um)  flops
 total                                                    8,407
 ====== ====== ==================== ===================== =========
 
-The pin places are R48's abstract and the chain lengths its
+The pin places are R50's abstract and the chain lengths its
 ``scan_chains.tsv``, which gives the order of every chain. The test program
 must take release 4.0's ``scan_chains.tsv``. The project's scan shift
-simulation through all eight chains on the routed netlist passes (R48:
+simulation through all eight chains on the routed netlist passes (R50:
 seven chains of 1,149 flops on ``clk`` and one of 364 on ``pclk``).
 
 Shift runs at 25 MHz (40 ns) on both ``clk`` and ``pclk``, with ``scan_en``
@@ -452,7 +456,9 @@ all ones  ``A_BM``
 1         ``A_DLY``
 ========= ==================================================================
 
-Each tied pin has a tie cell of its own beside it (R39). No BIST controller
+Each of the 1,510 tied pins has a tie cell of its own, which drives nothing
+else. The tie cells lie 53 to 259 um from their pins, centre to centre along
+x plus y, and half of them within 70 um (R50 layout). No BIST controller
 and no memory test pin reaches the block's boundary, so the chip's memory test
 cannot reach the arrays. Scan covers the wrappers' flops round each macro, the
 read-data capture flops included, but not the arrays.
@@ -465,31 +471,32 @@ Bit ``n`` of ``ID[7:0]`` has a tie-high cell ``u_high`` and a tie-low cell
 logic, which gives 1 when the tie-high drives its first input and the
 tie-low its second, and 0 the other way round. Every bit reads 0. The
 sixteen cells lie in the APB unit at the west end, with their origins in x
-20.2 to 38.9 um and y 317.5 to 536.8 um (R48 layout). A metal-only fix flips
+16.8 to 39.4 um and y 313.7 to 578.3 um (R50 layout). A metal-only fix flips
 a bit by swapping the two cells' output wires in metal and via layers alone,
 as in release 2.0, where a trial did so on Metal1 to Metal3 and Via1 to Via2
 (R28). The trial on release 4.0's layout flipped bit 0 from 0 to 1 on two
-cells, on Metal1 to Metal3 and Via1 to Via2, with no router marker (R48).
+cells, on Metal1 to Metal3 and Via1 to Via2, with no router marker (R50).
 
-The layout holds 112 complete spare clusters of 16 cells, 2.02% of the
+The layout holds 112 complete spare clusters of 16 cells, 1.99% of the
 standard-cell area, and every logic cell has a whole cluster within 150 um
-(130.2 um at worst, at a cell of ``u_dbk_buf0``'s wrapper). None is used (R48,
-``scripts/check_spares.py``). ``spares.rpt`` lists every spare cell, and the
-Oconee-DBF release history (Release 1.2, Spare cells) describes the clusters
-and how a metal fix uses them.
+(134.5 um at worst, at a cell of the vertical pass ``u_pass_v``). None is
+used (R50, ``scripts/check_spares.py``). ``spares.rpt`` lists every spare
+cell, and the Oconee-DBF release history (Release 1.2, Spare cells)
+describes the clusters and how a metal fix uses them.
 
 Fill and density
 ----------------
 
 The block is delivered unfilled. Its GDS holds the routed block with the kit's
-standard-cell and SRAM layouts merged in, the 77,236 filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells, R48 layout), the pin
+standard-cell and SRAM layouts merged in, the 75,762 filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells, R50 layout), the pin
 shapes with their labels and the placement boundary. It holds no metal fill on
 any layer, no Activ or GatPoly fill, no TopMetal2, no seal ring and no
 passivation opening.
 
-The kit's density rules ran on release 4.0's GDS (``make decks-density``,
-R48). Without fill the block is under the minimum of every metal layer and of
+The kit's density rules ran on the GDS of release 4.0's previous layout
+(routed DEF ``c1b9caa1...``, ``make decks-density``, R48), not on this one.
+Without fill that block was under the minimum of every metal layer and of
 Activ, and over no maximum:
 
 =========== =============== =================================================
@@ -526,7 +533,7 @@ GFil.g                      GatPoly, at least 15% over the whole area
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so a fill
 step that respects the abstract leaves the block empty, and the fill has to be
 made on the merged GDS. For example, the block's TopMetal1 is only its 89
-straps, which cover 5.7% of the outline (R48 abstract) against the 25%
+straps, which cover 5.7% of the outline (R50 abstract) against the 25%
 minimum of TM1.c, and its TopMetal2 is empty.
 
 Timing views and models
@@ -544,11 +551,11 @@ uncertainty, so the chip applies its own at the ports. Only the
 minimum-period values of ``clk`` and ``pclk`` include the 0.28 ns setup
 uncertainty. Path exceptions written with ``-to`` do not enter the models,
 which concerns only the crossings inside the block. Every view has the 301
-signal pins and 558 timing groups (R48 views).
+signal pins and 558 timing groups (R50 views).
 
 On sign-off's own parasitics, the router's timer reads this layout's worst
-paths slower than sign-off's timer, which costs those endpoints 0.06 to 0.31
-ns of setup and 0.01 to 0.04 ns of hold against sign-off (R48,
+paths slower than sign-off's timer, which costs those endpoints 0.05 to 0.21
+ns of setup and 0.003 to 0.037 ns of hold against sign-off (R50,
 ``scripts/correlation.py``). The views are written by that timer, so their
 late arcs lean to the safe side of sign-off, while their early arcs may be as
 much too long. The chip should allow for that in its hold margin at the
@@ -567,7 +574,7 @@ Liberty views at all three corners, so no timing figure rests on a
 typical-only SRAM model. At the fast corner the kit characterises the SRAMs
 at -55 C and the cells at -40 C.
 
-The SPEF files are the extractions that sign-off timed in R48, for flat timing
+The SPEF files are the extractions that sign-off timed in R50, for flat timing
 with ``oconee_dbf.v``. The kit's extraction rules are nominal only, so
 sign-off takes maximum and minimum RC as the nominal capacitance times 1.12
 and 0.88, and it times the slow corner with ``rcmax``, the typical with
@@ -576,14 +583,14 @@ double-width clock trunks at their layer's single width, so the SPEF files
 give those wires twice their drawn resistance and less than their drawn
 capacitance (R40). Timing with them is pessimistic on the trunks.
 
-Sign-off's slack inside the block, in both modes (R48):
+Sign-off's slack inside the block, in both modes (R50):
 
 ========= ============== ==============
 corner    setup (ns)     hold (ns)
 ========= ============== ==============
-slow      +0.365         +0.324
-typical   +1.735         +0.209
-fast      +2.374         +0.111
+slow      +0.500         +0.356
+typical   +1.846         +0.219
+fast      +2.446         +0.110
 ========= ============== ==============
 
 The two SDC files are the block's constraints as signed off, written from the
@@ -601,7 +608,7 @@ grade.
 The power, the current, the IR drop and the current density rest on the
 Liberty power of each corner and on activity from a simulation without cell
 delays, so they are estimates. LVS took each SRAM as the kit's layout,
-checked against its own GDS and at its edge (R48).
+checked against its own GDS and at its edge (R50).
 
 Changes from release 3.0
 ------------------------
@@ -618,7 +625,7 @@ The LEF abstract changes in these ways, and in no other:
   y 546.42 to 485.52 um. Each west pin moves 41.16 to 60.90 um south.
 - Every signal pin keeps its name, direction, layer, size and place in the
   order of its edge (``flow/pin_order.py --check`` against release 3.0's
-  table passes on R48's abstract). Its antenna figures are those of the new
+  table passes on R50's abstract). Its antenna figures are those of the new
   layout.
 - Supply pins: ``VDD`` has 44 TopMetal1 rectangles and ``VSS`` 45, against
   50 each in release 3.0. They keep release 3.0's width and x places, the
@@ -628,9 +635,10 @@ The LEF abstract changes in these ways, and in no other:
 What was not run
 ----------------
 
-- Any metal fill, and the kit's extra DRC rules on release 4.0's GDS.
+- Any metal fill, the kit's extra DRC rules on release 4.0's GDS, and its
+  density rules on this layout's GDS.
 - The kit's extra DRC rules in the whole run (``[decks] extra_rules =
-  false``). Sign-off ran 590 rules of the kit's deck with no marker (R48).
+  false``). Sign-off ran 590 rules of the kit's deck with no marker (R50).
 - A report of the clock pins' transitions at the chip's boundary.
 - The IR drop with the chip's feed points, and any dynamic drop.
 - Power at a fast corner at high temperature, which the kit does not
