@@ -1071,7 +1071,7 @@ own check (``make check-em``) on each run's currents.
 Release 4.0
 -----------
 
-Release 4.0 is commit 1e4db2f (runs R38 to R49). It is release 3.0's
+Release 4.0 is commit ada838b (runs R38 to R51). It is release 3.0's
 function, clock and grade as a new full-mask layout in the chip's slot of at
 most 3,310,609 um2 at 3.5:1: a die of 3381.12 x 971.46 um, 20.6% below
 release 1.0's, with every interface on its edge in release 3.0's pin order
@@ -1090,10 +1090,15 @@ set after a core reset: ``BUSY`` fell before the APB side had sent the set
 again, and a picture that started in that time was dropped. The repair keeps
 ``BUSY`` high until the core holds the set and holds the next picture's
 start until then (R46), and the layout was made again from it with the same
-floorplan, flow and ``ID`` before hand-off (R48, R49). The core reset test,
-the clock check on sign-off's parasitics and the checks of pass 2 on the
-release's bench came with it, and the new mutant draw's six survivors each
-have an own check or proof (R47).
+floorplan, flow and ``ID`` (commit 1e4db2f, DEF ``c1b9caa1``, R48, R49). The
+core reset test, the clock check on sign-off's parasitics and the checks of
+pass 2 on the release's bench came with it, and the new mutant draw's six
+survivors each have an own check or proof (R47). In that RTL a refused
+COMMIT still held back the sending of the set, so COMMIT writes back to back
+kept the core from its set for as long as they went on. The sending now
+waits only for a COMMIT that will be taken, and the layout was made again
+with the same floorplan, flow and ``ID`` before hand-off (R50, R51). Without
+a core reset the APB unit is proved equal to 1e4db2f's in every output.
 
 Targets and measured figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1101,37 +1106,37 @@ Targets and measured figures
 The limits are ``signoff/oconee_dbf_area.limits.toml``, release 3.0's with
 the die area at most 3,310,609 um2, and ``signoff/oconee_dbf_area.toml``
 sets release 3.0's power and ``bench_mb_cycles`` as goals. The figures are
-those of the whole sign-off run and own checks in the working tree (R48) and
-of ``make signoff`` on a clean clone of 1e4db2f (R49), whose routed DEF is
-R48's byte for byte.
+those of the whole sign-off run and own checks in the working tree (R50) and
+of ``make signoff`` on a clean clone of ada838b (R51), whose routed DEF is
+R50's byte for byte.
 
 =================================== ==================== ==================== ================ ==========
 target                              limit                release 4.0          release 3.0      run
 =================================== ==================== ==================== ================ ==========
-die area                            at most 3,310,609    3,284,623 um2        4,138,262 um2    R48
+die area                            at most 3,310,609    3,284,623 um2        4,138,262 um2    R50
                                     um2
-power on the workload (typical)     at most 33.41 mW     32.958 mW            33.41 mW         R48
-power, fast / slow                  n/a                  40.763 / 26.966 mW   41.31 /          R48
+power on the workload (typical)     at most 33.41 mW     33.106 mW            33.41 mW         R50
+power, fast / slow                  n/a                  40.95 / 27.09 mW     41.31 /          R51
                                                                               27.34 mW
-``bench_mb_cycles``                 at most 152.26       152.26               152.26           R48
-outputs in every cycle              release 3.0's        equal on all 12 runs n/a              R46, own
+``bench_mb_cycles``                 at most 152.26       152.26               152.26           R50
+outputs in every cycle              release 3.0's        equal on all 12 runs n/a              R51, own
                                                          (``BUSY`` after a
                                                          core reset aside)
-setup slack, both modes, 3 corners  0 ns                 +0.365 ns (slow)     +0.365 ns        R48
-hold slack, both modes, 3 corners   0 ns                 +0.111 ns (fast)     +0.050 ns        R48
-clock insertion delay (slow)        2.7 ns               2.494 ns             2.424 ns         R48, own
-clock skew, SRAM clock pins in      0.6 ns               0.285 ns             0.216 ns         R48, own
-clock slew, every tree pin          0.5 ns               0.241 ns             0.247 ns         R48, own
-trunk on Metal4-5, double width     at least 90%         93.6%                94.0%            R48, own
-grid current density (fast)         80% of LEF limits    20.5%, Metal1        16.1%, Metal1    R48, own
-static drop, worst rail (typical)   2% a rail            0.265%               0.050%           R48
-spare clusters within 150 um        every logic cell     worst 130.2 um,      135.3 um         R48, own
-                                                         2.02% of the area
-planted faults                      each caught          8 of 8               8 of 8           R48
-mutants, all / control              26 of 30 / 14 of 20  26 / 18              26 / 18          R48
-coverage, lines / branches          90% / 90%            99.4% / 99.0%        99.4% / 99.2%    R48
-DRC, LVS (kit decks)                no marker            0, passed            0, passed        R48
-starting utilization                52%                  65.45%, listed miss  52.0%            R48, own
+setup slack, both modes, 3 corners  0 ns                 +0.500 ns (slow)     +0.365 ns        R50
+hold slack, both modes, 3 corners   0 ns                 +0.110 ns (fast)     +0.050 ns        R50
+clock insertion delay (slow)        2.7 ns               2.696 ns             2.424 ns         R50, own
+clock skew, SRAM clock pins in      0.6 ns               0.261 ns             0.216 ns         R50, own
+clock slew, every tree pin          0.5 ns               0.366 ns             0.247 ns         R50, own
+trunk on Metal4-5, double width     at least 90%         93.2%                94.0%            R50, own
+grid current density (fast)         80% of LEF limits    20.8%, Metal1        16.1%, Metal1    R51, own
+static drop, worst rail (typical)   2% a rail            0.2645%              0.050%           R50
+spare clusters within 150 um        every logic cell     worst 134.5 um,      135.3 um         R50, own
+                                                         1.99% of the area
+planted faults                      each caught          8 of 8               8 of 8           R50
+mutants, all / control              26 of 30 / 14 of 20  26 / 19              26 / 18          R50
+coverage, lines / branches          90% / 90%            99.4% / 99.0%        99.4% / 99.2%    R50
+DRC, LVS (kit decks)                no marker            0, passed            0, passed        R50
+starting utilization                52%                  65.45%, listed miss  52.0%            R50, own
 =================================== ==================== ==================== ================ ==========
 
 Release 4.0's clock figures are the project's check on sign-off's
@@ -1152,9 +1157,9 @@ drive-8 root sized for single-width wire and a gate far from its root, now
 0.188 ns on the first layout; the run records' local folders; the Liberty
 views' supply pins; the survivor proofs' time, with a limit a task (R37);
 release 3.0 rebuilt from its commit with its digest (R41); the set after a
-core reset (R46); the clock check on sign-off's parasitics (R46); the checks
-of pass 2 on the release's bench (R13); SIGNOFF PASS from a clean clone and
-the release bars (R49).
+core reset (R46), also under COMMIT writes back to back (R50); the clock
+check on sign-off's parasitics (R46); the checks of pass 2 on the release's
+bench (R13); SIGNOFF PASS from a clean clone and the release bars (R51).
 
 Open: the kit's extra DRC rules and density rules are not yet a step of
 ``make signoff``, since the extra deck ran for over 2.5 hours on release
@@ -1162,5 +1167,7 @@ Open: the kit's extra DRC rules and density rules are not yet a step of
 52%, a listed miss in the slot; sign-off's reading of double-width wires at
 single width (a 'tool:' item, R40); the race run's three-round line at seed
 6, a listed miss; two survivor-proof tasks at their 1,800 s cap; in test
-mode a picture start does not wait for the set after a core reset (R46).
+mode a picture start does not wait for the set after a core reset (R46);
+the clock insertion of 2.696 ns at the slow corner, 4 ps inside its target
+on sign-off's parasitics (R50).
 

@@ -271,6 +271,16 @@ column only shows what the tree stage must mend.
      - 0 router markers; kit decks pass
      - 67,435 placed
      - 3365.76 x 956.34
+   * - R50 (release 4.0, COMMIT retry mend)
+     - 3a275d2
+     - GDS, release 4.0's flow on the mended RTL
+     - +0.252 (sign-off +0.500)
+     - 0
+     - +0.099 (sign-off +0.110)
+     - 1 edge
+     - 0 router markers; kit decks pass
+     - 68,722 placed
+     - 3365.76 x 956.34
 
 Sign-off runs on the RTL:
 
@@ -494,4 +504,16 @@ CI (R49)                  82b3ac5  .ci/run passes in 19 min 13 s on a clean
                                    clone
 CI (R49)                  a67b501  .ci/run passes in 16 min 31 s on a clean
                                    clone
+core reset test (R50)     a32cabd  465 trials a lane count pass on the
+                                   mended RTL; 1e4db2f's RTL fails 86 and 85
+                                   of them, all in retry groups
+APB proof (R50)           e61e420  the APB unit equals 1e4db2f's without a
+                                   core reset (PASS) and differs with one
+                                   (FAIL, as it must)
+whole run (R50)           ada838b  release 4.0 mended: SIGNOFF PASS, 31
+                                   checks, record 21 of 21, 33.106 mW
+                                   (working tree)
+make signoff (R51)        ada838b  release 4.0 mended: SIGNOFF PASS, 31
+                                   checks, faults 8 of 8, 16 views, every
+                                   own check; 66 min 48 s (clean clone)
 ========================= ======== ============================================
