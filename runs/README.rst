@@ -516,4 +516,6 @@ whole run (R50)           ada838b  release 4.0 mended: SIGNOFF PASS, 31
 make signoff (R51)        ada838b  release 4.0 mended: SIGNOFF PASS, 31
                                    checks, faults 8 of 8, 16 views, every
                                    own check; 66 min 48 s (clean clone)
+release bars (R51)        ada838b  release 4.0 mended: SIGNOFF PASS, 31
+                                   checks, 29 min 39 s (clean clone)
 ========================= ======== ============================================

@@ -49,4 +49,7 @@ The current density at the fast corner, 20.8% of the derated limit on
 currents, outside ``make signoff``, which checks the typical currents
 (19.1%).
 
+The release bars (``make signoff-release``) then ran on the same clone and
+gave SIGNOFF PASS, 31 checks, in 29 min 39 s.
+
 Not run: the kit's extra DRC rules and the density rules on this GDS.
