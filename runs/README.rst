@@ -518,4 +518,6 @@ make signoff (R51)        ada838b  release 4.0 mended: SIGNOFF PASS, 31
                                    own check; 66 min 48 s (clean clone)
 release bars (R51)        ada838b  release 4.0 mended: SIGNOFF PASS, 31
                                    checks, 29 min 39 s (clean clone)
+CI (R51)                  7b87426  .ci/run passes in 16 min 41 s on a clean
+                                   clone with an empty HOME
 ========================= ======== ============================================

@@ -50,6 +50,7 @@ currents, outside ``make signoff``, which checks the typical currents
 (19.1%).
 
 The release bars (``make signoff-release``) then ran on the same clone and
-gave SIGNOFF PASS, 31 checks, in 29 min 39 s.
+gave SIGNOFF PASS, 31 checks, in 29 min 39 s. ``.ci/run`` passed on a clean
+clone of 7b87426 with an empty ``HOME`` in 16 min 41 s.
 
 Not run: the kit's extra DRC rules and the density rules on this GDS.
